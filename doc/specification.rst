@@ -1,0 +1,517 @@
+.. ============================================================================
+.. specification.rst  Katabatic-QRD block specification
+.. ============================================================================
+
+==========================================
+Katabatic-QRD multi-permutation QR block
+==========================================
+
+1 Design
+========
+
+Katabatic-QRD is the QR preprocessor of the modem's layered soft detector. For
+every subcarrier it receives the 4x4 complex channel matrix H and delivers four
+upper-triangular factors R0 to R3, one for each spatial stream placed last,
+together with the micro-rotation direction words that the detector replays on
+received vectors. R0 is computed from H. R1, R2 and R3 each follow from the
+previous factor by a column move and a Givens re-triangularization.
+
+The block is one flat ASAP7 level named ``katabatic_qrd``. It is closed at
+1.0 GHz at the SS corner (0.63 V, 100 C) and holds about 50,000 placed cells
+and nine SRAM macros. The modem has one instance, which feeds the detector for
+up to three aggregated 20 MHz carriers.
+
+Subcarriers enter from the channel estimator on the west edge, wait in a
+256-deep input buffer, are dispatched to one of ``NUM_UNITS`` Givens units and
+leave in arrival order through six output banks to the detector on the east
+edge. A register port on a separate 250 MHz control clock gives configuration
+and status. The ports and registers are specified in the interface document
+(*Katabatic-QRD interface*), which is the reference for verification.
+
+2 Throughput and latency
+========================
+
+The block must sustain the workload of three aggregated 20 MHz carriers, which
+is 3,600 subcarriers in 385 us of each 500 us slot. At 1.0 GHz that is one
+subcarrier every 107 cycles. A single subcarrier sent into an empty block must
+leave at most 640 cycles after its first input beat.
+
+Both figures are measured by the testbench on the sustained workload, with
+input always offered and ``det_ready`` always high.
+
+* ``latency_cycles`` is the number of ``clk`` cycles from the rising edge at
+  which the first input beat of a subcarrier is transferred to the edge at
+  which the last output beat of the same subcarrier is transferred, for a
+  subcarrier sent alone into an empty block.
+* ``cycles_per_subcarrier`` is (t(n-1) - t(N-1)) / (n - N), where t(i) is the
+  cycle of the last output beat of subcarrier i, n = 400 and N = NUM_UNITS.
+  It is the mean interval over every dispatch group after the first. Units
+  start a few cycles apart in groups of NUM_UNITS and finish together, so
+  single intervals are not meaningful.
+
+The table below gives the derivation of the unit time.
+
+============================================  ==========
+Step                                          Cycles
+============================================  ==========
+Load of H into the working registers          1
+31 operations of 16 cycles                    496
+Column moves before R1, R2 and R3             3
+Result words on the bus (R0 to R3, D0, D1)    6 or more
+Total for one subcarrier in one unit          about 507
+============================================  ==========
+
+With six units the block delivers one subcarrier every 507 / 6 = 85 cycles,
+and with five every 101. The port-to-port latency adds input capture,
+dispatch, bank writes, in-order reads and the output register, about 520
+cycles in all.
+
+3 Number formats
+================
+
+Values are fractional two's-complement numbers as in E. P. Bezerra,
+*Projeto e Implementação de um Circuito Integrado Transdutor de Parâmetros de
+Potência* (master's dissertation, Universidade Federal da Paraíba, 1998),
+section 5.2.2.2, equation 5.15: a fraction a0 a1 ... am has the value
+-a0 + sum(ai 2^-i), and the integer bits of a format scale it. The formats are given in the table below.
+
+======================  =====  =========================  ============
+Quantity                Bits   Format                     Range
+======================  =====  =========================  ============
+Channel component       12     Q0.11                      [-1, 1)
+Datapath value          18     Q3.14                      [-8, 8)
+R output value          16     Q1.14, saturated           [-2, 2)
+Direction word          16     section 4.5                n/a
+======================  =====  =========================  ============
+
+A channel component c enters the datapath as ``{c[11], c[11], c[11], c,
+3'b000}``, so that its value is unchanged. A column norm of H is at most
+2 x sqrt(2) = 2.83 and the unscaled CORDIC gain raises it to 4.66, so a
+Q3.14 value never leaves its range. Datapath sums are nevertheless defined
+modulo 2^18, and the reference model wraps the same way.
+
+An R output value is the Q3.14 value clipped to [-32768, 32767] in units of
+2^-14 and written as 16 bits. Clipping does not round.
+
+4 Arithmetic
+============
+
+4.1 Operations
+--------------
+
+Each operation vectors one pair (x, y) and rotates up to six pairs (a, b)
+with the same micro-rotation directions. The working registers hold the
+matrix as 16 complex entries E(r, p), row r and position p, each with an
+18-bit real part Re and imaginary part Im. A position is a column of the
+factor under work. Two kinds of operation exist.
+
+* A phase operation on row r and position p makes E(r, p) real and not
+  negative. It vectors (x, y) = (Re E(r, p), Im E(r, p)) and rotates the
+  pairs (Re E(r, j), Im E(r, j)) for every position j > p, which is up to
+  three rotation datapaths.
+* A Givens operation on rows u < v and position p zeroes E(v, p). Both
+  elements are real when it starts. It vectors (x, y) = (Re E(u, p),
+  Re E(v, p)) and rotates the pairs (Re E(u, j), Re E(v, j)) and
+  (Im E(u, j), Im E(v, j)) for every position j > p, which is up to six
+  rotation datapaths.
+
+Entries that an operation does not name are left unchanged.
+
+4.2 Pre-rotation
+----------------
+
+A phase operation whose x is negative first negates x, y and every rotated
+pair of the operation, which is a rotation by 180 degrees, and sets the
+pre-rotation flag of its direction word. The vector then lies within 90
+degrees of the positive real axis, inside the CORDIC convergence range of
+99.9 degrees. A Givens operation never pre-rotates, because its x was made
+real and not negative by an earlier operation and micro-rotations never
+reduce x.
+
+4.3 Micro-rotation step
+-----------------------
+
+The step follows the sign-driven add/subtract recurrence of non-restoring
+division in the dissertation named in section 3 (section 5.2.4.1), in which the
+most significant bit of each partial sum selects whether the shifted divisor is
+added or subtracted next. Here
+the sign bit of the vectored y selects, for every datapath of the unit,
+whether the shifted partner is added or subtracted. For step i from 0 to 13::
+
+    s(i)     = +1 when y(i) < 0, else -1
+    x(i+1)   = x(i) - s(i) * (y(i) >>> i)
+    y(i+1)   = y(i) + s(i) * (x(i) >>> i)
+    a(i+1)   = a(i) - s(i) * (b(i) >>> i)
+    b(i+1)   = b(i) + s(i) * (a(i) >>> i)
+
+The shifts are arithmetic and truncate toward minus infinity. Every sum is an
+18-bit two's-complement sum.
+
+4.4 Gain correction
+-------------------
+
+After step 13 the vectored y is replaced by zero. Every other result, x and
+each rotated a and b, is multiplied by the inverse of the gain of 14
+micro-rotations, K = 1.6467603, in the fixed-point form below::
+
+    C       = 39797                       (round(2^16 / K), 0.6072540)
+    result  = (value * C + 2^15) >>> 16   (round half up)
+
+The product is exact before the shift, so rounding is the only error. The
+corrected values return to the working registers in the write-back cycle of
+the operation.
+
+4.5 Direction word
+------------------
+
+Each operation leaves one 16-bit direction word. Bit 15 is the pre-rotation
+flag, bit 14 is zero, and bit i (0 to 13) is set when s(i) = +1.
+
+5 Operation schedule
+====================
+
+5.1 Column orders
+-----------------
+
+The four factors use the column orders in the table below. Column k of H is
+spatial stream k. A column move takes position m of the previous factor to
+position 3 and shifts positions m+1 to 3 down by one, in one cycle. After the
+move every operation addresses fixed positions, so the R words are fixed
+wiring from the working registers.
+
+=======  =============  ===========  ===========  ================
+Factor   Column order   Move         Operations   Direction bank
+=======  =============  ===========  ===========  ================
+R0       0 1 2 3        none         0 to 15      D0, words 0-15
+R1       0 1 3 2        position 2   16 to 18     D1, words 0-2
+R2       0 3 2 1        position 1   19 to 23     D1, words 3-7
+R3       3 2 1 0        position 0   24 to 30     D1, words 8-14
+=======  =============  ===========  ===========  ================
+
+5.2 Operation table
+-------------------
+
+The 31 operations are listed in the table below, in the order in which every
+unit runs them. For a phase operation the row is r. For a Givens operation
+the rows are u and v, x comes from row u and y from row v. The word is the
+position of the operation's direction word in its bank.
+
+====  ======  ======  ========  ==========  ======  ======
+Op    Factor  Kind    Position  Rows        Bank    Word
+====  ======  ======  ========  ==========  ======  ======
+0     R0      phase   0         r = 0       D0      0
+1     R0      phase   0         r = 1       D0      1
+2     R0      phase   0         r = 2       D0      2
+3     R0      phase   0         r = 3       D0      3
+4     R0      Givens  0         u=2, v=3    D0      4
+5     R0      Givens  0         u=1, v=2    D0      5
+6     R0      Givens  0         u=0, v=1    D0      6
+7     R0      phase   1         r = 1       D0      7
+8     R0      phase   1         r = 2       D0      8
+9     R0      phase   1         r = 3       D0      9
+10    R0      Givens  1         u=2, v=3    D0      10
+11    R0      Givens  1         u=1, v=2    D0      11
+12    R0      phase   2         r = 2       D0      12
+13    R0      phase   2         r = 3       D0      13
+14    R0      Givens  2         u=2, v=3    D0      14
+15    R0      phase   3         r = 3       D0      15
+16    R1      phase   2         r = 2       D1      0
+17    R1      Givens  2         u=2, v=3    D1      1
+18    R1      phase   3         r = 3       D1      2
+19    R2      phase   1         r = 1       D1      3
+20    R2      Givens  1         u=1, v=2    D1      4
+21    R2      phase   2         r = 2       D1      5
+22    R2      Givens  2         u=2, v=3    D1      6
+23    R2      phase   3         r = 3       D1      7
+24    R3      phase   0         r = 0       D1      8
+25    R3      Givens  0         u=0, v=1    D1      9
+26    R3      phase   1         r = 1       D1      10
+27    R3      Givens  1         u=1, v=2    D1      11
+28    R3      phase   2         r = 2       D1      12
+29    R3      Givens  2         u=2, v=3    D1      13
+30    R3      phase   3         r = 3       D1      14
+====  ======  ======  ========  ==========  ======  ======
+
+In R1 to R3 the lower element of each Givens operation is a diagonal entry of
+the previous factor, which is already real, so one phase operation precedes
+each Givens operation. Word 15 of D1 is zero.
+
+The Givens operations of every factor work on adjacent rows, from the bottom
+of the column upward, so the detector replays each direction word on the two
+adjacent rows that the table names.
+
+5.3 Result words
+----------------
+
+An R word holds the 16 values of one upper-triangular factor, each as a
+16-bit R output value. Value k occupies bits 16k+15 to 16k, in the order of
+the table below, which runs down each position in turn. Diagonal entries are
+real and not negative, and their imaginary parts are not sent.
+
+=====  ==========  =====  ==========  =====  ==========  =====  ==========
+Value  Entry       Value  Entry       Value  Entry       Value  Entry
+=====  ==========  =====  ==========  =====  ==========  =====  ==========
+0      Re E(0,0)   4      Re E(0,2)   8      Re E(2,2)   12     Im E(1,3)
+1      Re E(0,1)   5      Im E(0,2)   9      Re E(0,3)   13     Re E(2,3)
+2      Im E(0,1)   6      Re E(1,2)   10     Im E(0,3)   14     Im E(2,3)
+3      Re E(1,1)   7      Im E(1,2)   11     Re E(1,3)   15     Re E(3,3)
+=====  ==========  =====  ==========  =====  ==========  =====  ==========
+
+A direction word of bank D0 or D1 holds 16 direction words, word k at bits
+16k+15 to 16k.
+
+6 Architecture
+==============
+
+6.1 Data flow
+-------------
+
+The units of the block are listed in the table below.
+
+=====================  ========================================================
+Module                 Function
+=====================  ========================================================
+katabatic_qrd          top level
+qrd_pkg                types, formats and the operation table
+input_buffer           ch_ capture register, three input SRAMs, pointers
+dispatch               lowest idle unit, output slot, output credit
+op_sequencer           one step counter per unit over the shared table
+givens_unit            working registers, datapaths, direction register
+cordic_vector          vectoring datapath
+cordic_rotate          one rotation datapath
+gain_correct           constant multiply with round half up
+result_bus             round-robin arbiter and 256-bit bus to the banks
+output_banks           six bank SRAMs and slot completion flags
+output_reader          in-order reads and the two-entry output FIFO
+reg_port               control-clock side of the register port
+reg_file               compute-clock registers and counters
+sram_256x128           wrapper of one input SRAM
+sram_64x256            wrapper of one bank SRAM
+clock_gate             wrapper of the integrated clock gate cell
+sync_2ff               two-flop synchronizer
+reset_sync             reset synchronizer
+=====================  ========================================================
+
+A subcarrier's three beats are written into the input SRAMs IB0, IB1 and IB2
+at the write pointer, one SRAM for each beat. The dispatcher starts a unit
+when a whole subcarrier is buffered, a unit is idle, dispatch is enabled and
+fewer than 64 subcarriers are in flight or unread. It reads all three input
+SRAMs at the read pointer in one cycle, and the unit loads the 384-bit word
+from the shared input read bus in the next. The dispatcher gives the
+subcarrier the next output slot (its arrival number modulo 64) and takes one
+output credit.
+
+At the end of each factor the unit requests the result bus for its R word,
+taken straight from the working registers, and after R0 and R3 also for its
+direction register. It holds until every request is granted. The round-robin
+arbiter grants one request a cycle onto a single registered 256-bit bus that
+reaches all six banks. A bank write wins over an output read of the same
+bank, which waits one cycle. When all six words of the oldest slot are
+written, the output reader reads them in the order R0, R1, R2, R3, D0, D1
+into a two-entry FIFO that drives ``det_data``. The credit returns when the
+last word of the slot has been read from its bank.
+
+6.2 Givens unit
+---------------
+
+Each unit holds 16 complex working entries (576 flip-flops), one vectoring
+datapath and six rotation datapaths of 18 bits (252 flip-flops) and one
+direction register of 16 words of 15 bits (240 flip-flops, bit 14 of every
+word being zero). The direction register serves D0 and then D1. An operation
+takes 16 cycles.
+
+=======  ========================================================
+Cycle    Action
+=======  ========================================================
+0        operands from the working registers into the datapath
+         registers, with pre-rotation
+1 - 14   micro-rotation steps 0 to 13, one a cycle
+15       gain correction and write-back into the working registers
+=======  ========================================================
+
+The micro-rotation loop is the critical path of the block. The sign bit of
+the vectoring y register drives the add or subtract select of all fourteen
+adders of its unit, about 260 loads, and each sum returns to its own register
+in the same cycle. The shift amount is decoded one cycle ahead from the step
+counter, so the shifters work in parallel with the buffer tree of the
+select.
+
+All unit control is in the op sequencer, which runs on the ungated clock and
+holds one step counter per unit over the shared operation table, with
+registered control words. Each unit's registers sit behind one clock gate,
+which the sequencer enables one cycle before the unit loads and releases
+after its last result word is granted.
+
+6.3 Sizing
+----------
+
+``NUM_UNITS`` may be 5 to 8. It is set after the first synthesis to the value
+nearest 50,000 cells among those whose simulated ``cycles_per_subcarrier``
+meets 107. The estimate is about 1,090 flip-flops and 7,200 cells a unit and
+1,600 flip-flops and 8,000 cells elsewhere, so six units give about 8,100
+flip-flops, 51,000 cells and 7,500 um2 of cell area. The run records give the
+measured counts.
+
+7 Memories
+==========
+
+All nine macros are the kit's abstract SRAMs, used through wrappers. Each is
+single-ported with a registered read, so each owner arbitrates reads against
+writes as the table below states.
+
+========  ===============  ==============  ==========================================
+Instance  Macro            Size (um)       Use and arbitration
+========  ===============  ==============  ==========================================
+IB0-IB2   fakeram_256x128  16.72 x 84.0    input beats 0, 1, 2 by subcarrier; a
+                                           dispatch read takes all three and an input
+                                           write waits one cycle
+RB0-RB3   fakeram7_64x256  33.25 x 46.8    R0 to R3 by output slot; a bank write wins
+                                           over an output read, which waits one cycle
+DB0, DB1  fakeram7_64x256  33.25 x 46.8    D0 and D1 by output slot, as the R banks
+========  ===============  ==============  ==========================================
+
+The macros' timing views are typical only, so they carry a 10% derate. Their
+inputs need 50 ps of hold, so their clock pins may be clocked slightly early.
+The kit ships no usable behavioural model for either macro, so the project's
+own models stand in the testbench and in sign-off.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks
+----------
+
+The two clocks are given in the table below. They are asynchronous and meet
+only at the register port crossing.
+
+=========  ==========  ===========================  ===========================
+Clock      Period      Uncertainty, setup / hold    Domain
+=========  ==========  ===========================  ===========================
+clk        1.0 ns      30 / 10 ps                   datapath, buffers, ch_, det_
+ctl_clk    4.0 ns      120 / 10 ps                  reg_ port
+=========  ==========  ===========================  ===========================
+
+Port budgets count from the mean clock arrival at the registers: 400 ps on
+``ch_`` (the estimator abuts the west edge), 450 ps on ``det_`` (the detector
+sits across a routing channel) and 2.0 ns on ``reg_``, for inputs and outputs
+alike.
+
+8.2 Register port crossing
+--------------------------
+
+The request and the acknowledge each pass a two-flop synchronizer, and the
+address, write data and read data are held in registers while the other side
+samples them. These holding registers have no reset, so a reset of one side
+never changes data that the other side is sampling. The compute-side
+acknowledge level has no reset either. It rises when the compute side has
+performed the access and falls only when the synchronized request is low,
+and this logic runs during a compute reset. The control side receives the
+compute reset state through a synchronizer and starts no access while the
+compute domain is in reset.
+
+8.3 Resets
+----------
+
+Each reset is asynchronous at its pin, passes a two-flop synchronizer in its
+own domain and then acts synchronously. A domain is in reset from the second
+rising edge of its clock at which its reset pin is sampled low to the second
+rising edge at which it is sampled high. Only control state is reset:
+sequencer, dispatch, pointers, credit, completion flags, FIFO valid bits,
+handshake levels of the control side, counters and the register file. Unit
+data registers and SRAM data paths have no reset, because every value is
+written before it is read. No port accepts a transfer while the logic behind
+it is in reset.
+
+The table below states what each reset alone does.
+
+===========  ==================================================================
+Reset        Effect
+===========  ==================================================================
+rst_n        Empties the input buffer, stops every unit, clears the output
+             banks' flags and the FIFO, and clears CTRL and the counters.
+             ``ch_ready`` and ``det_valid`` are low. After the reset both
+             streams restart at beat 0. The estimator and the detector must
+             discard any partial subcarrier and restart their beat counts
+             during this reset. A register access acknowledged before the
+             reset completes with the data read before it. One not yet
+             performed waits until the reset ends.
+ctl_rst_n    Clears the control side of the register port. ``reg_ack`` is
+             low. An access in flight may or may not take effect, and is not
+             acknowledged. A ``reg_req`` still high when the reset ends is a
+             new access, performed and acknowledged normally. The compute
+             domain is not affected.
+===========  ==================================================================
+
+The minimum reset lengths follow from what each reset must clear.
+
+* ``rst_n`` must stay low for at least 16 ``clk`` cycles (16 ns). The compute
+  reset synchronizer takes two cycles and the reset acts at the third. The
+  control side must also see the compute reset through its own two-flop
+  synchronizer, which takes up to three ``ctl_clk`` cycles (12 ns).
+* ``ctl_rst_n`` must stay low for at least 4 ``ctl_clk`` cycles (16 ns): two
+  for its synchronizer, one for the reset to act and one for the request
+  level to fall, which the compute side then follows within three ``clk``
+  cycles.
+
+8.4 Modes
+---------
+
+The block has the modes of the table below. The sign-off names are ``func``
+and ``shift``.
+
+======  ==========  ==========  ==============  ==========================
+Mode    clk         ctl_clk     Case analysis   Port budgets
+======  ==========  ==========  ==============  ==========================
+func    1.0 ns      4.0 ns      scan_en = 0     section 8.1
+shift   10 ns       10 ns       scan_en = 1     30% of the shift period
+======  ==========  ==========  ==============  ==========================
+
+In shift mode ``clk`` and ``ctl_clk`` are timed together, so the lockup
+latch path between them is checked.
+
+9 Scan and clock gating
+=======================
+
+Every flip-flop is a scan flip-flop, with full scan and synchronous reset. The
+block has 12 chains, each within 10% of the mean length (about 680 flops),
+stitched by placement. The ``ctl_clk`` flip-flops sit at the head of one chain
+behind a lockup latch, and that chain's ``scan_in`` is timed on ``ctl_clk``.
+ASAP7's scan flip-flop has only an inverted output, so chains invert. Scan is
+inserted before placement, so the first placed timing already carries it.
+
+Each unit has a clock gate at the root of its subtree, enabled by the
+sequencer. The enable is timed against the earliest clock arrival in the
+block. No state that needs a reset sits behind these gates. Synthesis infers
+finer gates on register enables. The test enable of every gate is
+``scan_en``. Idle standard-cell power, with clocks running, no subcarrier
+pending and the port quiet, must stay at or below 15% of the power at the
+sustained workload.
+
+10 Floorplan
+============
+
+The outline is a rectangle about 1.3 times as tall as it is wide. Its area is
+the scan-inserted cell area at 53% utilization plus the SRAMs with their 2 um
+halos, where a halo counts only inside the die. The macros are placed from
+the die edges inward, with every macro's pins facing logic or a shared
+channel.
+
+==================  =========================================================
+Region              Contents
+==================  =========================================================
+West edge           IB0 (south) and IB1 (north), flipped, pins east; the
+                    channel gap between them holds the ch_ pins and the
+                    capture register
+IB2                 beside IB1, unflipped, pins west, across a 6 um channel
+Unit array          between the input SRAMs and the banks; the register port
+                    at the south edge
+Bank pairs          DB1 with RB0, RB3 with RB1, DB0 with RB2, around one
+                    12 um read channel; inner banks flipped, outer unflipped
+North-east          output FIFO and det_ register, det_ pins on the east edge
+==================  =========================================================
+
+Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps, and M7, M8 and M9 straps, and ties to the chip's M8 and M9 straps with
+its supply pins on M9. The static drop limit is 3% on each rail, with 4 mW for
+each 256x128 macro and 3 mW for each 64x256 macro. These macro powers are
+estimates from abstract SRAMs.
