@@ -33,7 +33,7 @@ reg_wdata       in   32     ctl_clk    south  write data
 reg_ack         out  1      ctl_clk    south  register acknowledge, one cycle
 reg_rdata       out  32     ctl_clk    south  read data, valid with reg_ack
 scan_en         in   1      clk        south  scan shift enable
-scan_in         in   12     clk        south  chain inputs (section 6)
+scan_in         in   12     clk        south  chain inputs, one on ctl_clk (section 6)
 scan_out        out  12     clk        south  chain outputs
 ==============  ===  =====  =========  =====  ==================================
 
@@ -82,16 +82,16 @@ is low.
 
 An access starts at a rising edge of ``ctl_clk`` at which ``reg_req`` is
 sampled high while the port is idle. ``reg_we``, ``reg_addr`` and
-``reg_wdata`` are sampled at that edge and must be stable while ``reg_req``
-is high. The port raises ``reg_ack`` for exactly one ``ctl_clk`` cycle when the
+``reg_wdata`` are sampled at that edge and must stay stable until the edge at
+which the requester samples ``reg_ack`` high. The port raises ``reg_ack`` for exactly one ``ctl_clk`` cycle when the
 access is complete, with ``reg_rdata`` valid in that cycle for a read. The
 requester lowers ``reg_req`` at the edge at which it samples ``reg_ack`` high,
 or keeps it high with new address and data to start the next access at once.
 The port ignores ``reg_req`` at that edge.
 
 Out of reset, an access is acknowledged within 12 ``ctl_clk`` cycles of its
-start. An access that starts while the compute domain is in reset waits until
-the reset ends. Accesses to addresses that the map does not list are
+start. A request raised while the compute domain is in reset waits until the
+reset ends and is then performed. Accesses to addresses that the map does not list are
 acknowledged; reads return zero and writes change nothing.
 
 4.2 Register map
@@ -131,9 +131,9 @@ OUTPUT_FILL       Dispatched subcarriers whose six words have not all been
 BUSY              A unit is working, INPUT_FILL or OUTPUT_FILL is not zero, a
                   subcarrier is partly received, or an output beat waits.
 IN_COUNT          Increments when the third beat of a subcarrier is
-                  transferred on ch_. It wraps at 2^32.
+                  transferred on the channel input. It wraps at 2^32.
 OUT_COUNT         Increments when the sixth beat of a subcarrier is
-                  transferred on det_. It wraps at 2^32.
+                  transferred on the detector output. It wraps at 2^32.
 SAT_COUNT         Increments for each R word in which at least one value was
                   clipped, when the word is written to its bank. It wraps at
                   2^32.
@@ -163,8 +163,9 @@ during this reset.
 
 ``scan_en`` high selects shift in every scan flip-flop and the test enable of
 every clock gate. Each of the 12 chains runs from ``scan_in[i]`` to
-``scan_out[i]``. The chain whose head holds the ``ctl_clk`` flip-flops starts
-behind a lockup latch, and its ``scan_in`` is timed on ``ctl_clk``. The
+``scan_out[i]``. One chain starts with the ``ctl_clk`` flip-flops, and a
+lockup latch follows them ahead of its ``clk`` flip-flops. That chain's
+``scan_in`` is timed on ``ctl_clk``. The
 chains invert, because the kit's scan flip-flop has only an inverted output.
 ``scan_out`` is not defined in functional mode. The chain order is listed by
 the flow in the run records.
@@ -190,7 +191,7 @@ Dispatch read and an input write           The read goes first. The write waits
                                            one cycle, and ch_ready is low for
                                            one cycle.
 Bank write and an output read of the same  The write goes first. The read waits
-bank                                       one cycle. The det_ order is kept.
+bank                                       one cycle. The output order is kept.
 Two units requesting the result bus        Round-robin grant, one word a cycle.
                                            A unit waits at most 2 NUM_UNITS - 1
                                            cycles.

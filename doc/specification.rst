@@ -36,8 +36,10 @@ is 3,600 subcarriers in 385 us of each 500 us slot. At 1.0 GHz that is one
 subcarrier every 107 cycles. A single subcarrier sent into an empty block must
 leave at most 640 cycles after its first input beat.
 
-Both figures are measured by the testbench on the sustained workload, with
-input always offered and ``det_ready`` always high.
+Both figures come from the testbench's workload run, in which input is always
+offered and ``det_ready`` is always high. The run first sends one subcarrier
+alone into the empty block, which gives the latency, and then 400 subcarriers
+back to back, which give the interval.
 
 * ``latency_cycles`` is the number of ``clk`` cycles from the rising edge at
   which the first input beat of a subcarrier is transferred to the edge at
@@ -273,7 +275,7 @@ Module                 Function
 =====================  ========================================================
 katabatic_qrd          top level
 qrd_pkg                types, formats and the operation table
-input_buffer           ch_ capture register, three input SRAMs, pointers
+input_buffer           capture register, three input SRAMs, pointers
 dispatch               lowest idle unit, output slot, output credit
 op_sequencer           one step counter per unit over the shared table
 givens_unit            working registers, datapaths, direction register
@@ -387,14 +389,17 @@ only at the register port crossing.
 =========  ==========  ===========================  ===========================
 Clock      Period      Uncertainty, setup / hold    Domain
 =========  ==========  ===========================  ===========================
-clk        1.0 ns      30 / 10 ps                   datapath, buffers, ch_, det_
-ctl_clk    4.0 ns      120 / 10 ps                  reg_ port
+clk        1.0 ns      30 / 10 ps                   datapath, buffers, streams
+ctl_clk    4.0 ns      120 / 10 ps                  register port
 =========  ==========  ===========================  ===========================
 
 Port budgets count from the mean clock arrival at the registers: 400 ps on
-``ch_`` (the estimator abuts the west edge), 450 ps on ``det_`` (the detector
-sits across a routing channel) and 2.0 ns on ``reg_``, for inputs and outputs
-alike.
+``ch_*`` (the estimator abuts the west edge), 450 ps on ``det_*`` (the detector
+sits across a routing channel) and 2.0 ns on ``reg_*``, for inputs and outputs
+alike. The ``scan_*`` ports get 30% of the period in functional mode too. The
+minimum external delay is zero on every port. Every input, the clocks
+included, is driven by a BUFx4_ASAP7_75t_L, and every output sees 5 fF, or
+10 fF on ``det_*``.
 
 8.2 Register port crossing
 --------------------------
@@ -474,8 +479,9 @@ latch path between them is checked.
 
 Every flip-flop is a scan flip-flop, with full scan and synchronous reset. The
 block has 12 chains, each within 10% of the mean length (about 680 flops),
-stitched by placement. The ``ctl_clk`` flip-flops sit at the head of one chain
-behind a lockup latch, and that chain's ``scan_in`` is timed on ``ctl_clk``.
+stitched by placement. The ``ctl_clk`` flip-flops sit at the head of one chain,
+and a lockup latch follows them, ahead of that chain's ``clk`` flip-flops. That
+chain's ``scan_in`` is timed on ``ctl_clk``.
 ASAP7's scan flip-flop has only an inverted output, so chains invert. Scan is
 inserted before placement, so the first placed timing already carries it.
 
@@ -483,7 +489,11 @@ Each unit has a clock gate at the root of its subtree, enabled by the
 sequencer. The enable is timed against the earliest clock arrival in the
 block. No state that needs a reset sits behind these gates. Synthesis infers
 finer gates on register enables. The test enable of every gate is
-``scan_en``. Idle standard-cell power, with clocks running, no subcarrier
+``scan_en``.
+
+SLVT cells may make up at most 28% of the cells, a cap set by the modem's
+leakage budget. LVT cells are not limited, and LVT is the base flavour of the
+flip-flops and the clock tree. Idle standard-cell power, with clocks running, no subcarrier
 pending and the port quiet, must stay at or below 15% of the power at the
 sustained workload.
 
@@ -500,15 +510,20 @@ channel.
 Region              Contents
 ==================  =========================================================
 West edge           IB0 (south) and IB1 (north), flipped, pins east; the
-                    channel gap between them holds the ch_ pins and the
-                    capture register
+                    channel gap between them holds the channel input pins
+                    and the capture register
 IB2                 beside IB1, unflipped, pins west, across a 6 um channel
 Unit array          between the input SRAMs and the banks; the register port
                     at the south edge
 Bank pairs          DB1 with RB0, RB3 with RB1, DB0 with RB2, around one
                     12 um read channel; inner banks flipped, outer unflipped
-North-east          output FIFO and det_ register, det_ pins on the east edge
+North-east          output FIFO and output register, detector pins on the
+                    east edge
 ==================  =========================================================
+
+Each Givens unit is kept together by a region guide sized from its
+synthesized area, so that no unit depends on a slot beside the back of an
+inner bank.
 
 Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps, and M7, M8 and M9 straps, and ties to the chip's M8 and M9 straps with

@@ -1,0 +1,232 @@
+.. ============================================================================
+.. design_review.rst  Katabatic-QRD plan review findings and fixes
+.. ============================================================================
+
+=============================
+Katabatic-QRD design review
+=============================
+
+1 Plan review
+=============
+
+Before any design work the plan was read against the requirements three
+times. The first reading looked for faults in ordinary operation, the second
+at limits, errors and mode changes, and the third against the budgets, which
+were recomputed from the plan's own figures. Each reading worked concrete
+cases through the plan step by step, and a fault was kept only where a
+failing case could show it. The plan was then corrected, and the
+specification (*Katabatic-QRD multi-permutation QR block*) and the interface
+(*Katabatic-QRD interface*) carry every fix. Section numbers in the tables
+below are those of the specification unless the interface is named.
+
+High marks a fault that would have missed a target or corrupted data at the
+ports. Medium marks one that would have cost area, timing margin, a valid
+measurement or a defined outcome at a port.
+
+The findings of the plan review are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - With 18 cycles an operation, one unit needed about 567 cycles for a
+       subcarrier, so five units delivered one every 113 cycles against the
+       limit of 107. The sizing rule took the unit count nearest 50,000
+       cells, and it would pick five whenever six units synthesized above
+       about 55,000 cells, which the register count made likely.
+     - High
+     - Gain correction and rounding moved into the write-back cycle, so an
+       operation takes 16 cycles and a unit about 507. Five units then
+       deliver a subcarrier every 101 cycles and six every 85. NUM_UNITS is
+       the count nearest 50,000 cells among those whose simulated interval
+       meets 107 cycles (sections 2, 6.2 and 6.3).
+     - The value of cycles_per_subcarrier at the chosen NUM_UNITS in
+       ``+test=workload``. The run record of the first synthesis gives the
+       cell count of each candidate.
+   * - 2
+     - Units start a few cycles apart and finish together, so the intervals
+       between finished subcarriers run 6, 6, 6, 6, 6 and then 540 cycles. A
+       testbench could report the last interval, the largest or the mean of
+       about 85, and so pass or fail the throughput limit at will.
+     - Medium
+     - cycles_per_subcarrier is defined as (t(n-1) - t(N-1)) / (n - N) over
+       the cycles of the last output beats, with n = 400 and N = NUM_UNITS
+       (section 2).
+     - ``+test=workload``, which computes the figure by that formula.
+   * - 3
+     - The sign-off check accepts up to 1.5 times its cell limit, and the
+       limit is 100,000 cells, so a design of 150,000 logic cells would
+       pass.
+     - Medium
+     - No change. The limit is a ceiling at twice the estimate, because
+       synthesis settings alone move the count by about half. The planned
+       size stays about 50,000 cells, and the measured count is reported
+       against it.
+     - The run record of the first synthesis and the README's table of
+       targets against measured results.
+   * - 4
+     - The compute side loads read data V and raises its acknowledge at
+       0 ns. rst_n falls at 1.2 ns and clears the holding register at 4 ns,
+       so the control side captures 0 at 8.5 ns and acknowledges it while
+       the compute domain is still in reset. With rst_n near 5.6 ns the 32
+       unsynchronized data bits change on the capturing edge.
+     - High
+     - The holding registers of the crossing have no reset. The control
+       side sees the compute reset state through a synchronizer and starts
+       no access while it lasts. An access acknowledged before the reset
+       completes with the data read before it, and one not yet performed
+       waits until the reset ends. The minimum length of rst_n is derived
+       from the round trip (sections 8.2 and 8.3).
+     - ``+test=reset_transfer``, which asserts rst_n in each ctl_clk cycle
+       of a read and of a write transfer. ``+test=reset_compute`` and
+       ``+test=reset_control`` start an access in the first cycle after each
+       reset ends, and ``+test=reset_minimum`` applies both resets at their
+       minimum lengths.
+   * - 5
+     - While rst_n acts, the sequencer keeps every unit clock gate closed, so
+       the unit flip-flops see no clock edge. The synchronous reset would
+       still put a gate before each of about 12,000 scan flip-flops, which
+       have no reset pin, and none of them would serve. One of these gates
+       lies in the micro-rotation loop.
+     - Medium
+     - Only control state is reset. All unit control is held in the
+       sequencer, which runs on the ungated clock, and the unit data
+       registers have no reset (sections 6.2 and 8.3).
+     - The four-state simulation after reset, in which no control output may
+       be unknown. ``+test=reset_compute``, with rst_n in mid-traffic. The
+       cell count of the first synthesis.
+   * - 6
+     - scan_out was given to ctl_clk although every chain ends in clk
+       flip-flops, and the chain that starts with the ctl_clk flip-flops had
+       its scan_in on clk. Functional mode then held 13 unbounded paths
+       between asynchronous clocks.
+     - Medium
+     - The scan_in of that chain is timed on ctl_clk and every other scan
+       port on clk. In shift mode both clocks are timed together, so the
+       lockup latch path is checked (sections 8.4 and 9).
+     - The constraint and SDC checks of the early sign-off run in each mode,
+       and the scan shift simulation through every chain.
+   * - 7
+     - In an outline of 160 x 208 um the unit array had only 9,126 um2 of
+       free area for about 7,650 um2 of unit cells, 84% before any growth,
+       while 8,500 um2 lay in the input and bank channels with little logic
+       to use it. The two slots beside DB0 and DB1 offered 616 um2 each,
+       against about 1,190 um2 of cells for one unit.
+     - High
+     - IB2 is placed beside IB1, and the two share one pin channel. The
+       banks form three facing pairs around a single 12 um channel at the
+       east edge. The north-east region holds the output FIFO, the det\_
+       register and units. Units are placed by area, each kept together by
+       a region guide. Section 10 gives the regions.
+     - The density map and the local utilization of each unit in the first
+       placement run, the global route overflow, and the floorplan check in
+       CI.
+   * - 8
+     - Eight macros sit on the die edge, so 1,173 um2 of halo was counted
+       outside the die, and 8,500 um2 of cells filled 48.2% of the area
+       instead of 53%. The outer banks also ended at x = 160.25 um in a die
+       160 um wide.
+     - Medium
+     - A halo counts only where it lies inside the die, and the macros are
+       placed from the die edges inward (section 10).
+     - The project's utilization script on the placed design and the macro
+       check of the sign-off run.
+   * - 9
+     - The registers that the plan named added up to at least 12,100
+       flip-flops, against the 8,400 that 12 chains of 700 had assumed.
+     - Medium
+     - A unit presents its R word straight from its working registers while
+       it waits for the bus grant, one 240-bit direction register serves D0
+       and then D1, and the gain stage has no pipeline registers. The
+       estimate is now about 8,100 flip-flops in chains of about 680
+       (sections 6.1, 6.2, 6.3 and 9).
+     - The flip-flop count of the first synthesis and the chain balance
+       check after stitching.
+   * - 10
+     - About 2,000 SRAM inputs need about 50 ps of hold at FF against a
+       clock-to-output of 35 ps. On a balanced tree that costs two or more
+       hold buffers for each input.
+     - Medium
+     - The SRAM clock pins may be clocked slightly early, because their
+       write paths have several hundred picoseconds to spare (section 7).
+     - Hold at FF in the sign-off run, and the hold buffer count in its run
+       record.
+
+The review found no fault in the following: the 31-operation schedule for
+each column move, the fit of every operation into one vectoring and six
+rotation datapaths, the Q3.14 range with its largest value of 4.66, the word
+widths, the pin count on each edge, dispatch reads against input writes, bank
+writes against output reads, and the 64-slot output credit. It also found
+sound the timing of the unit clock gate enables, estimated by hand at about
+600 ps to spare, and the micro-rotation loop, estimated at about 700 ps at SS
+with OCV and uncertainty and without SLVT cells. The SRAM paths, the port
+budgets, routing over the macros on M6 and the static drop with the supply
+pins on M9 were sound as well, and the idle ratio was estimated near 7% at
+TT. The measured figures are given in the run records.
+
+2 Second reading
+================
+
+A second reading of the plan followed the register port crossing and both
+streams through each reset cycle by cycle, and checked that every bit of the
+output words was defined. Its findings are listed in the table below, in the
+same form as those of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 11
+     - A compute reset could clear the compute-side acknowledge before the
+       control side had sampled it. The access was then performed a second
+       time after the reset, so a read returned 0 instead of the value held
+       before the reset, and a DISPATCH_EN write was applied again after the
+       reset had cleared it. Which outcome occurred depended on the phase
+       between the two clocks.
+     - High
+     - The compute-side acknowledge level has no reset. It falls only when
+       the synchronized request is low, and the logic that drives it keeps
+       running during a compute reset (section 8.2).
+     - ``+test=reset_transfer``, which asserts rst_n in each ctl_clk cycle
+       of a read and of a write transfer.
+   * - 12
+     - The plan left open the row pairs of the Givens operations of R0, the
+       bit position of each R value within its beat, and the content of the
+       unused word of D1. A detector could therefore replay direction words
+       on the wrong rows.
+     - High
+     - The operation table lists all 31 operations with their rows and the
+       position of each direction word. The R word layout places every
+       value, and word 15 of D1 is zero (sections 5.2 and 5.3).
+     - ``+test=directed``, whose cases are compared bit for bit with the
+       reference model.
+   * - 13
+     - After a compute reset in the middle of a subcarrier, the beat count
+       of the block could stay out of step with that of the estimator or the
+       detector, so later subcarriers would be assembled from the wrong
+       beats.
+     - High
+     - Both streams restart at beat 0 after rst_n, and the estimator and the
+       detector must discard any partial subcarrier during that reset
+       (interface, section 5).
+     - ``+test=reset_compute``, with rst_n in mid-traffic.
+   * - 14
+     - A reg_req held high through ctl_rst_n either left the port hung or
+       was acknowledged in a way that the plan did not allow.
+     - Medium
+     - A reg_req that is still high when ctl_rst_n ends is a new access,
+       performed and acknowledged normally. The attempt before the reset
+       may already have taken effect (interface, section 7).
+     - ``+test=reset_control``, which pulses ctl_rst_n while reg_req is held
+       high.
