@@ -5,7 +5,7 @@
 module katabatic_qrd
   import qrd_pkg::*;
 #(
-  parameter int NUM_UNITS = 6
+  parameter int NUM_UNITS = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

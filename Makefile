@@ -1,0 +1,89 @@
+# ============================================================================
+# Makefile  Build and sign-off of the Katabatic-QRD block
+# ============================================================================
+# The commands of each tool and their recipes are in tools/tools.mk, and the
+# layout stages in flow/stages.mk.
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+# ============================================================================
+# Design
+# ============================================================================
+TOP       := katabatic_qrd
+THREADS   ?= 4
+BUILD     := build
+
+RTL_PACKAGE      := rtl/qrd_pkg.sv
+RTL_FILES        := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
+SYNTH_SDC        := constraints/func.sdc
+
+# The unit count defaults to the top's own parameter, so that every build and
+# check of the RTL agrees with it.
+NUM_UNITS ?= $(shell sed -n 's/^ *parameter int NUM_UNITS *= *\([0-9]*\).*/\1/p' rtl/$(TOP).sv)
+
+# ============================================================================
+# Kit
+# ============================================================================
+FLOW_HOME   ?= /opt/orfs/flow
+ASAP7_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VT_FLAVOURS := LVT RVT SLVT
+
+corner_libs = $(foreach vt,$(VT_FLAVOURS), \
+    $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# The SRAM views are typical only and serve every corner. They come last,
+# because the first Liberty file read sets the units.
+SRAM_LIBS := $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram7_64x256.lib
+SLOW_LIBS := $(strip $(call corner_libs,SS) $(SRAM_LIBS))
+FAST_LIBS := $(strip $(call corner_libs,FF) $(SRAM_LIBS))
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# $(call content_stamp,STAMP,FILES,WORDS) rewrites STAMP only when the content
+# of FILES or the WORDS change, and gives its name. A stage that depends on
+# its stamp is rebuilt on content, never on dates alone.
+content_stamp = $(strip $(shell mkdir -p $(dir $(1)) && \
+    { sha256sum $(2) 2>&1; echo '$(strip $(3))'; } | sha256sum > $(1).new && \
+    if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi && \
+    echo $(1)))
+
+# ============================================================================
+# Stages
+# ============================================================================
+SYNTH_DIR     ?= $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+LEC_DIR       ?= $(BUILD)/lec
+
+.PHONY: all synth lec early signoff clean
+all: synth
+
+include flow/stages.mk
+
+# The last netlist of the flow is proved against the RTL: the layout stages
+# set it to their placed netlist, else it is the synthesized one.
+LEC_NETLIST    ?= $(SYNTH_NETLIST)
+EARLY_DESIGN   ?= $(SYNTH_NETLIST)
+SIGNOFF_INPUTS ?= $(SYNTH_NETLIST)
+
+include tools/tools.mk
+
+synth: $(SYNTH_NETLIST)
+
+lec: $(LEC_DIR)/equivalent
+
+early: $(EARLY_DESIGN)
+	signoff run signoff/$(TOP).toml --early $(EARLY_DESIGN)
+
+signoff: $(SIGNOFF_INPUTS)
+	signoff run signoff/$(TOP).toml
+
+clean::
+	rm -rf $(BUILD)/synth $(BUILD)/synth_* $(BUILD)/lec
