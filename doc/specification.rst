@@ -63,8 +63,8 @@ Result words on the bus (R0 to R3, D0, D1)    6 or more
 Total for one subcarrier in one unit          about 507
 ============================================  ==========
 
-With six units the block delivers one subcarrier every 507 / 6 = 85 cycles,
-and with five every 101. The port-to-port latency adds input capture,
+With five units the block delivers one subcarrier every 507 / 5 = 101 cycles
+at best, and the workload run measures 102.8. The port-to-port latency adds input capture,
 dispatch, bank writes, in-order reads and the output register, about 520
 cycles in all.
 
@@ -349,10 +349,12 @@ after its last result word is granted.
 
 ``NUM_UNITS`` may be 5 to 8. It is set after the first synthesis to the value
 nearest 50,000 cells among those whose simulated ``cycles_per_subcarrier``
-meets 107. The estimate is about 1,090 flip-flops and 7,200 cells a unit and
-1,600 flip-flops and 8,000 cells elsewhere, so six units give about 8,100
-flip-flops, 51,000 cells and 7,500 um2 of cell area. The run records give the
-measured counts.
+meets 107. The plan estimated 7,200 cells a unit and 8,000 elsewhere. The
+first synthesis measured about 10,400 cells and 1,117 flip-flops a unit and
+3,600 cells and 1,234 flip-flops elsewhere, so five units give 55,769 cells
+and 6,819 flip-flops with an interval of 102.8 cycles, and six units give
+66,102 cells. ``NUM_UNITS`` is therefore 5. The run record of the first
+synthesis gives the figures of every count.
 
 7 Memories
 ==========

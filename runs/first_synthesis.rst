@@ -94,17 +94,28 @@ stitched, were not judged.
 
 By the sizing rule of *Katabatic-QRD multi-permutation QR block*, section 6.3,
 the unit count is the one nearest 50,000 cells among those whose simulated
-interval meets 107 cycles. Five units (55,769 cells) are nearest, and are
-chosen if the workload run shows ``cycles_per_subcarrier`` of 107 or less at
-five units. Otherwise six units (66,102 cells) follow. The top's default is
-now five units, and the build takes its default from the top. The planned
-size of about 51,000 cells for six units is low by about 30%, and needs
-correcting in the specification.
+interval meets 107 cycles. The workload run of the testbench
+(``signoff run signoff/katabatic_qrd.toml --only bench``, on copies of commit
+bbe51ed with the top's default changed) gave the intervals of the table below.
+The latency of a lone subcarrier does not depend on the unit count.
+
+=====  ======  ========================  ==============
+Units  Cells   cycles_per_subcarrier     latency_cycles
+=====  ======  ========================  ==============
+5      55,769  102.8                     528
+6      66,102  86.1                      528
+7      76,975  74.4                      528
+8      87,072  64.2                      528
+=====  ======  ========================  ==============
+
+Every count meets 107 cycles, and five units (55,769 cells) are nearest
+50,000, so NUM_UNITS is 5. Five units leave 4% of margin on the interval. The
+planned size of about 51,000 cells for six units was low by about 30%, and the
+specification now gives the measured figures.
 
 6 Not checked
 =============
 
 Synthesis slack rests on an estimate with ideal clocks and no placement. The
 SRAM timing views are typical only, so paths through the macros are estimates.
-Throughput at each unit count was not measured in this run. Hold is not timed
-by synthesis.
+Hold is not timed by synthesis.

@@ -1,0 +1,33 @@
+# ============================================================================
+# image.tcl  Picture of a layout stage for the documents
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set stage       [setting_from_env IMAGE_STAGE placed]
+set image_file  [file normalize [setting_from_env IMAGE_FILE $root_dir/doc/images/layout.png]]
+set image_width 480
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $pnr_dir/$stage.def
+
+# Macros, pins and the placement density; at this size single cells take
+# under a pixel and are not drawn, and the grid would hide the rest.
+set display {}
+foreach {control value} {
+    Nets/Power                     false
+    Nets/Ground                    false
+    Instances/Physical/*           false
+    Tracks/*                       false
+    Misc/Regions                   false
+    "Heat Maps/Placement Density"  true
+} {
+    lappend display -display_option [list $control $value]
+}
+
+file mkdir [file dirname $image_file]
+save_image -width $image_width {*}$display $image_file
+puts "wrote $image_file"

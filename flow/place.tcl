@@ -1,0 +1,283 @@
+# ============================================================================
+# place.tcl  Timing-driven placement, repair and placed reports
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_stage scan_stitch
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# A constraint that matches nothing, or a timing end that none reaches,
+# stops the flow.
+utl::redirectStringBegin
+read_sdc $func_sdc
+set sdc_messages [utl::redirectStringEnd]
+puts -nonewline $sdc_messages
+set unmatched [lsearch -all -inline -regexp [split $sdc_messages \n] {not found|does nothing}]
+if {[llength $unmatched]} {
+    error "[llength $unmatched] constraints match nothing, first: [lindex $unmatched 0]"
+}
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -loops
+set setup_messages [utl::redirectStringEnd]
+puts -nonewline $setup_messages
+if {[regexp -nocase {warning|error} $setup_messages]} {
+    error "the constraints leave timing ends open or clocks missing"
+}
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The first placement, which ordered the chains, is the start.
+global_placement -timing_driven -skip_initial_place -density $place_density
+
+# ----------------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------------
+# scan_en is under case analysis in this mode, but it reaches every scan
+# flop and needs its buffer tree.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+# Setup repair rebuffers long nets, so design rules are repaired once more
+# behind it.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+# Repair buffers and free cells join no group, and legalization would push
+# those inside a unit's guide out of it, up to 100 um away. Each joins the
+# group of the guide that it lies in.
+proc legalize_in_guides {} {
+    set block [ord::get_db_block]
+    set guide_boxes {}
+    foreach group [$block getGroups] {
+        foreach box [[$group getRegion] getBoundaries] {
+            lappend guide_boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set x [[$inst getBBox] xCenter]
+        set y [[$inst getBBox] yCenter]
+        foreach guide $guide_boxes {
+            lassign $guide group x1 y1 x2 y2
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "Cells joined to the guide they lie in: $joined"
+    detailed_placement
+}
+
+legalize_in_guides
+
+# Drivers that repair put between IB1 and IB2, where no row is, land far
+# from their loads, so their nets are repaired once more where they stand.
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+legalize_in_guides
+optimize_mirroring
+check_placement
+global_connect
+
+# Macros fixed, inside the die and apart
+set die [$block getDieArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} ||
+        [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        error "macro [$inst getName] is not fixed inside the die"
+    }
+    foreach other $macro_boxes {
+        if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] &&
+            [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+            error "macro [$inst getName] overlaps another"
+        }
+    }
+    lappend macro_boxes $box
+}
+
+# Every supply pin of every cell and macro on its net
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $floating]} {
+    error "[llength $floating] supply pins unconnected, first [lindex $floating 0]"
+}
+
+write_stage placed
+write_verilog $pnr_dir/placed.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+set report_dir $pnr_dir/reports
+file mkdir $report_dir
+
+# Summary: slack, TNS, area and Vt mix
+set summary [open $report_dir/placed_summary.rpt w]
+set cell_count 0
+set cell_area  0.0
+set vt_count   {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr cell_count
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt
+    dict incr vt_count $vt
+}
+puts $summary [format "worst setup slack   %8.1f ps" [sta::worst_slack -max]]
+puts $summary [format "total negative      %8.1f ps" [sta::total_negative_slack -max]]
+puts $summary [format "failing endpoints   %8d" [sta::endpoint_violation_count max]]
+puts $summary [format "placed cells        %8d" $cell_count]
+puts $summary [format "cell area           %8.1f um2" $cell_area]
+dict for {vt count} $vt_count {
+    puts $summary [format "%-5s cells          %8d  %5.1f %%" $vt $count [expr {100.0 * $count / $cell_count}]]
+}
+close $summary
+
+report_checks -path_delay max -group_path_count $report_path_count -fields {slew cap fanout} \
+    -format full_clock_expanded > $report_dir/placed_paths.rpt
+report_checks -path_delay max -group_path_count $report_path_count -format end \
+    > $report_dir/placed_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $report_dir/placed_drv.rpt
+
+# Micro-rotation loop: every path that starts and ends at the datapath
+# registers of one unit, worst path per endpoint
+set loop_file [open $report_dir/placed_loop_paths.tsv w]
+puts $loop_file "unit\tslack_ps\tstartpoint\tendpoint"
+set loop_summary {}
+set loop_units [lsort -dictionary [lmap group [$block getGroups] {
+                    string range [$group getName] [string length guide_] end}]]
+if {![llength $loop_units]} {
+    error "no unit guides, so no unit to report loop paths for"
+}
+foreach unit $loop_units {
+    set registers {}
+    set data_pins {}
+    foreach pattern $loop_registers {
+        foreach cell [get_cells -quiet $unit.$pattern] {
+            if {![get_property $cell is_sequential]} {
+                continue
+            }
+            lappend registers $cell
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[get_property $pin lib_pin_name] eq "D"} {
+                    lappend data_pins $pin
+                }
+            }
+        }
+    }
+    if {![llength $registers] || [llength $data_pins] != [llength $registers]} {
+        error "found [llength $registers] datapath registers and [llength $data_pins] data pins under $unit"
+    }
+    set paths [find_timing_paths -path_delay max -from $registers -to $data_pins \
+                   -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    set worst ""
+    set failing 0
+    foreach path $paths {
+        set slack [sta::time_sta_ui [$path slack]]
+        puts $loop_file [format "%s\t%.1f\t%s\t%s" $unit $slack \
+                             [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+        if {$slack < 0} {
+            incr failing
+        }
+    }
+    lappend loop_summary [format "%-24s %5d registers %5d endpoints  worst %7.1f ps  %5d failing" \
+                              $unit [llength $registers] [llength $paths] $worst $failing]
+}
+close $loop_file
+set loop_report [open $report_dir/placed_loop_summary.rpt w]
+puts $loop_report [join $loop_summary \n]
+close $loop_report
+
+# Density map in 10 um bins: cell area over the row area in each bin
+set bin [dbu $density_bin]
+set die [$block getDieArea]
+set columns [expr {int(ceil(double([$die dx]) / $bin))}]
+set rows    [expr {int(ceil(double([$die dy]) / $bin))}]
+array set used {}
+array set room {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    for {set x [$box xMin]} {$x < [$box xMax]} {incr x [[$row getSite] getWidth]} {
+        set key "[expr {$x / $bin}],[expr {[$box yMin] / $bin}]"
+        set room($key) [expr {[info exists room($key)] ? $room($key) + 1 : 1}]
+    }
+}
+set site_area [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) * \
+                     [[[lindex [$block getRows] 0] getSite] getHeight]}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {[$box xCenter] / $bin}],[expr {[$box yCenter] / $bin}]"
+    set used($key) [expr {([info exists used($key)] ? $used($key) : 0) + double([$box dx]) * [$box dy]}]
+}
+set density [open $report_dir/placed_density.rpt w]
+puts $density "Cell area over row area in percent, [format %.0f $density_bin] um bins, north at the top"
+for {set y [expr {$rows - 1}]} {$y >= 0} {incr y -1} {
+    set line [format "%6.0f |" [expr {$y * $density_bin}]]
+    for {set x 0} {$x < $columns} {incr x} {
+        set key "$x,$y"
+        if {![info exists room($key)]} {
+            append line "   ."
+        } else {
+            set share [expr {100.0 * ([info exists used($key)] ? $used($key) : 0) / ($room($key) * $site_area)}]
+            append line [format " %3.0f" [expr {min(999, $share)}]]
+        }
+    }
+    puts $density $line
+}
+close $density
+
+# Congestion from a trial global route, not kept in the database
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -allow_congestion -congestion_report_file $report_dir/placed_congestion.rpt
+
+foreach report {placed_summary.rpt placed_loop_summary.rpt} {
+    puts "---- $report"
+    puts [string trimright [read [open $report_dir/$report]]]
+}
+report_checks -path_delay max -group_path_count 5 -format end

@@ -1,0 +1,75 @@
+# ============================================================================
+# stages.mk  Layout stages of katabatic_qrd from floorplan to placement
+# ============================================================================
+# Each stage reads the database of the one before. A stage is rebuilt when
+# that database is rebuilt or the content of its own script, the settings
+# or its constraints changes.
+
+PNR_DIR      ?= $(BUILD)/pnr
+PNR_NETLIST  ?= $(SYNTH_NETLIST)
+OPENROAD     ?= openroad
+PYTHON       ?= python3
+LAYOUT_IMAGE := doc/images/layout.png
+
+LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) NETLIST=$(PNR_NETLIST) PNR_DIR=$(PNR_DIR) \
+    PNR_THREADS=$(THREADS) FUNC_SDC=$(SYNTH_SDC)
+
+run_stage = mkdir -p $(PNR_DIR) && $(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/$(2).log 2>&1 \
+    || { tail -40 $(PNR_DIR)/$(2).log; exit 1; }
+
+# The thread count is left out of the stamps: any make call recomputes them,
+# and one with another count would otherwise rebuild every stage.
+stage_stamp = $(call content_stamp,$(PNR_DIR)/$(1).sha256,flow/$(1).tcl flow/settings.tcl $(2))
+
+# ============================================================================
+# Stages
+# ============================================================================
+$(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) $(call stage_stamp,floorplan)
+	$(call run_stage,floorplan,floorplan)
+
+$(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb $(call stage_stamp,pdn)
+	$(call run_stage,pdn,pdn)
+
+$(PNR_DIR)/scan_swap.odb: $(PNR_DIR)/pdn.odb $(call stage_stamp,scan_swap)
+	$(call run_stage,scan_swap,scan_swap)
+
+$(PNR_DIR)/guides.odb: $(PNR_DIR)/scan_swap.odb $(call stage_stamp,guides)
+	$(call run_stage,guides,guides)
+
+$(PNR_DIR)/scan_stitch.odb: $(PNR_DIR)/guides.odb $(call stage_stamp,scan_stitch)
+	$(call run_stage,scan_stitch,scan_stitch)
+
+$(PNR_DIR)/placed.odb: $(PNR_DIR)/scan_stitch.odb $(call stage_stamp,place,$(CONSTRAINT_FILES))
+	$(call run_stage,place,placed)
+
+$(PNR_DIR)/placed.v $(PNR_DIR)/placed.def: $(PNR_DIR)/placed.odb ;
+
+# ============================================================================
+# Picture and floorplan check
+# ============================================================================
+$(LAYOUT_IMAGE): $(PNR_DIR)/placed.def flow/image.tcl
+	mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) IMAGE_FILE=$@ \
+	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl \
+	    > $(PNR_DIR)/image.log 2>&1 || { tail -20 $(PNR_DIR)/image.log; exit 1; }
+
+$(PNR_DIR)/floorplan_check.txt: $(PNR_DIR)/placed.def scripts/check_floorplan.py flow/settings.tcl
+	$(PYTHON) scripts/check_floorplan.py --pnr-dir $(PNR_DIR) --flow-home $(FLOW_HOME) > $@.new \
+	    || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# ============================================================================
+# Targets
+# ============================================================================
+.PHONY: floorplan place layout_image check_floorplan
+floorplan: $(PNR_DIR)/scan_swap.odb
+place: $(PNR_DIR)/placed.odb
+layout_image: $(LAYOUT_IMAGE)
+check_floorplan: $(PNR_DIR)/floorplan_check.txt
+
+LEC_NETLIST  := $(PNR_DIR)/placed.v
+EARLY_DESIGN := $(PNR_DIR)/placed.def
+
+clean::
+	rm -rf $(PNR_DIR)
