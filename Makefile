@@ -62,7 +62,7 @@ SYNTH_DIR     ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 LEC_DIR       ?= $(BUILD)/lec
 
-.PHONY: all synth lec early signoff clean
+.PHONY: all synth lec early signoff clean check-tools
 all: synth
 
 include flow/stages.mk
@@ -79,11 +79,30 @@ synth: $(SYNTH_NETLIST)
 
 lec: $(LEC_DIR)/equivalent
 
+# Each partial sign-off run gets its own folder, since a run empties it.
+SIGNOFF_DIR := $(BUILD)/signoff
+
 early: $(EARLY_DESIGN)
-	signoff run signoff/$(TOP).toml --early $(EARLY_DESIGN)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(EARLY_DESIGN) --out $(SIGNOFF_DIR)/early
 
 signoff: $(SIGNOFF_INPUTS)
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# Function checks on the sources, the flow through placement, the proof of
+# the placed netlist against the RTL, the early sign-off of the placed
+# design and the floorplan check.
+CI_FUNCTION_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-layout
+ci: ci-function ci-layout
+
+ci-function:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
+
+ci-layout: place lec early check_floorplan
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/synth_* $(BUILD)/lec
