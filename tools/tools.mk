@@ -59,3 +59,13 @@ $(LEC_DIR)/equivalent: $(LEC_NETLIST) $(SYNTH_NETLIST) $(LEC_STAMP)
 	    echo "wall time $$(( $$(date +%s) - start )) s, exit $$status" >> lec.out && \
 	    grep -h "Verdict" lec.out; tail -1 lec.out; exit $$status
 	grep -h "Verdict" $(LEC_DIR)/lec.out > $@
+
+# ============================================================================
+# Tool check
+# ============================================================================
+# Every tool of this file must answer before a build starts.
+check-tools:
+	@for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(LEC)); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	    echo "found $$tool: $$($$tool --version 2>&1 | head -1)"; \
+	done
