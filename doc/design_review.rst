@@ -83,9 +83,9 @@ The findings of the plan review are listed in the table below.
        completes with the data read before it, and one not yet performed
        waits until the reset ends. The minimum length of rst_n is derived
        from the round trip (sections 8.2 and 8.3).
-     - ``+test=reset_transfer``, which asserts rst_n in each ctl_clk cycle
-       of a read and of a write transfer. ``+test=reset_compute`` and
-       ``+test=reset_control`` start an access in the first cycle after each
+     - ``+test=reset_during_access``, which asserts rst_n in each ctl_clk cycle
+       of a read and of a write transfer. ``+test=reset_traffic`` and
+       ``+test=control_reset_request`` start an access in the first cycle after each
        reset ends, and ``+test=reset_minimum`` applies both resets at their
        minimum lengths.
    * - 5
@@ -99,7 +99,7 @@ The findings of the plan review are listed in the table below.
        sequencer, which runs on the ungated clock, and the unit data
        registers have no reset (sections 6.2 and 8.3).
      - The four-state simulation after reset, in which no control output may
-       be unknown. ``+test=reset_compute``, with rst_n in mid-traffic. The
+       be unknown. ``+test=reset_traffic``, with rst_n in mid-traffic. The
        cell count of the first synthesis.
    * - 6
      - scan_out was given to ctl_clk although every chain ends in clk
@@ -198,7 +198,7 @@ same form as those of section 1.
      - The compute-side acknowledge level has no reset. It falls only when
        the synchronized request is low, and the logic that drives it keeps
        running during a compute reset (section 8.2).
-     - ``+test=reset_transfer``, which asserts rst_n in each ctl_clk cycle
+     - ``+test=reset_during_access``, which asserts rst_n in each ctl_clk cycle
        of a read and of a write transfer.
    * - 12
      - The plan left open the row pairs of the Givens operations of R0, the
@@ -220,7 +220,7 @@ same form as those of section 1.
      - Both streams restart at beat 0 after rst_n, and the estimator and the
        detector must discard any partial subcarrier during that reset
        (interface, section 5).
-     - ``+test=reset_compute``, with rst_n in mid-traffic.
+     - ``+test=reset_traffic``, with rst_n in mid-traffic.
    * - 14
      - A reg_req held high through ctl_rst_n either left the port hung or
        was acknowledged in a way that the plan did not allow.
@@ -228,5 +228,33 @@ same form as those of section 1.
      - A reg_req that is still high when ctl_rst_n ends is a new access,
        performed and acknowledged normally. The attempt before the reset
        may already have taken effect (interface, section 7).
-     - ``+test=reset_control``, which pulses ctl_rst_n while reg_req is held
+     - ``+test=control_reset_request``, which pulses ctl_rst_n while reg_req is held
        high.
+
+3 Floorplan change at first placement
+=====================================
+
+The first placement changed the floorplan of the plan in one point, which is
+given in the table below with the case that called for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 15
+     - With the unit region guides reaching the inner banks, placement
+       packed the result bus and bank logic into the 12 um bank channel,
+       and the trial global route after placement ran at up to 306% of
+       capacity there, with 6,656 gcell edges short.
+     - Medium
+     - A strip of about 10 um of the unit array beside the inner banks is
+       kept free of unit guides, for the result bus and bank logic. The
+       guides are sized to fill the rest. The 12 um bank channel of the
+       plan stays (section 10).
+     - The trial global route of the placement run, with 849 overflow and
+       free tracks on every edge, and the floorplan check in CI.

@@ -1,0 +1,25 @@
+.. ============================================================================
+.. README.rst  Table of layout and sign-off runs
+.. ============================================================================
+
+=========
+Run table
+=========
+
+Every run that decided something is listed in the table below, with its
+record. Slack is at the SS corner with 5% derates and the clock uncertainty,
+in ps. Overflow is that of the trial global route after placement. Area is
+the standard-cell area without the SRAMs. A dash marks a figure that the
+stage does not give.
+
+==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
+No  Run                    Commit       Stage      WNS     TNS     Hold   Overflow  DRC  Area (um2)   Record
+==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
+1   synthesis, 5-8 units   bbe51ed      synthesis  +5      0       -      -         -    7,684 (5)    first_synthesis.rst
+2   placement, 6 units     bbe51ed      placement  -316    -25906  -      -         -    -            first_placement.rst
+3   placement, 6 units     bbe51ed      placement  +40.9   0       -      -         -    -            first_placement.rst
+4   placement, 5 units     b9be69d      placement  +18.8   0       -      849       -    10,331       first_placement.rst
+==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
+
+Hold is not timed before the clock tree, and no run has reached detailed
+routing yet, so the DRC column is empty.

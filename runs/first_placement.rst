@@ -1,0 +1,93 @@
+.. ============================================================================
+.. first_placement.rst  First placements of the full-size netlist
+.. ============================================================================
+
+=================
+First placement
+=================
+
+1 Run
+=====
+
+The flow of ``make place`` took the synthesized netlist through the floorplan,
+the power grid, the scan swap, the unit region guides, a first placement, the
+stitching of 12 chains by location, timing-driven placement, repair and
+detailed placement. Timing is at SS with the 5% derates, the 10% SRAM derate,
+the clock uncertainty and ideal clocks. The first runs used the six-unit
+netlist of commit bbe51ed, and the last one the five-unit netlist of commit
+b9be69d. A whole pass takes about 41 s of wall time at 8 threads and about
+5 minutes in CI at 4 threads, equivalence and early sign-off included.
+
+2 What was changed
+==================
+
+In the first run the repair buffers joined no region, so legalization moved
+them out of the unit guides, up to 96 um from their loads, and the unit
+datapaths missed the clock by up to 316 ps. The flow now adds each repair
+buffer to the guide it lies in. That met timing, but the guides then reached
+the inner banks and packed the result bus and bank logic into the 12 um bank
+channel, where the trial global route ran at up to 306% of capacity with
+6,656 gcell edges short. A strip of about 10 um beside the inner banks is now
+kept free of unit guides, and the guides are sized to fill the rest. A second
+repair after legalization then recovered the rest of the slack. Each unit's
+slice of the op sequencer is placed inside that unit's guide, because taking
+it out cost about 40 ps.
+
+The figures of each change, measured on the six-unit netlist, are given in
+the table below.
+
+=====================================================  ========  ========  =================================
+Change                                                 WNS (ps)  TNS (ps)  Congestion
+=====================================================  ========  ========  =================================
+Repair buffers outside the guides                      -316      -25906    not run
+Buffers join the guide they lie in                     -1.5      -1.5      up to 268%, 6,033 edges short
+Same, sequencer slices outside the unit guides         -41.4     -121.7    not run
+No guides                                              +44.5     0         routable
+10 um strip beside the banks, guides fill the rest     +30.6     0         routable
+Same, with a second repair after legalization          +40.9     0         routable
+=====================================================  ========  ========  =================================
+
+3 Result at five units
+======================
+
+The five-unit netlist placed with the settings of the last row. Its figures
+are given in the table below.
+
+=================================  =========================================
+Figure                             Value
+=================================  =========================================
+Outline                            155.412 x 202.230 um (1.301)
+Utilization, scan-inserted         52.83% of the area left by the SRAMs
+                                   and their halos (target 53%)
+Placed cells                       61,554, 10,331 um2
+SLVT share                         9.9% of cells (cap 28%)
+Worst setup slack                  +18.8 ps, TNS 0
+Micro-rotation loop paths          1,260, worst +45.0 ps, none failing
+Trial global route                 849 overflow, 858 edges over the
+                                   adjusted capacity, all with free tracks
+Chains                             12 of 568 or 569 flops
+=================================  =========================================
+
+The worst path runs from unit 0's sequencer control word through the operand
+select and the pre-rotation negation into the vectoring register
+``u_vector.x[16]``. It is logic rather than wire. The next 19 endpoints are
+unit working and datapath registers at +34 to +49 ps. The worst loop path of
+each unit lies between +45.0 and +66.8 ps, from a rotation register through
+the shifter and the adder back into its partner. Lines of the loop report::
+
+    gen_unit[0].u_unit   252 registers   252 endpoints  worst    52.1 ps      0 failing
+    gen_unit[3].u_unit   252 registers   252 endpoints  worst    45.0 ps      0 failing
+    gen_unit[4].u_unit   252 registers   252 endpoints  worst    66.8 ps      0 failing
+
+The largest congestion (440 of the overflow) is on M6 over the banks. The
+output reader's registers sit in the bank channel rather than in the
+north-east region of the plan, and still meet timing.
+
+4 Not checked
+=============
+
+The clock is ideal, so hold, clock skew and the clock gate enables are not
+timed. Shift mode is timed only by the early sign-off run, which judges
+constraints and not slack. Nothing has been routed in detail, and the static
+drop is not analysed. SRAM paths rest on typical-only views and are
+estimates.
