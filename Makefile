@@ -94,7 +94,7 @@ signoff: $(SIGNOFF_INPUTS)
 # Function checks on the sources, the flow through placement, the proof of
 # the placed netlist against the RTL, the early sign-off of the placed
 # design and the floorplan check.
-CI_FUNCTION_CHECKS := lock,design,bench,mutants
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout
 ci: ci-function ci-layout

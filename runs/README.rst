@@ -23,3 +23,7 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 
 Hold is not timed before the clock tree, and no run has reached detailed
 routing yet, so the DRC column is empty.
+
+The function checks of the testbench are recorded in first_function.rst
+(commit 40f39c8: coverage 99.4% of lines and 98.8% of branches, mutants 27 of
+30 and 19 of 20 caught).

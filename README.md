@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on the sources, the
+It runs `signoff run --only lock,design,bench,coverage,mutants` on the sources, the
 flow through placement, the proof of the placed netlist against the RTL, the
 early sign-off of the placed design and the floorplan and scan check. Other
 targets are `make synth`, `make place`, `make lec`, `make early` and
