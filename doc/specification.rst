@@ -523,6 +523,41 @@ North-east          output FIFO and output register, detector pins on the
                     east edge
 ==================  =========================================================
 
+The outline is derived in the table below from the five-unit netlist of the
+first placement run. It is fixed at RTL freeze.
+
+=================================================  ==============
+Step                                               Value
+=================================================  ==============
+Scan-inserted cell area (flops at their scan twin  8,181.6 um2
+and one lockup latch)
+Cell area at 53% utilization                       15,436.9 um2
+Nine SRAMs                                         13,550.0 um2
+Their 2 um halos, inside the die only              2,395.3 um2
+Die area                                           31,382.2 um2
+Width, sqrt(area / 1.3), on the site grid          155.412 um
+Height, 1.3 times the width, on the row grid       202.230 um
+=================================================  ==============
+
+The macro placement is given in the table below. The bank channel is
+12.02 um wide and the channel between IB1 and IB2 6.02 um. A strip of about
+10 um of the unit array beside the inner banks carries no unit guide and
+holds the result bus and bank logic.
+
+========  ===========  =================  =================
+Macro     Orientation  x (um)             y (um)
+========  ===========  =================  =================
+IB0       MY           0.008 - 16.728     0.288 - 84.288
+IB1       MY           0.008 - 16.728     117.936 - 201.936
+IB2       R0           22.752 - 39.472    117.936 - 201.936
+DB1       MY           76.886 - 110.136   0.288 - 47.088
+RB0       R0           122.160 - 155.410  0.288 - 47.088
+RB3       MY           76.886 - 110.136   51.120 - 97.920
+RB1       R0           122.160 - 155.410  51.120 - 97.920
+DB0       MY           76.886 - 110.136   101.952 - 148.752
+RB2       R0           122.160 - 155.410  101.952 - 148.752
+========  ===========  =================  =================
+
 Each Givens unit is kept together by a region guide sized from its
 synthesized area, so that no unit depends on a slot beside the back of an
 inner bank.
