@@ -74,6 +74,7 @@ EARLY_DESIGN   ?= $(SYNTH_NETLIST)
 SIGNOFF_INPUTS ?= $(SYNTH_NETLIST)
 
 include tools/tools.mk
+include tools/checks.mk flow/checks.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -102,7 +103,7 @@ ci: ci-function ci-layout
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
 
-ci-layout: place lec early check_floorplan
+ci-layout: place lec early check_floorplan check_scan check_reset
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/synth_* $(BUILD)/lec

@@ -102,7 +102,7 @@ module reset_unknown_tb;
   task automatic fail(string message);
     errors++;
     if (errors <= 20)
-      $display("[%0t] FAIL %s", $realtime, message);
+      $display("[%0.1f ns] FAIL %s", $realtime, message);
   endtask
 
   initial begin : sequence_run

@@ -15,9 +15,28 @@ module scan_shift_tb;
   // Clocks
   // ==========================================================================
   // Both clocks take the same tester edge, as in the shift mode constraints.
-  real  period_ns = 10.0;
-  logic clk       = 1'b0;
-  logic ctl_clk   = 1'b0;
+  // clk_delay_ns and ctl_delay_ns skew them against each other, within the
+  // half period that the lockup latch covers.
+  real  period_ns    = 10.0;
+  real  clk_delay    = 0.0;
+  real  ctl_delay    = 0.0;
+  logic tester_clock = 1'b0;
+  logic clk          = 1'b0;
+  logic ctl_clk      = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("clk_delay_ns=%f", clk_delay))
+      clk_delay = 0.0;
+    if (!$value$plusargs("ctl_delay_ns=%f", ctl_delay))
+      ctl_delay = 0.0;
+    if (clk_delay < 0.0 || ctl_delay < 0.0 || clk_delay >= period_ns / 2.0 || ctl_delay >= period_ns / 2.0)
+      $fatal(1, "clock delays must lie in [0, %0.1f) ns", period_ns / 2.0);
+  end
+
+  always @(tester_clock) begin
+    clk     <= #(clk_delay) tester_clock;
+    ctl_clk <= #(ctl_delay) tester_clock;
+  end
 
   // ==========================================================================
   // Device under test
@@ -88,8 +107,9 @@ module scan_shift_tb;
   // ==========================================================================
   // Shift
   // ==========================================================================
-  // scan_in changes and scan_out is sampled at the falling edge, so sample k
-  // follows rising edge k. A chain of L flops shows bit k - L + 1 there.
+  // scan_in changes and scan_out is sampled at the falling tester edge, so
+  // sample k follows rising edge k. A chain of L flops shows bit k - L + 1
+  // there.
   logic sample [CHAINS][CYCLES];
 
   initial begin
@@ -98,11 +118,9 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++)
         scan_in[chain] = pattern[chain][k];
       #(period_ns / 2.0);
-      clk     = 1'b1;
-      ctl_clk = 1'b1;
+      tester_clock = 1'b1;
       #(period_ns / 2.0);
-      clk     = 1'b0;
-      ctl_clk = 1'b0;
+      tester_clock = 1'b0;
       for (int chain = 0; chain < CHAINS; chain++)
         sample[chain][k] = scan_out[chain];
     end

@@ -1,0 +1,202 @@
+# ============================================================================
+# checks.mk  Scan shift, reset and idle power checks on the netlists
+# ============================================================================
+# Needs the simulator runs of tools/checks.mk and the layout variables of
+# flow/stages.mk.
+
+CHECK_DIR         := $(BUILD)/checks
+FINAL_SIGNOFF_DIR ?= $(BUILD)/signoff/full
+PYTHON            ?= python3
+
+# The latest netlist: sign-off's final one, else the router's, else the placed.
+CHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_SIGNOFF_DIR)/layout/final.v $(PNR_DIR)/final.v) \
+                             $(PNR_DIR)/placed.v)
+
+# ============================================================================
+# Cell models
+# ============================================================================
+# The kit ships RVT models at TT only. Every flavour runs on them.
+KIT_MODEL_DIR   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS := $(addprefix $(KIT_MODEL_DIR)/, \
+    asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+    asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CELL_WRAPPERS   := $(CHECK_DIR)/cell_flavours.v
+CELL_MODELS     := $(KIT_CELL_MODELS) $(CELL_WRAPPERS)
+ACTIVITY_MODELS := $(CHECK_DIR)/cell_activity.v
+SRAM_MODELS     := tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
+
+$(CELL_WRAPPERS): scripts/cell_models.py $(KIT_CELL_MODELS)
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/cell_models.py --models $(KIT_CELL_MODELS) --output $@
+
+$(ACTIVITY_MODELS): scripts/cell_models.py $(KIT_CELL_MODELS)
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/cell_models.py --activity --models $(KIT_CELL_MODELS) --output $@
+
+# ============================================================================
+# Scan shift
+# ============================================================================
+# Each run shifts patterns through all 12 chains with both clocks at the
+# shift period, aligned or with one clock 3 ns late.
+SCAN_DIR     := $(CHECK_DIR)/scan
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+SCAN_CHAINS  ?= $(PNR_DIR)/scan_chains.tsv
+SCAN_RUNS    := aligned clk_late ctl_late
+
+scan_plusargs_aligned  :=
+scan_plusargs_clk_late := +clk_delay_ns=3
+scan_plusargs_ctl_late := +ctl_delay_ns=3
+
+SCAN_STAMP := $(call content_stamp,$(SCAN_DIR)/inputs.sha256, \
+    $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_shift_tb.sv scripts/scan_chains.py $(SRAM_MODELS), \
+    $(SCAN_NETLIST) $(SCAN_CHAINS))
+
+# Every run reads copies of its inputs, so that a layout stage that rewrites
+# them meanwhile cannot mix two netlists in one result.
+$(SCAN_DIR)/inputs: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_STAMP)
+	rm -rf $@ $@.new
+	mkdir -p $@.new
+	cp $(SCAN_NETLIST) $@.new/netlist.v
+	cp $(SCAN_CHAINS) $@.new/chains.tsv
+	echo "$(SCAN_NETLIST) $(SCAN_CHAINS)" > $@.new/source
+	mv $@.new $@
+
+$(SCAN_DIR)/%.txt: $(SCAN_DIR)/inputs $(CELL_MODELS)
+	$(call check_sim,scan_shift_tb,$(CELL_MODELS) $(SRAM_MODELS) $</netlist.v tb/scan_shift_tb.sv, \
+	    $(scan_plusargs_$*),$(SCAN_DIR)/$*.log)
+	$(PYTHON) scripts/scan_chains.py --netlist $</netlist.v --chain-list $</chains.tsv \
+	    --simulation $(SCAN_DIR)/$*.log > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(CHECK_DIR)/scan_shift.txt: $(addprefix $(SCAN_DIR)/,$(addsuffix .txt,$(SCAN_RUNS)))
+	{ echo "Copy of $$(cat $(SCAN_DIR)/inputs/source)"; echo; \
+	  for run in $(SCAN_RUNS); do echo "Run $$run"; cat $(SCAN_DIR)/$$run.txt; echo; done; } > $@
+	cat $(SCAN_DIR)/aligned.txt
+	grep -h "SCAN CHAINS" $^
+
+# ============================================================================
+# Reset from an unknown state
+# ============================================================================
+# Both resets at their minimum lengths, with the ctl_rst_n pulse starting
+# together with rst_n, 8 ns before, 8 ns after, or once rst_n has ended.
+RESET_DIR     := $(CHECK_DIR)/reset
+RESET_NETLIST ?= $(CHECK_NETLIST)
+RESET_RUNS    := together ctl_first ctl_later ctl_after
+
+reset_plusargs_together  := +ctl_offset_ns=0
+reset_plusargs_ctl_first := +ctl_offset_ns=-8
+reset_plusargs_ctl_later := +ctl_offset_ns=8
+reset_plusargs_ctl_after := +ctl_offset_ns=20
+
+reset_design_rtl     = $(RTL_FILES)
+reset_design_netlist = $(RESET_DIR)/inputs/netlist.v
+
+RESET_STAMP := $(call content_stamp,$(RESET_DIR)/inputs.sha256, \
+    $(RESET_NETLIST) $(RTL_FILES) tb/reset_unknown_tb.sv $(SRAM_MODELS), $(RESET_NETLIST))
+RESET_LOGS  := $(foreach design,rtl netlist,$(foreach run,$(RESET_RUNS),$(RESET_DIR)/$(design).$(run).log))
+
+$(RESET_DIR)/inputs: $(RESET_NETLIST) $(RESET_STAMP)
+	rm -rf $@ $@.new
+	mkdir -p $@.new
+	cp $(RESET_NETLIST) $@.new/netlist.v
+	mv $@.new $@
+
+$(RESET_DIR)/%.log: $(RESET_DIR)/inputs $(CELL_MODELS)
+	$(call check_sim,reset_unknown_tb, \
+	    $(CELL_MODELS) $(reset_design_$(basename $*)) $(SRAM_MODELS) tb/reset_unknown_tb.sv, \
+	    $(reset_plusargs_$(subst .,,$(suffix $*))),$@.run)
+	grep -q "^RESETX PASS" $@.run || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+
+$(CHECK_DIR)/reset_unknown.txt: $(RESET_LOGS)
+	{ echo "Netlist $(RESET_NETLIST)"; \
+	  for log in $^; do printf "%-28s %s\n" "$$(basename $$log .log)" "$$(grep -h '^RESETX' $$log | tr '\n' ' ')"; done; \
+	} > $@
+	cat $@
+
+# ============================================================================
+# Idle-to-full power ratio
+# ============================================================================
+# The netlist runs the bench's idle and workload runs twice: once whole, for
+# its verdict and the window figures, and once up to the end of the window
+# with its activity recorded from the start of the window. The power of each
+# window is then computed at TT with the routed parasitics, or with
+# estimates from placement until these exist.
+POWER_DIR     := $(CHECK_DIR)/power
+POWER_SPEF    ?= $(firstword $(wildcard $(FINAL_SIGNOFF_DIR)/parasitics/*typ*.spef \
+                                        $(FINAL_SIGNOFF_DIR)/parasitics/*tt*.spef \
+                                        $(FINAL_SIGNOFF_DIR)/parasitics/*.spef))
+POWER_NETLIST ?= $(if $(POWER_SPEF),$(FINAL_SIGNOFF_DIR)/layout/final.v,$(PNR_DIR)/placed.v)
+POWER_DESIGN  ?= $(if $(POWER_SPEF),$(POWER_NETLIST),$(POWER_NETLIST:.v=.def))
+POWER_CORNER  ?= TT
+POWER_LIMIT   := 15
+POWER_SCOPE   := katabatic_qrd_tb.dut
+BENCH_FILES   := $(SRAM_MODELS) tb/katabatic_qrd_tb.sv
+BENCH_DATA    := $(wildcard tests/cases/*.hex)
+
+window_idle     := idle_start_ns idle_end_ns
+window_workload := sustained_start_ns sustained_end_ns
+
+POWER_INPUT_STAMP := $(call content_stamp,$(POWER_DIR)/inputs.sha256, \
+    $(POWER_NETLIST) $(POWER_DESIGN) $(POWER_SPEF) $(BENCH_FILES) $(BENCH_DATA) tb/activity_window.sv, \
+    $(POWER_NETLIST) $(POWER_DESIGN) $(POWER_SPEF))
+POWER_STAMP       := $(call content_stamp,$(POWER_DIR)/analysis.sha256, \
+    scripts/window_power.tcl flow/settings.tcl $(CONSTRAINT_FILES), $(POWER_CORNER))
+
+$(POWER_DIR)/inputs: $(POWER_NETLIST) $(POWER_DESIGN) $(POWER_SPEF) $(POWER_INPUT_STAMP)
+	rm -rf $@ $@.new
+	mkdir -p $@.new
+	cp $(POWER_NETLIST) $@.new/netlist.v
+	cp $(POWER_DESIGN) $@.new/design$(suffix $(POWER_DESIGN))
+	$(if $(POWER_SPEF),cp $(POWER_SPEF) $@.new/parasitics.spef)
+	mv $@.new $@
+
+POWER_COPY_DESIGN = $(POWER_DIR)/inputs/design$(suffix $(POWER_DESIGN))
+POWER_COPY_SPEF   = $(if $(POWER_SPEF),$(POWER_DIR)/inputs/parasitics.spef)
+
+$(POWER_DIR)/%.full.log: $(POWER_DIR)/inputs $(CELL_MODELS)
+	$(call check_sim,katabatic_qrd_tb,$(CELL_MODELS) $</netlist.v $(BENCH_FILES),+test=$*,$@.run)
+	grep -q "^BENCH PASS" $@.run || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+
+$(POWER_DIR)/%.saif: $(POWER_DIR)/%.full.log $(ACTIVITY_MODELS) tb/activity_window.sv scripts/power_ratio.py
+	window=$$($(PYTHON) scripts/power_ratio.py window $< $(window_$*)) && set -- $$window && \
+	$(call activity_sim,katabatic_qrd_tb activity_window, \
+	    $(ACTIVITY_MODELS) $(POWER_DIR)/inputs/netlist.v $(BENCH_FILES) tb/activity_window.sv, \
+	    +test=$* +window_end_ns=$$2,$(POWER_DIR)/$*.window.log,$@.run,$$1,$(POWER_SCOPE))
+	$(PYTHON) scripts/power_ratio.py check-window $(POWER_DIR)/$*.window.log $< $(window_$*)
+	mv $@.run $@
+
+$(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.saif $(POWER_STAMP)
+	$(LAYOUT_ENV) POWER_DESIGN=$(POWER_COPY_DESIGN) POWER_SPEF=$(POWER_COPY_SPEF) POWER_SAIF=$< \
+	    POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) POWER_REPORT=$@.run POWER_CORNER=$(POWER_CORNER) \
+	    $(PNR) scripts/window_power.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
+	    || { tail -30 $(POWER_DIR)/$*.power.log; exit 1; }
+	mv $@.run $@
+
+.SECONDARY: $(foreach run,idle workload,$(POWER_DIR)/$(run).full.log $(POWER_DIR)/$(run).saif)
+
+# The ratio and its figures go to power_ratio.txt whatever the verdict, so
+# that a miss keeps its figure.
+$(POWER_DIR)/verdict: $(POWER_DIR)/idle.power.rpt $(POWER_DIR)/workload.power.rpt scripts/power_ratio.py
+	$(PYTHON) scripts/power_ratio.py ratio --limit $(POWER_LIMIT) \
+	    --netlist $(POWER_DIR)/inputs/netlist.v --source "$(POWER_NETLIST) $(POWER_DESIGN) $(POWER_SPEF)" \
+	    --idle $(POWER_DIR)/idle.power.rpt --idle-log $(POWER_DIR)/idle.full.log \
+	    --idle-window $(subst $(space),$(comma),$(window_idle)) \
+	    --workload $(POWER_DIR)/workload.power.rpt --workload-log $(POWER_DIR)/workload.full.log \
+	    --workload-window $(subst $(space),$(comma),$(window_workload)) \
+	    --output $(CHECK_DIR)/power_ratio.txt
+	grep -h "POWER RATIO" $(CHECK_DIR)/power_ratio.txt > $@
+
+# ============================================================================
+# Targets
+# ============================================================================
+.PHONY: check_scan check_reset check_power checks
+check_scan: $(CHECK_DIR)/scan_shift.txt
+check_reset: $(CHECK_DIR)/reset_unknown.txt
+check_power: $(POWER_DIR)/verdict
+checks: check_scan check_reset check_power
+
+clean::
+	rm -rf $(CHECK_DIR)
