@@ -14,8 +14,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $pnr_dir/$stage.def
 
-# Macros, pins and the placement density; at this size single cells take
-# under a pixel and are not drawn, and the grid would hide the rest.
+# Macros, pins and either the placement density or the signal routing. At
+# this size single cells take under a pixel, and the power grid would hide
+# the rest.
 set display {}
 foreach {control value} {
     Nets/Power                     false
@@ -23,9 +24,13 @@ foreach {control value} {
     Instances/Physical/*           false
     Tracks/*                       false
     Misc/Regions                   false
-    "Heat Maps/Placement Density"  true
 } {
     lappend display -display_option [list $control $value]
+}
+if {$stage eq "placed"} {
+    lappend display -display_option [list "Heat Maps/Placement Density" true]
+} else {
+    lappend display -display_option [list Instances/StdCells/* false]
 }
 
 file mkdir [file dirname $image_file]

@@ -59,37 +59,6 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 # ----------------------------------------------------------------------------
 # Legal placement
 # ----------------------------------------------------------------------------
-# Repair buffers and free cells join no group, and legalization would push
-# those inside a unit's guide out of it, up to 100 um away. Each joins the
-# group of the guide that it lies in.
-proc legalize_in_guides {} {
-    set block [ord::get_db_block]
-    set guide_boxes {}
-    foreach group [$block getGroups] {
-        foreach box [[$group getRegion] getBoundaries] {
-            lappend guide_boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
-            continue
-        }
-        set x [[$inst getBBox] xCenter]
-        set y [[$inst getBBox] yCenter]
-        foreach guide $guide_boxes {
-            lassign $guide group x1 y1 x2 y2
-            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-                $group addInst $inst
-                incr joined
-                break
-            }
-        }
-    }
-    puts "Cells joined to the guide they lie in: $joined"
-    detailed_placement
-}
-
 legalize_in_guides
 
 # Drivers that repair put between IB1 and IB2, where no row is, land far

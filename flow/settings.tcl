@@ -49,21 +49,38 @@ foreach vt {RVT LVT SLVT} {
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 
-proc read_kit {} {
-    global tech_lef cell_lefs macro_lefs slow_libs macro_libs platform_dir
+# Fast corner views, for hold from the clock tree on. The SRAM views are
+# typical only and serve both corners.
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+set corner_names      {slow fast}
+
+proc read_kit {{corners 0}} {
+    global tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs platform_dir
+    if {$corners} {
+        define_corners slow fast
+    }
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
     }
     source $platform_dir/liberty_suppressions.tcl
+    if {!$corners} {
+        foreach lib [concat $slow_libs $macro_libs] {
+            read_liberty $lib
+        }
+        return
+    }
     foreach lib [concat $slow_libs $macro_libs] {
-        read_liberty $lib
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $fast_libs $macro_libs] {
+        read_liberty -corner fast $lib
     }
 }
 
-proc read_stage {stage} {
+proc read_stage {stage {corners 0}} {
     global pnr_dir
-    read_kit
+    read_kit $corners
     read_db $pnr_dir/$stage.odb
 }
 
@@ -109,7 +126,7 @@ set tap_distance        25
 set min_tapped_row      4.0
 
 # Pins
-set pin_hor_layers      {M4 M6}
+set pin_hor_layers      {M4}
 set pin_ver_layers      {M5}
 set pin_corner_keepout  2.0
 
@@ -165,3 +182,190 @@ set setup_margin        0
 set routing_adjustment  0.25
 set density_bin         10.0
 set report_path_count   20
+
+# Repair buffers and free cells join no group, and legalization would push
+# those inside a unit's guide out of it, up to 100 um away. Each joins the
+# group of the guide that it lies in.
+proc legalize_in_guides {} {
+    set block [ord::get_db_block]
+    set guide_boxes {}
+    foreach group [$block getGroups] {
+        foreach box [[$group getRegion] getBoundaries] {
+            lappend guide_boxes [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set x [[$inst getBBox] xCenter]
+        set y [[$inst getBBox] yCenter]
+        foreach guide $guide_boxes {
+            lassign $guide group x1 y1 x2 y2
+            if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "Cells joined to the guide they lie in: $joined"
+    detailed_placement
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Clock wires are estimated on M5, whose resistance is about a third of the
+# platform's default clock estimate. The tree is built for the slow corner
+# with a slew aim under the 60 ps that sign-off allows at typical.
+set clock_buffer        BUFx12f_ASAP7_75t_L
+set clock_wire_layer    M5
+set clock_max_skew      40
+set clock_max_slew      60
+set unit_gate_pattern   {u_unit\.u_clock_gate\.}
+set sram_clock_pin      clk
+set sram_buffer_row     5.0
+set port_skew_limit     30
+set hold_margin         15
+set cts_setup_margin    10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set rcx_rules           $platform_dir/rcx_patterns.rules
+set route_hold_margin   10
+set route_start_slack   -100
+set routed_repair_rounds 3
+# Rows hold cells of three implants, and each gap takes fill of its own.
+set filler_masters      [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+set droute_end_iter     64
+
+# ----------------------------------------------------------------------------
+# Reports behind the tree
+# ----------------------------------------------------------------------------
+# Worst slack, total negative slack and failing ends of one corner
+proc corner_slack {corner side} {
+    set paths [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
+                   -group_path_count 1000000 -endpoint_path_count 1]
+    set worst [sta::time_sta_ui [[lindex [find_timing_paths -path_delay $side -corner $corner \
+                                              -sort_by_slack -group_path_count 1] 0] slack]]
+    set total 0.0
+    foreach path $paths {
+        set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+    }
+    return [list $worst $total [llength $paths]]
+}
+
+# Slack, clock figures and port registers of a stage, into reports/
+proc stage_reports {stage} {
+    global pnr_dir corner_names unit_gate_pattern port_skew_limit report_path_count
+    set block [ord::get_db_block]
+    set report_dir $pnr_dir/reports
+    file mkdir $report_dir
+    set lines {}
+
+    # Slack by corner
+    foreach corner $corner_names {
+        foreach side {max min} check {setup hold} {
+            lassign [corner_slack $corner $side] worst total count
+            lappend lines [format "%-5s %-6s worst %8.1f ps  total %10.1f ps  failing %6d" \
+                               $corner $check $worst $total $count]
+        }
+    }
+
+    # Clocks: latency spread, skew and the slowest register clock pin
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set found [::clock_arrival::sinks $name]
+        dict for {corner pins} $found {
+            set times [dict values $pins]
+            set mean [::clock_arrival::mean $pins]
+            set slowest 0.0
+            foreach pin [dict keys $pins] {
+                set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+            }
+            lappend lines [format "%-5s clock %-8s %5d registers  latency %6.1f to %6.1f, mean %6.1f ps  clock pin slew up to %5.1f ps" \
+                               $corner $name [llength $times] [tcl::mathfunc::min {*}$times] \
+                               [tcl::mathfunc::max {*}$times] $mean $slowest]
+        }
+        foreach corner $corner_names {
+            with_output_to_variable skew [list report_clock_skew -clocks $name -corner $corner -digits 1]
+            regexp {([-0-9.]+)\s+setup skew} $skew -> setup_skew
+            if {[info exists setup_skew]} {
+                lappend lines [format "%-5s clock %-8s setup skew %6.1f ps" $corner $name $setup_skew]
+                unset setup_skew
+            }
+        }
+    }
+
+    # Registers on port paths against the mean arrival of their clock
+    set port_registers {}
+    set port_cells [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+                           [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    foreach cell $port_cells {
+        if {[get_full_name $cell] ne ""} {
+            dict set port_registers [get_full_name $cell] 1
+        }
+    }
+    set worst_gap 0.0
+    set far {}
+    foreach clock [all_clocks] {
+        dict for {corner pins} [::clock_arrival::sinks [get_name $clock]] {
+            set mean [::clock_arrival::mean $pins]
+            dict for {pin time} $pins {
+                set inst [get_full_name [get_property $pin instance]]
+                if {![dict exists $port_registers $inst]} {
+                    continue
+                }
+                set gap [expr {$time - $mean}]
+                set worst_gap [expr {max($worst_gap, abs($gap))}]
+                if {abs($gap) > $port_skew_limit} {
+                    lappend far [format "%-5s %-8s %-60s %+6.1f ps" $corner [get_name $clock] $inst $gap]
+                }
+            }
+        }
+    }
+    lappend lines [format "port registers %d, largest gap to the mean %5.1f ps, %d over %s ps" \
+                       [dict size $port_registers] $worst_gap [llength $far] $port_skew_limit]
+    set far_file [open $report_dir/${stage}_port_registers.rpt w]
+    puts $far_file [join $far \n]
+    close $far_file
+
+    # Unit clock gates: arrival at the gate and the enable's slack
+    foreach inst [$block getInsts] {
+        if {![regexp $unit_gate_pattern [$inst getName]]} {
+            continue
+        }
+        set name [$inst getName]
+        set clock_pin [get_pins $name/CLK]
+        set enable_pin [get_pins $name/ENA]
+        foreach corner $corner_names {
+            with_output_to_variable text [list report_arrival -scene $corner -digits 3 $clock_pin]
+            set early nan
+            set late nan
+            regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+            set enable_slack [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner $corner \
+                                                              -to $enable_pin -group_path_count 1] 0] slack]]
+            lappend lines [format "%-5s gate %-44s clock at %6.1f to %6.1f ps  enable slack %7.1f ps" \
+                               $corner $name $early $late $enable_slack]
+        }
+    }
+
+    set summary [open $report_dir/${stage}_summary.rpt w]
+    puts $summary [join $lines \n]
+    close $summary
+    puts "---- ${stage}_summary.rpt"
+    puts [join $lines \n]
+
+    foreach corner $corner_names {
+        report_checks -path_delay max -corner $corner -group_path_count $report_path_count \
+            -fields {slew cap fanout} -format full_clock_expanded > $report_dir/${stage}_${corner}_setup.rpt
+        report_checks -path_delay min -corner $corner -group_path_count $report_path_count \
+            -fields {slew cap fanout} -format full_clock_expanded > $report_dir/${stage}_${corner}_hold.rpt
+        report_clock_skew -corner $corner > $report_dir/${stage}_${corner}_skew.rpt
+        report_clock_latency -corner $corner > $report_dir/${stage}_${corner}_latency.rpt
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_drv.rpt
+}

@@ -1,5 +1,5 @@
 # ============================================================================
-# stages.mk  Layout stages of katabatic_qrd from floorplan to placement
+# stages.mk  Layout stages of katabatic_qrd from floorplan to GDS
 # ============================================================================
 # Each stage reads the database of the one before. A stage is rebuilt when
 # that database is rebuilt or the content of its own script, the settings
@@ -44,12 +44,43 @@ $(PNR_DIR)/placed.odb: $(PNR_DIR)/scan_stitch.odb $(call stage_stamp,place,$(CON
 
 $(PNR_DIR)/placed.v $(PNR_DIR)/placed.def: $(PNR_DIR)/placed.odb ;
 
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb $(call stage_stamp,cts,$(CONSTRAINT_FILES))
+	$(call run_stage,cts,cts)
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/cts.odb $(call stage_stamp,route,$(CONSTRAINT_FILES))
+	$(call run_stage,route,route)
+
+$(PNR_DIR)/final.v $(PNR_DIR)/final.def: $(PNR_DIR)/final.odb ;
+
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/final.odb $(call stage_stamp,eco,$(CONSTRAINT_FILES))
+	$(call run_stage,eco,eco)
+
+$(PNR_DIR)/eco.v $(PNR_DIR)/eco.def: $(PNR_DIR)/eco.odb ;
+
+# ============================================================================
+# GDS
+# ============================================================================
+# The cells' layouts are merged onto a routed DEF with the platform's layer
+# map. The SRAMs have no layout in the kit and stay black boxes.
+KLAYOUT       ?= klayout
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+GDS_CELLS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+$(PNR_DIR)/%.gds: $(PNR_DIR)/%.def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd def_file=$< -rd gds_file=$@ -rd platform_dir=$(PLATFORM_DIR) \
+	    -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" \
+	    > $(PNR_DIR)/$*_gds.log 2>&1 || { tail -20 $(PNR_DIR)/$*_gds.log; exit 1; }
+	tail -2 $(PNR_DIR)/$*_gds.log
+
 # ============================================================================
 # Picture and floorplan check
 # ============================================================================
-$(LAYOUT_IMAGE): $(PNR_DIR)/placed.def flow/image.tcl
+$(LAYOUT_IMAGE): $(PNR_DIR)/eco.def flow/image.tcl
 	mkdir -p $(dir $@)
-	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) IMAGE_FILE=$@ IMAGE_STAGE=eco \
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl \
 	    > $(PNR_DIR)/image.log 2>&1 || { tail -20 $(PNR_DIR)/image.log; exit 1; }
 
@@ -62,14 +93,20 @@ $(PNR_DIR)/floorplan_check.txt: $(PNR_DIR)/placed.def scripts/check_floorplan.py
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: floorplan place layout_image check_floorplan
+.PHONY: floorplan place cts route eco gds layout layout_image check_floorplan
 floorplan: $(PNR_DIR)/scan_swap.odb
 place: $(PNR_DIR)/placed.odb
+cts: $(PNR_DIR)/cts.odb
+route: $(PNR_DIR)/final.odb
+eco: $(PNR_DIR)/eco.odb
+gds: $(PNR_DIR)/eco.gds
+layout: eco gds
 layout_image: $(LAYOUT_IMAGE)
 check_floorplan: $(PNR_DIR)/floorplan_check.txt
 
-LEC_NETLIST  := $(PNR_DIR)/placed.v
-EARLY_DESIGN := $(PNR_DIR)/placed.def
+LEC_NETLIST    := $(PNR_DIR)/placed.v
+EARLY_DESIGN   := $(PNR_DIR)/placed.def
+SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds
 
 clean::
 	rm -rf $(PNR_DIR)
