@@ -17,9 +17,11 @@ LEC_VERSION   := $(shell $(LEC) --version 2>/dev/null)
 # ============================================================================
 # Synthesis
 # ============================================================================
+# The thread count stays out of the stamps, because synthesis writes the same
+# netlist at any count and another count would otherwise rebuild every stage.
 SYNTH_STAMP := $(call content_stamp,$(SYNTH_DIR)/inputs.sha256, \
     $(RTL_FILES) $(CONSTRAINT_FILES) tools/synth.tcl $(SLOW_LIBS), \
-    $(NUM_UNITS) $(THREADS) $(SYNTH_SDC) $(SYNTH_VERSION))
+    $(NUM_UNITS) $(SYNTH_SDC) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	rm -rf $@ $(SYNTH_DIR)/hints
@@ -37,7 +39,7 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP)
 LEC_BUDGET_S ?= 1200
 LEC_STAMP := $(call content_stamp,$(LEC_DIR)/inputs.sha256, \
     $(RTL_FILES) tools/lec_job.yaml tools/strip_ports.tcl $(SLOW_LIBS), \
-    $(NUM_UNITS) $(THREADS) $(LEC_BUDGET_S) $(LEC_NETLIST) $(SYNTH_VERSION) $(LEC_VERSION))
+    $(NUM_UNITS) $(LEC_BUDGET_S) $(LEC_NETLIST) $(SYNTH_VERSION) $(LEC_VERSION))
 
 comma := ,
 empty :=
