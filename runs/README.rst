@@ -19,10 +19,16 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 2   placement, 6 units     bbe51ed      placement  -316    -25906  -      -         -    -            first_placement.rst
 3   placement, 6 units     bbe51ed      placement  +40.9   0       -      -         -    -            first_placement.rst
 4   placement, 5 units     b9be69d      placement  +18.8   0       -      849       -    10,331       first_placement.rst
+5   clock tree, 5 units    e17342c      cts        +34.0   0       +15.0  -         -    8,912        first_route.rst
+6   route, 5 units         e17342c      route      +1.9    0       +10.2  0         0    8,916        first_route.rst
+7   sign-off of run 6      e17342c      sign-off   +17.8   0       -87.6  -         -    8,916        first_route.rst
+8   ECO, sign-off          e17342c      eco        +17.8   0       +10.0  -         0    8,921        first_route.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
-Hold is not timed before the clock tree, and no run has reached detailed
-routing yet, so the DRC column is empty.
+Hold is not timed before the clock tree. From run 5 on, hold is the worst
+of both corners and, for sign-off runs, of both modes. Overflow of run 6 is
+against the real capacity of the global route, and DRC is the router's
+count. Area from run 5 on leaves out taps and fill.
 
 The function checks of the testbench are recorded in first_function.rst
 (commit 40f39c8: coverage 99.4% of lines and 98.8% of branches, mutants 27 of
