@@ -86,8 +86,12 @@ SIGNOFF_DIR := $(BUILD)/signoff
 early: $(EARLY_DESIGN)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(EARLY_DESIGN) --out $(SIGNOFF_DIR)/early
 
+# The whole sign-off run, then the project's own checks on its final netlist
+# and parasitics: scan shift, reset from X, idle power ratio, loop paths and
+# Vt share. The first failure stops make.
 signoff: $(SIGNOFF_INPUTS)
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/full
+	$(MAKE) --no-print-directory checks final_reports FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
 
 # ============================================================================
 # Continuous integration

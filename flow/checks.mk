@@ -124,7 +124,8 @@ $(CHECK_DIR)/reset_unknown.txt: $(RESET_LOGS)
 # window is then computed at TT with the routed parasitics, or with
 # estimates from placement until these exist.
 POWER_DIR     := $(CHECK_DIR)/power
-POWER_SPEF    ?= $(firstword $(wildcard $(FINAL_SIGNOFF_DIR)/parasitics/*typ*.spef \
+POWER_SPEF    ?= $(firstword $(wildcard $(FINAL_SIGNOFF_DIR)/parasitics/TT.spef \
+                                        $(FINAL_SIGNOFF_DIR)/parasitics/*typ*.spef \
                                         $(FINAL_SIGNOFF_DIR)/parasitics/*tt*.spef \
                                         $(FINAL_SIGNOFF_DIR)/parasitics/*.spef))
 POWER_NETLIST ?= $(if $(POWER_SPEF),$(FINAL_SIGNOFF_DIR)/layout/final.v,$(PNR_DIR)/placed.v)
@@ -200,3 +201,17 @@ checks: check_scan check_reset check_power
 
 clean::
 	rm -rf $(CHECK_DIR)
+
+# ============================================================================
+# Loop paths and Vt share of the final layout
+# ============================================================================
+# Timed on the SS parasitics of the last whole sign-off run.
+FINAL_SS_SPEF := $(FINAL_SIGNOFF_DIR)/parasitics/SS.spef
+
+$(PNR_DIR)/reports/eco_loop_summary.rpt: $(PNR_DIR)/eco.odb $(FINAL_SS_SPEF) flow/final_reports.tcl flow/settings.tcl
+	$(LAYOUT_ENV) FINAL_STAGE=eco FINAL_SPEF=$(FINAL_SS_SPEF) $(PNR) flow/final_reports.tcl \
+	    > $(PNR_DIR)/final_reports.log 2>&1 || { tail -20 $(PNR_DIR)/final_reports.log; exit 1; }
+	cat $@ $(PNR_DIR)/reports/eco_vt_share.rpt
+
+.PHONY: final_reports
+final_reports: $(PNR_DIR)/reports/eco_loop_summary.rpt

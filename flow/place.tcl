@@ -147,57 +147,7 @@ report_checks -path_delay max -group_path_count $report_path_count -format end \
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/placed_drv.rpt
 
-# Micro-rotation loop: every path that starts and ends at the datapath
-# registers of one unit, worst path per endpoint
-set loop_file [open $report_dir/placed_loop_paths.tsv w]
-puts $loop_file "unit\tslack_ps\tstartpoint\tendpoint"
-set loop_summary {}
-set loop_units [lsort -dictionary [lmap group [$block getGroups] {
-                    string range [$group getName] [string length guide_] end}]]
-if {![llength $loop_units]} {
-    error "no unit guides, so no unit to report loop paths for"
-}
-foreach unit $loop_units {
-    set registers {}
-    set data_pins {}
-    foreach pattern $loop_registers {
-        foreach cell [get_cells -quiet $unit.$pattern] {
-            if {![get_property $cell is_sequential]} {
-                continue
-            }
-            lappend registers $cell
-            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-                if {[get_property $pin lib_pin_name] eq "D"} {
-                    lappend data_pins $pin
-                }
-            }
-        }
-    }
-    if {![llength $registers] || [llength $data_pins] != [llength $registers]} {
-        error "found [llength $registers] datapath registers and [llength $data_pins] data pins under $unit"
-    }
-    set paths [find_timing_paths -path_delay max -from $registers -to $data_pins \
-                   -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
-    set worst ""
-    set failing 0
-    foreach path $paths {
-        set slack [sta::time_sta_ui [$path slack]]
-        puts $loop_file [format "%s\t%.1f\t%s\t%s" $unit $slack \
-                             [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
-        if {$slack < 0} {
-            incr failing
-        }
-    }
-    lappend loop_summary [format "%-24s %5d registers %5d endpoints  worst %7.1f ps  %5d failing" \
-                              $unit [llength $registers] [llength $paths] $worst $failing]
-}
-close $loop_file
-set loop_report [open $report_dir/placed_loop_summary.rpt w]
-puts $loop_report [join $loop_summary \n]
-close $loop_report
+report_loop_paths placed
 
 # Density map in 10 um bins: cell area over the row area in each bin
 set bin [dbu $density_bin]
