@@ -28,6 +28,15 @@ edge. A register port on a separate 250 MHz control clock gives configuration
 and status. The ports and registers are specified in the interface document
 (*Katabatic-QRD interface*), which is the reference for verification.
 
+1.1 RTL freeze
+--------------
+
+The RTL is frozen at commit 619767c, with five Givens units and the outline
+of section 10. The layout, the whole sign-off run and the testbench called
+for no RTL change after that commit. A later change to the RTL cites the
+report, review finding or failing test that calls for it, and the frozen
+design stays buildable from its own commit.
+
 2 Throughput and latency
 ========================
 

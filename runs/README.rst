@@ -33,3 +33,7 @@ count. Area from run 5 on leaves out taps and fill.
 The function checks of the testbench are recorded in first_function.rst
 (commit 40f39c8: coverage 99.4% of lines and 98.8% of branches, mutants 27 of
 30 and 19 of 20 caught).
+
+runs/signoff.csv holds the main figures of the last whole sign-off run. It is
+written by ``signoff run signoff/katabatic_qrd.toml --record`` and compared
+by the record check of every later whole run.
