@@ -25,7 +25,11 @@ set compute_scan_inputs [get_ports {
 # ============================================================================
 # Drivers
 # ============================================================================
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without drivers, because a model
+# would otherwise count the driving cell into every arc of the block.
+if {![info exists ::views_without_drivers] || !$::views_without_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # ============================================================================
 # Loads

@@ -43,7 +43,15 @@ Parasitics         katabatic_qrd.spef         extracted parasitics of the
                                               routed block
 Constraints        katabatic_qrd_func.sdc     functional mode, ``func``
 Constraints        katabatic_qrd_shift.sdc    scan shift mode, ``shift``
+Constraints        ports.tcl                  port groups, drivers and
+                                              loads, read by both modes
 =================  =========================  ==============================
+
+The timing models are written from the constraints without the port
+drivers, so that no arc carries the delay of a driving cell. Both SDC files
+read the sign-off command's helper for budgets from the mean clock arrival
+(``at_mean_arrival``), which the top's own constraints replace by its
+arrival figures.
 
 The kit has one set of extraction rules, so one SPEF serves both corners.
 The gate netlist and the SPEF let the top be timed flat across the block

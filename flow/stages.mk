@@ -110,3 +110,27 @@ SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds
 
 clean::
 	rm -rf $(PNR_DIR)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# GDS, LEF, netlist, Liberty at SS and FF, SPEF and the SDC of both modes, from
+# the ECO layout and the parasitics of the last whole sign-off run. The kit
+# has one set of extraction rules, so one SPEF serves both corners.
+HANDOFF_DIR    := $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
+HANDOFF_ENV     = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+
+.PHONY: handoff
+handoff: $(PNR_DIR)/eco.odb $(PNR_DIR)/eco.gds
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_ENV) HANDOFF_CORNER=slow HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/SS.spef \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/slow.log 2>&1 || { tail -20 $(HANDOFF_DIR)/slow.log; exit 1; }
+	$(HANDOFF_ENV) HANDOFF_CORNER=fast HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/FF.spef \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/fast.log 2>&1 || { tail -20 $(HANDOFF_DIR)/fast.log; exit 1; }
+	cp $(PNR_DIR)/eco.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp constraints/func.sdc $(HANDOFF_DIR)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	cp constraints/ports.tcl $(HANDOFF_DIR)/ports.tcl
+	ls -l $(HANDOFF_DIR)
