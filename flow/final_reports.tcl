@@ -25,14 +25,17 @@ report_loop_paths $stage
 # ============================================================================
 # Vt share
 # ============================================================================
-# Every standard cell counts, taps and fill included, since each is a cell of
-# the leakage budget. The cap is the specification's 28% of cells.
+# Logic, clock and repair cells count; taps, fill and decap carry no logic.
+# The cap is the specification's 28% of cells.
 set slvt_cap 28.0
 set counts [dict create R 0 L 0 SL 0]
 set cells 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+        continue
+    }
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
         continue
     }
     dict incr counts $flavour
