@@ -23,6 +23,7 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 6   route, 5 units         e17342c      route      +1.9    0       +10.2  0         0    8,916        first_route.rst
 7   sign-off of run 6      e17342c      sign-off   +17.8   0       -87.6  -         -    8,916        first_route.rst
 8   ECO, sign-off          e17342c      eco        +17.8   0       +10.0  -         0    8,921        first_route.rst
+9   whole sign-off, PASS   e17342c      sign-off   +17.8   0       +10.0  -         0    8,921        first_route.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst

@@ -171,8 +171,32 @@ at ``-j 8``, and all 22 of these checks passed (SIGNOFF PARTIAL). The deck
 noted 57,165 markers in 12 rules that stock blocks also break, which are not
 judged, and ran on 68 of the die's 336 windows. lock, design, bench,
 coverage, mutants and goals did not change with the layout and passed in
-the full run. record is listed as pending, so the block is not signed off
-until a full run with ``--record`` passes.
+the full run. record was listed as pending until a full run with ``--record`` passed.
+
+That whole run (``signoff run signoff/katabatic_qrd.toml -j 8 --record``) on
+the ECO database and its GDS then ended in SIGNOFF PASS, with 28 checks
+passed and frozen, antenna, rebuilt, levels, faults and record not
+applicable. It took 18 minutes 15 s and at most 9.6 GB. Its closing line
+was::
+
+    SIGNOFF PASS katabatic_qrd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks then ran on that run's final netlist and
+parasitics, with the figures of the table below.
+
+=============================  ==============================================
+Check                          Result
+=============================  ==============================================
+Scan shift, 12 chains          every chain shifts its length, 6,819 flops
+Reset from X, RTL and netlist  no control output unknown after reset, 8 runs
+Idle power ratio, TT           2.025 of 17.330 mW, 11.68% (limit 15%)
+Loop paths at SS, extracted    1,260 endpoints, worst +56.4 ps, none failing
+SLVT share                     9.0% of 64,571 cells (cap 28%)
+=============================  ==============================================
+
+The idle ratio counts standard cells alone, with 100% of the pins annotated
+from the gate-level runs of the idle and workload windows. The gate-level
+runs use the kit's RVT models for every flavour, at zero delay.
 
 6 Not checked or open
 =====================
@@ -194,7 +218,8 @@ until a full run with ``--record`` passes.
   that session.
 * The global route leaves the corner north-west of the top inner bank
   crowded. A route with less capacity held back did not close there.
-* A build with another thread count synthesizes again and rebuilds every
-  layout stage. One such rebuild at 2 threads ran while the full sign-off
-  read the routed DEF. It gave the same figures as the run at 8 threads,
-  and the ECO and its sign-off rest on the database that it left.
+* A build with another thread count synthesized again and rebuilt every
+  layout stage, until the thread count left the stamps. One such rebuild at
+  2 threads ran while the first full sign-off read the routed DEF. It gave
+  the same figures as the run at 8 threads, and the ECO and its sign-off
+  rest on the database that it left.
