@@ -258,3 +258,7 @@ given in the table below with the case that called for it.
        plan stays (section 10).
      - The trial global route of the placement run, with 849 overflow and
        free tracks on every edge, and the floorplan check in CI.
+
+This change came from the placement runs and was checked by them and by
+the later sign-off run. It has not had a separate reading by reviewers
+outside the layout work, as the plan review had.

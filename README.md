@@ -19,7 +19,10 @@ The whole sign-off run (`signoff run signoff/katabatic_qrd.toml`) on the ECO
 layout of commit e17342c ends in **SIGNOFF PASS**, with 28 checks passed and
 none open. The project's own checks (scan shift through all 12 chains, reset
 from X, idle power ratio, loop paths and SLVT share) pass on its final
-netlist and parasitics. The RTL is frozen at commit 619767c. Figures that
+netlist and parasitics. The RTL is frozen at commit 619767c. The block is
+flat, so flat timing across a hierarchy does not apply, and its constraints
+set no clock-path slew limit, so no own clock-slew check is needed beyond
+the sign-off command's clock-pin slew. Figures that
 rest on the SRAM macros use abstract, typical-only views and are estimates.
 
 ## Targets and results
