@@ -89,3 +89,10 @@ max = 107
 [[goal]]
 figure = "bench_latency_cycles"
 max = 640
+
+# Outline fixed at RTL freeze: 155.412 x 202.230 um, from 53% utilization of
+# the scan-inserted netlist over the area left by the SRAMs and their halos
+[[goal]]
+figure = "die_area_um2"
+min = 31400
+max = 31450
