@@ -17,7 +17,7 @@ received vectors. R0 is computed from H. R1, R2 and R3 each follow from the
 previous factor by a column move and a Givens re-triangularization.
 
 The block is one flat ASAP7 level named ``katabatic_qrd``. It is closed at
-1.0 GHz at the SS corner (0.63 V, 100 C) and holds about 50,000 placed cells
+1.0 GHz at the SS corner (0.63 V, 100 C) and holds about 65,000 placed cells
 and nine SRAM macros. The modem has one instance, which feeds the detector for
 up to three aggregated 20 MHz carriers.
 
@@ -365,6 +365,14 @@ and 6,819 flip-flops with an interval of 102.8 cycles, and six units give
 66,102 cells. ``NUM_UNITS`` is therefore 5. The run record of the first
 synthesis gives the figures of every count.
 
+The plan's size of about 50,000 placed cells rested on the estimate of
+7,200 cells a unit. Five units are the fewest that the range allows, and
+they synthesize to 55,769 cells. Taps, the scan lockup latch, the clock
+tree and the timing repair of the layout bring the placed count to about
+65,000 (64,571 cells in the sign-off run of commit e17342c). The planned
+size is therefore about 65,000 placed cells, within the cell ceiling of
+100,000. The design is neither padded nor cut to meet the earlier figure.
+
 7 Memories
 ==========
 
@@ -533,7 +541,12 @@ North-east          output FIFO and output register, detector pins on the
 ==================  =========================================================
 
 The outline is derived in the table below from the five-unit netlist of the
-first placement run. It is fixed at RTL freeze.
+first placement run. It is fixed at RTL freeze, and the floorplan stage holds
+it as a setting. On every run the stage and the floorplan check of CI compute
+the utilization of the netlist over the frozen outline. Snapping the width
+to the site grid and the height to the row grid adds at most one site column
+and one row (52.9 um2), so the utilization must lie between 52.82% and 53%.
+A netlist outside that band stops the floorplan stage.
 
 =================================================  ==============
 Step                                               Value

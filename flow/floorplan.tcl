@@ -193,37 +193,39 @@ proc halo_area {plan die_width die_height} {
 }
 
 # ----------------------------------------------------------------------------
-# Outline derivation
+# Frozen outline against the netlist
 # ----------------------------------------------------------------------------
-# Free area = cell area / utilization, and the die adds the macros and the
-# part of their halos that lies inside it. The halo part depends on the
-# outline only through the snapping, so a few rounds settle it.
-set free_area [expr {$cell_area / $target_utilization}]
-set halo_inside 0.0
-for {set round 0} {$round < 4} {incr round} {
-    set die_area   [expr {$free_area + $macro_area + $halo_inside}]
-    set raw_width  [expr {sqrt($die_area / $aspect_ratio)}]
-    set raw_height [expr {$aspect_ratio * $raw_width}]
-    set die_width  [snap_up $raw_width $site_width]
-    set die_height [expr {2 * $core_margin_y + [snap_up [expr {$raw_height - 2 * $core_margin_y}] $row_height]}]
-    set plan [macro_plan $die_width $die_height]
-    set halo_inside [halo_area $plan $die_width $die_height]
-}
-set left_area [expr {$die_width * $die_height - $macro_area - $halo_inside}]
+# Snapping the width to the site grid and the height to the row grid can
+# only add area, at most one site column and one row. The utilization may
+# fall below the target by that much and no further, nor rise above it.
+set plan        [macro_plan $die_width $die_height]
+set halo_inside [halo_area $plan $die_width $die_height]
+set left_area   [expr {$die_width * $die_height - $macro_area - $halo_inside}]
+set utilization [expr {$cell_area / $left_area}]
+set snap_area   [expr {$site_width * $die_height + $row_height * $die_width}]
+set lowest      [expr {$target_utilization * (1.0 - $snap_area / $left_area)}]
+set free_area   [expr {$cell_area / $target_utilization}]
+set needed_area [expr {$free_area + $macro_area + $halo_inside}]
 
-puts "Outline derivation"
+puts "Outline against the netlist"
 puts [format "  standard cells            %8d" $cell_count]
 puts [format "  flops counted as scan     %8d" $flop_count]
 puts [format "  scan-inserted cell area   %10.1f um2" $cell_area]
 puts [format "  over %.0f%% utilization     %10.1f um2" [expr {100 * $target_utilization}] $free_area]
 puts [format "  SRAM area (9 macros)      %10.1f um2" $macro_area]
 puts [format "  halos inside the die      %10.1f um2" $halo_inside]
-puts [format "  die area needed           %10.1f um2" $die_area]
-puts [format "  width  sqrt(A / %.2f)     %10.3f um, snapped %.3f" $aspect_ratio $raw_width $die_width]
-puts [format "  height %.2f x width       %10.3f um, snapped %.3f" $aspect_ratio $raw_height $die_height]
+puts [format "  die area needed           %10.1f um2" $needed_area]
+puts [format "  frozen outline            %10.3f x %.3f um = %.1f um2" $die_width $die_height \
+              [expr {$die_width * $die_height}]]
 puts [format "  area left for cells       %10.1f um2" $left_area]
-puts [format "  utilization               %10.2f %%" [expr {100 * $cell_area / $left_area}]]
+puts [format "  snapping allowance        %10.1f um2" $snap_area]
+puts [format "  utilization               %10.2f %% (allowed %.2f to %.2f %%)" \
+              [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $target_utilization}]]
 puts [format "  height over width         %10.3f" [expr {$die_height / $die_width}]]
+if {$utilization > $target_utilization + 5e-5 || $utilization < $lowest} {
+    error [format "utilization %.2f %% of the frozen outline lies outside %.2f to %.2f %%" \
+               [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $target_utilization}]]
+}
 
 # ----------------------------------------------------------------------------
 # Die, rows and tracks

@@ -101,8 +101,13 @@ proc dbu {value} {
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# One row of margin at the south and north edges keeps the outer rails
-# inside the die. Macros sit on the die's east and west edges.
+# The outline was fixed at RTL freeze from 53% utilization of the
+# scan-inserted netlist and a height of 1.3 times the width. The stage
+# checks the netlist against it on every run. One row of margin at the
+# south and north edges keeps the outer rails inside the die. Macros sit
+# on the die's east and west edges.
+set die_width           155.412
+set die_height          202.230
 set target_utilization  0.53
 set aspect_ratio        1.3
 set core_margin_y       0.270

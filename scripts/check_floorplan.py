@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-UTILIZATION_TOLERANCE = 0.5     # percentage points around the target
+UTILIZATION_ROUNDING  = 0.005   # percentage points, for two-decimal areas
 ASPECT_TOLERANCE      = 0.02
 POSITION_TOLERANCE    = 0.1     # um, for macro spacing
 M4_PITCH_DBU          = 48      # macro pins on M4 tracks
@@ -212,8 +212,12 @@ def check_outline(report, design, stitched, macros, settings, roles):
     width, height = (x2 - x1) / dbu, (y2 - y1) / dbu
     aspect = height / width
     target = float(settings["aspect_ratio"])
+    frozen = (float(settings["die_width"]), float(settings["die_height"]))
+    report.check("frozen outline", (round(width * dbu), round(height * dbu)) ==
+                 tuple(round(size * dbu) for size in frozen),
+                 f"{width:.3f} x {height:.3f} um (frozen {frozen[0]:.3f} x {frozen[1]:.3f})")
     report.check("outline aspect", abs(aspect - target) <= ASPECT_TOLERANCE,
-                 f"{width:.3f} x {height:.3f} um, height over width {aspect:.3f} (target {target})")
+                 f"height over width {aspect:.3f} (target {target})")
 
     halo = round(float(settings["macro_halo"]) * dbu)
     macro_boxes = [box_of(design["components"][name], macros) for name in roles.values()]
@@ -234,11 +238,15 @@ def check_outline(report, design, stitched, macros, settings, roles):
 
     scan_area = netlist_area(stitched)
     placed_area = netlist_area(design)
+    # Snapping the outline to one more site column and one more row is all
+    # that may take the utilization below the target.
     target = 100 * float(settings["target_utilization"])
+    snap_area = float(settings["site_width"]) * height + float(settings["row_height"]) * width
+    lowest = target * (1.0 - snap_area / left_area)
     utilization = 100 * scan_area / left_area
-    report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+    report.check("utilization", lowest - UTILIZATION_ROUNDING <= utilization <= target + UTILIZATION_ROUNDING,
                  f"{scan_area:.1f} um2 of scan-inserted cells over {left_area:.1f} um2 = "
-                 f"{utilization:.2f} % (target {target:.0f} +- {UTILIZATION_TOLERANCE})")
+                 f"{utilization:.2f} % (allowed {lowest:.2f} to {target:.2f} by snapping)")
     print(f"      after placement and repair      {placed_area:.1f} um2 = "
           f"{100 * placed_area / left_area:.2f} %, macros {macro_area / dbu ** 2:.1f} um2")
     return halo_boxes
