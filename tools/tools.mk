@@ -11,9 +11,6 @@ SIM      = poppy sim --threads $(THREADS)
 VERILATE = poppy verilate
 LEC      = eqcheck
 
-# Procedures of the layout stages that hold options of this layout tool
-PNR_HOOKS = tools/layout_hooks.tcl
-
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 LEC_VERSION   := $(shell $(LEC) --version 2>/dev/null)
 
