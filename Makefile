@@ -62,6 +62,9 @@ SYNTH_DIR     ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 LEC_DIR       ?= $(BUILD)/lec
 
+# Procedures that the layout stages call for the layout tool's own options
+PNR_HOOKS := tools/layout_hooks.tcl
+
 .PHONY: all synth lec early signoff clean check-tools
 all: synth
 

@@ -88,8 +88,7 @@ foreach group [$block getGroups] {
     odb::dbRegion_destroy $region
 }
 
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+build_clock_trees
 
 foreach guide $lifted_guides {
     lassign $guide name type boxes members
@@ -249,13 +248,16 @@ legalize_in_guides
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_drivers
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 
 # The scan enable is left free for hold, so that the shift paths into SI
 # are padded as well, since hold checks do not depend on the period. Hold
 # between the two clocks, which only shift times, is left to the ECO stage.
+# Repairing it here as well, in both modes at once, doubled the global
+# route overflow west of the inner banks and took setup on global routes
+# from -82 to -231 ps.
 unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
@@ -274,5 +276,7 @@ write_verilog $pnr_dir/cts.v
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# Both modes are read for the reports only, after the database is written.
+read_modes
 estimate_parasitics -placement
 stage_reports cts

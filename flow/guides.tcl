@@ -241,6 +241,10 @@ if {$guide_density > $max_guide_density} {
 }
 
 lassign [walk_strips $strips 0 0 $control_room] boxes strip_index position
+if {!$unit_guides} {
+    puts "Unit guides left out: the units are placed without regions"
+    set units {}
+}
 foreach unit $units {
     lassign [walk_strips $strips $strip_index $position \
                  [expr {[dict get $unit_area $unit] / $guide_density}]] boxes strip_index position

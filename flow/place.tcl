@@ -44,7 +44,7 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 # scan_en is under case analysis in this mode, but it reaches every scan
 # flop and needs its buffer tree.
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_drivers
 
 # ----------------------------------------------------------------------------
 # Timing
@@ -54,7 +54,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_drivers
 
 # ----------------------------------------------------------------------------
 # Legal placement
@@ -64,7 +64,7 @@ legalize_in_guides
 # Drivers that repair put between IB1 and IB2, where no row is, land far
 # from their loads, so their nets are repaired once more where they stand.
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+repair_drivers
 legalize_in_guides
 optimize_mirroring
 check_placement
@@ -147,7 +147,9 @@ report_checks -path_delay max -group_path_count $report_path_count -format end \
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/placed_drv.rpt
 
-report_loop_paths placed
+if {$unit_guides} {
+    report_loop_paths placed
+}
 
 # Density map in 10 um bins: cell area over the row area in each bin
 set bin [dbu $density_bin]
@@ -195,7 +197,7 @@ close $density
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -allow_congestion -congestion_report_file $report_dir/placed_congestion.rpt
 
-foreach report {placed_summary.rpt placed_loop_summary.rpt} {
+foreach report [expr {$unit_guides ? {placed_summary.rpt placed_loop_summary.rpt} : {placed_summary.rpt}}] {
     puts "---- $report"
     puts [string trimright [read [open $report_dir/$report]]]
 }

@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_stage cts 1
 
+# The functional mode alone is repaired here, and the ECO stage repairs
+# both. Both are reported at the end.
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
@@ -48,10 +50,7 @@ write_db $pnr_dir/routed.odb
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-repair_routed_timing -rounds $routed_repair_rounds \
-    -hold_margin $route_hold_margin \
-    -extract_args [list -ext_model_file $rcx_rules] \
-    -route_args [list -droute_end_iter $droute_end_iter]
+repair_on_routes
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -66,7 +65,7 @@ check_placement
 # ----------------------------------------------------------------------------
 set antenna_count [check_antennas -report_file $report_dir/route_antenna.rpt]
 set wiring_faults [check_wiring]
-detailed_route -check_only -output_drc $report_dir/route_drc_final.rpt
+check_routes $report_dir/route_drc_final.rpt
 puts "Antenna violations: $antenna_count, wiring faults: $wiring_faults"
 
 # ----------------------------------------------------------------------------
@@ -78,6 +77,6 @@ write_db $pnr_dir/final.odb
 write_def $pnr_dir/final.def
 write_verilog -remove_cells $filler_masters $pnr_dir/final.v
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $pnr_dir/final.spef
+read_modes
+annotate_routes $pnr_dir/final.spef
 stage_reports route

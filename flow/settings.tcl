@@ -17,10 +17,13 @@ set root_dir          [file normalize [file join [file dirname [info script]] ..
 set netlist           [file normalize [setting_from_env NETLIST     $root_dir/build/synth/katabatic_qrd.v]]
 set pnr_dir           [file normalize [setting_from_env PNR_DIR     $root_dir/build/pnr]]
 set func_sdc          [file normalize [setting_from_env FUNC_SDC    $root_dir/constraints/func.sdc]]
+set shift_sdc         [file normalize [setting_from_env SHIFT_SDC   [file join [file dirname $func_sdc] shift.sdc]]]
+set layout_hooks      [file normalize [setting_from_env LAYOUT_HOOKS $root_dir/tools/layout_hooks.tcl]]
 set thread_count      [setting_from_env PNR_THREADS 8]
 
 file mkdir $pnr_dir
 set_thread_count $thread_count
+source $layout_hooks
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -53,6 +56,7 @@ foreach vt {RVT LVT SLVT} {
 # typical only and serve both corners.
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 set corner_names      {slow fast}
+set scene_names       $corner_names
 
 proc read_kit {{corners 0}} {
     global tech_lef cell_lefs macro_lefs slow_libs fast_libs macro_libs platform_dir
@@ -82,6 +86,31 @@ proc read_stage {stage {corners 0}} {
     global pnr_dir
     read_kit $corners
     read_db $pnr_dir/$stage.odb
+}
+
+# Both modes once the tree is built: the corners of read_kit time the
+# functional mode, and the shift mode gets a scene at each corner. The scan
+# enable stays free in shift, so that its nets carry slew and both the data
+# and the scan inputs of every flop get hold repair.
+proc read_modes {} {
+    global func_sdc shift_sdc slow_libs fast_libs macro_libs scan_enable_port scene_names corner_names
+    set ::clock_tree_built 1
+    read_sdc -mode func $func_sdc
+    read_sdc -mode shift $shift_sdc
+    define_scene shift_slow -mode shift -liberty [lmap lib [concat $slow_libs $macro_libs] {file normalize $lib}]
+    define_scene shift_fast -mode shift -liberty [lmap lib [concat $fast_libs $macro_libs] {file normalize $lib}]
+    set_mode shift
+    unset_case_analysis [get_ports $scan_enable_port]
+    set_mode func
+    set scene_names [concat $corner_names shift_slow shift_fast]
+}
+
+# Parasitics of the routed wires, through a SPEF file so that timing sees them
+proc annotate_routes {spef_file} {
+    global rcx_rules
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef_file
+    read_spef $spef_file
 }
 
 proc write_stage {stage} {
@@ -174,6 +203,8 @@ set sync_first_pattern  {\.first_stage}
 set place_density       0.62
 set max_guide_density   0.70
 set unit_guide_type     INCLUSIVE
+# UNIT_GUIDES=0 places the units without guides, for comparison runs only
+set unit_guides         [setting_from_env UNIT_GUIDES 1]
 set min_guide_share     0.05
 set bank_side_reserve   10.0
 set unit_pattern        {^((?:[^.]*\.)*?u_unit[^.]*)\.}
@@ -264,15 +295,19 @@ proc corner_slack {corner side} {
 }
 
 # Micro-rotation loop: every path that starts and ends at the datapath
-# registers of one unit, worst path per endpoint, into reports/
-proc report_loop_paths {stage} {
+# registers of one unit, worst path per endpoint, into reports/. Returns a
+# dictionary by unit of its register count and its paths, worst first.
+proc report_loop_paths {stage {report_dir ""}} {
     global pnr_dir loop_registers
     set block [ord::get_db_block]
-    set report_dir $pnr_dir/reports
+    if {$report_dir eq ""} {
+        set report_dir $pnr_dir/reports
+    }
     file mkdir $report_dir
     set loop_file [open $report_dir/${stage}_loop_paths.tsv w]
     puts $loop_file "unit\tslack_ps\tstartpoint\tendpoint"
     set loop_summary {}
+    set loops [dict create]
     set loop_units [lsort -dictionary [lmap group [$block getGroups] {
                         string range [$group getName] [string length guide_] end}]]
     if {![llength $loop_units]} {
@@ -314,28 +349,30 @@ proc report_loop_paths {stage} {
         }
         lappend loop_summary [format "%-24s %5d registers %5d endpoints  worst %7.1f ps  %5d failing" \
                                   $unit [llength $registers] [llength $paths] $worst $failing]
+        dict set loops [string map {\\ {}} $unit] [dict create registers [llength $registers] paths $paths]
     }
     close $loop_file
     set loop_report [open $report_dir/${stage}_loop_summary.rpt w]
     puts $loop_report [join $loop_summary \n]
     puts [join $loop_summary \n]
     close $loop_report
+    return $loops
 }
 
 # Slack, clock figures and port registers of a stage, into reports/
 proc stage_reports {stage} {
-    global pnr_dir corner_names unit_gate_pattern port_skew_limit report_path_count
+    global pnr_dir corner_names scene_names unit_gate_pattern port_skew_limit report_path_count
     set block [ord::get_db_block]
     set report_dir $pnr_dir/reports
     file mkdir $report_dir
     set lines {}
 
-    # Slack by corner
-    foreach corner $corner_names {
+    # Slack by mode and corner
+    foreach scene $scene_names {
         foreach side {max min} check {setup hold} {
-            lassign [corner_slack $corner $side] worst total count
-            lappend lines [format "%-5s %-6s worst %8.1f ps  total %10.1f ps  failing %6d" \
-                               $corner $check $worst $total $count]
+            lassign [corner_slack $scene $side] worst total count
+            lappend lines [format "%-10s %-6s worst %8.1f ps  total %10.1f ps  failing %6d" \
+                               $scene $check $worst $total $count]
         }
     }
 
@@ -423,11 +460,13 @@ proc stage_reports {stage} {
     puts "---- ${stage}_summary.rpt"
     puts [join $lines \n]
 
+    foreach scene $scene_names {
+        report_checks -path_delay max -corner $scene -group_path_count $report_path_count \
+            -fields {slew cap fanout} -format full_clock_expanded > $report_dir/${stage}_${scene}_setup.rpt
+        report_checks -path_delay min -corner $scene -group_path_count $report_path_count \
+            -fields {slew cap fanout} -format full_clock_expanded > $report_dir/${stage}_${scene}_hold.rpt
+    }
     foreach corner $corner_names {
-        report_checks -path_delay max -corner $corner -group_path_count $report_path_count \
-            -fields {slew cap fanout} -format full_clock_expanded > $report_dir/${stage}_${corner}_setup.rpt
-        report_checks -path_delay min -corner $corner -group_path_count $report_path_count \
-            -fields {slew cap fanout} -format full_clock_expanded > $report_dir/${stage}_${corner}_hold.rpt
         report_clock_skew -corner $corner > $report_dir/${stage}_${corner}_skew.rpt
         report_clock_latency -corner $corner > $report_dir/${stage}_${corner}_latency.rpt
     }

@@ -12,14 +12,14 @@ PYTHON       ?= python3
 LAYOUT_IMAGE := doc/images/layout.png
 
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) NETLIST=$(PNR_NETLIST) PNR_DIR=$(PNR_DIR) \
-    PNR_THREADS=$(THREADS) FUNC_SDC=$(SYNTH_SDC)
+    PNR_THREADS=$(THREADS) FUNC_SDC=$(SYNTH_SDC) LAYOUT_HOOKS=$(PNR_HOOKS)
 
 run_stage = mkdir -p $(PNR_DIR) && $(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/$(2).log 2>&1 \
     || { tail -40 $(PNR_DIR)/$(2).log; exit 1; }
 
 # The thread count is left out of the stamps: any make call recomputes them,
 # and one with another count would otherwise rebuild every stage.
-stage_stamp = $(call content_stamp,$(PNR_DIR)/$(1).sha256,flow/$(1).tcl flow/settings.tcl $(2))
+stage_stamp = $(call content_stamp,$(PNR_DIR)/$(1).sha256,flow/$(1).tcl flow/settings.tcl $(PNR_HOOKS) $(2))
 
 # ============================================================================
 # Stages
