@@ -83,7 +83,49 @@ The largest congestion (440 of the overflow) is on M6 over the banks. The
 output reader's registers sit in the bank channel rather than in the
 north-east region of the plan, and still meet timing.
 
-4 Not checked
+4 Region guides at five units
+=============================
+
+The six-unit runs of section 2 left open whether the units need their
+guides. Both variants were therefore taken through the clock tree and
+detailed routing on the five-unit netlist, with the same repair steps and 8
+threads: run 10 of the run table with the guides of the flow, and run 11
+with ``UNIT_GUIDES=0``, which places the units without regions. Both used
+the flow of commit b4c512e. Slack is from the flow's own extraction, which
+read 16 ps less setup slack than sign-off on run 8. The idle ratio is that
+of the project's power check on each routed netlist and its extracted
+parasitics at TT. The figures are given in the table below.
+
+==========================================  ==================  ==================
+Figure                                      Guides (run 10)     No guides (run 11)
+==========================================  ==================  ==================
+Placement, worst setup                      +7.5 ps             +17.3 ps
+Trial global route, edges over capacity     723 (801 tracks)    243 (245 tracks)
+Clock tree stage, setup SS / hold FF        +34.0 / +15.0 ps    +18.4 / +15.0 ps
+Global route, worst setup                   -81.5 ps            -3.1 ps
+Global route, edges over capacity           1,180 (1,557)       206 (208)
+Routed, setup SS / hold FF                  +1.9 / +10.2 ps     +12.7 / +15.0 ps
+Hold buffers                                1,301               3,137
+Clock tree buffers                          455                 513
+clk latency at SS, mean                     239.5 ps            269.3 ps
+Clock pin slew at SS, worst                 61.1 ps             67.7 ps
+Clock power, idle / full load (TT)          1.10 / 3.53 mW      1.20 / 3.75 mW
+Idle to full standard-cell power (TT)       11.56%              12.16%
+Cells                                       67,999              68,707
+==========================================  ==================  ==================
+
+Without guides the units spread into the bank channel and the strip, which
+relieves the global route by a factor of seven and gives 11 ps more setup.
+The price is a wider clock tree over scattered unit registers: 58 more tree
+buffers, 30 ps more insertion delay, a worse clock pin slew and 0.1 mW more
+clock power when idle, and the longer and more uneven tree needs 1,836 more
+hold buffers. The guided layout meets setup and hold and routes without a
+violation, so its larger congestion costs nothing that a limit measures.
+The idle ratio, which the specification names as a risk, is 0.6 points
+better with the guides, and the insertion delay that the chip's top level
+must balance is 30 ps shorter. The guides are therefore kept.
+
+5 Not checked
 =============
 
 The clock is ideal, so hold, clock skew and the clock gate enables are not
