@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set stage       [setting_from_env IMAGE_STAGE placed]
 set image_file  [file normalize [setting_from_env IMAGE_FILE $root_dir/doc/images/layout.png]]
-set image_width 480
+set image_width 360
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {

@@ -84,6 +84,17 @@ $(LAYOUT_IMAGE): $(PNR_DIR)/eco.def flow/image.tcl
 	    $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl \
 	    > $(PNR_DIR)/image.log 2>&1 || { tail -20 $(PNR_DIR)/image.log; exit 1; }
 
+# Placement by unit and the clock tree, drawn from the routed DEF
+LAYOUT_PICTURES := doc/images/placement.png doc/images/clock_tree.png
+PICTURE_WIDTH   := 480
+
+$(LAYOUT_PICTURES) &: $(PNR_DIR)/eco.def flow/pictures.py
+	mkdir -p doc/images
+	$(KLAYOUT) -zz -r flow/pictures.py -rd def_file=$< -rd lef_files="$(GDS_LEFS)" \
+	    -rd placement_png=$(abspath doc/images/placement.png) -rd clock_png=$(abspath doc/images/clock_tree.png) \
+	    -rd image_width=$(PICTURE_WIDTH) > $(PNR_DIR)/pictures.log 2>&1 || { tail -20 $(PNR_DIR)/pictures.log; exit 1; }
+	grep -v "^Warning" $(PNR_DIR)/pictures.log
+
 $(PNR_DIR)/floorplan_check.txt: $(PNR_DIR)/placed.def scripts/check_floorplan.py flow/settings.tcl
 	$(PYTHON) scripts/check_floorplan.py --pnr-dir $(PNR_DIR) --flow-home $(FLOW_HOME) > $@.new \
 	    || { cat $@.new; exit 1; }
@@ -101,7 +112,7 @@ route: $(PNR_DIR)/final.odb
 eco: $(PNR_DIR)/eco.odb
 gds: $(PNR_DIR)/eco.gds
 layout: eco gds
-layout_image: $(LAYOUT_IMAGE)
+layout_image: $(LAYOUT_IMAGE) $(LAYOUT_PICTURES)
 check_floorplan: $(PNR_DIR)/floorplan_check.txt
 
 LEC_NETLIST    := $(PNR_DIR)/placed.v
