@@ -118,43 +118,50 @@ $(CHECK_DIR)/reset_unknown.txt: $(RESET_LOGS)
 # ============================================================================
 # Idle-to-full power ratio
 # ============================================================================
-# The netlist runs the bench's idle and workload runs twice: once whole, for
-# its verdict and the window figures, and once up to the end of the window
-# with its activity recorded from the start of the window. The power of each
-# window is then computed at TT with the routed parasitics, or with
-# estimates from placement until these exist.
-POWER_DIR     := $(CHECK_DIR)/power
-POWER_SPEF    ?= $(firstword $(wildcard $(FINAL_SIGNOFF_DIR)/parasitics/TT.spef \
-                                        $(FINAL_SIGNOFF_DIR)/parasitics/*typ*.spef \
-                                        $(FINAL_SIGNOFF_DIR)/parasitics/*tt*.spef \
-                                        $(FINAL_SIGNOFF_DIR)/parasitics/*.spef))
-POWER_NETLIST ?= $(if $(POWER_SPEF),$(FINAL_SIGNOFF_DIR)/layout/final.v,$(PNR_DIR)/placed.v)
-POWER_DESIGN  ?= $(if $(POWER_SPEF),$(POWER_NETLIST),$(POWER_NETLIST:.v=.def))
-POWER_CORNER  ?= TT
-POWER_LIMIT   := 15
-POWER_SCOPE   := katabatic_qrd_tb.dut
-BENCH_FILES   := $(SRAM_MODELS) tb/katabatic_qrd_tb.sv
-BENCH_DATA    := $(wildcard tests/cases/*.hex)
+# The final netlist runs the bench's idle and workload runs twice: once
+# whole, for its verdict and the window figures, and once up to the end of
+# the window with its activity and port traffic recorded over the window.
+# The power of each window is then computed at every corner on the routed
+# netlist with that corner's extracted parasitics of the sign-off run. The
+# verdict is taken at SS, where leakage is the largest share of idle power.
+POWER_DIR      := $(CHECK_DIR)/power
+POWER_NETLIST  ?= $(FINAL_SIGNOFF_DIR)/layout/final.v
+POWER_CORNERS  := TT SS FF
+POWER_BINDING  := SS
+POWER_LIMIT    := 15
+POWER_SCOPE    := katabatic_qrd_tb.dut
+POWER_RUNS     := idle workload
+POWER_FIGURES  ?= runs/idle_power_figures.rst
+BENCH_FILES    := $(SRAM_MODELS) tb/katabatic_qrd_tb.sv
+BENCH_DATA     := $(wildcard tests/cases/*.hex)
 
-window_idle     := idle_start_ns idle_end_ns
-window_workload := sustained_start_ns sustained_end_ns
+power_spef    = $(FINAL_SIGNOFF_DIR)/parasitics/$(1).spef
+POWER_SPEFS   := $(foreach corner,$(POWER_CORNERS),$(call power_spef,$(corner)))
+POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/$(run).$(corner).power.rpt))
+
+window_idle          := idle_start_ns idle_end_ns
+window_workload      := sustained_start_ns sustained_end_ns
+subcarriers_idle     := 0
+subcarriers_workload := 400
+
+# Commit of the checkout, marked when tracked files differ from it. The
+# status runs without optional locks, so it never rewrites the index.
+RUN_COMMIT = $(shell git rev-parse --short=7 HEAD 2>/dev/null)$(if \
+    $(shell GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no 2>/dev/null), with local changes)
 
 POWER_INPUT_STAMP := $(call content_stamp,$(POWER_DIR)/inputs.sha256, \
-    $(POWER_NETLIST) $(POWER_DESIGN) $(POWER_SPEF) $(BENCH_FILES) $(BENCH_DATA) tb/activity_window.sv, \
-    $(POWER_NETLIST) $(POWER_DESIGN) $(POWER_SPEF))
+    $(POWER_NETLIST) $(POWER_SPEFS) $(BENCH_FILES) $(BENCH_DATA) tb/activity_window.sv, \
+    $(POWER_NETLIST) $(POWER_SPEFS))
 POWER_STAMP       := $(call content_stamp,$(POWER_DIR)/analysis.sha256, \
-    scripts/window_power.tcl flow/settings.tcl $(CONSTRAINT_FILES), $(POWER_CORNER))
+    scripts/window_power.tcl scripts/analysis_inputs.tcl flow/settings.tcl $(CONSTRAINT_FILES), \
+    $(POWER_CORNERS))
 
-$(POWER_DIR)/inputs: $(POWER_NETLIST) $(POWER_DESIGN) $(POWER_SPEF) $(POWER_INPUT_STAMP)
+$(POWER_DIR)/inputs: $(POWER_NETLIST) $(POWER_SPEFS) $(POWER_INPUT_STAMP)
 	rm -rf $@ $@.new
 	mkdir -p $@.new
 	cp $(POWER_NETLIST) $@.new/netlist.v
-	cp $(POWER_DESIGN) $@.new/design$(suffix $(POWER_DESIGN))
-	$(if $(POWER_SPEF),cp $(POWER_SPEF) $@.new/parasitics.spef)
+	$(foreach corner,$(POWER_CORNERS),cp $(call power_spef,$(corner)) $@.new/$(corner).spef &&) true
 	mv $@.new $@
-
-POWER_COPY_DESIGN = $(POWER_DIR)/inputs/design$(suffix $(POWER_DESIGN))
-POWER_COPY_SPEF   = $(if $(POWER_SPEF),$(POWER_DIR)/inputs/parasitics.spef)
 
 $(POWER_DIR)/%.full.log: $(POWER_DIR)/inputs $(CELL_MODELS)
 	$(call check_sim,katabatic_qrd_tb,$(CELL_MODELS) $</netlist.v $(BENCH_FILES),+test=$*,$@.run)
@@ -165,29 +172,38 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/%.full.log $(ACTIVITY_MODELS) tb/activity_wind
 	window=$$($(PYTHON) scripts/power_ratio.py window $< $(window_$*)) && set -- $$window && \
 	$(call activity_sim,katabatic_qrd_tb activity_window, \
 	    $(ACTIVITY_MODELS) $(POWER_DIR)/inputs/netlist.v $(BENCH_FILES) tb/activity_window.sv, \
-	    +test=$* +window_end_ns=$$2,$(POWER_DIR)/$*.window.log,$@.run,$$1,$(POWER_SCOPE))
-	$(PYTHON) scripts/power_ratio.py check-window $(POWER_DIR)/$*.window.log $< $(window_$*)
+	    +test=$* +window_start_ns=$$2 +window_end_ns=$$3,$(POWER_DIR)/$*.window.log,$@.run,$$1,$(POWER_SCOPE))
+	$(PYTHON) scripts/power_ratio.py check-window $(POWER_DIR)/$*.window.log $< $(window_$*) \
+	    --subcarriers $(subcarriers_$*)
 	mv $@.run $@
 
-$(POWER_DIR)/%.power.rpt: $(POWER_DIR)/%.saif $(POWER_STAMP)
-	$(LAYOUT_ENV) POWER_DESIGN=$(POWER_COPY_DESIGN) POWER_SPEF=$(POWER_COPY_SPEF) POWER_SAIF=$< \
-	    POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) POWER_REPORT=$@.run POWER_CORNER=$(POWER_CORNER) \
-	    $(PNR) scripts/window_power.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
-	    || { tail -30 $(POWER_DIR)/$*.power.log; exit 1; }
+# $(call window_power,RUN,CORNER,REPORT) computes the power of the window of
+# RUN at CORNER.
+window_power = $(LAYOUT_ENV) POWER_NETLIST=$(POWER_DIR)/inputs/netlist.v \
+    POWER_SPEF=$(POWER_DIR)/inputs/$(2).spef POWER_SAIF=$(POWER_DIR)/$(1).saif \
+    POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) POWER_REPORT=$(3).run POWER_CORNER=$(2) \
+    $(PNR) scripts/window_power.tcl > $(3:.rpt=.log) 2>&1 || { tail -30 $(3:.rpt=.log); exit 1; }
+
+$(POWER_DIR)/idle.%.power.rpt: $(POWER_DIR)/idle.saif $(POWER_STAMP)
+	$(call window_power,idle,$*,$@)
 	mv $@.run $@
 
-.SECONDARY: $(foreach run,idle workload,$(POWER_DIR)/$(run).full.log $(POWER_DIR)/$(run).saif)
+$(POWER_DIR)/workload.%.power.rpt: $(POWER_DIR)/workload.saif $(POWER_STAMP)
+	$(call window_power,workload,$*,$@)
+	mv $@.run $@
 
-# The ratio and its figures go to power_ratio.txt whatever the verdict, so
-# that a miss keeps its figure.
-$(POWER_DIR)/verdict: $(POWER_DIR)/idle.power.rpt $(POWER_DIR)/workload.power.rpt scripts/power_ratio.py
-	$(PYTHON) scripts/power_ratio.py ratio --limit $(POWER_LIMIT) \
-	    --netlist $(POWER_DIR)/inputs/netlist.v --source "$(POWER_NETLIST) $(POWER_DESIGN) $(POWER_SPEF)" \
-	    --idle $(POWER_DIR)/idle.power.rpt --idle-log $(POWER_DIR)/idle.full.log \
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).full.log $(POWER_DIR)/$(run).saif)
+
+# The ratio and its figures go to power_ratio.txt and to the run records'
+# tables whatever the verdict, so that a miss keeps its figure.
+$(POWER_DIR)/verdict: $(POWER_REPORTS) scripts/power_ratio.py
+	$(PYTHON) scripts/power_ratio.py ratio --run-dir $(POWER_DIR) \
+	    --corners $(POWER_CORNERS) --binding $(POWER_BINDING) --limit $(POWER_LIMIT) \
+	    --netlist $(POWER_DIR)/inputs/netlist.v --source "$(POWER_NETLIST) $(POWER_SPEFS)" \
+	    --signoff-dir $(FINAL_SIGNOFF_DIR) --commit "$(RUN_COMMIT)" \
 	    --idle-window $(subst $(space),$(comma),$(window_idle)) \
-	    --workload $(POWER_DIR)/workload.power.rpt --workload-log $(POWER_DIR)/workload.full.log \
 	    --workload-window $(subst $(space),$(comma),$(window_workload)) \
-	    --output $(CHECK_DIR)/power_ratio.txt
+	    --output $(CHECK_DIR)/power_ratio.txt --figures $(POWER_FIGURES)
 	grep -h "POWER RATIO" $(CHECK_DIR)/power_ratio.txt > $@
 
 # ============================================================================

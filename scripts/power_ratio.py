@@ -4,20 +4,30 @@
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
+import textwrap
 
 LIMIT_PCT       = 15.0
 MIN_ANNOTATED   = 0.95
 CELL_GROUPS     = ("Sequential", "Combinational", "Clock")
 ALL_GROUPS      = CELL_GROUPS + ("Macro", "Pad")
+RUNS            = ("idle", "workload")
+RUN_TITLES      = {"idle": "idle", "workload": "full load"}
+RUN_ACTIVITY    = {"idle": "clocks running, dispatch on, nothing pending",
+                   "workload": "input every cycle, detector always ready"}
 FIGURE          = re.compile(r"^FIGURE (\w+) (\S+)\s*$")
 WINDOW_END      = re.compile(r"^ACTIVITY WINDOW END (\S+)\s*$")
+WINDOW_TRAFFIC  = re.compile(r"^ACTIVITY WINDOW TRAFFIC input_beats (\d+) output_beats (\d+) "
+                             r"register_requests (\d+)\s*$")
 GROUP_LINE      = re.compile(r"^(\w+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\S+%\s*$")
-HEADER_LINE     = re.compile(r"^(design|parasitics|activity|corner|instances)\s+(.*)$")
+HEADER_LINE     = re.compile(r"^(design|parasitics|activity|corner|conditions|instances)\s+(.*)$")
 INSTANCE_LINE   = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|\w+)\s*\(")
 KEYWORDS        = {"module", "input", "output", "inout", "wire", "assign", "reg"}
 ANNOTATION_LINE = re.compile(r"^(saif|vcd|unannotated)\s+(\d+)\s*$")
+INPUT_BEATS     = 3
+OUTPUT_BEATS    = 6
 
 
 class PowerError(Exception):
@@ -54,8 +64,26 @@ def window(args):
     start, end = figures[args.start], figures[args.end]
     if end <= start:
         raise PowerError(f"{args.log}: window {start} to {end} ns is empty")
-    # The simulator takes the start in picoseconds and the end module in ns.
-    print(f"{round(start * 1000)} {end}")
+    # The simulator takes the start of its record in ps, the bench in ns.
+    print(f"{round(start * 1000)} {start} {end}")
+
+
+def read_traffic(path):
+    ends = []
+    traffic = []
+    with open(path) as text:
+        for line in text:
+            match = WINDOW_END.match(line)
+            if match:
+                ends.append(float(match.group(1)))
+            match = WINDOW_TRAFFIC.match(line)
+            if match:
+                traffic.append(tuple(int(value) for value in match.groups()))
+            if line.startswith("ERROR") or "BENCH FAIL" in line:
+                raise PowerError(f"{path}: {line.strip()}")
+    if len(traffic) != 1:
+        raise PowerError(f"{path}: {len(traffic)} traffic lines, expected one")
+    return ends, traffic[0]
 
 
 def check_window(args):
@@ -66,17 +94,20 @@ def check_window(args):
     if figures.get(args.start) != reference.get(args.start):
         raise PowerError(f"{args.log}: {args.start} {figures.get(args.start)} differs from "
                          f"{reference.get(args.start)} of the full run")
-    ends = []
-    with open(args.log) as text:
-        for line in text:
-            match = WINDOW_END.match(line)
-            if match:
-                ends.append(float(match.group(1)))
-            if line.startswith("ERROR") or "BENCH FAIL" in line:
-                raise PowerError(f"{args.log}: {line.strip()}")
+    ends, (inputs, outputs, requests) = read_traffic(args.log)
     if ends != [reference[args.end]]:
         raise PowerError(f"{args.log}: window ends at {ends}, expected {reference[args.end]}")
-    print(f"window {reference[args.start]} to {reference[args.end]} ns checked in {args.log}")
+
+    # The window must hold exactly the stated number of whole subcarriers,
+    # and an idle window no traffic at all.
+    wanted = (INPUT_BEATS * args.subcarriers, OUTPUT_BEATS * args.subcarriers)
+    if (inputs, outputs) != wanted:
+        raise PowerError(f"{args.log}: {inputs} input and {outputs} output beats in the window, "
+                         f"expected {wanted[0]} and {wanted[1]} for {args.subcarriers} subcarriers")
+    if args.subcarriers == 0 and requests != 0:
+        raise PowerError(f"{args.log}: register requests in an idle window: {requests}")
+    print(f"window {reference[args.start]} to {reference[args.end]} ns checked in {args.log}: "
+          f"{inputs} input beats, {outputs} output beats, {requests} register requests")
 
 
 # ----------------------------------------------------------------------------
@@ -108,25 +139,26 @@ def read_report(path):
     share = annotated / float(annotated + annotation["unannotated"])
     if share < MIN_ANNOTATED:
         raise PowerError(f"{path}: activity on {100 * share:.1f}% of pins, under {100 * MIN_ANNOTATED:.0f}%")
-    for name in ("design", "parasitics", "corner", "instances"):
+    for name in ("design", "parasitics", "corner", "conditions", "instances"):
         if name not in header:
             raise PowerError(f"{path}: no {name} line")
-    cell_mw = 1000.0 * sum(groups[name][3] for name in CELL_GROUPS)
     total_mw = 1000.0 * groups["Total"][3]
     parts = 1000.0 * sum(groups[name][3] for name in ALL_GROUPS)
     if abs(parts - total_mw) > 0.01 * max(total_mw, 1e-6):
         raise PowerError(f"{path}: groups add to {parts:.4f} mW against a total of {total_mw:.4f}")
-    return {"header": header, "groups": groups, "cell_mw": cell_mw, "share": share,
-            "leakage_mw": 1000.0 * sum(groups[name][2] for name in CELL_GROUPS),
-            "clock_mw": 1000.0 * groups["Clock"][3], "macro_mw": 1000.0 * groups["Macro"][3]}
 
+    # Dynamic power by group, and the leakage of every standard cell
+    def dynamic(name):
+        return 1000.0 * (groups[name][0] + groups[name][1])
 
-def window_text(log, names):
-    figures, passed = read_figures(log)
-    start, end = names.split(",")
-    if not passed or start not in figures or end not in figures:
-        raise PowerError(f"{log}: no passing run with {start} and {end}")
-    return f"{start} {figures[start]:.1f} to {end} {figures[end]:.1f} ({figures[end] - figures[start]:.1f} ns)"
+    split = {"clock": dynamic("Clock"), "registers": dynamic("Sequential"),
+             "logic": dynamic("Combinational"),
+             "leakage": 1000.0 * sum(groups[name][2] for name in CELL_GROUPS)}
+    cell_mw = 1000.0 * sum(groups[name][3] for name in CELL_GROUPS)
+    if abs(sum(split.values()) - cell_mw) > 0.002 * max(cell_mw, 1e-6):
+        raise PowerError(f"{path}: the split adds to {sum(split.values()):.4f} mW, the cells to {cell_mw:.4f}")
+    return {"header": header, "split": split, "cell_mw": cell_mw, "share": share,
+            "macro_mw": 1000.0 * groups["Macro"][3]}
 
 
 def count_instances(path):
@@ -139,47 +171,175 @@ def count_instances(path):
     return count
 
 
+def run_window(folder, run, names):
+    log = os.path.join(folder, f"{run}.full.log")
+    figures, passed = read_figures(log)
+    start, end = names.split(",")
+    if not passed or start not in figures or end not in figures:
+        raise PowerError(f"{log}: no passing run with {start} and {end}")
+    _, traffic = read_traffic(os.path.join(folder, f"{run}.window.log"))
+    return {"log": log, "start": figures[start], "end": figures[end], "traffic": traffic}
+
+
+# ----------------------------------------------------------------------------
+# Ratio at every corner
+# ----------------------------------------------------------------------------
+def rst_table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(f"{cell:<{width}}" for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(f"{cell:<{width}}" for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def traffic_text(run, traffic):
+    inputs, outputs, requests = traffic
+    if run == "idle":
+        return f"no beat in or out, {requests} register requests"
+    return (f"{inputs // INPUT_BEATS} subcarriers in ({inputs} beats), "
+            f"{outputs // OUTPUT_BEATS} out ({outputs} beats)")
+
+
+def write_figures(path, args, windows, reports, ratios):
+    binding = args.binding
+    corner_text = ", ".join(f"{corner} ({reports[corner]['idle']['header']['conditions']})"
+                            for corner in args.corners)
+    share = min(item[run]["share"] for item in reports.values() for run in RUNS)
+    provenance = (f"These figures were made at commit {args.commit} from the sign-off run in "
+                  f"``{args.signoff_dir}``, on its routed netlist of {windows['instances']:,} instances "
+                  f"with each corner's extracted parasitics, at {corner_text}. Activity from the "
+                  f"gate-level runs covers {100 * share:.1f}% of the pins in every window.")
+    lines = [
+        ".. " + "=" * 76,
+        f".. {os.path.basename(path)}  Idle and full-load power by corner",
+        ".. " + "=" * 76,
+        ".. Generated by scripts/power_ratio.py in make check_power. Do not edit.",
+        "",
+    ]
+    # Figures and their units stay on one line.
+    lines += [line.replace("\0", " ") for line in
+              textwrap.wrap(re.sub(r"(\d) ([VC]\b)", "\\1\0\\2", provenance), 78,
+                                break_on_hyphens=False)]
+    lines += [""] + textwrap.wrap("The two windows and the port traffic counted in them are given in "
+                                  "the table below.", 78) + [""]
+    rows = []
+    for run in RUNS:
+        item = windows[run]
+        inputs, outputs, requests = item["traffic"]
+        rows.append([RUN_TITLES[run], f"+test={run}", f"{item['start']:.1f}", f"{item['end']:.1f}",
+                     f"{item['end'] - item['start']:.1f}", RUN_ACTIVITY[run],
+                     str(inputs), str(outputs), str(requests)])
+    lines += rst_table(["Window", "Run", "Start (ns)", "End (ns)", "Length (ns)", "Activity",
+                        "Beats in", "Beats out", "Requests"], rows)
+    lines += [""]
+    lines += textwrap.wrap("The power of each window is split in the table below, in mW. Clock tree, "
+                           "registers and logic are dynamic power. The SRAM figure comes from the "
+                           "typical-only abstract SRAM views at every corner, so it is an estimate, "
+                           "and it is not part of the ratio.", 78, break_on_hyphens=False)
+    lines += [""]
+    rows = []
+    for corner in args.corners:
+        for run in RUNS:
+            item = reports[corner][run]
+            split = item["split"]
+            rows.append([corner, RUN_TITLES[run], f"{split['clock']:.3f}", f"{split['registers']:.3f}",
+                         f"{split['logic']:.3f}", f"{split['leakage']:.3f}", f"{item['cell_mw']:.3f}",
+                         f"{item['macro_mw']:.3f}"])
+    lines += rst_table(["Corner", "Window", "Clock tree", "Registers", "Logic", "Leakage",
+                        "Standard cells", "SRAM estimate"], rows)
+    lines += [""] + textwrap.wrap(f"The ratio at each corner is given in the table below. The verdict "
+                                  f"is taken at {binding}.", 78) + [""]
+    rows = []
+    for corner in args.corners:
+        percent = ratios[corner]
+        idle = reports[corner]["idle"]
+        state = "within" if percent <= args.limit else "over"
+        rows.append([corner, idle["header"]["conditions"], f"{idle['cell_mw']:.3f}",
+                     f"{100 * idle['split']['leakage'] / idle['cell_mw']:.1f}%",
+                     f"{reports[corner]['workload']['cell_mw']:.3f}", f"{percent:.2f}%",
+                     f"{state} {args.limit:g}%", "binding" if corner == binding else "reported"])
+    lines += rst_table(["Corner", "Conditions", "Idle (mW)", "Idle leakage share", "Full load (mW)", "Ratio",
+                        "Limit", "Use"], rows)
+    margin = args.limit - ratios[binding]
+    lines += [""] + textwrap.wrap(f"The ratio at {binding} is {ratios[binding]:.2f}%, "
+                                  f"{abs(margin):.2f} points {'under' if margin >= 0 else 'over'} "
+                                  f"the limit of {args.limit:g}%.", 78, break_on_hyphens=False)
+    with open(path, "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+
 def ratio(args):
-    idle = read_report(args.idle)
-    full = read_report(args.workload)
+    if not args.commit.strip():
+        raise PowerError("no commit given, so the figures cannot name their run")
+    if args.binding not in args.corners:
+        raise PowerError(f"binding corner {args.binding} is not among {args.corners}")
+    windows = {run: run_window(args.run_dir, run, names)
+               for run, names in (("idle", args.idle_window), ("workload", args.workload_window))}
 
     # The analysed design must be the simulated netlist, instance for instance.
     simulated = count_instances(args.netlist)
-    for item in (idle, full):
-        if int(item["header"]["instances"]) != simulated:
-            raise PowerError(f"{item['header']['design']} holds {item['header']['instances']} instances, "
-                             f"the simulated netlist {simulated}")
-    idle_window = window_text(args.idle_log, args.idle_window)
-    full_window = window_text(args.workload_log, args.workload_window)
-    for name in ("design", "parasitics", "corner", "instances"):
-        if idle["header"][name] != full["header"][name]:
-            raise PowerError(f"{name} differs: {idle['header'][name]} against {full['header'][name]}")
-    if full["cell_mw"] <= 0.0:
-        raise PowerError("full-load standard-cell power is not positive")
-    percent = 100.0 * idle["cell_mw"] / full["cell_mw"]
+    windows["instances"] = simulated
+    reports = {}
+    for corner in args.corners:
+        reports[corner] = {}
+        for run in RUNS:
+            path = os.path.join(args.run_dir, f"{run}.{corner}.power.rpt")
+            if not os.path.exists(path):
+                raise PowerError(f"no {corner} power report of the {run} window: {path}")
+            item = read_report(path)
+            if item["header"]["corner"] != corner:
+                raise PowerError(f"{path}: corner {item['header']['corner']}, expected {corner}")
+            if int(item["header"]["instances"]) != simulated:
+                raise PowerError(f"{path}: {item['header']['instances']} instances, "
+                                 f"the simulated netlist {simulated}")
+            reports[corner][run] = item
+        idle, full = reports[corner]["idle"], reports[corner]["workload"]
+        for name in ("design", "parasitics", "conditions"):
+            if idle["header"][name] != full["header"][name]:
+                raise PowerError(f"{corner}: {name} differs: {idle['header'][name]} against {full['header'][name]}")
+        if full["cell_mw"] <= 0.0:
+            raise PowerError(f"{corner}: full-load standard-cell power is not positive")
+
+    ratios = {corner: 100.0 * reports[corner]["idle"]["cell_mw"] / reports[corner]["workload"]["cell_mw"]
+              for corner in args.corners}
+    percent = ratios[args.binding]
     verdict = "PASS" if percent <= args.limit else "FAIL"
 
     lines = [
+        f"commit       {args.commit}",
+        f"sign-off     {args.signoff_dir}",
         f"source       {args.source}",
         f"simulated    {args.netlist}, {simulated} instances",
-        f"analysed     {full['header']['design']}",
-        f"parasitics   {full['header']['parasitics']}",
-        f"corner       {full['header']['corner']}",
-        f"idle         {idle_window}, run {args.idle_log}",
-        f"full load    {full_window}, run {args.workload_log}",
-        "",
-        f"{'Window':<10}  {'Cells (mW)':>10}  {'Clock (mW)':>10}  {'Leakage (mW)':>12}  "
-        f"{'Macros (mW)':>11}  {'Annotated':>9}",
     ]
-    for name, item in (("idle", idle), ("full load", full)):
-        lines.append(f"{name:<10}  {item['cell_mw']:>10.3f}  {item['clock_mw']:>10.3f}  "
-                     f"{item['leakage_mw']:>12.4f}  {item['macro_mw']:>11.3f}  "
-                     f"{100 * item['share']:>8.1f}%")
-    lines += ["", f"idle to full standard-cell power {percent:.2f}% (limit {args.limit:g}%)",
+    for run in RUNS:
+        item = windows[run]
+        lines.append(f"{RUN_TITLES[run]:<12} {item['start']:.1f} to {item['end']:.1f} ns "
+                     f"({item['end'] - item['start']:.1f} ns), {traffic_text(run, item['traffic'])}, "
+                     f"run {item['log']}")
+    lines += ["", f"{'Corner':<6}  {'Window':<9}  {'Clock':>7}  {'Registers':>9}  {'Logic':>7}  "
+                  f"{'Leakage':>7}  {'Cells':>7}  {'SRAM':>7}  {'Annotated':>9}  (mW)"]
+    for corner in args.corners:
+        for run in RUNS:
+            item = reports[corner][run]
+            split = item["split"]
+            lines.append(f"{corner:<6}  {RUN_TITLES[run]:<9}  {split['clock']:>7.3f}  {split['registers']:>9.3f}  "
+                         f"{split['logic']:>7.3f}  {split['leakage']:>7.3f}  {item['cell_mw']:>7.3f}  "
+                         f"{item['macro_mw']:>7.3f}  {100 * item['share']:>8.1f}%")
+    lines.append("")
+    for corner in args.corners:
+        role = "binding" if corner == args.binding else "reported"
+        lines.append(f"{corner:<6}  {reports[corner]['idle']['header']['conditions']:<14}  "
+                     f"parasitics {reports[corner]['idle']['header']['parasitics']}  "
+                     f"ratio {ratios[corner]:6.2f}%  {role}")
+    lines += ["", f"idle to full standard-cell power at {args.binding} {percent:.2f}% (limit {args.limit:g}%)",
               f"POWER RATIO {verdict}"]
     text = "\n".join(lines) + "\n"
     with open(args.output, "w") as out:
         out.write(text)
+    if args.figures:
+        write_figures(args.figures, args, windows, reports, ratios)
     sys.stdout.write(text)
     return 0 if verdict == "PASS" else 1
 
@@ -188,7 +348,7 @@ def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
 
-    command = commands.add_parser("window", help="window of a passing bench run, start in ps and end in ns")
+    command = commands.add_parser("window", help="window of a passing bench run: start in ps, start and end in ns")
     command.add_argument("log")
     command.add_argument("start")
     command.add_argument("end")
@@ -198,18 +358,22 @@ def main():
     command.add_argument("reference")
     command.add_argument("start")
     command.add_argument("end")
+    command.add_argument("--subcarriers", type=int, required=True,
+                         help="whole subcarriers in and out of the window")
 
     command = commands.add_parser("ratio")
-    command.add_argument("--idle", required=True)
-    command.add_argument("--workload", required=True)
-    command.add_argument("--idle-log", required=True)
+    command.add_argument("--run-dir", required=True, help="folder of the run logs and power reports")
+    command.add_argument("--corners", nargs="+", required=True)
+    command.add_argument("--binding", required=True, help="corner at which the ratio is judged")
     command.add_argument("--idle-window", required=True, help="START,END figure names")
-    command.add_argument("--workload-log", required=True)
     command.add_argument("--workload-window", required=True, help="START,END figure names")
     command.add_argument("--limit", type=float, default=LIMIT_PCT)
     command.add_argument("--netlist", required=True, help="the netlist that was simulated")
     command.add_argument("--source", required=True, help="the files that the copies were taken from")
+    command.add_argument("--signoff-dir", required=True)
+    command.add_argument("--commit", required=True)
     command.add_argument("--output", required=True)
+    command.add_argument("--figures", help="reStructuredText tables of the figures")
 
     args = parser.parse_args()
     if args.command == "window":
