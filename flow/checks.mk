@@ -221,13 +221,26 @@ clean::
 # ============================================================================
 # Loop paths and Vt share of the final layout
 # ============================================================================
-# Timed on the SS parasitics of the last whole sign-off run.
-FINAL_SS_SPEF := $(FINAL_SIGNOFF_DIR)/parasitics/SS.spef
+# Timed at SS on the parasitics of the last whole sign-off run. The loop
+# report and the worst path of each unit go to runs/ with the commit and the
+# run that made them, and the report is then checked unit by unit.
+FINAL_DATABASE   ?= $(PNR_DIR)/eco.odb
+FINAL_SS_SPEF    := $(FINAL_SIGNOFF_DIR)/parasitics/SS.spef
+FINAL_REPORT_DIR ?= $(PNR_DIR)/reports
+LOOP_REPORT      ?= runs/loop_paths.rpt
+LOOP_WORST       ?= runs/loop_paths_worst.rpt
 
-$(PNR_DIR)/reports/eco_loop_summary.rpt: $(PNR_DIR)/eco.odb $(FINAL_SS_SPEF) flow/final_reports.tcl flow/settings.tcl
-	$(LAYOUT_ENV) FINAL_STAGE=eco FINAL_SPEF=$(FINAL_SS_SPEF) $(PNR) flow/final_reports.tcl \
-	    > $(PNR_DIR)/final_reports.log 2>&1 || { tail -20 $(PNR_DIR)/final_reports.log; exit 1; }
-	cat $@ $(PNR_DIR)/reports/eco_vt_share.rpt
+$(FINAL_REPORT_DIR)/loop_paths.verdict: $(FINAL_DATABASE) $(FINAL_SS_SPEF) flow/final_reports.tcl \
+                                        flow/settings.tcl scripts/analysis_inputs.tcl scripts/loop_paths.py
+	mkdir -p $(FINAL_REPORT_DIR)
+	$(LAYOUT_ENV) FINAL_STAGE=$(basename $(notdir $(FINAL_DATABASE))) FINAL_DATABASE=$(FINAL_DATABASE) \
+	    FINAL_SPEF=$(FINAL_SS_SPEF) FINAL_SIGNOFF_DIR=$(FINAL_SIGNOFF_DIR) FINAL_COMMIT="$(RUN_COMMIT)" \
+	    FINAL_REPORT_DIR=$(FINAL_REPORT_DIR) LOOP_REPORT=$(LOOP_REPORT) LOOP_WORST=$(LOOP_WORST) \
+	    $(PNR) flow/final_reports.tcl > $(FINAL_REPORT_DIR)/final_reports.log 2>&1 \
+	    || { tail -20 $(FINAL_REPORT_DIR)/final_reports.log; exit 1; }
+	$(PYTHON) scripts/loop_paths.py $(LOOP_REPORT) --units $(NUM_UNITS) > $@.run || { cat $@.run; exit 1; }
+	mv $@.run $@
+	cat $@ $(FINAL_REPORT_DIR)/$(basename $(notdir $(FINAL_DATABASE)))_vt_share.rpt
 
 .PHONY: final_reports
-final_reports: $(PNR_DIR)/reports/eco_loop_summary.rpt
+final_reports: $(FINAL_REPORT_DIR)/loop_paths.verdict
