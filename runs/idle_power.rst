@@ -1,0 +1,112 @@
+.. ============================================================================
+.. idle_power.rst  Idle and sustained-workload power at three corners
+.. ============================================================================
+
+=====================
+Idle power by corner
+=====================
+
+1 Run
+=====
+
+``make check_power`` ran the testbench's ``+test=idle`` and ``+test=workload``
+runs once each on the final netlist of the whole sign-off run that passed on
+the ECO database (run 9 of the run table, in ``build/signoff/record``). Each
+run went twice through the simulator at zero delay, once whole for its
+verdict and its window figures, and once up to the end of its window with
+the activity of the block recorded over the window. The power of each
+window was then computed at TT, SS and FF on that netlist with the corner's
+extracted parasitics of the same sign-off run and with propagated clocks.
+The simulation runs once, and only the power analysis runs per corner.
+
+Every layout tool and simulation ran at 2 threads. The whole check took
+about 3 minutes, of which the power analysis of the six windows and corners
+took about 40 s.
+
+2 Windows
+=========
+
+The idle window opens 100 cycles after dispatch is enabled, with both
+clocks running, no subcarrier buffered and the register port quiet, and
+lasts 3,000 cycles.
+
+The workload window opens when the testbench starts offering 400
+subcarriers back to back, after one isolated subcarrier has been delivered,
+and closes when the last of them has left the block. The activity run
+counts the transfers at the ports over each window and the check requires
+exactly 1,200 input beats and 2,400 output beats, that is 400 whole
+subcarriers in and 400 out, and no beat and no register request in the idle
+window. The counts were met. The workload window includes the fill of the
+five units at its start and their drain at its end, so it averages 102.9
+cycles per subcarrier against the bench's steady interval of 102.8.
+
+3 Binding corner
+================
+
+The ratio is judged at SS (0.63 V, 100 C). The DRX budget has to hold on a
+hot die, and leakage, which does not fall with activity, is a far larger
+share of idle power than of full-load power there, so the ratio is highest
+at SS. TT and FF are reported beside it. In the first run of the check
+(commit 12398b4 with local changes, on the database of run 9), leakage was
+26% of the idle standard-cell power at SS, against 3% at TT (25 C) and 2%
+at FF (0 C).
+
+4 Figures
+=========
+
+The tables below are written by ``scripts/power_ratio.py`` at every
+``make check_power``, and so at every ``make signoff``. Their first
+paragraph names the run that made them.
+
+.. include:: idle_power_figures.rst
+
+In the first run, 42% of the idle standard-cell power at SS was the clock
+tree, 32% the registers and 26% leakage. The combinational logic showed no
+activity in the idle window, so its idle power was leakage alone.
+
+The TT figure of run 9 in the route record was 11.68%, read from a power
+report of two decimal places with ideal clocks. On the same database, with
+propagated clocks and four places, it became 11.67%. The idle register
+power fell by 0.04 mW and the clock tree rose by 0.02 mW.
+
+5 Checks seen to fail
+=====================
+
+Each new part of the check was run once on a bad input and failed, as
+listed in the table below.
+
+===========================================  =================================================
+Bad input                                    Result
+===========================================  =================================================
+Limit of 1% (``POWER_LIMIT=1``)              ``POWER RATIO FAIL`` at 14.39%, and make stops
+Sign-off folder without ``FF.spef``          make stops with no rule for the missing file
+FF workload report taken out of a copy       ``no FF power report of the workload window``
+Conditions line taken out of a report        ``no conditions line``
+Workload window held to 401 subcarriers      ``1200 input and 2400 output beats in the window,
+                                             expected 1203 and 2406``
+Idle window log with one register request    ``register requests in an idle window: 1``
+===========================================  =================================================
+
+The power analysis also stops when a loaded driver of the netlist has no
+parasitics in the file that it reads. Run on the final netlist of run 9
+with the SS parasitics of the first sign-off run, which predate the ECO, it
+stopped with ``79 loaded drivers have no parasitics``.
+
+6 Not checked or open
+=====================
+
+* The activity comes from zero-delay runs with the kit's RVT models at TT
+  for every flavour, so glitches are not counted, and every corner uses the
+  same activity.
+* The kit has one set of extraction rules, so the three parasitic files of
+  the sign-off run are identical and the corners differ only by their
+  libraries.
+* The kit has no fast corner at high temperature. FF is at 0 C, so leakage
+  at fast process and 100 C, where it is highest, is not analysed.
+* The SRAM power comes from the typical-only abstract views at every corner
+  and is an estimate. It is not part of the ratio.
+* Entry into and exit from idle are not part of either window.
+* ``build/signoff/full`` still holds the first whole sign-off run, which
+  failed on the routed DEF before the ECO, so this check read the passing
+  run in ``build/signoff/record``. A fresh ``make signoff`` writes the
+  passing run to ``build/signoff/full`` and refreshes these figures.
