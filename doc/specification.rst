@@ -516,6 +516,15 @@ flip-flops and the clock tree. Idle standard-cell power, with clocks running, no
 pending and the port quiet, must stay at or below 15% of the power at the
 sustained workload.
 
+The idle ratio is judged at SS (0.63 V, 100 C), on the routed block with its
+extracted parasitics and the activity of the idle window and of the window of
+400 subcarriers of the sustained workload run. The modem's DRX budget must
+hold on a hot die. Leakage does not fall with activity, so at 100 C it is a
+much larger share of idle power than of full-load power, and the ratio is
+highest at that corner. The ratio is reported at TT and FF as well, but only
+the SS figure is held to the limit. SRAM power is not part of either window's
+figure.
+
 10 Floorplan
 ============
 
