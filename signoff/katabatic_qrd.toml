@@ -5,10 +5,14 @@
 include = "signoff/katabatic_qrd.limits.toml"
 design  = "design.json"
 
+# The layout folder can be set for a run on another build (-D layout=...)
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/katabatic_qrd.v"
-def   = "build/pnr/eco.def"
-gds   = "build/pnr/eco.gds"
+def   = "$layout/eco.def"
+gds   = "$layout/eco.gds"
 
 # ============================================================================
 # Modes
