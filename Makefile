@@ -91,10 +91,20 @@ early: $(EARLY_DESIGN)
 
 # The whole sign-off run, then the project's own checks on its final netlist
 # and parasitics: scan shift, reset from X, idle power ratio, loop paths and
-# Vt share. The first failure stops make.
+# Vt share. The first failure stops make. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: $(SIGNOFF_INPUTS)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_DIR)/full
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) --no-print-directory checks final_reports FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
+
+# The release: the whole sign-off under the release bars, recorded, with the
+# own checks, then the hand-off views from the same run.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/full
 
 # ============================================================================
 # Continuous integration
