@@ -24,10 +24,16 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 7   sign-off of run 6      e17342c      sign-off   +17.8   0       -87.6  -         -    8,916        first_route.rst
 8   ECO, sign-off          e17342c      eco        +17.8   0       +10.0  -         0    8,921        first_route.rst
 9   whole sign-off, PASS   e17342c      sign-off   +17.8   0       +10.0  -         0    8,921        first_route.rst
+10  route, guides          b4c512e      route      +1.9    0       +10.2  801       0    8,916        first_placement.rst
+11  route, no guides       b4c512e      route      +12.7   0       +15.0  245       0    8,972        first_placement.rst
+12  ECO, both modes        b4c512e      eco        +1.9    0       +10.2  -         0    8,921        closure.rst
+13  slack of run 12        9ad92bf      sign-off   +17.8   0       +10.0  -         -    8,921        closure.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
-of both corners and, for sign-off runs, of both modes. Overflow of run 6 is
+of both corners and, for sign-off runs and from run 12 on, of both modes.
+Runs 10 and 11 give the functional hold of the route stage, ahead of the
+ECO that repairs shift hold. Overflow of run 6 is
 against the real capacity of the global route, and DRC is the router's
 count. Area from run 5 on leaves out taps and fill.
 

@@ -111,7 +111,7 @@ clk latency at SS, mean                     239.5 ps            269.3 ps
 Clock pin slew at SS, worst                 61.1 ps             67.7 ps
 Clock power, idle / full load (TT)          1.10 / 3.53 mW      1.20 / 3.75 mW
 Idle to full standard-cell power (TT)       11.56%              12.16%
-Cells                                       67,999              68,707
+Cells, taps and fill left out               64,511              65,219
 ==========================================  ==================  ==================
 
 Without guides the units spread into the bank channel and the strip, which
