@@ -3,13 +3,21 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] handoff_timing.tcl]
 
 set corner      [setting_from_env HANDOFF_CORNER slow]
+set view        [setting_from_env HANDOFF_VIEW model]
+set mode        [setting_from_env HANDOFF_MODE func]
 set spef        [setting_from_env HANDOFF_SPEF ""]
 set handoff_dir [file normalize [setting_from_env HANDOFF_DIR $root_dir/build/handoff]]
 if {$spef eq "" || ![file exists $spef]} {
-    error "no parasitics for the $corner view: '$spef'"
+    error "no parasitics for the $corner views: '$spef'"
 }
+if {$corner ni $corner_names || $view ni {model constraints} || $mode ni {func shift}} {
+    error "unknown corner, view or mode: '$corner' '$view' '$mode'"
+}
+set mode_sdc [file join [file dirname $func_sdc] $mode.sdc]
+set suffix [dict get {slow ss fast ff} $corner]
 file mkdir $handoff_dir
 
 # ============================================================================
@@ -27,19 +35,104 @@ foreach lib [concat $corner_libs $macro_libs] {
 }
 read_db $pnr_dir/eco.odb
 
+# The constraints place the port budgets on the mean clock arrival at the
+# registers. Read ahead of the parasitics, that arrival is taken on wires of
+# no load (135 ps of clk at SS, against 241 ps in sign-off), so the SPEF comes
+# first. It is read again after the constraints, as in sign-off, so that
+# their loads reach every reduced net.
+read_spef $spef
 set ::clock_tree_built 1
-set ::views_without_drivers 1
-read_sdc $func_sdc
+
+# A model counts the driving cell of each input into its arcs, clock pins
+# included. The models are therefore written without drivers, and the
+# constraints with them, as sign-off times the block.
+set ::views_without_drivers [expr {$view eq "model"}]
+read_sdc $mode_sdc
 read_spef $spef
 
-# ============================================================================
-# Views
-# ============================================================================
-set suffix [expr {$corner eq "fast" ? "ff" : "ss"}]
-write_timing_model -library_name ${design}_$suffix $handoff_dir/${design}_$suffix.lib
-
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
-    write_verilog $handoff_dir/$design.v
+set uncovered [unannotated_loaded_drivers]
+if {[llength $uncovered]} {
+    error "[llength $uncovered] loaded drivers have no parasitics in $spef, first [lrange $uncovered 0 4]"
 }
-puts "wrote the $corner views into $handoff_dir"
+
+# ============================================================================
+# Timing model, abstract and netlist
+# ============================================================================
+if {$view eq "model"} {
+    set model_file $handoff_dir/${design}_$suffix.lib
+    write_timing_model -library_name ${design}_$suffix $model_file
+
+    # The clock to output arcs come out of the model writer without the
+    # constraints' derates, so they read 22 to 32 ps short late and 10 to
+    # 29 ps long early at SS against flat timing, which hides setup and hold
+    # misses at the top. They are scaled by the 5% derates of cells and wires
+    # here. The input checks carry the derates already.
+    set output_late_derate  1.05
+    set output_early_derate 0.95
+    set scaled [derate_output_arcs $model_file $output_late_derate $output_early_derate]
+    puts "Clock to output arcs scaled by $output_late_derate late and $output_early_derate early: $scaled"
+
+    if {$corner eq "slow"} {
+        write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
+
+        # Fill and tap cells carry no signal, and sign-off's netlist leaves
+        # them out too.
+        set block [ord::get_db_block]
+        set physical_masters {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master getName] in $physical_masters} {
+                continue
+            }
+            set signals 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} {
+                    incr signals
+                }
+            }
+            if {!$signals} {
+                lappend physical_masters [$master getName]
+            }
+        }
+        puts "Left out of the netlist: [lsort $physical_masters]"
+        write_verilog -remove_cells $physical_masters $handoff_dir/$design.v
+    }
+}
+
+# ============================================================================
+# Constraints and clock arrival
+# ============================================================================
+# The SDC of each mode is written from the slow session as the timer holds
+# it, so that it sources no file and gives every port budget as a number
+# from the reference register that the budgets count from.
+if {$view eq "constraints"} {
+    set arrivals [register_clock_arrivals [list $input_macro $bank_macro]]
+    write_clock_arrivals $arrivals $handoff_dir/clock_arrival_${mode}_$suffix.tsv
+    dict for {clock figures} [arrival_summary $arrivals] {
+        lassign $figures low mean high count
+        puts [format "%-5s %-5s clock %-8s %5d register clock pins, latency %6.1f to %6.1f ps, mean %6.1f ps" \
+                  $corner $mode $clock $count $low $high $mean]
+    }
+
+    if {$corner eq "slow"} {
+        set written $handoff_dir/${design}_$mode.sdc.new
+        write_sdc -digits 4 $written
+        set channel [open $written]
+        set body [read $channel]
+        close $channel
+        file delete $written
+        set mode_title [dict get {func "Functional mode" shift "Scan shift mode"} $mode]
+        set rule [string repeat = 76]
+        set channel [open $handoff_dir/${design}_$mode.sdc w]
+        puts $channel "# $rule"
+        puts $channel "# ${design}_$mode.sdc  $mode_title constraints of $design, generated"
+        puts $channel "# $rule"
+        puts $channel "# Written by flow/handoff.tcl from constraints/$mode.sdc on the ECO layout"
+        puts $channel "# and the sign-off parasitics at SS. Times are in ps and loads in fF."
+        puts $channel "# Port budgets count from the clock arrival at each -reference_pin."
+        puts $channel "set_units -time ps -capacitance fF"
+        puts -nonewline $channel $body
+        close $channel
+    }
+}
+puts "wrote the $corner $view views into $handoff_dir"
