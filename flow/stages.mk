@@ -126,22 +126,77 @@ clean::
 # Hand-off views
 # ============================================================================
 # GDS, LEF, netlist, Liberty at SS and FF, SPEF and the SDC of both modes, from
-# the ECO layout and the parasitics of the last whole sign-off run. The kit
-# has one set of extraction rules, so one SPEF serves both corners.
-HANDOFF_DIR    := $(BUILD)/handoff
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/full
-HANDOFF_ENV     = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+# the ECO layout and the parasitics of the whole sign-off run that read it.
+# The kit has one set of extraction rules, so one SPEF serves both corners.
+# Every view is then read back by the open timer, OpenROAD and KLayout, and
+# compared with the layout and with sign-off, and the integration notes get
+# their generated tables from the views.
+HANDOFF_DIR      := $(BUILD)/handoff
+HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/full
+HANDOFF_READBACK  = $(HANDOFF_DIR)/readback
+HANDOFF_RUN      ?= make handoff on the ECO layout of the working tree after commit $(shell git rev-parse --short HEAD)
+HANDOFF_DOC      ?= doc/integration.rst
+STA              ?= sta
+PYTHON_EXE       ?= python3
+HANDOFF_MACROS   := $(basename $(notdir $(SRAM_LIBS)))
+HANDOFF_VIEWS    := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).spef \
+                    $(TOP)_func.sdc $(TOP)_shift.sdc
+
+handoff_spef = $(HANDOFF_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef
+handoff_libs = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+# In shift the scan enable holds the SE pin of every clock gate at 1, and the
+# timer then drops the gate's conditional clock arc, which leaves 9,894
+# endpoints behind the gates untimed. The shift read-back therefore reads
+# copies of the kit's register views without that condition, as sign-off
+# times the gates.
+HANDOFF_GATE_LIBS   = $(HANDOFF_READBACK)/liberty
+HANDOFF_GATE_WHEN  := when : "(ENA) + (!ENA \* SE)";
+handoff_gate_libs   = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_GATE_LIBS)/$(notdir $(lib)),$(lib)))
+
+# $(call handoff_view,CORNER,VIEW,MODE): one layout session at one corner
+handoff_view = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_VIEW=$(2) \
+    HANDOFF_MODE=$(3) HANDOFF_SPEF=$(call handoff_spef,$(1)) $(PNR) flow/handoff.tcl \
+    > $(HANDOFF_DIR)/$(2)_$(3)_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(2)_$(3)_$(1).log; exit 1; }
+
+# $(call handoff_readback,TOOL,SUFFIX,NAME,SETTINGS,MODE): one read-back session
+handoff_readback = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SUFFIX=$(2) HANDOFF_MACROS="$(HANDOFF_MACROS)" \
+    HANDOFF_LIBS="$(if $(filter shift,$(5)),$(call handoff_gate_libs,$(call handoff_libs,$(2))),$(call handoff_libs,$(2)))" \
+    HANDOFF_REPORT=$(HANDOFF_READBACK)/$(3)_$(2).tsv $(4) \
+    $(1) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_readback.tcl \
+    > $(HANDOFF_READBACK)/$(3)_$(2).log 2>&1 || { tail -20 $(HANDOFF_READBACK)/$(3)_$(2).log; exit 1; }
 
 .PHONY: handoff
-handoff: $(PNR_DIR)/eco.odb $(PNR_DIR)/eco.gds
-	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_ENV) HANDOFF_CORNER=slow HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/SS.spef \
-	    $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/slow.log 2>&1 || { tail -20 $(HANDOFF_DIR)/slow.log; exit 1; }
-	$(HANDOFF_ENV) HANDOFF_CORNER=fast HANDOFF_SPEF=$(HANDOFF_SIGNOFF)/parasitics/FF.spef \
-	    $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/fast.log 2>&1 || { tail -20 $(HANDOFF_DIR)/fast.log; exit 1; }
+handoff: $(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_READBACK)
+	$(PYTHON) scripts/handoff_check.py inputs --signoff $(HANDOFF_SIGNOFF) --layout $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds
+	cmp -s $(call handoff_spef,slow) $(call handoff_spef,fast) || { echo "the SS and FF parasitics differ"; exit 1; }
+	$(call handoff_view,slow,model,func)
+	$(call handoff_view,fast,model,func)
+	$(call handoff_view,slow,constraints,func)
+	$(call handoff_view,slow,constraints,shift)
+	$(call handoff_view,fast,constraints,func)
 	cp $(PNR_DIR)/eco.gds $(HANDOFF_DIR)/$(TOP).gds
-	cp $(HANDOFF_SIGNOFF)/parasitics/SS.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp constraints/func.sdc $(HANDOFF_DIR)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
-	cp constraints/ports.tcl $(HANDOFF_DIR)/ports.tcl
+	cp $(call handoff_spef,slow) $(HANDOFF_DIR)/$(TOP).spef
+	for view in $(HANDOFF_VIEWS); do \
+	    test -s $(HANDOFF_DIR)/$$view || { echo "view $$view is missing or empty"; exit 1; }; \
+	done
+	$(PYTHON) scripts/handoff_check.py wrapper --netlist $(HANDOFF_DIR)/$(TOP).v --output $(HANDOFF_READBACK)/$(TOP)_top.v
+	mkdir -p $(HANDOFF_GATE_LIBS)
+	for lib in $(filter %.lib,$(foreach lib,$(SLOW_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))); do \
+	    grep -q '$(HANDOFF_GATE_WHEN)' $$lib || { echo "no clock gate condition in $$lib"; exit 1; }; \
+	    grep -vF '$(subst \,,$(HANDOFF_GATE_WHEN))' $$lib > $(HANDOFF_GATE_LIBS)/$$(basename $$lib); \
+	done
+	$(foreach suffix,ss ff, \
+	    $(foreach mode,func shift,$(call handoff_readback,$(STA),$(suffix),constraints_$(mode),HANDOFF_CHECK=constraints HANDOFF_MODE=$(mode),$(mode));) \
+	    $(call handoff_readback,$(STA),$(suffix),arcs_flat,HANDOFF_CHECK=arcs HANDOFF_SOURCE=flat); \
+	    $(call handoff_readback,$(OPENROAD),$(suffix),arcs_model,HANDOFF_CHECK=arcs HANDOFF_SOURCE=model \
+	        HANDOFF_LEFS=$(firstword $(GDS_LEFS)) HANDOFF_WRAPPER=$(HANDOFF_READBACK)/$(TOP)_top.v);)
+	$(PYTHON_EXE) scripts/handoff_check.py check --views $(HANDOFF_DIR) --readback $(HANDOFF_READBACK) \
+	    --signoff $(HANDOFF_SIGNOFF) --def $(PNR_DIR)/eco.def --gds $(PNR_DIR)/eco.gds --settings flow/settings.tcl \
+	    > $(HANDOFF_DIR)/readback.rpt || { cat $(HANDOFF_DIR)/readback.rpt; exit 1; }
+	cat $(HANDOFF_DIR)/readback.rpt
+	$(PYTHON) scripts/handoff_tables.py --views $(HANDOFF_DIR) --readback $(HANDOFF_DIR)/readback.rpt \
+	    --run "$(HANDOFF_RUN)" --doc $(HANDOFF_DOC)
 	ls -l $(HANDOFF_DIR)
