@@ -19,15 +19,19 @@ clock that is asynchronous to it.
 Function, ports and registers are given in the specification
 (*Katabatic-QRD multi-permutation QR block*) and the interface
 (*Katabatic-QRD interface*). Section numbers below refer to the
-specification unless the interface is named. Figures that are known only
-after layout are given in the run records.
+specification unless the interface is named.
+
+The tables of sections 3, 4, 5, 7 and 8 that are marked as generated are
+written by ``make handoff`` from the hand-off views, and each names the run
+that it comes from. The other figures name their run in the text.
 
 2 Hand-off views
 ================
 
 ``make handoff`` writes the views of the table below into
-``build/handoff/``, from the routed database of the block. The run records
-name that database and state whether it has signed off.
+``build/handoff/``. Every view comes from the ECO layout and the parasitics
+of the whole sign-off run that read that layout, and the target stops if
+that run read another layout or if a view is missing or empty.
 
 =================  =========================  ==============================
 View               File                       Content
@@ -36,66 +40,191 @@ Layout             katabatic_qrd.gds          full layout of the block
 Abstract           katabatic_qrd.lef          outline, signal and supply
                                               pins, obstructions
 Gate netlist       katabatic_qrd.v            routed netlist with scan
-                                              chains and clock tree
+                                              chains and clock tree, without
+                                              fill and tap cells
 Timing model, SS   katabatic_qrd_ss.lib       SS corner, 0.63 V, 100 C
 Timing model, FF   katabatic_qrd_ff.lib       FF corner, 0.77 V, 0 C
 Parasitics         katabatic_qrd.spef         extracted parasitics of the
                                               routed block
 Constraints        katabatic_qrd_func.sdc     functional mode, ``func``
 Constraints        katabatic_qrd_shift.sdc    scan shift mode, ``shift``
-Constraints        ports.tcl                  port groups, drivers and
-                                              loads, read by both modes
 =================  =========================  ==============================
 
-The timing models are written from the constraints without the port
-drivers, so that no arc carries the delay of a driving cell. Both SDC files
-read the sign-off command's helper for budgets from the mean clock arrival
-(``at_mean_arrival``), which the top's own constraints replace by its
-arrival figures.
+Each timing model is written in a session of its own, with one corner
+loaded and the sign-off parasitics read ahead of the constraints. The
+models are written without the port drivers, so that no arc carries the
+delay of a driving cell, and their clock pins take the top's own slew. The
+models carry the block's derates (5% on cells and wires, 10% on the SRAMs),
+so the top must not derate the block's instance again. The model writer
+leaves the derates out of the clock to output arcs, and the view script
+scales those arcs by the same 5% after writing.
+
+The SDC files are written by the timer from the project's constraints as
+sign-off reads them. They source no file, are in ps and fF, and give every
+port budget as a number that counts from the clock arrival at a named
+reference register (section 7). They name the kit's ``BUFx4_ASAP7_75t_L`` as
+the driver of every input.
 
 The kit has one set of extraction rules, so one SPEF serves both corners.
 The gate netlist and the SPEF let the top be timed flat across the block
 boundary. The netlist instantiates the macros ``fakeram_256x128`` (IB0 to
 IB2) and ``fakeram7_64x256`` (RB0 to RB3, DB0 and DB1), whose LEF and
-Liberty views come from the kit. Section 10 of these notes lists the figures
-that rest on those views.
+Liberty views come from the kit.
+
+Every view is read back by the tools that a top level uses: the SDC files
+in OpenSTA on the hand-off netlist and SPEF alone, the abstract and both
+models in OpenROAD, and the GDS in KLayout. The results and the
+differences that remain are given in the run record *Hand-off views and
+their read-back*.
 
 3 Outline and pins
 ==================
 
-The outline is a rectangle about 1.3 times as tall as it is wide, fixed at
-RTL freeze. Its size is given in the LEF and in the run records.
+The outline is a rectangle of 155.412 um by 202.230 um, fixed at RTL
+freeze. The block has 492 signal pins on the west, east and south edges,
+and the north edge carries none. Every port name starts with the prefix of
+its interface, and the constraints match ports by these prefixes. Pins lie
+on M4 on the west and east edges and on M5 on the south edge. Signals inside
+the block use M1 to M7, and M8 and M9 carry only its power grid.
 
-The block has 492 signal pins on three edges, as the table below gives. The
-north edge carries no pins. Every port name starts with the prefix of its
-interface, and the constraints match ports by these prefixes.
+.. generated table: pins
+.. Written by scripts/handoff_tables.py from make handoff on the ECO layout of the working tree after commit a38ab20.
+
+The ports are listed in the table below, by edge. Positions are pin centres
+along the edge, in um from the die's south-west corner. Every pin reaches
+0.084 um into the die from its edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 8 38
+   :widths: 20 10 10 10 30
+
+   * - Port
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``ch_data``
+     - west
+     - M4
+     - 128
+     - 86.796 to 100.716
+   * - ``ch_ready``
+     - west
+     - M4
+     - 1
+     - 97.452 to 97.452
+   * - ``ch_valid``
+     - west
+     - M4
+     - 1
+     - 97.548 to 97.548
+   * - ``reg_wdata``
+     - south
+     - M5
+     - 32
+     - 18.828 to 66.924
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - 49.068 to 49.068
+   * - ``scan_out``
+     - south
+     - M5
+     - 12
+     - 54.444 to 72.300
+   * - ``reg_rdata``
+     - south
+     - M5
+     - 32
+     - 56.172 to 74.796
+   * - ``reg_addr``
+     - south
+     - M5
+     - 8
+     - 64.620 to 66.060
+   * - ``reg_we``
+     - south
+     - M5
+     - 1
+     - 66.828 to 66.828
+   * - ``ctl_clk``
+     - south
+     - M5
+     - 1
+     - 67.692 to 67.692
+   * - ``ctl_rst_n``
+     - south
+     - M5
+     - 1
+     - 68.556 to 68.556
+   * - ``reg_req``
+     - south
+     - M5
+     - 1
+     - 68.748 to 68.748
+   * - ``reg_ack``
+     - south
+     - M5
+     - 1
+     - 70.860 to 70.860
+   * - ``scan_in``
+     - south
+     - M5
+     - 12
+     - 72.684 to 74.124
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - 74.412 to 74.412
+   * - ``scan_en``
+     - south
+     - M5
+     - 1
+     - 74.508 to 74.508
+   * - ``det_data``
+     - east
+     - M4
+     - 256
+     - 150.828 to 175.308
+   * - ``det_ready``
+     - east
+     - M4
+     - 1
+     - 175.404 to 175.404
+   * - ``det_valid``
+     - east
+     - M4
+     - 1
+     - 175.500 to 175.500
+
+The order of the pins along each edge is given in the table below. The pin
+placer put each pin near the logic that it serves, so buses are
+not in bit order, and a run such as ``ch_data[8:7]`` lists adjacent pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 8 76
 
    * - Edge
-     - Ports
+     - Layer
      - Pins
-     - Position
-   * - West
-     - ``ch_valid``, ``ch_ready``, ``ch_data``
+     - Order
+   * - west
+     - M4
      - 130
-     - in the channel gap between IB0 and IB1, facing the estimator
-   * - East
-     - ``det_valid``, ``det_ready``, ``det_data``
-     - 258
-     - in the north-east region, beside the output FIFO and the ``det_``
-       register
-   * - South
-     - ``clk``, ``rst_n``, ``ctl_clk``, ``ctl_rst_n``, ``reg_req``,
-       ``reg_ack``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_rdata``,
-       ``scan_en``, ``scan_in``, ``scan_out``
+     - from the south end: ``ch_data[4]``, ``ch_data[12]``, ``ch_data[0]``, ``ch_data[13]``, ``ch_data[11]``, ``ch_data[6]``, ``ch_data[8:7]``, ``ch_data[2]``, ``ch_data[20]``, ``ch_data[26]``, ``ch_data[15:14]``, ``ch_data[19]``, ``ch_data[9]``, ``ch_data[3]``, ``ch_data[1]``, ``ch_data[5]``, ``ch_data[10]``, ``ch_data[23:21]``, ``ch_data[24]``, ``ch_data[70]``, ``ch_data[40]``, ``ch_data[38]``, ``ch_data[32]``, ``ch_data[16]``, ``ch_data[31]``, ``ch_data[25]``, ``ch_data[27]``, ``ch_data[68]``, ``ch_data[65]``, ``ch_data[59]``, ``ch_data[17]``, ``ch_data[35]``, ``ch_data[61]``, ``ch_data[39]``, ``ch_data[29]``, ``ch_data[18]``, ``ch_data[28]``, ``ch_data[43]``, ``ch_data[36]``, ``ch_data[66]``, ``ch_data[60]``, ``ch_data[34]``, ``ch_data[30]``, ``ch_data[63:62]``, ``ch_data[83:82]``, ``ch_data[74]``, ``ch_data[77]``, ``ch_data[84]``, ``ch_data[33]``, ``ch_data[37]``, ``ch_data[41:42]``, ``ch_data[64]``, ``ch_data[58]``, ``ch_data[67]``, ``ch_data[69]``, ``ch_data[71]``, ``ch_data[73]``, ``ch_data[78]``, ``ch_data[81]``, ``ch_data[85]``, ``ch_data[52]``, ``ch_data[47:46]``, ``ch_data[72]``, ``ch_data[80:79]``, ``ch_data[75:76]``, ``ch_data[56:55]``, ``ch_data[57]``, ``ch_data[51:50]``, ``ch_data[44]``, ``ch_data[112]``, ``ch_data[110]``, ``ch_data[101]``, ``ch_data[106]``, ``ch_data[113]``, ``ch_data[105]``, ``ch_data[54]``, ``ch_data[48]``, ``ch_data[45]``, ``ch_data[109]``, ``ch_data[53]``, ``ch_data[49]``, ``ch_data[103:104]``, ``ch_data[111]``, ``ch_data[100]``, ``ch_data[107]``, ``ch_data[102]``, ``ch_data[108]``, ``ch_data[86:87]``, ``ch_data[92:93]``, ``ch_data[95]``, ``ch_ready``, ``ch_valid``, ``ch_data[89:90]``, ``ch_data[124]``, ``ch_data[114]``, ``ch_data[119]``, ``ch_data[88]``, ``ch_data[91]``, ``ch_data[115]``, ``ch_data[98]``, ``ch_data[94]``, ``ch_data[121]``, ``ch_data[99]``, ``ch_data[96]``, ``ch_data[120]``, ``ch_data[97]``, ``ch_data[125]``, ``ch_data[127]``, ``ch_data[117]``, ``ch_data[123:122]``, ``ch_data[118]``, ``ch_data[116]``, ``ch_data[126]``
+   * - south
+     - M5
      - 104
-     - below the unit array, where the register port is placed
+     - from the west end: ``reg_wdata[10:29]``, ``reg_wdata[2]``, ``reg_wdata[30:31]``, ``reg_wdata[3:9]``, ``rst_n``, ``scan_out[0]``, ``scan_out[10]``, ``reg_rdata[10:7]``, ``reg_rdata[5]``, ``scan_out[11]``, ``reg_rdata[4]``, ``scan_out[2:1]``, ``scan_out[3]``, ``reg_rdata[3]``, ``scan_out[7]``, ``reg_rdata[6]``, ``scan_out[4]``, ``reg_rdata[11:13]``, ``reg_rdata[15:14]``, ``reg_rdata[1]``, ``scan_out[6]``, ``reg_rdata[2]``, ``reg_rdata[16]``, ``scan_out[5]``, ``reg_rdata[17]``, ``reg_rdata[0]``, ``reg_rdata[18]``, ``reg_rdata[20:19]``, ``reg_rdata[21]``, ``reg_addr[0:1]``, ``reg_addr[3:2]``, ``reg_addr[4]``, ``reg_addr[7]``, ``reg_addr[5:6]``, ``reg_wdata[0]``, ``reg_we``, ``reg_wdata[1]``, ``ctl_clk``, ``ctl_rst_n``, ``reg_req``, ``reg_ack``, ``scan_out[8]``, ``reg_rdata[22:23]``, ``scan_out[9]``, ``scan_in[0]``, ``reg_rdata[31]``, ``reg_rdata[24]``, ``scan_in[10:11]``, ``scan_in[1:4]``, ``reg_rdata[25]``, ``scan_in[5:7]``, ``reg_rdata[29]``, ``scan_in[8:9]``, ``reg_rdata[26]``, ``clk``, ``scan_en``, ``reg_rdata[28]``, ``reg_rdata[30]``, ``reg_rdata[27]``
+   * - east
+     - M4
+     - 258
+     - from the south end: ``det_data[0]``, ``det_data[100:101]``, ``det_data[10:19]``, ``det_data[1]``, ``det_data[20:29]``, ``det_data[2]``, ``det_data[30:39]``, ``det_data[3]``, ``det_data[40:43]``, ``det_data[158]``, ``det_data[44:49]``, ``det_data[159]``, ``det_data[166]``, ``det_data[4]``, ``det_data[50:51]``, ``det_data[163]``, ``det_data[167]``, ``det_data[151]``, ``det_data[162]``, ``det_data[152]``, ``det_data[161]``, ``det_data[154]``, ``det_data[156]``, ``det_data[160]``, ``det_data[150]``, ``det_data[164]``, ``det_data[153]``, ``det_data[155]``, ``det_data[165]``, ``det_data[168]``, ``det_data[128]``, ``det_data[120]``, ``det_data[117]``, ``det_data[124:125]``, ``det_data[147]``, ``det_data[149]``, ``det_data[113]``, ``det_data[144]``, ``det_data[112]``, ``det_data[103]``, ``det_data[145]``, ``det_data[102]``, ``det_data[106:105]``, ``det_data[127]``, ``det_data[129]``, ``det_data[126]``, ``det_data[109]``, ``det_data[104]``, ``det_data[108]``, ``det_data[111]``, ``det_data[116]``, ``det_data[118]``, ``det_data[121:122]``, ``det_data[119]``, ``det_data[115]``, ``det_data[123]``, ``det_data[107]``, ``det_data[110]``, ``det_data[114]``, ``det_data[146]``, ``det_data[148]``, ``det_data[157]``, ``det_data[169:171]``, ``det_data[187:188]``, ``det_data[190:191]``, ``det_data[186]``, ``det_data[192]``, ``det_data[143]``, ``det_data[189]``, ``det_data[193]``, ``det_data[133]``, ``det_data[131]``, ``det_data[134]``, ``det_data[132]``, ``det_data[135]``, ``det_data[130]``, ``det_data[194:199]``, ``det_data[136:138]``, ``det_data[140]``, ``det_data[142]``, ``det_data[139]``, ``det_data[141]``, ``det_data[172]``, ``det_data[200:203]``, ``det_data[173]``, ``det_data[175]``, ``det_data[204:205]``, ``det_data[184]``, ``det_data[206:207]``, ``det_data[174]``, ``det_data[179]``, ``det_data[181]``, ``det_data[183]``, ``det_data[208:210]``, ``det_data[178]``, ``det_data[211]``, ``det_data[185]``, ``det_data[212:216]``, ``det_data[182]``, ``det_data[217:218]``, ``det_data[177]``, ``det_data[219]``, ``det_data[176]``, ``det_data[220:223]``, ``det_data[180]``, ``det_data[224:255]``, ``det_data[52:59]``, ``det_data[5]``, ``det_data[60:69]``, ``det_data[6]``, ``det_data[70:79]``, ``det_data[7]``, ``det_data[80:89]``, ``det_data[8]``, ``det_data[90:99]``, ``det_data[9]``, ``det_ready``, ``det_valid``
 
-The pin layers, positions and bit order are given in the LEF. Signals inside
-the block use M1 to M7, and M8 and M9 carry only its power grid.
+.. end of generated table
 
 4 Power grid
 ============
@@ -103,15 +232,53 @@ the block use M1 to M7, and M8 and M9 carry only its power grid.
 The block has one supply net, ``VDD``, and one ground net, ``VSS``, which
 are the supply names of the kit's cells and SRAMs. Its grid has M1 and M2
 rails, M5 and M6 straps over the cells and macros, and M7, M8 and M9
-straps. The grid ties to the chip's M8 and M9 straps, and the supply pins
-are on M9. The chip's straps must be aligned to those pins, whose positions,
-widths and pitch are given in the LEF.
+straps. The M8 straps run east to west, 1.6 um wide at a pitch of 21.6 um,
+and lie under the abstract's M8 obstruction. The M9 straps run north to
+south and are the supply pins.
 
-The static drop inside the block is held to 3% on each rail. The drop
-analysis counts 4 mW for each 256x128 macro and 3 mW for each 64x256 macro,
-and these macro powers are estimates from abstract SRAMs. The drops of the
-block and of the chip's grid add, so the chip's limit must be divided between
-the two levels. The block's own figure is given in the run records.
+.. generated table: supplies
+.. Written by scripts/handoff_tables.py from make handoff on the ECO layout of the working tree after commit a38ab20.
+
+The supply pins are listed in the table below. Each is a set of vertical
+straps, with x of the left edge of each strap and y of their extent, in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 8 8 10 22 10 18
+
+   * - Net
+     - Use
+     - Layer
+     - Straps
+     - Width (um)
+     - Left edges x (um)
+     - Pitch (um)
+     - Extent y (um)
+   * - ``VDD``
+     - power
+     - M9
+     - 7
+     - 1.600
+     - 6.400 to 136.000
+     - 21.600
+     - 0.261 to 201.969
+   * - ``VSS``
+     - ground
+     - M9
+     - 7
+     - 1.600
+     - 3.200 to 132.800
+     - 21.600
+     - 0.261 to 201.969
+
+.. end of generated table
+
+The grid ties to the chip's M8 and M9 straps as follows. The chip's M9
+straps must run across the block exactly over these pins, with the same
+width and pitch, and join the block there. The chip's M8 straps must stop at
+the block's edges, because the whole block is an obstruction on M8, and
+join the chip's M9 straps outside the block. The supply sources of the
+chip's grid are not part of the block.
 
 5 Clocks
 ========
@@ -136,7 +303,7 @@ The two clocks enter on the south edge and are given in the table below.
      - 250 MHz (4.0 ns)
      - 100 MHz (10 ns)
      - 120 / 10 ps
-     - ``reg_`` port and the head of one scan chain
+     - ``reg_`` port and the head of scan chain 0
 
 In functional mode the two clocks are asynchronous, and the top needs no
 phase or frequency relation between them. They meet only at the register
@@ -147,9 +314,65 @@ together, so the lockup latch path between them is checked. The top must
 then deliver them as clocks of one source.
 
 The block is timed with the uncertainties of the table, which must cover
-the jitter of the clocks that the top delivers. The insertion delay from each
-clock pin to the port registers is given in the run records and is part of
-the timing models.
+the jitter of the clocks that the top delivers.
+
+.. generated table: clocks
+.. Written by scripts/handoff_tables.py from make handoff on the ECO layout of the working tree after commit a38ab20.
+
+The insertion delay of each clock is given in the table below, in ps. It is
+measured from the clock pin to the clock pin of every edge-triggered
+register, midway between the early and the late arrival, on the sign-off
+parasitics with the pin driven by ``BUFx4_ASAP7_75t_L``. SRAMs, clock gates
+and the lockup latch are left out. The last column gives the models' early
+and late clock tree paths for a clock edge of no slew at the pin, without
+the driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 10 10 10 20
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min
+     - Mean
+     - Max
+     - Model early / late
+   * - ``clk``
+     - SS
+     - 6768
+     - 226.4
+     - 241.5
+     - 263.2
+     - 165.4 / 255.8
+   * - ``ctl_clk``
+     - SS
+     - 51
+     - 64.6
+     - 66.9
+     - 68.6
+     - 49.5 / 59.6
+   * - ``clk``
+     - FF
+     - 6768
+     - 132.7
+     - 143.4
+     - 165.0
+     - 106.2 / 170.3
+   * - ``ctl_clk``
+     - FF
+     - 51
+     - 36.6
+     - 38.0
+     - 40.8
+     - 29.6 / 36.5
+
+.. end of generated table
+
+The same figures were read by sign-off and by the hand-off SDC in OpenSTA to
+within 0.2 ps, as the run record *Hand-off views and their read-back*
+gives. A top that balances its registers against the block's should aim at
+the mean.
 
 6 Resets
 ========
@@ -203,17 +426,18 @@ domain acts as for its own reset, and once both have ended the next access
 is performed normally. At power-up both resets are applied for at least
 their minimum lengths, with both clocks running. The register port protocol
 and the outcome of every access that meets a reset are given in the
-interface, sections 4 and 7.
+interface, sections 4 and 7. In timing, each reset pin is bounded by one
+``clk`` period to its synchronizer and has no hold check.
 
 7 Port timing
 =============
 
-Port budgets count from the mean clock arrival at the block's port
-registers. For an input, the budget is the time that the top may use from
-that clock edge to the block's pin. For an output, it is the time that the
-top may use from the block's pin to its own capturing register, setup
-included. The block uses the rest of the period. The budgets are given in
-the table below.
+Port budgets count from the clock arrival at the block's registers. For an
+input, the budget is the time that the top may use from that clock edge to
+the block's pin. For an output, it is the time that the top may use from the
+block's pin to its own capturing register, setup included. The block uses
+the rest of the period. The reasons for the budgets are given in the table
+below.
 
 .. list-table::
    :header-rows: 1
@@ -243,19 +467,91 @@ the table below.
      - 2.0 ns
      - 5 fF
      - control clock
+   * - ``scan_``, functional mode
+     - ``clk``, ``scan_in[0]`` on ``ctl_clk``
+     - 30% of the period
+     - 30% of the period
+     - 5 fF
+     - tester strobe
    * - Every port, shift mode
      - ``clk`` or ``ctl_clk``
-     - 3.0 ns, 30% of the period
-     - 3.0 ns, 30% of the period
+     - 3.0 ns
+     - 3.0 ns
      - as above
-     - tester strobe
+     - tester strobe, 30% of the period
 
-Every input is timed as driven by ``BUFx4_ASAP7_75t_L``, so the top's
-drivers must be at least that strong, and its loads no larger than those of
-the table. Hold at the ports is checked with a minimum delay of zero outside
-the block. An input must therefore not change before the clock edge at the
-block's mean arrival, and the hold of a top register behind an output must be
-met by the top's own path. ``ch_ready`` and ``det_valid`` come from
+In the SDC each budget counts from the arrival at one reference register of
+its clock, the register nearest the mean arrival at SS. The generated table
+below gives the budgets as the SDC holds them.
+
+.. generated table: budgets
+.. Written by scripts/handoff_tables.py from make handoff on the ECO layout of the working tree after commit a38ab20.
+
+The budgets of the functional SDC are listed in the table below, in ps from
+the clock arrival at the reference register of each clock, which is the
+register nearest the mean arrival at SS:
+
+* ``clk``: ``gen_unit[1].u_unit.entry_re[0][2][5]$_DFFE_PP_/CLK``
+* ``ctl_clk``: ``u_reg_port.hold_address[0]$_DFFE_PP_/CLK``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 12 12
+
+   * - Ports
+     - Clock
+     - Input max
+     - Input min
+     - Output max
+     - Output min
+   * - ``ch_``
+     - ``clk``
+     - 400
+     - 0
+     - 400
+     - 0
+   * - ``det_``
+     - ``clk``
+     - 450
+     - 0
+     - 450
+     - 0
+   * - scan_in, scan_en
+     - ``clk``
+     - 300
+     - 0
+     - -
+     - -
+   * - ``scan_out``
+     - ``clk``
+     - -
+     - -
+     - 300
+     - 0
+   * - ``reg_``
+     - ``ctl_clk``
+     - 2000
+     - 0
+     - 2000
+     - 0
+   * - ``scan_in[0]``
+     - ``ctl_clk``
+     - 1200
+     - 0
+     - -
+     - -
+
+.. end of generated table
+
+The budgets assume the following of the neighbours. Every input is driven
+by ``BUFx4_ASAP7_75t_L`` or a stronger cell, and no output sees more than
+the load of the table. An input must not change before the clock edge at
+the reference register, because hold at the ports is checked with a minimum
+delay of zero outside the block, and the hold of a top register behind an
+output must be met by the top's own path. At SS an input of ``ch_`` must
+therefore be valid at the pin within about 641 ps (241 ps of insertion and
+400 ps) of the clock edge at the block's clock pin, and must stay valid
+until at least 241 ps after it. ``ch_ready`` and ``det_valid`` come from
 registers and do not depend on ``ch_valid`` or ``det_ready``, so neither
 handshake closes a combinational loop through the block.
 
@@ -264,54 +560,199 @@ handshake closes a combinational loop through the block.
 
 Every flip-flop is a scan flip-flop, and every reset acts synchronously. The
 block has 12 chains, each from ``scan_in[i]`` to ``scan_out[i]`` and each
-within 10% of the mean length, which is planned at about 680 flip-flops.
-The chains are stitched by placement, so their lengths and order are given
-by the flow in the run records.
+within 10% of the mean length. They shift at 100 MHz, with both clocks at
+the same period and edge. The kit's scan flip-flop has only an inverted
+output, so a chain of an odd length gives ``scan_in`` inverted at
+``scan_out``, as the table gives, and the pattern tools must take each
+flip-flop's polarity from the chain order.
 
-Every chain inverts, because the kit's scan flip-flop has only an inverted
-output, and the pattern tools must take each flip-flop's polarity from the
-chain order. The ``ctl_clk`` flip-flops sit at the head of one chain, with a
-lockup latch between them and the ``clk`` flip-flops that follow. The
-``scan_in`` of that chain is timed on ``ctl_clk``, and every other scan port
-on ``clk``. The run records name that chain.
+The ``ctl_clk`` flip-flops sit at the head of chain 0, with the lockup latch
+``scan_lockup_latch`` (``DLLx1_ASAP7_75t_R``) between them and the ``clk``
+flip-flops that follow. The ``scan_in[0]`` port is therefore timed on
+``ctl_clk``, and every other scan port on ``clk``.
+
+.. generated table: scan
+.. Written by scripts/handoff_tables.py from make handoff on the ECO layout of the working tree after commit a38ab20.
+
+The chains are listed in the table below, traced in the hand-off netlist from
+``scan_in[i]`` to ``scan_out[i]``. The mean length is 568.2 flip-flops, and
+the longest departure from it is 0.1%. The clock column names the
+clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 12 16 16 20
+
+   * - Chain
+     - Clock at scan_in
+     - Flip-flops
+     - ctl_clk flip-flops
+     - Lockup latch
+     - scan_out against scan_in
+   * - 0
+     - ``ctl_clk``
+     - 569
+     - 51
+     - after flop 51
+     - inverted
+   * - 1
+     - ``clk``
+     - 569
+     - 0
+     - -
+     - inverted
+   * - 2
+     - ``clk``
+     - 569
+     - 0
+     - -
+     - inverted
+   * - 3
+     - ``clk``
+     - 568
+     - 0
+     - -
+     - true
+   * - 4
+     - ``clk``
+     - 568
+     - 0
+     - -
+     - true
+   * - 5
+     - ``clk``
+     - 568
+     - 0
+     - -
+     - true
+   * - 6
+     - ``clk``
+     - 568
+     - 0
+     - -
+     - true
+   * - 7
+     - ``clk``
+     - 568
+     - 0
+     - -
+     - true
+   * - 8
+     - ``clk``
+     - 568
+     - 0
+     - -
+     - true
+   * - 9
+     - ``clk``
+     - 568
+     - 0
+     - -
+     - true
+   * - 10
+     - ``clk``
+     - 568
+     - 0
+     - -
+     - true
+   * - 11
+     - ``clk``
+     - 568
+     - 0
+     - -
+     - true
+
+.. end of generated table
 
 ``scan_en`` high selects shift in every scan flip-flop and the test enable of
 every clock gate. It is timed on ``clk`` and must be held low in functional
 mode, for which the constraints set it to 0 by case analysis. ``scan_out``
 is not defined in functional mode.
 
-9 Idle power
-============
+With ``scan_en`` held at 1, OpenSTA drops the clock arc of the kit's clock
+gates, which carries a Liberty condition on SE, and leaves 9,894
+endpoints behind the gates untimed in shift mode. A top that times the
+block flat in shift mode must read the gates' clock arcs without that
+condition, as sign-off does. The hand-off read-back of the shift SDC does so
+with run-time copies of the kit's register views.
 
-The modem's DRX budget limits the block's idle standard-cell power to 15% of
-its power at the sustained workload. Idle means both clocks running, no
-subcarrier pending and the register port quiet. The limit is set with the
-clocks running, so it applies without any clock stop at the top. Each unit's
-clock is gated at the root of its subtree and is enabled only while the unit
-holds a subcarrier.
+9 Macros and estimates
+======================
 
-The block is idle once the estimator has stopped offering beats without
-leaving a subcarrier partly sent, the detector has taken every output beat
-and ``reg_req`` stays low. BUSY in STATUS shows whether a subcarrier is
-still pending (interface, section 4.2). The ratio is measured from the
-activity of the testbench runs ``+test=idle`` and ``+test=workload`` on the
-routed netlist with extracted parasitics, and its figure is given in the run
-records. SRAM power is not part of the ratio.
+The nine SRAMs are the kit's abstract macros, listed in the table below.
+Their timing views are typical only and carry a 10% derate, their layouts
+are empty cells in the GDS, and the kit ships no usable behavioural model of
+them.
 
-10 Estimates
-============
+========  ===============  ==============  =============================
+Instance  Macro            Size (um)       Power used for the drop
+========  ===============  ==============  =============================
+IB0-IB2   fakeram_256x128  16.72 x 84.0    4 mW each, an estimate
+RB0-RB3   fakeram7_64x256  33.25 x 46.8    3 mW each, an estimate
+DB0, DB1  fakeram7_64x256  33.25 x 46.8    3 mW each, an estimate
+========  ===============  ==============  =============================
 
-The nine SRAMs are the kit's abstract macros, and their timing views are
-typical only. The figures listed below rest on those models and are
-therefore estimates:
+The figures listed below rest on those models and are therefore estimates:
 
-* setup and hold of every path to and from an SRAM at SS and at FF, which
-  use the typical views with a 10% derate, and the same arcs in the block's
-  timing models
+* setup and hold of every path to and from an SRAM at SS and at FF, and
+  the same arcs in the block's timing models
 * the hold of about 50 ps that the SRAM inputs need
-* the SRAM powers of 4 mW and 3 mW and the static drop computed from them
+* the SRAM powers of 4 mW and 3 mW, the SRAM share of the workload power,
+  and the static drop computed from them
 
-The kit has no layout for these macros, so their cells in the GDS are empty.
-The kit also ships no usable behavioural model of them, so a gate-level
-simulation at the top uses the project's own SRAM models, which the
-testbench uses as well (section 7).
+A gate-level simulation at the top must use the project's own SRAM models,
+which the testbench uses as well (section 7).
+
+10 Power
+========
+
+The power figures are given in the table below. The workload figures come
+from the whole sign-off run of the ECO layout at TT, with the activity of
+the testbench's sustained run on the routed netlist, as the run record
+*First route and sign-off* (section 5) gives.
+
+=========================================  ==============================
+Figure                                     Value
+=========================================  ==============================
+Block at the sustained workload            72.5 mW
+SRAMs at the workload, stated powers       55.4 mW, an estimate
+Standard cells at the workload             17.1 mW
+Idle standard-cell power and its ratio     given in the idle record in
+to the workload                            runs/
+=========================================  ==============================
+
+The modem's DRX budget limits the block's idle standard-cell power to 15%
+of its power at the sustained workload. Idle means both clocks running, no
+subcarrier pending and the register port quiet, so the limit applies
+without any clock stop at the top. Each unit's clock is gated at the root
+of its subtree and is enabled only while the unit holds a subcarrier. BUSY
+in STATUS shows whether a subcarrier is still pending (interface, section
+4.2).
+
+11 Static drop
+==============
+
+The static drop inside the block is held to 3% on each rail. The whole
+sign-off run of the ECO layout read 1.06% (7.4 mV) on the worse rail, with
+the macro powers of section 9, as the run record *First route and sign-off*
+(section 5) gives. That figure rests on the estimated SRAM powers. The drops
+of the block and of the chip's grid add, so the chip's limit must be
+divided between the two levels.
+
+12 Not checked
+==============
+
+The items below were not checked for the hand-off:
+
+* The GDS was read back for its top cell and extent only. It was not
+  compared layer by layer with the database, and no LVS of the abstract
+  against the GDS was run.
+* The port arcs of the models were compared with flat timing at one point
+  of each table, with no slew at the port and the loads of section 7. Other
+  slews and loads rest on the model writer's tables.
+* The models hold no path inside the block, and the clock gates' enable
+  timing and the crossing bounds are left out of them. Flat timing with the
+  netlist and the SPEF covers those.
+* No model exists at TT, and no view carries crosstalk, noise or
+  electromigration figures.
+* The SRAM figures of section 9 are estimates.
