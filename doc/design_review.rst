@@ -260,5 +260,149 @@ given in the table below with the case that called for it.
        free tracks on every edge, and the floorplan check in CI.
 
 This change came from the placement runs and was checked by them and by
-the later sign-off run. It has not had a separate reading by reviewers
-outside the layout work, as the plan review had.
+the later sign-off run. Section 4 gives its separate reading.
+
+4 Bank-side strip
+=================
+
+The strip of finding 15 changed the floorplan after the plan review, so it
+was read on its own against the requirements, the specification, the run
+table and run records, the layout settings and the floorplan, guide,
+placement, clock tree and route scripts, and the databases, reports and
+sign-off data of runs 5 to 9 of the run table (commit e17342c). Four cases
+were worked through it: the area of the guides and the strip, congestion in
+the strip and the bank channel, the result bus from the units to the banks,
+and the unit clock gates. Timing figures are at SS and FF with the derates and
+uncertainties of the functional constraints, on the ECO database with the
+sign-off parasitics of run 9. The result bus figures of run 7, on its own
+database and parasitics, agree with them within 1.5 ps.
+
+Some figures come from trial layouts made for this reading from the
+scan-swapped database of the same runs, with copies of the guide, placement,
+clock tree and route scripts and one setting changed in each. A copy with no
+setting changed gave the placement of those runs again to the last digit.
+The trials are not in the run table, no sign-off was run on them, and their
+databases are not kept. Each is named below by the setting that it changed.
+
+No fault was found in the area. The strip leaves the utilization of the
+specification as it was, 52.83% of the area left by the SRAMs and their
+halos (8,180.6 um2 over 15,483.7 um2 in the floorplan check), because it
+takes rows from the units and not from the die. It holds 1,498.5 um2 of
+rows, and with the bank channel (1,202.7 um2), the gap between IB0 and IB1
+(551.2 um2) and the control rows (137.1 um2) it leaves 3,389.5 um2 outside
+the guides. The five guides share the other 11,835.5 um2 and hold the
+7,001.9 um2 of unit cells at 59.1% at the guide stage, under the placement
+density of 0.62 and the guide limit of 0.70. Repair, the clock tree and the
+hold buffers then add 7.8% to the units. In the ECO database of run 9 the
+guides hold 62.8% to 66.0% of their rows, unit 4 the most, whose guide also
+took in 18.7 um2 of detector port buffers at legalization. The strip is
+filled to 43.4%, the bank channel to 40.0% and the gap to 35.2%. No unit
+cell lies outside its guide. Every guide thus ends above the placement
+density and within the guide limit, which is checked only at the guide
+stage. The rows left by the blockages cover 15,224.9 um2, mainly because the
+2 um channel between IB1 and IB2 carries no row, so the cells fill about
+53.7% of the rows. That follows from the specification's definition of
+utilization and not from the strip.
+
+No fault was found on the result bus. The worst path from a unit into the
+bank-write register has +37.1 ps at SS, from unit 2 to one of the 11 bits
+of that register that placement put in the bank channel, 106 um away. The
+other units reach it with +75.5 to +170.5 ps, the grant registers with
++125.7 ps. The bank-write register and the bank logic reach the SRAM inputs
+with at least +102.6 ps at SS. Hold at FF is at least +27.4 ps into the
+bank-write register and +18.3 ps at the SRAM inputs. Every path that starts
+or ends at one of the 544 registers in the strip meets setup at SS by at
+least +49.8 ps and hold at FF by at least +12.1 ps.
+
+No fault was found at the unit clock gates. Each gate lies in its own
+guide, 2.2 to 8.0 um from the centre of its 1,068 clock sinks. The gate of
+unit 2 lies 3.3 um west of the strip, and the root buffer of the clock sits
+in the strip at (74.2, 111.4) um. At SS the gates see the clock at 85.5 to
+91.4 ps, which is the earliest arrival in the block, since no register or
+SRAM clock pin sees it before 184.3 ps. The registers behind the gates see
+it at 245.9 to 276.7 ps, so the insertion delay below a gate is 140 to
+178 ps. The enables, launched by the sequencer on the ungated clock, meet
+setup at the gate's own clock pin by 555.8 to 606.9 ps at SS and hold by
+132.5 to 162.1 ps at FF.
+
+The strip did empty the bank channel, which holds 33 of the 801 tracks over
+the adjusted capacity in the trial global route after the placement of runs
+5 to 9. The faults that the reading found are listed in the table below, in
+the same form as those of section 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 16
+     - No check holds the strip. In a trial with ``bank_side_reserve`` at
+       0 the guides reach the inner bank halos again, and the trial global
+       route after placement is 20,015 tracks over the adjusted capacity,
+       10,498 of them in the bank channel, with 267 gcell edges short of
+       free tracks, which the router judges unlikely to close. The
+       placement stage still ends without error at +44.1 ps, and the
+       floorplan check of CI passes all 20 of its checks on that layout,
+       although finding 15 names it as covering the strip.
+     - Medium
+     - The floorplan check is to read the unit regions from the placed DEF
+       and the reserve from the settings, and to fail where a region comes
+       nearer than ``bank_side_reserve`` to the west halo edge of the inner
+       banks below the top of their halos (east of x = 64.886 um and south
+       of y = 150.752 um in this floorplan). The rule is to be seen failing
+       once on a layout placed with the reserve at 0.
+     - None until the floorplan check has that rule.
+   * - 17
+     - The strip moved the overflow from the bank channel to its own north
+       end. In the trial global route after the placement of runs 5 to 9,
+       505 of the 801 tracks over the adjusted capacity lie in the 20 x
+       30 um around that end (x 60 to 80 um, y 130 to 160 um). Most nets
+       there join cells of units 2, 3 and 4 to the bus multiplexer in the
+       strip, which the result words of the north-east units reach only
+       through that 10 um end. With a tenth of the capacity held back, in a
+       route stage that then repaired on global routes, the router left 153
+       violations there (*First route and sign-off*, section 3). A trial of
+       the present route stage at a tenth closed, but its global route
+       asked for 131% of the capacity near (73.0, 148.2) um.
+     - Medium
+     - ``bank_side_reserve`` at 8 um, and a new placement setting that
+       keeps a band of 4 um above the halos of the top bank row free of
+       unit guides, from the strip to the east edge. In the unit walk of
+       the guide stage the north-east strip then starts at the top of the
+       bank halos plus the band. In its trial the global route after
+       placement was 430 tracks over, 114 of them at the north end. After
+       the clock tree the first global route of the route stage had 737
+       edges over by 747 tracks, against 1,180 by 1,557 in run 6, and
+       detailed routing closed with no violation at a quarter and at a
+       tenth of the capacity held back. Strips of 7 to 9 um with bands of
+       3 to 5 um gave 430 to 729 tracks after placement, the band with a
+       strip of 10 um 776, and strips of 8 and 10 um alone 731 and 801.
+       Sign-off was not run on these trials.
+     - The trial global route of the placement run and the global route of
+       the route stage, read by region, and a route with a tenth of the
+       capacity held back.
+   * - 18
+     - The floorplan table of the specification puts the output FIFO and
+       the output register in the north-east, and so does the fix of
+       finding 7. With the guides sized to fill the rest, units 3 and 4
+       take the whole north-east (x 64.9 to 155.4 um, y 150.8 to
+       202.0 um), and all 512 registers of the output FIFO sit in the bank
+       channel. In run 9 ``det_data[22]`` leaves its register at (118.8,
+       29.8) um, about 160 um from its pin at (155.4, 152.4) um, with
+       +35.3 ps at SS, the least of the 257 detector outputs.
+     - Medium
+     - The floorplan table and text of the specification (section 10) are
+       to place the output FIFO in the bank channel beside the bank read
+       pins, and the north-east to hold units 3 and 4 and the detector
+       pins. The flow stays as it is. A trial that held the output reader
+       in a region of 312 um2 at the east edge of the north-east, with the
+       units walked short of it, raised the trial global route after
+       placement from 801 to 3,929 tracks over, because all 1,536 read data
+       pins of the banks face the channel. Leaving that room free without a
+       region moved only 51 of the 256 output registers.
+     - Setup of the ``det_`` outputs in the timing check of the sign-off
+       run, +35.3 ps at SS in run 9.
