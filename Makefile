@@ -104,7 +104,8 @@ signoff: $(SIGNOFF_INPUTS)
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
-	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/full
+	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/full \
+	    HANDOFF_RUN="make release of commit $$(git rev-parse --short HEAD)"
 
 # ============================================================================
 # Continuous integration
