@@ -349,13 +349,13 @@ the same form as those of section 1.
        floorplan check of CI passes all 20 of its checks on that layout,
        although finding 15 names it as covering the strip.
      - Medium
-     - The floorplan check is to read the unit regions from the placed DEF
-       and the reserve from the settings, and to fail where a region comes
-       nearer than ``bank_side_reserve`` to the west halo edge of the inner
-       banks below the top of their halos (east of x = 64.886 um and south
-       of y = 150.752 um in this floorplan). The rule is to be seen failing
-       once on a layout placed with the reserve at 0.
-     - None until the floorplan check has that rule.
+     - The floorplan check reads the unit regions from the placed DEF and
+       the strip and band of finding 17 from the settings, and fails where
+       a region box enters either (item ``bank-side reserve``). It failed
+       on the trial layout placed with the reserve at 0, where all five
+       guides enter the strip, and on the layout of run 12, placed without
+       the band, where the guides of units 3 and 4 enter it.
+     - The floorplan check of CI.
    * - 17
      - The strip moved the overflow from the bank channel to its own north
        end. In the trial global route after the placement of runs 5 to 9,
@@ -381,10 +381,12 @@ the same form as those of section 1.
        tenth of the capacity held back. Strips of 7 to 9 um with bands of
        3 to 5 um gave 430 to 729 tracks after placement, the band with a
        strip of 10 um 776, and strips of 8 and 10 um alone 731 and 801.
-       Sign-off was not run on these trials.
-     - The trial global route of the placement run and the global route of
-       the route stage, read by region, and a route with a tenth of the
-       capacity held back.
+       The flow now has the 8 um strip and the 4 um band
+       (``bank_top_reserve``). In run 14 of the run table setup on the
+       global routes of the route stage is +8.9 ps against -81.5 ps in
+       run 10, routed setup +26.6 ps against +1.9 ps, and detailed routing
+       ends with no violation.
+     - Run 14 of the run table and the release run.
    * - 18
      - The floorplan table of the specification puts the output FIFO and
        the output register in the north-east, and so does the fix of
@@ -395,10 +397,10 @@ the same form as those of section 1.
        29.8) um, about 160 um from its pin at (155.4, 152.4) um, with
        +35.3 ps at SS, the least of the 257 detector outputs.
      - Medium
-     - The floorplan table and text of the specification (section 10) are
-       to place the output FIFO in the bank channel beside the bank read
-       pins, and the north-east to hold units 3 and 4 and the detector
-       pins. The flow stays as it is. A trial that held the output reader
+     - The floorplan table and text of the specification (section 10) now
+       place the output FIFO in the bank channel beside the bank read pins,
+       and units 3 and 4 and the detector pins in the north-east. The flow
+       stays as it is. A trial that held the output reader
        in a region of 312 um2 at the east edge of the north-east, with the
        units walked short of it, raised the trial global route after
        placement from 801 to 3,929 tracks over, because all 1,536 read data

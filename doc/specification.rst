@@ -544,9 +544,10 @@ IB2                 beside IB1, unflipped, pins west, across a 6 um channel
 Unit array          between the input SRAMs and the banks; the register port
                     at the south edge
 Bank pairs          DB1 with RB0, RB3 with RB1, DB0 with RB2, around one
-                    12 um read channel; inner banks flipped, outer unflipped
-North-east          output FIFO and output register, detector pins on the
-                    east edge
+                    12 um read channel; inner banks flipped, outer unflipped;
+                    the output FIFO in the channel, beside the bank read
+                    pins
+North-east          units 3 and 4, detector pins on the east edge
 ==================  =========================================================
 
 The outline is derived in the table below from the five-unit netlist of the
@@ -571,9 +572,12 @@ Height, 1.3 times the width, on the row grid       202.230 um
 =================================================  ==============
 
 The macro placement is given in the table below. The bank channel is
-12.02 um wide and the channel between IB1 and IB2 6.02 um. A strip of about
-10 um of the unit array beside the inner banks carries no unit guide and
-holds the result bus and bank logic.
+12.02 um wide and the channel between IB1 and IB2 6.02 um. A strip of 8 um
+of the unit array beside the inner banks, and a band of 4 um above the halos
+of the top bank row from that strip to the east edge, carry no unit guide.
+They hold the result bus and the bank logic, and the band lets the result
+words of the north-east units reach the bus along its whole length. The
+floorplan check of CI fails where a unit guide enters either of them.
 
 ========  ===========  =================  =================
 Macro     Orientation  x (um)             y (um)

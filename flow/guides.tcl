@@ -169,7 +169,7 @@ set unit_x   [expr {$bank_x - [dbu $bank_side_reserve]}]
 set strips [list \
     [list up   $west_x   [$core yMin] $unit_x      $top_y] \
     [list up   $column_x $top_y       $unit_x      [$core yMax]] \
-    [list east $unit_x   $bank_y      [$core xMax] [$core yMax]]]
+    [list east $unit_x   [expr {$bank_y + [dbu $bank_top_reserve]}] [$core xMax] [$core yMax]]]
 
 # ----------------------------------------------------------------------------
 # Regions

@@ -197,16 +197,19 @@ set sync_first_pattern  {\.first_stage}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# A strip beside the back of the inner banks stays out of the unit guides,
-# for the result bus and the bank logic. Without it these crowd into the
-# bank channel, where global routing overflowed at three times capacity.
+# A strip beside the back of the inner banks and a band above the top bank
+# row stay out of the unit guides, for the result bus and the bank logic.
+# Without the strip these crowd into the bank channel, where global routing
+# overflowed at three times capacity, and without the band the result words
+# of units 2 to 4 crowd into the strip's north end.
 set place_density       0.62
 set max_guide_density   0.70
 set unit_guide_type     INCLUSIVE
 # UNIT_GUIDES=0 places the units without guides, for comparison runs only
 set unit_guides         [setting_from_env UNIT_GUIDES 1]
 set min_guide_share     0.05
-set bank_side_reserve   10.0
+set bank_side_reserve   8.0
+set bank_top_reserve    4.0
 set unit_pattern        {^((?:[^.]*\.)*?u_unit[^.]*)\.}
 set companion_pattern   {^u_sequencer\.g_unit\\?\[(\d+)\\?\]\.}
 set control_pattern     {^(u_reg_port|u_reg_file|u_dispatch|u_sequencer|u_compute_reset|u_control_reset)$}

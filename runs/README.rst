@@ -28,12 +28,16 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 11  route, no guides       b4c512e      route      +12.7   0       +15.0  245       0    8,972        first_placement.rst
 12  ECO, both modes        b4c512e      eco        +1.9    0       +10.2  -         0    8,921        closure.rst
 13  slack of run 12        9ad92bf      sign-off   +17.8   0       +10.0  -         -    8,921        closure.rst
+14  ECO, strip and band    43c5e78 (1)  eco        +26.6   0       +12.9  430       0    8,865        closure.rst
+15  whole sign-off of 14   43c5e78 (1)  sign-off   +37.1   0       +10.6  -         0    8,865        closure.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
 of both corners and, for sign-off runs and from run 12 on, of both modes.
 Runs 10 and 11 give the functional hold of the route stage, ahead of the
-ECO that repairs shift hold. Overflow of run 6 is
+ECO that repairs shift hold. (1) Runs 14 and 15 used commit 43c5e78 with the
+strip of 8 um and the band of 4 um of the next commit, which adopted them.
+Run 15 failed only its record check, on a wire length 5.6% below run 9's. Overflow of run 6 is
 against the real capacity of the global route, and DRC is the router's
 count. Area from run 5 on leaves out taps and fill.
 

@@ -80,7 +80,59 @@ run 9. The lines of its report::
     PASS  slack        36 of 36 items passed, 414 s
     figures: period_ns=1 setup_slack_ns=0.017841 hold_slack_ns=0.009979
 
-4 Pictures
+4 Strip and band beside the banks
+=================================
+
+A reading of the strip beside the inner banks (*Katabatic-QRD design
+review*, section 4) found that the overflow had moved to the strip's north
+end, where the result words of units 2 to 4 enter the bus multiplexer
+through the 10 um end of the strip. The strip is now 8 um wide, and a band
+of 4 um above the halos of the top bank row, from the strip to the east
+edge, also stays free of unit guides. The floorplan check of CI fails where
+a guide enters either. It failed on a trial layout placed without the
+strip and on the layout of run 12, placed without the band.
+
+Run 14 took the netlist through the flow of commit 43c5e78 with the new
+settings, at 8 threads, in ``build/pnr_band``, and run 15 judged it with
+the whole sign-off under the release bars. The figures of both layouts are
+given in the table below.
+
+==========================================  ==================  ==================
+Figure                                      10 um strip         8 um strip and
+                                            (runs 12, 13)       4 um band (14, 15)
+==========================================  ==================  ==================
+Placement, worst setup                      +7.5 ps             +45.9 ps
+Trial global route, tracks over capacity    801                 430
+Clock tree stage, setup SS / hold FF        +34.0 / +15.0 ps    +28.6 / +15.0 ps
+Route stage global route, setup SS          -81.5 ps            +8.9 ps
+Route stage global route, tracks over       1,557               747
+Routed, setup SS / hold FF                  +1.9 / +10.2 ps     +26.6 / +12.9 ps
+Shift hold before the ECO, SS / FF          -80.7 / -66.9 ps    -62.2 / -53.6 ps
+After the ECO, worst hold of both modes     +10.2 ps            +12.9 ps
+Sign-off setup / hold                       +17.8 / +10.0 ps    +37.1 / +10.6 ps
+Hold buffers                                1,361               1,639
+Cells, taps and fill left out               64,574              63,786
+Cell area                                   8,921 um2           8,865 um2
+Idle ratio at SS (binding)                  14.39% (run 9)      14.18%
+==========================================  ==================  ==================
+
+Run 15 passed every check but the record check, which failed only because
+the wire length fell by 5.6%, more than the 2% that it allows against the
+figures of run 9::
+
+    FAIL  record       20 of 21 items passed, 0 s
+            fail wire_length_um: 8.3898e+05, recorded as 8.8866e+05 (within 1.78e+04)
+    figures: ... cell_area_um2=8865.3 wire_length_um=8.3898e+05 power_mw=72.168
+             period_ns=1 setup_slack_ns=0.037052 hold_slack_ns=0.010604
+
+The release run records the new figures. The band relieves the route of the
+north-east units, so setup on the global
+routes, which had been the stage's largest risk, is now met, and the
+routed layout has 25 ps more setup. The layout also has 788 fewer cells and
+a lower idle ratio. It has 278 more hold buffers, whose cause was not
+traced.
+
+5 Pictures
 ==========
 
 ``make layout_image`` now also draws the placement, with the cells of each
@@ -89,7 +141,7 @@ and the pins, and the clock tree, with the clk and ctl_clk wiring and the
 tree's buffers and gates. Both are drawn by ``flow/pictures.py`` from the
 routed DEF and committed in ``doc/images``.
 
-5 Not checked
+6 Not checked
 =============
 
 The shift mode is still repaired only by the ECO stage, so a shift miss

@@ -317,6 +317,33 @@ def check_keepouts(report, design, macros, halo_boxes):
                  + (f", first {intruders[0]}" if intruders else ""))
 
 
+def check_bank_reserve(report, design, settings, roles, macros):
+    """The strip beside the inner banks and the band above them hold no unit guide."""
+    dbu = design["dbu"]
+    halo = round(float(settings["macro_halo"]) * dbu)
+    side = round(float(settings["bank_side_reserve"]) * dbu)
+    top = round(float(settings["bank_top_reserve"]) * dbu)
+    banks = [box_of(design["components"][roles[role]], macros) for role in INNER_BANKS + OUTER_BANKS]
+    inner_x = min(box_of(design["components"][roles[role]], macros)[0] for role in INNER_BANKS)
+    bank_top = max(box[3] for box in banks) + halo
+    x1, y1, x2, y2 = design["die"]
+    reserved = [(inner_x - halo - side, y1, inner_x - halo, bank_top + top),
+                (inner_x - halo - side, bank_top, x2, bank_top + top)]
+    regions = []
+    for words in def_statements(design["path"], "REGIONS"):
+        corners = [(int(words[i + 1]), int(words[i + 2])) for i, word in enumerate(words) if word == "("]
+        regions.extend((words[1], (min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1])))
+                       for a, b in zip(corners[0::2], corners[1::2]))
+    if not regions:
+        raise CheckError(f"{design['path']} has no unit guides")
+    inside = sorted({name for name, box in regions for keep in reserved if overlap(box, keep)})
+    report.check("bank-side reserve", not inside,
+                 f"{len(regions)} guide boxes, strip x {(inner_x - halo - side) / dbu:.3f} to "
+                 f"{(inner_x - halo) / dbu:.3f} um and band y {bank_top / dbu:.3f} to "
+                 f"{(bank_top + top) / dbu:.3f} um "
+                 + (f"overlapped by {' '.join(inside)}" if inside else "free of them"))
+
+
 def check_pins(report, design, settings, roles, macros):
     dbu = design["dbu"]
     x1, y1, x2, y2 = design["die"]
@@ -537,6 +564,7 @@ def main():
         halo_boxes = check_outline(report, design, stitched, macros, settings, roles)
         check_macros(report, design, macros, settings, roles)
         check_keepouts(report, design, macros, halo_boxes)
+        check_bank_reserve(report, design, settings, roles, macros)
         check_pins(report, design, settings, roles, macros)
         check_layers(report, design, settings)
         check_chains(report, design, macros, settings, chain_file)
