@@ -68,7 +68,8 @@
       "+test=reset_minimum +seed=6",
       "+test=reset_during_access",
       "+test=control_reset_request",
-      "+test=idle"
+      "+test=idle",
+      "+test=status_sweep"
     ],
     "timescale": "1ns/1ps"
   },

@@ -36,9 +36,10 @@ module katabatic_qrd_tb;
   // ==========================================================================
   // Clocks
   // ==========================================================================
-  real period_ns     = 1.0;
-  real ctl_period_ns = 4.0;
-  real ctl_phase_ns  = 1.3;
+  real period_ns      = 1.0;
+  real ctl_period_ns  = 4.0;
+  real ctl_phase_ns   = 1.3;
+  real ctl_stretch_ns = 0.0;
 
   logic clk     = 1'b0;
   logic ctl_clk = 1'b0;
@@ -52,12 +53,17 @@ module katabatic_qrd_tb;
     end
   end
 
-  // The control clock keeps a fixed phase to clk at which no two edges meet.
-  initial begin
+  // The control clock keeps a fixed phase to clk at which no two edges meet. A run may
+  // stretch one of its phases by whole clk periods, which moves it against clk and keeps
+  // the edges apart.
+  initial begin : control_clock
+    real half_ns;
     #(ctl_phase_ns);
     forever begin
       ctl_clk = ~ctl_clk;
-      #(ctl_period_ns / 2.0);
+      half_ns = ctl_period_ns / 2.0 + ctl_stretch_ns;
+      ctl_stretch_ns = 0.0;
+      #(half_ns);
     end
   end
 
@@ -880,6 +886,8 @@ module katabatic_qrd_tb;
     if (input_fill > max_input || output_fill > max_output)
       fail($sformatf("STATUS fills %0d and %0d over %0d and %0d", input_fill, output_fill,
                      max_input, max_output));
+    if (!busy && (input_fill != 0 || output_fill != 0))
+      fail($sformatf("STATUS %h has a fill that is not zero without BUSY", value));
   endtask
 
   task automatic run_backpressure();
@@ -934,6 +942,96 @@ module katabatic_qrd_tb;
     end
     wait_quiescent(20000, "back-pressure drain");
     check_counters_exact("after back-pressure");
+  endtask
+
+  // ==========================================================================
+  // Run: STATUS in every cycle of a subcarrier pair
+  // ==========================================================================
+  // A pair of subcarriers is buffered with dispatch off and starts when DISPATCH_EN is
+  // written. STATUS is then read back to back until both are delivered. Each pass starts
+  // the reads one clk cycle later against that start, by whole ctl_clk cycles and one
+  // stretched ctl_clk phase, so the passes together read STATUS as it stands in every
+  // clk cycle from shortly after the start until the pair is delivered.
+  function automatic bit pair_in_block();
+    return source_beat > 0 || expect_queue.size() > 0;
+  endfunction
+
+  task automatic run_status_sweep();
+    logic [31:0] value;
+    longint first_start;
+    int spacing;
+    int passes;
+    int reads = 0;
+    int input_fill;
+    int output_fill;
+    bit busy;
+    bit held_before;
+    bit held_after;
+    int id;
+
+    power_on(20, 5);
+    read_config();
+    source_mode = SOURCE_ALWAYS;
+    sink_mode = SINK_HIGH;
+
+    // Spacing of back-to-back reads, in ctl_clk cycles
+    ctl_align();
+    reg_issue(1'b0, ADDR_STATUS, '0);
+    first_start = access_start_edge;
+    reg_wait(value);
+    reg_issue(1'b0, ADDR_STATUS, '0);
+    spacing = int'(access_start_edge - first_start);
+    reg_wait(value);
+    reg_req = 1'b0;
+    passes = 4 * spacing;
+    $display("[%s] back-to-back reads every %0d ctl_clk cycles, %0d passes", test_name, spacing,
+             passes);
+
+    for (int pass = 0; pass < passes; pass++) begin
+      // Pair buffered with dispatch off
+      no_output_expected = 1'b1;
+      id = DIRECTED_SET * SET_SIZE + (2 * pass) % (directed_count - 1);
+      send(id);
+      send(id + 1);
+      while (in_total < out_total + 2)
+        wait_cycles(1);
+      wait_cycles(10);
+      reg_expect(ADDR_STATUS, 32'h8000_0002, "STATUS with a pair buffered and dispatch off");
+
+      // Start, then the first read moved by the pass number in clk cycles
+      no_output_expected = 1'b0;
+      enable_dispatch(1'b1);
+      ctl_stretch_ns = (pass % 4) * period_ns;
+      repeat (pass / 4 + 1) @(posedge ctl_clk);
+      #(0.25 * ctl_period_ns);
+
+      // Reads until both are delivered
+      do begin
+        held_before = pair_in_block();
+        reg_issue(1'b0, ADDR_STATUS, '0);
+        reg_wait(value);
+        held_after = pair_in_block();
+        reads++;
+        input_fill  = int'(value[8:0]);
+        output_fill = int'(value[22:16]);
+        busy        = value[31];
+        if ($isunknown(value) || value[15:9] != 0 || value[30:23] != 0 || input_fill > 2 ||
+            output_fill > 2)
+          fail($sformatf("STATUS %h in pass %0d has unknown or unlisted bits, or a fill over 2",
+                         value, pass));
+        else if (!busy && (input_fill != 0 || output_fill != 0))
+          fail($sformatf("STATUS %h in pass %0d has a fill that is not zero without BUSY", value,
+                         pass));
+        else if (!busy && held_before && held_after)
+          fail($sformatf("STATUS %h in pass %0d without BUSY while a subcarrier was in the block",
+                         value, pass));
+      end while (held_after && reads < 1000 * passes);
+      reg_req = 1'b0;
+      wait_quiescent(2000, "subcarrier pair");
+      reg_expect(ADDR_STATUS, 32'h0, "STATUS after the pair");
+      enable_dispatch(1'b0);
+    end
+    $display("[%s] %0d STATUS reads in %0d passes", test_name, reads, passes);
   endtask
 
   // ==========================================================================
@@ -1485,6 +1583,7 @@ module katabatic_qrd_tb;
       "reset_during_access":   limit_us = 80.0;
       "control_reset_request": limit_us = 60.0;
       "idle":                  limit_us = 20.0;
+      "status_sweep":          limit_us = 40.0;
       default:                 limit_us = 1.0;
     endcase
     fork
@@ -1505,6 +1604,7 @@ module katabatic_qrd_tb;
       "reset_during_access":   run_reset_during_access();
       "control_reset_request": run_control_reset_request();
       "idle":                  run_idle();
+      "status_sweep":          run_status_sweep();
       default:                 fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
