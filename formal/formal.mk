@@ -1,0 +1,36 @@
+# ============================================================================
+# formal.mk  Unit mutant proofs and their planted breaks
+# ============================================================================
+
+FORMAL_DIR    ?= $(or $(BUILD),build)/formal
+FORMAL_SBY    := formal/unit_proofs.sby
+FORMAL_PROOFS := column_move phase_imaginary
+FORMAL_BREAKS := column_move_break phase_imaginary_break
+
+.PHONY: formal $(addprefix formal-,$(FORMAL_PROOFS) $(FORMAL_BREAKS))
+
+formal: $(addprefix formal-,$(FORMAL_PROOFS) $(FORMAL_BREAKS))
+	@echo "formal: $(words $(FORMAL_PROOFS)) proofs passed," \
+	  "$(words $(FORMAL_BREAKS)) breaks failed as they must"
+
+$(addprefix formal-,$(FORMAL_PROOFS)): formal-%:
+	@mkdir -p $(FORMAL_DIR)
+	@rc=0; sby -f -d $(FORMAL_DIR)/$* $(FORMAL_SBY) $* > $(FORMAL_DIR)/$*.log 2>&1 || rc=$$?; \
+	status=$$(cut -d' ' -f1 $(FORMAL_DIR)/$*/status 2>/dev/null || true); \
+	if [ $$rc -ne 0 ] || [ "$$status" != PASS ]; then \
+	  tail -n 20 $(FORMAL_DIR)/$*.log; \
+	  echo "formal: $* ended $${status:-without a status} (exit $$rc), a proof must pass"; exit 1; \
+	fi; \
+	echo "formal: $* PASS"
+
+# A break must end FAIL, with a counterexample from reset, to show that its
+# proof can fail at all.
+$(addprefix formal-,$(FORMAL_BREAKS)): formal-%:
+	@mkdir -p $(FORMAL_DIR)
+	@rc=0; sby -f -d $(FORMAL_DIR)/$* $(FORMAL_SBY) $* > $(FORMAL_DIR)/$*.log 2>&1 || rc=$$?; \
+	status=$$(cut -d' ' -f1 $(FORMAL_DIR)/$*/status 2>/dev/null || true); \
+	if [ $$rc -ne 2 ] || [ "$$status" != FAIL ]; then \
+	  tail -n 20 $(FORMAL_DIR)/$*.log; \
+	  echo "formal: $* ended $${status:-without a status} (exit $$rc), a break must fail"; exit 1; \
+	fi; \
+	echo "formal: $* FAIL, as it must"
