@@ -74,6 +74,12 @@ No.   Mutant                                       Why no port shows it
                                                    to zero.
 ====  ===========================================  ===========================================
 
+Later work on these four is recorded in *Mutant survivors*. Mutant 4 is now
+caught by a STATUS sweep of the testbench. The reason given above for it was
+wrong, because the cycle is fixed by the compute side and a read can be
+moved onto it by its ``ctl_clk`` phase. Mutants 27 and 96 are proved
+equivalent by induction, and mutant 22 remains a survivor.
+
 5 Not checked
 =============
 
