@@ -78,6 +78,7 @@ SIGNOFF_INPUTS ?= $(SYNTH_NETLIST)
 
 include tools/tools.mk
 include tools/checks.mk flow/checks.mk
+include formal/formal.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -110,13 +111,13 @@ release:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# Function checks on the sources, the flow through placement, the proof of
-# the placed netlist against the RTL, the early sign-off of the placed
-# design and the floorplan check.
+# Function checks on the sources, the mutant proofs, the flow through
+# placement, the proof of the placed netlist against the RTL, the early
+# sign-off of the placed design and the floorplan check.
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout
-ci: ci-function ci-layout
+ci: ci-function formal ci-layout
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
