@@ -100,11 +100,13 @@ signoff: $(SIGNOFF_INPUTS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) --no-print-directory checks final_reports FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
 
-# The release: the whole sign-off under the release bars, recorded, with the
-# own checks, then the hand-off views from the same run.
+# The release: the whole sign-off under the release bars, with the own
+# checks, then the hand-off views from the same run. The sign-off command
+# takes no --record under the release bars, so the release compares its
+# figures with those of a recorded make signoff run (SIGNOFF_FLAGS=--record).
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/full \
 	    HANDOFF_RUN="make release of commit $$(git rev-parse --short HEAD)"
 

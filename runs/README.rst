@@ -37,13 +37,29 @@ of both corners and, for sign-off runs and from run 12 on, of both modes.
 Runs 10 and 11 give the functional hold of the route stage, ahead of the
 ECO that repairs shift hold. (1) Runs 14 and 15 used commit 43c5e78 with the
 strip of 8 um and the band of 4 um of the next commit, which adopted them.
-Run 15 failed only its record check, on a wire length 5.6% below run 9's. Overflow of run 6 is
-against the real capacity of the global route, and DRC is the router's
-count. Area from run 5 on leaves out taps and fill.
+Run 15 failed only its record check, on a wire length 5.6% below run 9's.
+Overflow of run 6 is against the real capacity of the global route, and DRC
+is the router's count. Area from run 5 on leaves out taps and fill.
 
 The function checks of the testbench are recorded in first_function.rst
 (commit 40f39c8: coverage 99.4% of lines and 98.8% of branches, mutants 27 of
-30 and 19 of 20 caught).
+30 and 19 of 20 caught), and the later work on the surviving mutants in
+mutants.rst (28 of 30 caught, two more proved equivalent, one survivor).
+
+The other records are listed in the table below.
+
+========================  ====================================================
+Record                    Content
+========================  ====================================================
+closure.rst               frozen outline, both modes in the flow, the strip
+                          and band beside the banks, pictures
+idle_power.rst            idle and sustained-workload power at TT, SS and FF,
+                          with the generated figures of idle_power_figures.rst
+loop_paths.rst            micro-rotation loop paths at SS, with the generated
+                          reports loop_paths.rpt and loop_paths_worst.rpt
+handoff.rst               hand-off views and their read-back
+release.rst               the release run of release 1.0
+========================  ====================================================
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is
 written by ``signoff run signoff/katabatic_qrd.toml --record`` and compared
