@@ -145,9 +145,14 @@ subcarriers_idle     := 0
 subcarriers_workload := 400
 
 # Commit of the checkout, marked when tracked files differ from it. The
-# status runs without optional locks, so it never rewrites the index.
+# status runs without optional locks, so it never rewrites the index. The
+# files that sign-off and these checks write themselves are left out, since
+# a run rewrites them before its later steps ask.
+RUN_OUTPUTS := runs/signoff.csv runs/idle_power_figures.rst runs/loop_paths.rpt \
+               runs/loop_paths_worst.rpt doc/integration.rst
 RUN_COMMIT = $(shell git rev-parse --short=7 HEAD 2>/dev/null)$(if \
-    $(shell GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no 2>/dev/null), with local changes)
+    $(shell GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no -- . \
+        $(foreach file,$(RUN_OUTPUTS),':(exclude)$(file)') 2>/dev/null), with local changes)
 
 POWER_INPUT_STAMP := $(call content_stamp,$(POWER_DIR)/inputs.sha256, \
     $(POWER_NETLIST) $(POWER_SPEFS) $(BENCH_FILES) $(BENCH_DATA) tb/activity_window.sv, \
