@@ -13,7 +13,7 @@ set handoff_dir [file normalize [setting_from_env HANDOFF_DIR $root_dir/build/ha
 if {$spef eq "" || ![file exists $spef]} {
     error "no parasitics for the $corner views: '$spef'"
 }
-if {$corner ni $corner_names || $view ni {model constraints} || $mode ni {func shift}} {
+if {$corner ni $corner_names || $view ni {model constraints sdc} || $mode ni {func shift}} {
     error "unknown corner, view or mode: '$corner' '$view' '$mode'"
 }
 set mode_sdc [file join [file dirname $func_sdc] $mode.sdc]
@@ -21,17 +21,25 @@ set suffix [dict get {slow ss fast ff} $corner]
 file mkdir $handoff_dir
 
 # ============================================================================
-# Design at one corner
+# Design at one corner, or at both for the SDC
 # ============================================================================
 # One corner a session, so that each model carries its own corner's delays.
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-source $platform_dir/liberty_suppressions.tcl
-set corner_libs [expr {$corner eq "fast" ? $fast_libs : $slow_libs}]
-foreach lib [concat $corner_libs $macro_libs] {
-    read_liberty $lib
+# The SDC is written from a session with both corners, because its port
+# budgets count from one reference register for both. With one corner
+# loaded the constraints pick the register nearest that corner's mean
+# arrival, and the one picked at SS lay 2.3 ps off the mean at FF.
+if {$view eq "sdc"} {
+    read_kit 1
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    source $platform_dir/liberty_suppressions.tcl
+    set corner_libs [expr {$corner eq "fast" ? $fast_libs : $slow_libs}]
+    foreach lib [concat $corner_libs $macro_libs] {
+        read_liberty $lib
+    }
 }
 read_db $pnr_dir/eco.odb
 
@@ -102,9 +110,7 @@ if {$view eq "model"} {
 # ============================================================================
 # Constraints and clock arrival
 # ============================================================================
-# The SDC of each mode is written from the slow session as the timer holds
-# it, so that it sources no file and gives every port budget as a number
-# from the reference register that the budgets count from.
+# The clock arrival of each corner's session, for the latency read-back
 if {$view eq "constraints"} {
     set arrivals [register_clock_arrivals [list $input_macro $bank_macro]]
     write_clock_arrivals $arrivals $handoff_dir/clock_arrival_${mode}_$suffix.tsv
@@ -113,26 +119,35 @@ if {$view eq "constraints"} {
         puts [format "%-5s %-5s clock %-8s %5d register clock pins, latency %6.1f to %6.1f ps, mean %6.1f ps" \
                   $corner $mode $clock $count $low $high $mean]
     }
+}
 
-    if {$corner eq "slow"} {
-        set written $handoff_dir/${design}_$mode.sdc.new
-        write_sdc -digits 4 $written
-        set channel [open $written]
-        set body [read $channel]
-        close $channel
-        file delete $written
-        set mode_title [dict get {func "Functional mode" shift "Scan shift mode"} $mode]
-        set rule [string repeat = 76]
-        set channel [open $handoff_dir/${design}_$mode.sdc w]
-        puts $channel "# $rule"
-        puts $channel "# ${design}_$mode.sdc  $mode_title constraints of $design, generated"
-        puts $channel "# $rule"
-        puts $channel "# Written by flow/handoff.tcl from constraints/$mode.sdc on the ECO layout"
-        puts $channel "# and the sign-off parasitics at SS. Times are in ps and loads in fF."
-        puts $channel "# Port budgets count from the clock arrival at each -reference_pin."
-        puts $channel "set_units -time ps -capacitance fF"
-        puts -nonewline $channel $body
-        close $channel
-    }
+# The SDC of each mode as the timer holds it, so that it sources no file and
+# gives every port budget as a number from the reference register that the
+# budgets count from.
+if {$view eq "sdc"} {
+    set written $handoff_dir/${design}_$mode.sdc.new
+    write_sdc -digits 4 $written
+    set channel [open $written]
+    set body [read $channel]
+    close $channel
+    file delete $written
+
+    # With both corners loaded the timer names the driver's library, and
+    # the slow one at that. The driver is named by its cell alone, so that
+    # the file reads at either corner.
+    set drivers [regsub -all -- {-library \S+ } $body {} body]
+    puts "Driver library names taken out: $drivers"
+    set mode_title [dict get {func "Functional mode" shift "Scan shift mode"} $mode]
+    set rule [string repeat = 76]
+    set channel [open $handoff_dir/${design}_$mode.sdc w]
+    puts $channel "# $rule"
+    puts $channel "# ${design}_$mode.sdc  $mode_title constraints of $design, generated"
+    puts $channel "# $rule"
+    puts $channel "# Written by flow/handoff.tcl from constraints/$mode.sdc on the ECO layout"
+    puts $channel "# and the sign-off parasitics at SS and FF. Times are in ps and loads in fF."
+    puts $channel "# Port budgets count from the clock arrival at each -reference_pin."
+    puts $channel "set_units -time ps -capacitance fF"
+    puts -nonewline $channel $body
+    close $channel
 }
 puts "wrote the $corner $view views into $handoff_dir"

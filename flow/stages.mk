@@ -177,6 +177,8 @@ handoff: $(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds
 	$(call handoff_view,slow,constraints,func)
 	$(call handoff_view,slow,constraints,shift)
 	$(call handoff_view,fast,constraints,func)
+	$(call handoff_view,slow,sdc,func)
+	$(call handoff_view,slow,sdc,shift)
 	cp $(PNR_DIR)/eco.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(call handoff_spef,slow) $(HANDOFF_DIR)/$(TOP).spef
 	for view in $(HANDOFF_VIEWS); do \
