@@ -386,7 +386,11 @@ ARC_KINDS = (("input", "late", "setup"), ("input", "early", "hold"),
              ("output", "late", "clock to output, late"), ("output", "early", "clock to output, early"))
 
 
-def check_arcs(readback, lef_pins, tolerance):
+# A model arc that asks more of the top than flat timing does costs margin
+# and hides nothing, and one that asks less hides misses. An optimistic arc
+# fails past the tolerance, a conservative one only past the wider bound,
+# and every conservative arc past the tolerance is listed.
+def check_arcs(readback, lef_pins, tolerance, conservative_tolerance, notes):
     faults = []
     rows = []
     for suffix in ("ss", "ff"):
@@ -416,8 +420,13 @@ def check_arcs(readback, lef_pins, tolerance):
                 high = max(differences)
                 rows.append((suffix, group, label, len(ports), worst_model, worst_flat, low[0], high[0]))
                 for difference, port in (low, high):
-                    if abs(difference) > tolerance:
-                        faults.append(f"{suffix} {group} {label} at {port}: model {difference:+.2f} ps from flat timing")
+                    conservative = difference < 0 if (direction == "output" and side == "early") else difference > 0
+                    limit = conservative_tolerance if conservative else tolerance
+                    message = f"{suffix} {group} {label} at {port}: model {difference:+.2f} ps from flat timing"
+                    if abs(difference) > limit:
+                        faults.append(message)
+                    elif abs(difference) > tolerance and message + ", conservative" not in notes:
+                        notes.append(message + ", conservative")
     return faults, rows
 
 
@@ -448,7 +457,9 @@ def run_check(args):
     faults += latency_faults
     constraint_faults, constraint_rows = check_constraints(views, args.readback, report, args.slack_tolerance)
     faults += constraint_faults
-    arc_faults, arc_rows = check_arcs(args.readback, lef_pins, args.arc_tolerance)
+    notes = []
+    arc_faults, arc_rows = check_arcs(args.readback, lef_pins, args.arc_tolerance,
+                                      args.conservative_arc_tolerance, notes)
     faults += arc_faults
 
     print()
@@ -471,6 +482,8 @@ def run_check(args):
     for suffix, group, label, count, worst_model, worst_flat, low, high in arc_rows:
         print(f"{suffix.upper():<6} {group + '_':<5} {label:<24} {count:5d} {worst_model:8.1f} {worst_flat:8.1f} "
               f"{low:+8.2f} {high:+8.2f}")
+    for note in notes:
+        print(f"note: {note}")
     return faults, arc_rows
 
 
@@ -495,6 +508,7 @@ def main():
     check.add_argument("--latency-tolerance", type=float, default=0.5)
     check.add_argument("--slack-tolerance", type=float, default=0.5)
     check.add_argument("--arc-tolerance", type=float, default=2.0)
+    check.add_argument("--conservative-arc-tolerance", type=float, default=5.0)
     args = parser.parse_args()
 
     if args.command == "wrapper":
