@@ -101,7 +101,7 @@ signoff: $(SIGNOFF_INPUTS)
 	$(MAKE) --no-print-directory checks final_reports FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
 
 # The release: the whole sign-off under the release bars, with the own
-# checks, then the hand-off views from the same run. The sign-off command
+# checks, then the hand-off views from the same run and the pictures. The sign-off command
 # takes no --record under the release bars, so the release compares its
 # figures with those of a recorded make signoff run (SIGNOFF_FLAGS=--record).
 .PHONY: release
@@ -109,6 +109,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/full \
 	    HANDOFF_RUN="make release of commit $$(git rev-parse --short HEAD)"
+	$(MAKE) --no-print-directory layout_image
 
 # ============================================================================
 # Continuous integration
