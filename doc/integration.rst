@@ -60,7 +60,9 @@ leaves the derates out of the clock to output arcs, and the view script
 scales those arcs by the same 5% after writing.
 
 The SDC files are written by the timer from the project's constraints as
-sign-off reads them. They source no file, are in ps and fF, and give every
+sign-off reads them, in a session with both corners loaded, so that each
+port budget counts from one reference register that lies near the mean
+clock arrival at SS and at FF. They source no file, are in ps and fF, and give every
 port budget as a number that counts from the clock arrival at a named
 reference register (section 7). They name the kit's ``BUFx4_ASAP7_75t_L`` as
 the driver of every input.
@@ -88,7 +90,7 @@ on M4 on the west and east edges and on M5 on the south edge. Signals inside
 the block use M1 to M7, and M8 and M9 carry only its power grid.
 
 .. generated table: pins
-.. Written by scripts/handoff_tables.py from make handoff on the ECO layout of the working tree after commit a38ab20.
+.. Written by scripts/handoff_tables.py from make release of commit d7b1da9.
 
 The ports are listed in the table below, by edge. Positions are pin centres
 along the edge, in um from the die's south-west corner. Every pin reaches
@@ -237,7 +239,7 @@ and lie under the abstract's M8 obstruction. The M9 straps run north to
 south and are the supply pins.
 
 .. generated table: supplies
-.. Written by scripts/handoff_tables.py from make handoff on the ECO layout of the working tree after commit a38ab20.
+.. Written by scripts/handoff_tables.py from make release of commit d7b1da9.
 
 The supply pins are listed in the table below. Each is a set of vertical
 straps, with x of the left edge of each strap and y of their extent, in um.
@@ -317,7 +319,7 @@ The block is timed with the uncertainties of the table, which must cover
 the jitter of the clocks that the top delivers.
 
 .. generated table: clocks
-.. Written by scripts/handoff_tables.py from make handoff on the ECO layout of the working tree after commit a38ab20.
+.. Written by scripts/handoff_tables.py from make release of commit d7b1da9.
 
 The insertion delay of each clock is given in the table below, in ps. It is
 measured from the clock pin to the clock pin of every edge-triggered
@@ -341,31 +343,31 @@ the driver.
    * - ``clk``
      - SS
      - 6768
-     - 226.4
-     - 241.5
-     - 263.2
-     - 165.4 / 255.8
+     - 229.9
+     - 242.6
+     - 262.7
+     - 174.0 / 241.6
    * - ``ctl_clk``
      - SS
      - 51
-     - 64.6
-     - 66.9
-     - 68.6
-     - 49.5 / 59.6
+     - 100.0
+     - 106.2
+     - 109.3
+     - 85.6 / 101.1
    * - ``clk``
      - FF
      - 6768
-     - 132.7
-     - 143.4
-     - 165.0
-     - 106.2 / 170.3
+     - 133.8
+     - 143.2
+     - 159.2
+     - 111.1 / 154.0
    * - ``ctl_clk``
      - FF
      - 51
-     - 36.6
-     - 38.0
-     - 40.8
-     - 29.6 / 36.5
+     - 60.2
+     - 63.0
+     - 64.8
+     - 53.6 / 61.0
 
 .. end of generated table
 
@@ -485,14 +487,14 @@ its clock, the register nearest the mean arrival at SS. The generated table
 below gives the budgets as the SDC holds them.
 
 .. generated table: budgets
-.. Written by scripts/handoff_tables.py from make handoff on the ECO layout of the working tree after commit a38ab20.
+.. Written by scripts/handoff_tables.py from make release of commit d7b1da9.
 
 The budgets of the functional SDC are listed in the table below, in ps from
 the clock arrival at the reference register of each clock, which is the
 register nearest the mean arrival at SS:
 
-* ``clk``: ``gen_unit[1].u_unit.entry_re[0][2][5]$_DFFE_PP_/CLK``
-* ``ctl_clk``: ``u_reg_port.hold_address[0]$_DFFE_PP_/CLK``
+* ``clk``: ``gen_unit[4].u_unit.direction_slot[0][0]$_DFFE_PP_/CLK``
+* ``ctl_clk``: ``u_reg_port.reg_rdata[18]$_DFFE_PP_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -572,7 +574,7 @@ flip-flops that follow. The ``scan_in[0]`` port is therefore timed on
 ``ctl_clk``, and every other scan port on ``clk``.
 
 .. generated table: scan
-.. Written by scripts/handoff_tables.py from make handoff on the ECO layout of the working tree after commit a38ab20.
+.. Written by scripts/handoff_tables.py from make release of commit d7b1da9.
 
 The chains are listed in the table below, traced in the hand-off netlist from
 ``scan_in[i]`` to ``scan_out[i]``. The mean length is 568.2 flip-flops, and
@@ -707,19 +709,22 @@ which the testbench uses as well (section 7).
 ========
 
 The power figures are given in the table below. The workload figures come
-from the whole sign-off run of the ECO layout at TT, with the activity of
-the testbench's sustained run on the routed netlist, as the run record
-*First route and sign-off* (section 5) gives.
+from the release run of release 1.0 (run 18 of the run table) at TT, with
+the activity of the testbench's sustained run on the routed netlist. The
+idle figures come from the project's idle check of the same run, on the
+routed netlist with extracted parasitics (run record *Idle power by
+corner*).
 
-=========================================  ==============================
-Figure                                     Value
-=========================================  ==============================
-Block at the sustained workload            72.5 mW
-SRAMs at the workload, stated powers       55.4 mW, an estimate
-Standard cells at the workload             17.1 mW
-Idle standard-cell power and its ratio     given in the idle record in
-to the workload                            runs/
-=========================================  ==============================
+==============================================  ==============================
+Figure                                          Value
+==============================================  ==============================
+Block at the sustained workload, TT             72.2 mW
+SRAMs at the workload, stated powers            55.4 mW, an estimate
+Standard cells at the workload, TT              16.7 mW
+Idle standard-cell power, SS (binding)          2.03 mW of 14.32 mW, 14.18%
+Idle standard-cell power, TT                    1.95 mW of 16.97 mW, 11.51%
+Idle standard-cell power, FF                    2.49 mW of 22.32 mW, 11.15%
+==============================================  ==============================
 
 The modem's DRX budget limits the block's idle standard-cell power to 15%
 of its power at the sustained workload. Idle means both clocks running, no
@@ -732,10 +737,9 @@ in STATUS shows whether a subcarrier is still pending (interface, section
 11 Static drop
 ==============
 
-The static drop inside the block is held to 3% on each rail. The whole
-sign-off run of the ECO layout read 1.06% (7.4 mV) on the worse rail, with
-the macro powers of section 9, as the run record *First route and sign-off*
-(section 5) gives. That figure rests on the estimated SRAM powers. The drops
+The static drop inside the block is held to 3% on each rail. The release
+run of release 1.0 (run 18) read 1.04% (7.2 mV) on the worse rail, with the
+macro powers of section 9. That figure rests on the estimated SRAM powers. The drops
 of the block and of the chip's grid add, so the chip's limit must be
 divided between the two levels.
 
@@ -755,4 +759,7 @@ The items below were not checked for the hand-off:
   netlist and the SPEF covers those.
 * No model exists at TT, and no view carries crosstalk, noise or
   electromigration figures.
+* The FF model's rise hold arc at ``det_ready`` asks 3.42 ps more than
+  flat timing, for a cause inside the model writer that was not traced.
+  It costs the top margin and hides no miss.
 * The SRAM figures of section 9 are estimates.
