@@ -30,6 +30,9 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 13  slack of run 12        9ad92bf      sign-off   +17.8   0       +10.0  -         -    8,921        closure.rst
 14  ECO, strip and band    43c5e78 (1)  eco        +26.6   0       +12.9  430       0    8,865        closure.rst
 15  whole sign-off of 14   43c5e78 (1)  sign-off   +37.1   0       +10.6  -         0    8,865        closure.rst
+16  recorded sign-off      4dae8a3      sign-off   +37.1   0       +10.6  -         0    8,865        release.rst
+17  release, read-back     0f99996      release    +37.1   0       +10.6  -         0    8,865        release.rst
+18  release 1.0            d7b1da9      release    +37.1   0       +10.6  -         0    8,865        release.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
@@ -38,6 +41,8 @@ Runs 10 and 11 give the functional hold of the route stage, ahead of the
 ECO that repairs shift hold. (1) Runs 14 and 15 used commit 43c5e78 with the
 strip of 8 um and the band of 4 um of the next commit, which adopted them.
 Run 15 failed only its record check, on a wire length 5.6% below run 9's.
+Run 16 wrote runs/signoff.csv, and run 17 failed the read-back of its
+hand-off views after passing sign-off.
 Overflow of run 6 is against the real capacity of the global route, and DRC
 is the router's count. Area from run 5 on leaves out taps and fill.
 

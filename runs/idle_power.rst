@@ -10,8 +10,11 @@ Idle power by corner
 =====
 
 ``make check_power`` ran the testbench's ``+test=idle`` and ``+test=workload``
-runs once each on the final netlist of the whole sign-off run that passed on
-the ECO database (run 9 of the run table, in ``build/signoff/record``). Each
+runs once each on the final netlist of a whole sign-off run. Its first run
+read the sign-off run that passed on the ECO database of commit e17342c
+(run 9 of the run table, in ``build/signoff/record``). The figures of
+section 4 come from the release run of release 1.0 (run 18), on the layout
+with the 8 um strip and the 4 um band, and name it. Each
 run went twice through the simulator at zero delay, once whole for its
 verdict and its window figures, and once up to the end of its window with
 the activity of the block recorded over the window. The power of each
@@ -60,8 +63,9 @@ paragraph names the run that made them.
 
 .. include:: idle_power_figures.rst
 
-In the first run, 42% of the idle standard-cell power at SS was the clock
-tree, 32% the registers and 26% leakage. The combinational logic showed no
+In the release run, 41% of the idle standard-cell power at SS was the
+clock tree, 33% the registers and 26% leakage, against 42%, 32% and 26% in
+the first run (run 9), whose ratio at SS was 14.39%. The combinational logic showed no
 activity in the idle window, so its idle power was leakage alone.
 
 The TT figure of run 9 in the route record was 11.68%, read from a power
@@ -106,7 +110,3 @@ stopped with ``79 loaded drivers have no parasitics``.
 * The SRAM power comes from the typical-only abstract views at every corner
   and is an estimate. It is not part of the ratio.
 * Entry into and exit from idle are not part of either window.
-* ``build/signoff/full`` still holds the first whole sign-off run, which
-  failed on the routed DEF before the ECO, so this check read the passing
-  run in ``build/signoff/record``. A fresh ``make signoff`` writes the
-  passing run to ``build/signoff/full`` and refreshes these figures.

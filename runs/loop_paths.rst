@@ -10,8 +10,8 @@ Loop paths at SS
 =====
 
 ``make final_reports`` timed the ECO database at SS with the SS parasitics
-of the whole sign-off run that passed on it (run 9 of the run table, in
-``build/signoff/record``), under the functional constraints with the 5%
+of the whole sign-off run that passed on it, under the functional
+constraints with the 5%
 derates and propagated clocks, at 2 threads. It took 5 s. A loop path is
 the worst path into each datapath register of a unit from the datapath
 registers of the same unit.
@@ -33,8 +33,34 @@ database has no parasitics in the file that it read.
 2 Results
 =========
 
-The summary lines of the first report, made at commit 12398b4 with local
-changes, were::
+The committed reports come from the release run of release 1.0 (run 18),
+whose summary lines are::
+
+    unit   gen_unit[0].u_unit           252       252      +68.5       0
+    unit   gen_unit[1].u_unit           252       252      +69.5       0
+    unit   gen_unit[2].u_unit           252       252      +53.8       0
+    unit   gen_unit[3].u_unit           252       252      +69.6       0
+    unit   gen_unit[4].u_unit           252       252      +63.0       0
+
+All 1,260 paths meet timing. The worst path of each unit is given in the
+table below, from loop_paths_worst.rpt, which lists its stages pin by pin.
+Each ends in the carry chain of its datapath's adder (five or six full
+adder cells, with XOR gates of the add or subtract select ahead of them).
+
+===========  ========================  ========================  =========  ==========  ==========  =======
+Unit         Start                     End                       Cell arcs  Clock to Q  Logic and   Slack
+                                                                 after it   (ps)        wires (ps)  (ps)
+===========  ========================  ========================  =========  ==========  ==========  =======
+gen_unit[0]  g_rotate[2].u_imag.b[17]  g_rotate[2].u_imag.a[17]  19         126.6       749.5       +68.5
+gen_unit[1]  u_vector.x[15]            u_vector.y[7]             16         125.6       719.9       +69.5
+gen_unit[2]  g_rotate[2].u_imag.b[17]  g_rotate[2].u_imag.a[16]  19         135.3       754.6       +53.8
+gen_unit[3]  g_rotate[2].u_imag.b[8]   g_rotate[2].u_imag.a[16]  20         124.3       738.9       +69.6
+gen_unit[4]  g_rotate[2].u_real.a[0]   g_rotate[2].u_real.b[17]  20         118.3       763.8       +63.0
+===========  ========================  ========================  =========  ==========  ==========  =======
+
+The first report, made at commit 12398b4 with local changes on the sign-off
+run of e17342c (run 9, in ``build/signoff/record``), had these summary
+lines::
 
     unit   gen_unit[0].u_unit           252       252      +56.4       0
     unit   gen_unit[1].u_unit           252       252      +62.0       0
