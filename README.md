@@ -64,7 +64,7 @@ d7b1da9 unless the source says otherwise.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Setup, every mode and corner | slack >= 0 at 1.0 GHz | +37.1 ps (func, SS) | sign-off |
-| Hold, every mode and corner | slack >= 0 | +10.6 (FF) ps | sign-off |
+| Hold, every mode and corner | slack >= 0 | +10.6 ps (FF) | sign-off |
 | Micro-rotation loop paths at SS | all met | 1,260 paths, worst +53.8 ps | own check, [runs/loop_paths.rpt](runs/loop_paths.rpt) |
 | Throughput, `FIGURE cycles_per_subcarrier` | <= 107 | 102.8 | sign-off bench, workload run |
 | Latency, `FIGURE latency_cycles` | <= 640 | 528 | sign-off bench, workload run |
