@@ -9,6 +9,7 @@ module dispatch
 ) (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
 
   input  logic                                dispatch_enable,
   input  logic                                read_available,
@@ -27,6 +28,20 @@ module dispatch
   logic [SLOT_BITS-1:0] next_slot;
   logic [SLOT_BITS:0]   in_flight;
   logic                 credit_available;
+  logic                 awake;
+  logic                 gated_clk;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  assign awake = rst | read_take | credit_return | (|unit_start);
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (awake),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // ==========================================================================
   // Decision
@@ -40,7 +55,7 @@ module dispatch
   // ==========================================================================
   // Start pulse, slot and credit
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       unit_start <= '0;
       next_slot  <= '0;
@@ -52,7 +67,7 @@ module dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int u = 0; u < NUM_UNITS; u++) begin
       if (read_take & chosen[u]) begin
         unit_slot[u] <= next_slot;

@@ -7,6 +7,7 @@ module input_buffer
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   ch_valid,
   output logic                   ch_ready,
@@ -41,6 +42,24 @@ module input_buffer
   logic                 whole_written;
   logic                 beat_has_slot;
   logic                 room;
+  logic                 awake;
+  logic                 gated_clk;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  // Open for a beat offered, a subcarrier held or read, and reset. Every
+  // register below keeps its value while all of these are low, so the gate
+  // opens in the cycle that needs it and adds no latency.
+  assign awake = rst | ch_valid | read_take | read_now | capture_valid | input_event | ~ready_q |
+                 (occupied != 9'd0) | (whole != 9'd0) | read_available;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (awake),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // ==========================================================================
   // Channel handshake
@@ -56,7 +75,7 @@ module input_buffer
   assign room          = beat_has_slot | (occupied != DEPTH) | read_now;
 
   // The input SRAMs are single ported, so ready drops in a dispatch read cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       ready_q <= 1'b1;
     end else begin
@@ -67,13 +86,13 @@ module input_buffer
   // ==========================================================================
   // Capture register
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (accepted) begin
       capture_data <= ch_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       capture_valid <= 1'b0;
       capture_beat  <= 2'd0;
@@ -99,7 +118,7 @@ module input_buffer
   // ch_valid arrives late, so it only selects between precomputed counts
   assign occupied_kept = occupied - {8'd0, read_now};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       write_pointer  <= 8'd0;
       read_pointer   <= 8'd0;

@@ -76,6 +76,7 @@ module katabatic_qrd
   input_buffer u_input_buffer (
     .clk            (clk),
     .rst            (compute_reset),
+    .scan_en        (scan_en),
     .ch_valid       (ch_valid),
     .ch_ready       (ch_ready),
     .ch_data        (ch_data),
@@ -92,6 +93,7 @@ module katabatic_qrd
   ) u_dispatch (
     .clk             (clk),
     .rst             (compute_reset),
+    .scan_en         (scan_en),
     .dispatch_enable (dispatch_enable),
     .read_available  (read_available),
     .read_take       (read_take),
@@ -110,6 +112,7 @@ module katabatic_qrd
   ) u_sequencer (
     .clk          (clk),
     .rst          (compute_reset),
+    .scan_en      (scan_en),
     .unit_start   (unit_start),
     .unit_idle    (unit_idle),
     .unit_request (unit_request),
@@ -151,6 +154,7 @@ module katabatic_qrd
   ) u_result_bus (
     .clk             (clk),
     .rst             (compute_reset),
+    .scan_en         (scan_en),
     .unit_request    (unit_request),
     .unit_kind       (unit_kind),
     .unit_result     (unit_result),
@@ -167,6 +171,7 @@ module katabatic_qrd
   output_banks u_output_banks (
     .clk           (clk),
     .rst           (compute_reset),
+    .scan_en       (scan_en),
     .write_valid   (write_valid),
     .write_kind    (write_kind),
     .write_slot    (write_slot),
@@ -182,6 +187,7 @@ module katabatic_qrd
   output_reader u_output_reader (
     .clk            (clk),
     .rst            (compute_reset),
+    .scan_en        (scan_en),
     .slot_complete  (slot_complete),
     .read_request   (bank_read_request),
     .read_kind      (bank_read_kind),
@@ -210,6 +216,7 @@ module katabatic_qrd
     .ctl_clk           (ctl_clk),
     .control_reset     (control_reset),
     .compute_reset     (compute_reset),
+    .scan_en           (scan_en),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),
@@ -229,6 +236,7 @@ module katabatic_qrd
   ) u_reg_file (
     .clk               (clk),
     .rst               (compute_reset),
+    .scan_en           (scan_en),
     .request_level     (request_level),
     .hold_write        (hold_write),
     .hold_address      (hold_address),

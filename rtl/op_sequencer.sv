@@ -9,6 +9,7 @@ module op_sequencer
 ) (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
   input  logic          [NUM_UNITS-1:0] unit_start,
   output logic          [NUM_UNITS-1:0] unit_idle,
   output logic          [NUM_UNITS-1:0] unit_request,
@@ -28,6 +29,45 @@ module op_sequencer
   localparam logic [3:0] LOAD_STEP       = 4'd0;
   localparam logic [3:0] WRITE_BACK_STEP = 4'd15;
 
+  // ==========================================================================
+  // Control word of a state
+  // ==========================================================================
+  function automatic unit_control_t control_word(phase_t     phase,
+                                                 logic [4:0] operation,
+                                                 logic [3:0] step,
+                                                 logic [1:0] factor,
+                                                 word_kind_t kind);
+    operation_t    entry;
+    logic          operate;
+    unit_control_t value;
+
+    entry = '0;
+    if (operation < 5'(OPERATIONS)) begin
+      entry = OPERATION_TABLE[operation];
+    end
+
+    operate             = phase == PHASE_OPERATE;
+    value.clock_enable  = phase != PHASE_IDLE;
+    value.load_matrix   = phase == PHASE_MATRIX;
+    value.load          = operate && step == LOAD_STEP;
+    value.rotate        = operate && step != LOAD_STEP && step != WRITE_BACK_STEP;
+    value.shift         = step - 4'd1;
+    value.write_back    = operate && step == WRITE_BACK_STEP;
+    value.move          = phase == PHASE_MOVE;
+    value.move_position = MOVE_POSITION[factor];
+    value.kind          = entry.kind;
+    value.position      = entry.position;
+    value.upper_row     = entry.upper_row;
+    value.lower_row     = entry.lower_row;
+    value.word          = entry.word;
+    value.result_kind   = kind;
+    return value;
+  endfunction
+
+  // The reset word is the one that an idle lane computes for itself, so a
+  // lane whose clock stops after reset holds the same word as one that runs.
+  localparam unit_control_t RESET_CONTROL = control_word(PHASE_IDLE, 5'd0, LOAD_STEP, 2'd0, KIND_R0);
+
   for (genvar u = 0; u < NUM_UNITS; u++) begin : g_unit
 
     phase_t        phase;
@@ -40,12 +80,25 @@ module op_sequencer
     logic [1:0]    factor_next;
     word_kind_t    kind;
     word_kind_t    kind_next;
-    operation_t    entry;
     unit_control_t control;
     unit_control_t control_next;
-    logic          operate_next;
+    logic          awake;
+    logic          gated_clk;
 
     assign kind = control.result_kind;
+
+    // ========================================================================
+    // Clock gate
+    // ========================================================================
+    // An idle lane holds its state and its control word until it is started
+    assign awake = rst | unit_start[u] | (phase != PHASE_IDLE);
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (awake),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
 
     // ========================================================================
     // Step counter
@@ -113,42 +166,18 @@ module op_sequencer
     // ========================================================================
     // Control word for the next cycle
     // ========================================================================
-    always_comb begin
-      entry = '0;
-      if (operation_next < 5'(OPERATIONS)) begin
-        entry = OPERATION_TABLE[operation_next];
-      end
-    end
-
-    assign operate_next = phase_next == PHASE_OPERATE;
-
-    always_comb begin
-      control_next.clock_enable  = phase_next != PHASE_IDLE;
-      control_next.load_matrix   = phase_next == PHASE_MATRIX;
-      control_next.load          = operate_next && step_next == LOAD_STEP;
-      control_next.rotate        = operate_next && step_next != LOAD_STEP && step_next != WRITE_BACK_STEP;
-      control_next.shift         = step_next - 4'd1;
-      control_next.write_back    = operate_next && step_next == WRITE_BACK_STEP;
-      control_next.move          = phase_next == PHASE_MOVE;
-      control_next.move_position = MOVE_POSITION[factor_next];
-      control_next.kind          = entry.kind;
-      control_next.position      = entry.position;
-      control_next.upper_row     = entry.upper_row;
-      control_next.lower_row     = entry.lower_row;
-      control_next.word          = entry.word;
-      control_next.result_kind   = kind_next;
-    end
+    assign control_next = control_word(phase_next, operation_next, step_next, factor_next, kind_next);
 
     // ========================================================================
     // State registers
     // ========================================================================
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       if (rst) begin
         phase     <= PHASE_IDLE;
         operation <= 5'd0;
         step      <= LOAD_STEP;
         factor    <= 2'd0;
-        control   <= '0;
+        control   <= RESET_CONTROL;
       end else begin
         phase     <= phase_next;
         operation <= operation_next;

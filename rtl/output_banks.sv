@@ -7,6 +7,7 @@ module output_banks
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   input  logic                          write_valid,
   input  word_kind_t                    write_kind,
@@ -31,6 +32,22 @@ module output_banks
   logic [SLOT_BITS-1:0] bank_address [BANKS];
   logic [WORD_BITS-1:0] bank_data [BANKS];
   logic [BANKS-1:0]     read_select;
+  logic                 awake;
+  logic                 gated_clk;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  // The bank SRAMs stay on the free clock, and only the flags and the read
+  // select are gated.
+  assign awake = rst | write_valid | read_request | (|read_select);
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (awake),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // ==========================================================================
   // Arbitration
@@ -51,7 +68,7 @@ module output_banks
   // ==========================================================================
   // Read data
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       read_select <= '0;
     end else begin
@@ -70,7 +87,7 @@ module output_banks
   // Completion flags
   // ==========================================================================
   // A unit's D1 word is its last, so its write completes the slot
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       slot_complete <= '0;
     end else begin

@@ -7,6 +7,7 @@ module output_reader
 (
   input  logic                          clk,
   input  logic                          rst,
+  input  logic                          scan_en,
 
   input  logic       [2**SLOT_BITS-1:0] slot_complete,
   output logic                          read_request,
@@ -36,6 +37,20 @@ module output_reader
   logic                 pop;
   logic                 load_out;
   logic [2:0]           beat_count;
+  logic                 awake;
+  logic                 gated_clk;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  assign awake = rst | read_request | in_flight | credit_return | out_valid | skid_valid | output_event;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (awake),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // ==========================================================================
   // Bank reads
@@ -48,7 +63,7 @@ module output_reader
   assign issue        = read_request & read_ready;
   assign last_word    = (word == KIND_D1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       head_slot     <= '0;
       word          <= KIND_R0;
@@ -78,7 +93,7 @@ module output_reader
   assign pop       = det_valid & det_ready;
   assign load_out  = ~out_valid | det_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
@@ -91,13 +106,14 @@ module output_reader
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load_out) begin
+  // out_data loads only with a word, so that it holds still in idle
+  always_ff @(posedge gated_clk) begin
+    if (load_out & (skid_valid | in_flight)) begin
       out_data <= skid_valid ? skid_data : read_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (in_flight) begin
       skid_data <= read_data;
     end
@@ -106,7 +122,7 @@ module output_reader
   // ==========================================================================
   // Delivered subcarriers
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       beat_count   <= 3'd0;
       output_event <= 1'b0;

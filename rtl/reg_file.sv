@@ -7,6 +7,7 @@ module reg_file #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        request_level,
   input  logic        hold_write,
@@ -47,6 +48,23 @@ module reg_file #(
   logic [31:0] in_count;
   logic [31:0] out_count;
   logic [31:0] sat_count;
+  logic        awake;
+  logic        gated_clk;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  // The request synchronizer and the acknowledge stay on the free clock. The
+  // rest changes only on an access that the compute side performs, on an
+  // event and in reset.
+  assign awake = rst | perform | input_event | output_event | saturation_event;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (awake),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // ==========================================================================
   // Request from the control domain
@@ -71,7 +89,7 @@ module reg_file #(
   assign write_ctrl     = perform & hold_write & (hold_address == ADDRESS_CTRL);
   assign clear_counters = write_ctrl & hold_wdata[1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       dispatch_enable <= 1'b0;
     end else if (write_ctrl) begin
@@ -83,7 +101,7 @@ module reg_file #(
   // Counters
   // ==========================================================================
   // A clear keeps the increment of its own cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       in_count  <= 32'd0;
       out_count <= 32'd0;
@@ -115,7 +133,7 @@ module reg_file #(
   end
 
   // No reset, so data read before a compute reset reaches the control side
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (perform) begin
       hold_rdata <= read_value;
     end

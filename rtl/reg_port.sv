@@ -6,6 +6,7 @@ module reg_port (
   input  logic        ctl_clk,
   input  logic        control_reset,
   input  logic        compute_reset,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -27,6 +28,21 @@ module reg_port (
   logic acknowledge_pulse;
   logic start;
   logic complete;
+  logic awake;
+  logic gated_clk;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  // The synchronizers stay on the free control clock
+  assign awake = control_reset | reg_req | request_level | acknowledge_pulse;
+
+  clock_gate u_clock_gate (
+    .clk         (ctl_clk),
+    .enable      (awake),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // ==========================================================================
   // Synchronizers from the compute domain
@@ -53,7 +69,7 @@ module reg_port (
   assign start    = reg_req & ~request_level & ~acknowledge_sync & ~compute_reset_sync & ~control_reset;
   assign complete = request_level & acknowledge_sync;
 
-  always_ff @(posedge ctl_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (control_reset) begin
       request_level     <= 1'b0;
       acknowledge_pulse <= 1'b0;
@@ -69,7 +85,7 @@ module reg_port (
   // Holding registers
   // ==========================================================================
   // No reset, so a control reset never changes what the compute side samples
-  always_ff @(posedge ctl_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (start) begin
       hold_write   <= reg_we;
       hold_address <= reg_addr;
@@ -77,7 +93,7 @@ module reg_port (
     end
   end
 
-  always_ff @(posedge ctl_clk) begin
+  always_ff @(posedge gated_clk) begin
     if (complete) begin
       reg_rdata <= hold_rdata;
     end

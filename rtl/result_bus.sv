@@ -9,6 +9,7 @@ module result_bus
 ) (
   input  logic                                      clk,
   input  logic                                      rst,
+  input  logic                                      scan_en,
 
   input  logic       [NUM_UNITS-1:0]                unit_request,
   input  word_kind_t [NUM_UNITS-1:0]                unit_kind,
@@ -31,6 +32,20 @@ module result_bus
   logic [NUM_UNITS-1:0] next_grant;
   logic [NUM_UNITS-1:1] above_grant;
   logic                 any_grant;
+  logic                 awake;
+  logic                 gated_clk;
+
+  // ==========================================================================
+  // Clock gate
+  // ==========================================================================
+  assign awake = rst | (|unit_request) | (|unit_grant) | write_valid;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (awake),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // ==========================================================================
   // Arbiter
@@ -51,7 +66,7 @@ module result_bus
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       unit_grant    <= '0;
       priority_mask <= '0;
@@ -87,7 +102,7 @@ module result_bus
   // ==========================================================================
   // Bank-write register
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
@@ -95,7 +110,7 @@ module result_bus
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (any_grant) begin
       write_kind      <= bus_kind;
       write_slot      <= bus_slot;
