@@ -222,9 +222,15 @@ puts [format "  snapping allowance        %10.1f um2" $snap_area]
 puts [format "  utilization               %10.2f %% (allowed %.2f to %.2f %%)" \
               [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $target_utilization}]]
 puts [format "  height over width         %10.3f" [expr {$die_height / $die_width}]]
+# A netlist outside the band stops the stage, unless the miss stands in the
+# pending file, as after an RTL change behind a frozen outline.
 if {$utilization > $target_utilization + 5e-5 || $utilization < $lowest} {
-    error [format "utilization %.2f %% of the frozen outline lies outside %.2f to %.2f %%" \
-               [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $target_utilization}]]
+    set message [format "utilization %.2f %% of the frozen outline lies outside %.2f to %.2f %%" \
+                     [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $target_utilization}]]
+    if {![pending_item floorplan.utilization]} {
+        error $message
+    }
+    puts "Open item: $message, listed in the pending file"
 }
 
 # ----------------------------------------------------------------------------

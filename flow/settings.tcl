@@ -9,6 +9,24 @@ proc setting_from_env {name default} {
     return $default
 }
 
+# Open items of the project's own checks, one key a line in the pending file
+set pending_file [file normalize [file join [file dirname [info script]] .. signoff pending]]
+
+proc pending_item {key} {
+    if {![file exists $::pending_file]} {
+        return 0
+    }
+    set handle [open $::pending_file]
+    set rows [split [read $handle] "\n"]
+    close $handle
+    foreach row $rows {
+        if {[regexp -inline {^\S+} $row] eq $key} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # ----------------------------------------------------------------------------
 # Design and run
 # ----------------------------------------------------------------------------

@@ -95,7 +95,8 @@ $(LAYOUT_PICTURES) &: $(PNR_DIR)/eco.def flow/pictures.py
 	    -rd image_width=$(PICTURE_WIDTH) > $(PNR_DIR)/pictures.log 2>&1 || { tail -20 $(PNR_DIR)/pictures.log; exit 1; }
 	grep -v "^Warning" $(PNR_DIR)/pictures.log
 
-$(PNR_DIR)/floorplan_check.txt: $(PNR_DIR)/placed.def scripts/check_floorplan.py flow/settings.tcl
+$(PNR_DIR)/floorplan_check.txt: $(PNR_DIR)/placed.def scripts/check_floorplan.py flow/settings.tcl \
+    $(wildcard signoff/pending)
 	$(PYTHON) scripts/check_floorplan.py --pnr-dir $(PNR_DIR) --flow-home $(FLOW_HOME) > $@.new \
 	    || { cat $@.new; exit 1; }
 	mv $@.new $@

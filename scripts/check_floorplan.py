@@ -185,13 +185,30 @@ def union_area(boxes):
 # Checks
 # ----------------------------------------------------------------------------
 class Report:
-    def __init__(self):
+    def __init__(self, open_items):
         self.misses = 0
+        self.open_items = open_items
 
+    # A miss listed in the pending file is printed as open and not counted.
+    # A listed item that passes is a stale row, and counts as a miss.
     def check(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<28} {detail}")
-        if not passed:
+        listed = f"floorplan.{name.replace(' ', '_')}" in self.open_items
+        if passed and listed:
+            print(f"FAIL  {name:<28} {detail}, but its pending row is stale")
             self.misses += 1
+        elif listed:
+            print(f"OPEN  {name:<28} {detail}, listed in the pending file")
+        else:
+            print(f"{'PASS' if passed else 'FAIL'}  {name:<28} {detail}")
+            if not passed:
+                self.misses += 1
+
+
+def read_open_items(path):
+    if not os.path.exists(path):
+        return set()
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
 
 
 def macro_roles(design, settings):
@@ -542,13 +559,14 @@ def main():
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME"))
     parser.add_argument("--def", dest="def_file", help="placed DEF (default PNR_DIR/placed.def)")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     placed_def = args.def_file or os.path.join(args.pnr_dir, "placed.def")
     stitched_def = os.path.join(args.pnr_dir, "scan_stitch.def")
     chain_file = os.path.join(args.pnr_dir, "scan_chains.tsv")
-    report = Report()
     try:
+        report = Report(read_open_items(args.pending))
         settings = read_settings(args.settings)
         if not args.flow_home:
             raise CheckError("no kit: give --flow-home or set FLOW_HOME")
@@ -569,7 +587,7 @@ def main():
         check_layers(report, design, settings)
         check_chains(report, design, macros, settings, chain_file)
     except (OSError, KeyError, ValueError, IndexError, StopIteration, CheckError) as error:
-        print(f"FAIL  cannot read the layout: {type(error).__name__}: {error}")
+        print(f"FAIL  cannot read the layout or the pending file: {type(error).__name__}: {error}")
         return 1
     print(f"{report.misses} misses")
     return 1 if report.misses else 0
