@@ -504,11 +504,61 @@ chain's ``scan_in`` is timed on ``ctl_clk``.
 ASAP7's scan flip-flop has only an inverted output, so chains invert. Scan is
 inserted before placement, so the first placed timing already carries it.
 
-Each unit has a clock gate at the root of its subtree, enabled by the
-sequencer. The enable is timed against the earliest clock arrival in the
-block. No state that needs a reset sits behind these gates. Synthesis infers
-finer gates on register enables. The test enable of every gate is
-``scan_en``.
+Each group of registers has a clock gate at the root of its subtree, so that
+a group with nothing to do stops its clock. The test enable of every gate is
+``scan_en``, which opens every gate in shift mode. Synthesis infers finer
+gates on register enables below these. No register that the resets must
+clear depends on a closed gate for it, because every gate opens in reset.
+
+The gates and the conditions that open them are given in the table below.
+Every enable is decoded in the same cycle from the group's own state and its
+inputs, so a gate passes the very edge at which its group must change. Waking
+takes no cycle, and no transfer, access or result waits for a gate. In
+particular ``ch_ready`` is high in idle, stays high in the cycle in which the
+first beat after idle is offered, and that beat is accepted in that cycle.
+
+==================  ===========================  ===========================================
+Gate                Registers                    Open when
+==================  ===========================  ===========================================
+Unit, one a unit    working registers and        the unit's sequencer lane is not idle
+                    datapaths of the unit
+Sequencer lane,     phase, step, operation,      the lane is started or not idle, or
+one a unit          factor, control word         compute reset
+Input buffer        channel capture, pointers,   ``ch_valid``, a beat captured or a
+                    fill counts, ``ch_ready``    subcarrier held, read or taken, or
+                                                 compute reset
+Dispatch            start pulses, slots, credit  a subcarrier taken, a start pulse, a
+                                                 credit returned, or compute reset
+Result bus          grant, priority, bank-write  a unit requests or is granted, a
+                    register                     bank write, or compute reset
+Output banks        completion flags, read       a bank write, a read request or a
+                    select                       read in flight, or compute reset
+Output reader       read pointer, FIFO,          a read request, a word in flight or
+                    delivered count              held, a credit or a delivered
+                                                 subcarrier, or compute reset
+Register file       CTRL, counters, read data    an access performed from the control
+                                                 side, a counted event, or compute reset
+Register port       request level, holding       ``reg_req``, an access in flight, or
+(``ctl_clk``)       registers, ``reg_rdata``     control reset
+==================  ===========================  ===========================================
+
+The reset synchronizers, the request synchronizer and the acknowledge level
+of the compute side, and the two synchronizers of the control side stay on
+the free clocks, so a request, an acknowledge and either reset always reach
+their domain. A control reset changes no compute register directly. It
+clears the request level, which the compute side follows through its free
+synchronizer and acknowledge, so the compute gates open on the compute reset
+alone. An idle sequencer lane holds the control word that it computes for
+its own state, and the reset leaves it that word too, so the word never
+changes while the lane's clock stops. The output register takes a word only
+when one arrives, because ``det_data`` is not defined while ``det_valid`` is
+low.
+
+Each enable is timed as a setup check at its gate, against the gate's own
+clock arrival, which lies early in the tree. The enables of the compute
+gates start at registers or at ``ch_valid``, and that of the register port
+gate at registers or at ``reg_req``. The port budgets of these inputs hold
+as for any register input.
 
 SLVT cells may make up at most 28% of the cells, a cap set by the modem's
 leakage budget. LVT cells are not limited, and LVT is the base flavour of the
