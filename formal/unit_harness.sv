@@ -42,6 +42,7 @@ module unit_harness
   ) u_sequencer (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .unit_start   (start),
     .unit_idle    (idle),
     .unit_request (request),
