@@ -1,11 +1,18 @@
 # ============================================================================
-# formal.mk  Unit mutant proofs and their planted breaks
+# formal.mk  Formal proofs and their planted breaks
 # ============================================================================
 
 FORMAL_DIR    ?= $(or $(BUILD),build)/formal
-FORMAL_SBY    := formal/unit_proofs.sby
-FORMAL_PROOFS := column_move phase_imaginary
-FORMAL_BREAKS := column_move_break phase_imaginary_break
+UNIT_PROOFS   := column_move phase_imaginary
+UNIT_BREAKS   := column_move_break phase_imaginary_break
+GATING_PROOFS := gating reset
+GATING_BREAKS := gating_input_valid_break gating_perform_break gating_unit_start_break \
+                 reset_dispatch_break reset_unit_break
+FORMAL_PROOFS := $(UNIT_PROOFS) $(GATING_PROOFS)
+FORMAL_BREAKS := $(UNIT_BREAKS) $(GATING_BREAKS)
+
+$(addprefix formal-,$(UNIT_PROOFS) $(UNIT_BREAKS)):     FORMAL_SBY := formal/unit_proofs.sby
+$(addprefix formal-,$(GATING_PROOFS) $(GATING_BREAKS)): FORMAL_SBY := formal/gating.sby
 
 .PHONY: formal $(addprefix formal-,$(FORMAL_PROOFS) $(FORMAL_BREAKS))
 
@@ -23,8 +30,8 @@ $(addprefix formal-,$(FORMAL_PROOFS)): formal-%:
 	fi; \
 	echo "formal: $* PASS"
 
-# A break must end FAIL, with a counterexample from reset, to show that its
-# proof can fail at all.
+# A break must end FAIL, with a counterexample, to show that its proof can
+# fail at all.
 $(addprefix formal-,$(FORMAL_BREAKS)): formal-%:
 	@mkdir -p $(FORMAL_DIR)
 	@rc=0; sby -f -d $(FORMAL_DIR)/$* $(FORMAL_SBY) $* > $(FORMAL_DIR)/$*.log 2>&1 || rc=$$?; \
