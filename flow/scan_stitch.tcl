@@ -75,6 +75,23 @@ proc by_position {insts axis} {
     return [lmap item [lsort -integer -index $index $items] {lindex $item 0}]
 }
 
+# A chain must not end on the first stage of a synchronizer, and neither
+# must the control segment of chain 0, which the lockup latch follows. The
+# last flop of the list that is no first stage moves to the end.
+proc end_off_first_stage {members} {
+    global sync_first_pattern
+    if {![regexp $sync_first_pattern [[lindex $members end] getName]]} {
+        return $members
+    }
+    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $members $index]
+        if {![regexp $sync_first_pattern [$inst getName]]} {
+            return [concat [lreplace $members $index $index] [list $inst]]
+        }
+    }
+    error "every flop of a scan segment is a synchronizer's first stage"
+}
+
 set compute_order [by_position $compute_flops x]
 set base  [expr {$flop_total / $chain_count}]
 set extra [expr {$flop_total % $chain_count}]
@@ -84,7 +101,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length [expr {$base + ($chain < $extra ? 1 : 0)}]
     set members {}
     if {$chain == 0} {
-        set members [by_position $control_flops y]
+        set members [end_off_first_stage [by_position $control_flops y]]
         set length [expr {$length - [llength $control_flops]}]
     }
     set column [lrange $compute_order $next [expr {$next + $length - 1}]]
@@ -92,11 +109,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend members {*}[by_position [lrange $column 0 [expr {$half - 1}]] y]
     lappend members {*}[lreverse [by_position [lrange $column $half end] y]]
     incr next $length
-    # A chain must not end on the first stage of a synchronizer.
-    if {[regexp $sync_first_pattern [[lindex $members end] getName]]} {
-        set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
-    }
-    lappend chains $members
+    lappend chains [end_off_first_stage $members]
 }
 
 # ----------------------------------------------------------------------------
