@@ -148,8 +148,8 @@ subcarriers_workload := 400
 # status runs without optional locks, so it never rewrites the index. The
 # files that sign-off and these checks write themselves are left out, since
 # a run rewrites them before its later steps ask.
-RUN_OUTPUTS := runs/signoff.csv runs/idle_power_figures.rst runs/loop_paths.rpt \
-               runs/loop_paths_worst.rpt doc/integration.rst
+RUN_OUTPUTS := runs/signoff.csv runs/idle_power_figures.rst runs/idle_power_hierarchy.rst \
+               runs/loop_paths.rpt runs/loop_paths_worst.rpt doc/integration.rst
 RUN_COMMIT = $(shell git rev-parse --short=7 HEAD 2>/dev/null)$(if \
     $(shell GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no -- . \
         $(foreach file,$(RUN_OUTPUTS),':(exclude)$(file)') 2>/dev/null), with local changes)
@@ -197,6 +197,45 @@ $(POWER_DIR)/workload.%.power.rpt: $(POWER_DIR)/workload.saif $(POWER_STAMP)
 	$(call window_power,workload,$*,$@)
 	mv $@.run $@
 
+# Power of every instance in both windows at the binding corner, then the
+# idle window by block, clock tree and Vt in runs/, and both windows in the
+# full report. The script fails when a table does not add up to the window's
+# power report.
+POWER_HIERARCHY        ?= runs/idle_power_hierarchy.rst
+POWER_HIERARCHY_REPORT := $(POWER_DIR)/idle.$(POWER_BINDING).hierarchy.rpt
+POWER_HIERARCHY_STAMP  := $(call content_stamp,$(POWER_DIR)/hierarchy.sha256, \
+    scripts/power_hierarchy.tcl scripts/analysis_inputs.tcl flow/settings.tcl $(CONSTRAINT_FILES), \
+    $(POWER_BINDING))
+
+instance_table = $(POWER_DIR)/$(1).$(POWER_BINDING).instances.tsv
+master_table   = $(POWER_DIR)/$(1).$(POWER_BINDING).masters.tsv
+power_report   = $(POWER_DIR)/$(1).$(POWER_BINDING).power.rpt
+
+# $(call instance_power,RUN,TABLE) writes the power of every instance in the
+# window of RUN at the binding corner.
+instance_power = $(LAYOUT_ENV) POWER_NETLIST=$(POWER_DIR)/inputs/netlist.v \
+    POWER_SPEF=$(POWER_DIR)/inputs/$(POWER_BINDING).spef POWER_SAIF=$(POWER_DIR)/$(1).saif \
+    POWER_SCOPE=$(subst .,/,$(POWER_SCOPE)) POWER_CORNER=$(POWER_BINDING) \
+    POWER_INSTANCES=$(2) POWER_MASTERS=$(2:.instances.tsv=.masters.tsv) \
+    $(PNR) scripts/power_hierarchy.tcl > $(2:.tsv=.log) 2>&1 || { tail -30 $(2:.tsv=.log); exit 1; }
+
+$(call instance_table,idle): $(POWER_DIR)/idle.saif $(POWER_HIERARCHY_STAMP)
+	$(call instance_power,idle,$@)
+
+$(call instance_table,workload): $(POWER_DIR)/workload.saif $(POWER_HIERARCHY_STAMP)
+	$(call instance_power,workload,$@)
+
+$(POWER_DIR)/hierarchy.verdict: $(foreach run,$(POWER_RUNS),$(call instance_table,$(run)) $(call power_report,$(run))) \
+                                scripts/power_hierarchy.py
+	rm -f $@
+	$(PYTHON) scripts/power_hierarchy.py --netlist $(POWER_DIR)/inputs/netlist.v \
+	    --instances $(call instance_table,idle) --masters $(call master_table,idle) \
+	    --report $(call power_report,idle) --workload-instances $(call instance_table,workload) \
+	    --workload-masters $(call master_table,workload) --workload-report $(call power_report,workload) \
+	    --commit "$(RUN_COMMIT)" --signoff-dir $(FINAL_SIGNOFF_DIR) \
+	    --output $(POWER_HIERARCHY_REPORT) --tables $(POWER_HIERARCHY)
+	grep -h "POWER HIERARCHY" $(POWER_HIERARCHY_REPORT) > $@
+
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).full.log $(POWER_DIR)/$(run).saif)
 
 # The ratio and its figures go to power_ratio.txt and to the run records'
@@ -217,7 +256,7 @@ $(POWER_DIR)/verdict: $(POWER_REPORTS) scripts/power_ratio.py
 .PHONY: check_scan check_reset check_power checks
 check_scan: $(CHECK_DIR)/scan_shift.txt
 check_reset: $(CHECK_DIR)/reset_unknown.txt
-check_power: $(POWER_DIR)/verdict
+check_power: $(POWER_DIR)/verdict $(POWER_DIR)/hierarchy.verdict
 checks: check_scan check_reset check_power
 
 clean::

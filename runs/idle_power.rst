@@ -73,7 +73,28 @@ report of two decimal places with ideal clocks. On the same database, with
 propagated clocks and four places, it became 11.67%. The idle register
 power fell by 0.04 mW and the clock tree rose by 0.02 mW.
 
-5 Checks seen to fail
+5 Idle power by block, clock tree and Vt
+========================================
+
+The tables below are written by ``scripts/power_hierarchy.py`` at every
+``make check_power``. The power of every instance in the idle window is
+computed at SS with the same netlist, parasitics and activity as the idle
+report of section 4, and each table must add up to that report within 0.5%,
+or the check fails. The full report, with the workload window beside the
+idle one and every cell that is not in one block, is written to
+``build/checks/power/idle.SS.hierarchy.rpt``.
+
+.. include:: idle_power_hierarchy.rst
+
+In the tables above, which were made on the release 1.0 layout, the tree
+above the gates took 0.573 mW, 28% of the idle standard-cell power, and the
+nine SRAM clock buffers a further 0.137 mW. The output reader was the largest block at 0.369 mW, of which its
+37 inferred gates and the tree below them took 0.110 mW. The five units were
+gated at level 2 of the compute clock tree and drew leakage alone, 0.459 mW
+together. 438 registers were clocked straight from the tree above the
+gates. SLVT cells were 9% of the cells and gave half of the leakage.
+
+6 Checks seen to fail
 =====================
 
 Each new part of the check was run once on a bad input and failed, as
@@ -89,6 +110,12 @@ Conditions line taken out of a report        ``no conditions line``
 Workload window held to 401 subcarriers      ``1200 input and 2400 output beats in the window,
                                              expected 1203 and 2406``
 Idle window log with one register request    ``register requests in an idle window: 1``
+Instance table cut after 30,000 lines        ``no end line``
+Instance table less one row, counts mended   ``1 netlist instances without power``
+Idle report Total raised by 0.1 mW           ``tables do not add up to the report total``
+                                             (4.676% over 0.5%), and make stops
+Idle report Clock group raised by 0.1 mW     ``tables do not add up to the report total:
+                                             clock cells``
 ===========================================  =================================================
 
 The power analysis also stops when a loaded driver of the netlist has no
@@ -96,7 +123,7 @@ parasitics in the file that it reads. Run on the final netlist of run 9
 with the SS parasitics of the first sign-off run, which predate the ECO, it
 stopped with ``79 loaded drivers have no parasitics``.
 
-6 Not checked or open
+7 Not checked or open
 =====================
 
 * The activity comes from zero-delay runs with the kit's RVT models at TT
@@ -110,3 +137,15 @@ stopped with ``79 loaded drivers have no parasitics``.
 * The SRAM power comes from the typical-only abstract views at every corner
   and is an estimate. It is not part of the ratio.
 * Entry into and exit from idle are not part of either window.
+* Registers without a reset stay unknown through the idle run, so most of
+  the datapath has no defined state in the idle window. The analysis gives
+  a cell whose pins are all unknown little or no leakage, and the tables of
+  section 5 count 20,272 cells with none. In the idle activity of the
+  run named in section 5, 54,841 of the block's 71,716 nets were unknown for the
+  whole window, and the 29,486 cells with every pin unknown were analysed at
+  0.160 mW of leakage at SS, against 0.447 mW from the kit's
+  state-independent leakage of the same cells. With that difference the
+  idle power at SS would be 2.318 mW and the ratio 16.18%, over the limit.
+  In the workload window no net was unknown for more than 8% of the window.
+  These counts were made once, outside the check, and the ratio of section 4
+  does not include them.
