@@ -79,6 +79,7 @@ SIGNOFF_INPUTS ?= $(SYNTH_NETLIST)
 include tools/tools.mk
 include tools/checks.mk flow/checks.mk
 include formal/formal.mk
+include verif/verif.mk
 
 synth: $(SYNTH_NETLIST)
 

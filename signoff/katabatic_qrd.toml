@@ -93,6 +93,15 @@ to     = ["u_control_reset.u_sync.first_stage"]
 reason = "control reset pin, asynchronous, into its two-flop reset synchronizer"
 
 # ============================================================================
+# Extra bench
+# ============================================================================
+[[extra_bench]]
+top       = "katabatic_qrd_gating_tb"
+files     = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv", "verif/gating_tb.sv"]
+plusargs  = ["+test=wake_after_idle", "+test=register_idle", "+test=output_hold", "+test=reset_idle"]
+timescale = "1ns/1ps"
+
+# ============================================================================
 # Power
 # ============================================================================
 [power]
