@@ -173,11 +173,12 @@ $(POWER_DIR)/%.full.log: $(POWER_DIR)/inputs $(CELL_MODELS)
 	grep -q "^BENCH PASS" $@.run || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
 
-$(POWER_DIR)/%.saif: $(POWER_DIR)/%.full.log $(ACTIVITY_MODELS) tb/activity_window.sv scripts/power_ratio.py
+$(POWER_DIR)/%.saif: $(POWER_DIR)/%.full.log $(ACTIVITY_MODELS) tb/activity_window.sv scripts/power_ratio.py \
+                    tools/checks.mk
 	window=$$($(PYTHON) scripts/power_ratio.py window $< $(window_$*)) && set -- $$window && \
 	$(call activity_sim,katabatic_qrd_tb activity_window, \
 	    $(ACTIVITY_MODELS) $(POWER_DIR)/inputs/netlist.v $(BENCH_FILES) tb/activity_window.sv, \
-	    +test=$* +window_start_ns=$$2 +window_end_ns=$$3,$(POWER_DIR)/$*.window.log,$@.run,$$1,$(POWER_SCOPE))
+	    +test=$* +window_start_ns=$$2 +window_end_ns=$$3,$(POWER_DIR)/$*.window.log,$@.run,$$1,$(POWER_SCOPE),$(TOP))
 	$(PYTHON) scripts/power_ratio.py check-window $(POWER_DIR)/$*.window.log $< $(window_$*) \
 	    --subcarriers $(subcarriers_$*)
 	mv $@.run $@
