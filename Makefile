@@ -121,12 +121,12 @@ release:
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout
-ci: ci-function formal ci-layout
+ci: ci-function bench_gating formal ci-layout
 
 ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
 
-ci-layout: place lec early check_floorplan check_scan check_reset
+ci-layout: place lec early check_floorplan check_scan check_reset check_scan_idle check_reset_idle
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/synth_* $(BUILD)/lec

@@ -258,7 +258,7 @@ $(POWER_DIR)/verdict: $(POWER_REPORTS) scripts/power_ratio.py
 check_scan: $(CHECK_DIR)/scan_shift.txt
 check_reset: $(CHECK_DIR)/reset_unknown.txt
 check_power: $(POWER_DIR)/verdict $(POWER_DIR)/hierarchy.verdict
-checks: check_scan check_reset check_power
+checks: check_scan check_reset check_power check_scan_idle check_reset_idle
 
 clean::
 	rm -rf $(CHECK_DIR)
