@@ -33,6 +33,9 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 16  recorded sign-off      4dae8a3      sign-off   +37.1   0       +10.6  -         0    8,865        release.rst
 17  release, read-back     0f99996      release    +37.1   0       +10.6  -         0    8,865        release.rst
 18  release 1.0            d7b1da9      release    +37.1   0       +10.6  -         0    8,865        release.rst
+19  sign-off, gated        c5b481b      sign-off   +29.6   0       +12.8  -         0    8,923        clock_gating.rst
+20  sign-off, gated        7808389      sign-off   +37.3   0       +9.8   -         0    8,952        clock_gating.rst
+21  power, release 1.0     80d29c0 (2)  check      -       -       -      -         -    8,865        clock_gating.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
@@ -43,6 +46,11 @@ strip of 8 um and the band of 4 um of the next commit, which adopted them.
 Run 15 failed only its record check, on a wire length 5.6% below run 9's.
 Run 16 wrote runs/signoff.csv, and run 17 failed the read-back of its
 hand-off views after passing sign-off.
+Run 19 failed only the crossing check, on a scan chain that ended on a
+synchronizer's first stage. (2) Run 21 is ``make check_power`` on the
+release 1.0 layout of run 18's design with the random-start activity runs
+of commit a06dd4b. Runs 20 and 21 ran in clones without the locked limits
+beside them, so their lock check had nothing to compare. CI compares it.
 Overflow of run 6 is against the real capacity of the global route, and DRC
 is the router's count. Area from run 5 on leaves out taps and fill.
 
@@ -60,10 +68,13 @@ closure.rst               frozen outline, both modes in the flow, the strip
                           and band beside the banks, pictures
 idle_power.rst            idle and sustained-workload power at TT, SS and FF,
                           with the generated figures of idle_power_figures.rst
+                          and idle_power_hierarchy.rst
 loop_paths.rst            micro-rotation loop paths at SS, with the generated
                           reports loop_paths.rpt and loop_paths_worst.rpt
 handoff.rst               hand-off views and their read-back
 release.rst               the release run of release 1.0
+clock_gating.rst          clock gates outside the units, their proofs and
+                          cases, and the corrected idle activity
 ========================  ====================================================
 
 runs/signoff.csv holds the main figures of the last whole sign-off run. It is

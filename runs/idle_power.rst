@@ -13,11 +13,12 @@ Idle power by corner
 runs once each on the final netlist of a whole sign-off run. Its first run
 read the sign-off run that passed on the ECO database of commit e17342c
 (run 9 of the run table, in ``build/signoff/record``). The figures of
-section 4 come from the release run of release 1.0 (run 18), on the layout
-with the 8 um strip and the 4 um band, and name it. Each
-run went twice through the simulator at zero delay, once whole for its
-verdict and its window figures, and once up to the end of its window with
-the activity of the block recorded over the window. The power of each
+section 4 come from run 20, the gated layout of release 1.1 work, and name
+it. Each run went twice through the simulator at zero delay, once whole in
+four states for its verdict and its window figures, and once up to the end
+of its window with the activity of the block recorded over the window. The
+activity run starts the block from a random two-state state of seed 1
+since commit 1af7000 (section 7). The power of each
 window was then computed at TT, SS and FF on that netlist with the corner's
 extracted parasitics of the same sign-off run and with propagated clocks.
 The simulation runs once, and only the power analysis runs per corner.
@@ -63,15 +64,31 @@ paragraph names the run that made them.
 
 .. include:: idle_power_figures.rst
 
-In the release run, 41% of the idle standard-cell power at SS was the
-clock tree, 33% the registers and 26% leakage, against 42%, 32% and 26% in
-the first run (run 9), whose ratio at SS was 14.39%. The combinational logic showed no
+In the release run of release 1.0 (run 18, four-state activity), 41% of
+the idle standard-cell power at SS was the clock tree, 33% the registers and
+26% leakage, against 42%, 32% and 26% in the first run (run 9), whose ratio
+at SS was 14.39%. The combinational logic showed no
 activity in the idle window, so its idle power was leakage alone.
 
 The TT figure of run 9 in the route record was 11.68%, read from a power
 report of two decimal places with ideal clocks. On the same database, with
 propagated clocks and four places, it became 11.67%. The idle register
 power fell by 0.04 mW and the clock tree rose by 0.02 mW.
+
+The release 1.0 layout and the gated layout are compared in the table
+below, at SS, in mW, both with the random-start activity (runs 21 and 20).
+
+====================  ===========  ===========
+Figure                Release 1.0  Run 20
+====================  ===========  ===========
+Idle, clock tree      0.833        0.327
+Idle, registers       0.672        0.007
+Idle, leakage         0.834        0.944
+Idle, cells           2.339        1.278
+Full load, cells      14.326       14.126
+Full load, leakage    0.510        0.572
+Idle ratio            16.33%       9.05%
+====================  ===========  ===========
 
 5 Idle power by block, clock tree and Vt
 ========================================
@@ -86,13 +103,13 @@ idle one and every cell that is not in one block, is written to
 
 .. include:: idle_power_hierarchy.rst
 
-In the tables above, which were made on the release 1.0 layout, the tree
-above the gates took 0.573 mW, 28% of the idle standard-cell power, and the
-nine SRAM clock buffers a further 0.137 mW. The output reader was the largest block at 0.369 mW, of which its
-37 inferred gates and the tree below them took 0.110 mW. The five units were
-gated at level 2 of the compute clock tree and drew leakage alone, 0.459 mW
-together. 438 registers were clocked straight from the tree above the
-gates. SLVT cells were 9% of the cells and gave half of the leakage.
+The tables above come from run 20, the gated layout of commit 7808389. On
+the release 1.0 layout the tree above the gates took 0.573 mW and 438
+registers were clocked straight from it (*Clock gates outside the units*,
+section 1). With the gates of release 1.1 the tree above them takes
+0.179 mW in 20 cells, and 11 registers, the synchronizers of both clocks,
+are clocked from it. Leakage is now 0.944 of the 1.278 mW, and the five
+units give 0.82 mW of it.
 
 6 Checks seen to fail
 =====================
@@ -137,15 +154,12 @@ stopped with ``79 loaded drivers have no parasitics``.
 * The SRAM power comes from the typical-only abstract views at every corner
   and is an estimate. It is not part of the ratio.
 * Entry into and exit from idle are not part of either window.
-* Registers without a reset stay unknown through the idle run, so most of
-  the datapath has no defined state in the idle window. The analysis gives
-  a cell whose pins are all unknown little or no leakage, and the tables of
-  section 5 count 20,272 cells with none. In the idle activity of the
-  run named in section 5, 54,841 of the block's 71,716 nets were unknown for the
-  whole window, and the 29,486 cells with every pin unknown were analysed at
-  0.160 mW of leakage at SS, against 0.447 mW from the kit's
-  state-independent leakage of the same cells. With that difference the
-  idle power at SS would be 2.318 mW and the ratio 16.18%, over the limit.
-  In the workload window no net was unknown for more than 8% of the window.
-  These counts were made once, outside the check, and the ratio of section 4
-  does not include them.
+* In the four-state runs of release 1.0, the registers without a reset
+  stayed unknown through the idle window, and the power analysis gave a
+  cell whose pins were all unknown little or no leakage. 54,841 of the
+  block's 71,716 nets were unknown for the whole window. The activity runs
+  now start the block from a random two-state state of seed 1, which took
+  the idle leakage of release 1.0 at SS from 0.527 to 0.834 mW and its idle
+  ratio at SS from 14.18% to 16.33%, over the limit (*Clock gates outside
+  the units*, section 5). Another seed gives other register values, and
+  the leakage of the idle window depends on them. Only seed 1 was run.

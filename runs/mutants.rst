@@ -190,7 +190,41 @@ By the same argument, which is not proved, no test at the ports can catch
 the mutant either. Every value of ``ch_data`` is a legal channel matrix, and
 by the bound above none of them makes a Givens y negative.
 
-6 Not checked and known limits
+6 Draw with the clock gates
+===========================
+
+The clock gates of release 1.1 changed the RTL, so the draw changed with
+it. ``signoff run signoff/katabatic_qrd.toml -j 4 --only design,mutants``
+on the working tree after commit 0931560, with the gate bench of
+``verif/gating_tb.sv`` as an extra bench, caught 28 of 30 mutants of the
+whole design and 18 of 20 of the control logic, over the bars of 26 and 14.
+The survivors are given in the table below.
+
+====  ==========================================  ========================================
+No.   Mutant                                      Result
+====  ==========================================  ========================================
+22    givens_unit.sv:64, sign bit of the Givens   survivor, proof undecided (section 5)
+      y operand stuck at 0
+29    givens_unit.sv:179, move enable of E(3,1)   mutant 27 of the first draw, proved
+      stuck at 1                                  equivalent (section 3)
+97    givens_unit.sv:230, '!givens' inverted in   mutant 96 of the first draw, proved
+      the imaginary write of E(3,0)               equivalent (section 3)
+103   reg_file.sv:60, compute reset stuck at 1    equivalent by the gating proof (below)
+      in the register file gate's enable
+====  ==========================================  ========================================
+
+Mutant 103 holds the register file's clock gate open in every cycle. The
+task ``gating`` of formal/gating.sby proves, by induction, that every
+register and output of the block is equal in the design and in a copy
+whose twelve gate enables are all forced to 1. By induction over the
+cycles, the mutant's state then equals the design's in every cycle. Its
+forced group takes its next value in every cycle, as in the open copy,
+whose registers equal the design's, and its other groups are gated as in
+the design. So its outputs equal the design's. No port can show the difference, which
+is power alone, and the sign-off command counts it as a survivor because
+its own equivalence search did not decide it.
+
+7 Not checked and known limits
 ==============================
 
 * The gate-level runs of the testbench need the layout and were not part
