@@ -17,25 +17,45 @@ The [clock tree](doc/images/clock_tree.png) and the
 
 ## Status
 
-Release 1.0 is commit d7b1da9. `make release` from a fresh clone of that
-commit rebuilt the layout, ran the whole sign-off under the release bars
-(`signoff run signoff/katabatic_qrd.toml --release`) and ended in
-**SIGNOFF PASS**, with 29 checks passed and nothing pending. The
-project's own checks (scan shift through all 12 chains, reset from X, the
-idle power ratio at three corners, the loop paths and the SLVT share) passed
-on that run's final netlist and parasitics, and `make handoff` wrote and read
-back every hand-off view. The run is run 18 of [runs/](runs/README.rst), and
-its record is [runs/release.rst](runs/release.rst). The RTL is frozen at
-commit 619767c, with the outline of section 10 of the specification.
+Release 1.0 is commit d7b1da9 and stays the released version. `make
+release` from a fresh clone of that commit rebuilt the layout, ran the whole
+sign-off under the release bars (`signoff run signoff/katabatic_qrd.toml
+--release`) and ended in **SIGNOFF PASS**, with 29 checks passed and nothing
+pending (run 18 of [runs/](runs/README.rst), record
+[runs/release.rst](runs/release.rst)).
 
-The figures of runs/signoff.csv, against which the release run's record
-check compared, come from run 16, a clean `make signoff SIGNOFF_FLAGS=--record`
-of commit 4dae8a3 on the same layout, which also ended in SIGNOFF PASS with
-every own check passing. The sign-off command takes no `--record` under the
-release bars, so the two runs are separate.
+Release 1.0 does not meet the idle limit once its activity is free of
+unknown states. Its record of 14.18% at SS came from four-state runs in
+which the registers without a reset stayed unknown through the idle window,
+and the power analysis gave those cells little leakage. With the activity
+runs started from a random two-state state, the release 1.0 layout gives
+16.33% at SS, over the 15% limit (run 21,
+[runs/clock_gating.rst](runs/clock_gating.rst), section 5).
+
+Release 1.1, which recovers idle power, is in progress on main. Clock gates
+now stop every register group outside the units in idle, with proofs and
+benches, and the whole sign-off of the gated layout (run 20, commit
+7808389) ended in SIGNOFF PASS with every own check passing. Its idle
+ratio at SS is 9.05%, against the 7.5% that release 1.1 aims for. The leakage recovery by Vt, the release run and the
+hand-off views of release 1.1 are still open, so main is not a release.
 
 Figures that rest on the SRAM macros use abstract, typical-only views and
 are estimates. The weaknesses that remain are listed under "Open points".
+
+## Closed on main since release 1.0
+
+- Every register group outside the units has a clock gate at its root,
+  opened in the same cycle by its pending work, its requests and its reset
+  (specification, section 9, and [runs/clock_gating.rst](runs/clock_gating.rst)).
+- An induction proves that no gated register loses an update, and a bounded
+  proof that each reset at its minimum length clears every gated group with
+  its gate closed (`make formal`). Benches and netlist checks cover the wake
+  after 10,000 idle cycles, register access in idle, a held result, each
+  reset and scan shift with the gates closed.
+- Idle power is reported by block, clock tree level, gate and Vt flavour
+  ([runs/idle_power_hierarchy.rst](runs/idle_power_hierarchy.rst)).
+- The activity runs start from a random two-state state, so the idle
+  leakage is no longer understated.
 
 ## Closed in release 1.0
 
@@ -58,39 +78,55 @@ are estimates. The weaknesses that remain are listed under "Open points".
 
 ## Targets and results
 
-Every figure in the table below comes from the release run of commit
-d7b1da9 unless the source says otherwise.
+The table below gives the figures of release 1.0 from its release run
+(run 18) and those of main from the whole sign-off of the gated layout
+(run 20, commit 7808389), unless a note says otherwise.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Setup, every mode and corner | slack >= 0 at 1.0 GHz | +37.1 ps (func, SS) | sign-off |
-| Hold, every mode and corner | slack >= 0 | +10.6 ps (FF) | sign-off |
-| Micro-rotation loop paths at SS | all met | 1,260 paths, worst +53.8 ps | own check, [runs/loop_paths.rpt](runs/loop_paths.rpt) |
-| Throughput, `FIGURE cycles_per_subcarrier` | <= 107 | 102.8 | sign-off bench, workload run |
-| Latency, `FIGURE latency_cycles` | <= 640 | 528 | sign-off bench, workload run |
-| Planned size | about 65,000 placed cells (specification 6.3) | 55,769 synthesized, 63,786 placed | sign-off |
-| NUM_UNITS | 5 to 8 | 5 | first synthesis record |
-| SLVT share | <= 28% of cells | 9.0% | own check |
-| Idle power ratio at SS (binding) | <= 15% of full load | 14.18% (2.03 of 14.32 mW) | own check, [runs/idle_power.rst](runs/idle_power.rst) |
-| Idle power ratio at TT and FF | reported | 11.51% and 11.15% | own check |
-| Static IR drop | <= 3% per rail | 1.04% (7.2 mV) | sign-off |
-| Clock-pin slew at TT | <= 60 ps | 40.9 ps | sign-off |
-| Die area, frozen outline | 31,400 to 31,450 um2 | 31,429 um2 (155.412 x 202.230 um) | sign-off goal |
-| Utilization | 53% of the scan-inserted netlist | 52.83% | floorplan check |
-| Scan chains | 12, within 10% of the mean | 12 of 568 or 569 flops | own check |
-| Router and DRC violations | none | 0 and 0 | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with --release | sign-off |
+| Target | Limit | Release 1.0, run 18 | Main, run 20 | Source |
+|---|---|---|---|---|
+| Setup, every mode and corner | slack >= 0 at 1.0 GHz | +37.1 ps (func, SS) | +37.3 ps (func, SS) | sign-off |
+| Hold, every mode and corner | slack >= 0 | +10.6 ps (FF) | +9.8 ps (FF) | sign-off |
+| Micro-rotation loop paths at SS | all met | 1,260 paths, worst +53.8 ps | 1,260 paths, worst +47.0 ps | own check, [runs/loop_paths.rpt](runs/loop_paths.rpt) |
+| Throughput, `FIGURE cycles_per_subcarrier` | <= 107 | 102.8 | 102.8 | sign-off bench, workload run |
+| Latency, `FIGURE latency_cycles` | <= 640 | 528 | 528 | sign-off bench, workload run |
+| Planned size | about 65,000 placed cells (specification 6.3) | 55,769 synthesized, 63,786 placed | 56,549 synthesized, 64,549 placed | sign-off |
+| NUM_UNITS | 5 to 8 | 5 | 5 | first synthesis record |
+| SLVT share | <= 28% of cells | 9.0% | 10.4% | own check |
+| Idle power ratio at SS (binding) | <= 15% of full load | 14.18% (four-state activity), 16.33% with random start (run 21) | 9.05% (1.278 of 14.126 mW) | own check, [runs/idle_power.rst](runs/idle_power.rst) |
+| Idle power ratio at TT and FF | reported | 11.51% and 11.15% (four-state) | 3.28% and 2.88% | own check |
+| Static IR drop | <= 3% per rail | 1.04% (7.2 mV) | 1.09% (7.6 mV) | sign-off |
+| Clock-pin slew at TT | <= 60 ps | 40.9 ps | 38.8 ps | sign-off |
+| Die area, frozen outline | 31,400 to 31,450 um2 | 31,429 um2 (155.412 x 202.230 um) | 31,429 um2 | sign-off goal |
+| Utilization | 53% of the scan-inserted netlist | 52.83% | 53.27%, pending | floorplan check |
+| Scan chains | 12, within 10% of the mean | 12 of 568 or 569 flops | 12 of 568 or 569 flops | own check |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with --release | SIGNOFF PASS (1) | sign-off |
 
-The power at the workload is 72.2 mW, of which 55.4 mW is the
-SRAMs' stated estimate. The DRC deck reads 55,277 markers of rules that stock
-blocks also break, which the sign-off command does not count.
+(1) Run 20 ran in a clone without the locked limits beside it, so its lock
+check had nothing to compare. CI compares the lock on main.
+
+The power at the workload of run 20 is 71.7 mW, of which 55.4 mW is the
+SRAMs' stated estimate. The DRC deck reads 58,955 markers of rules that
+stock blocks also break, which the sign-off command does not count.
 
 ## Open points
 
+- Release 1.1 is not made. The leakage recovery by Vt on the routed
+  database is not yet a stage of the flow, so idle power at SS (1.278 mW
+  against 1.00), the idle ratio at SS (9.05% against 7.5%) and leakage at
+  SS (0.944 mW idle and 0.572 mW at full load, against 0.42) miss the
+  targets of release 1.1 ([runs/clock_gating.rst](runs/clock_gating.rst)).
+- Release 1.0 misses the idle limit under the random-start activity
+  (16.33% at SS). Main meets it with 9.05%.
+- The gated netlist fills 53.27% of the frozen outline, above the band of
+  52.82 to 53.00%. The miss stands in signoff/pending.
+- The nine SRAM clock buffers stay on the free clock tree, about 0.14 mW in
+  idle.
 - Mutant 22 (the sign bit of the Givens y operand) survives. Its proof of
-  equivalence did not finish, so it stays a survivor (runs/mutants.rst).
-  Mutants 27 and 96 are proved equivalent by induction, but the sign-off
-  command counts them as survivors, since it does not read the proofs.
+  equivalence did not finish, so it stays a survivor. Mutants 29 and 97 are
+  proved equivalent by induction, and mutant 103 (the register file gate
+  held open) by the gating proof, but the sign-off command counts them as
+  survivors, since it does not read the proofs (runs/mutants.rst).
 - The shift mode is repaired only by the ECO stage, and the clock tree
   stage keeps its functional repair, because shift repair there doubled the
   global-route overflow (runs/closure.rst).
@@ -116,9 +152,11 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on the
-sources, the mutant proofs (`make formal`), the flow through placement, the proof of the placed netlist against
-the RTL, the early sign-off of the placed design, the floorplan check, and
-the scan shift and reset checks on the placed netlist.
+sources, the clock gate bench (`make bench_gating`), the proofs (`make
+formal`), the flow through placement, the proof of the placed netlist
+against the RTL, the early sign-off of the placed design, the floorplan
+check, and the scan shift and reset checks on the placed netlist, each
+also from functional idle with the gates closed.
 
 Release 1.0 is rebuilt from a fresh clone with:
 
@@ -133,7 +171,7 @@ compares with runs/signoff.csv, which `make signoff SIGNOFF_FLAGS=--record`
 writes. At 8 threads the release run took 30 minutes. Other targets:
 `make layout` (layout and GDS), `make signoff` (whole sign-off and own
 checks), `make handoff` (views of the last sign-off run), `make
-layout_image` (pictures), `make formal` (the proofs of the mutant record).
+layout_image` (pictures), `make formal` (the proofs of the gates, of reset and of the mutant record).
 
 `build/` is the work folder. It may be a link to a folder elsewhere.
 
@@ -144,7 +182,8 @@ layout_image` (pictures), `make formal` (the proofs of the mutant record).
 | doc/ | specification, interface, design review, integration notes, pictures |
 | rtl/ | SystemVerilog of the block, one module per file |
 | tb/ | top-level testbench, scan, reset and activity benches, SRAM models |
-| formal/ | induction proofs of the mutant record |
+| formal/ | proofs of the clock gates, of reset and of the mutant record |
+| verif/ | clock gate bench and the idle netlist checks |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated test inputs and expected outputs |
 | constraints/ | SDC of the `func` and `shift` modes |
