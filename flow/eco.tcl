@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-read_stage final 1
+read_stage leakage 1
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -300,6 +300,29 @@ set filler_masters      [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt 
 set droute_end_iter     64
 
 # ----------------------------------------------------------------------------
+# Leakage recovery
+# ----------------------------------------------------------------------------
+# On the routed database each cell takes the next higher threshold where the
+# worst setup slack through it stays at or above the margin at SS. The margin
+# keeps 15 ps over the 10 ps that the swaps must leave, for the hold buffers
+# and the routes of the ECO stage. Smaller batches swap back fewer cells that
+# share a path with a failing one, and take longer.
+set leakage_margin        25
+set leakage_batch         500
+set leakage_retry_batch   100
+set leakage_undo_rounds   4
+# The clock tree keeps its thresholds. The port delays are taken from the
+# register nearest the mean clock arrival when the constraints are read, so
+# a slower tree moves every port path once the next stage reads them, which
+# the swapping session cannot see. With the tree swapped on the release 1.0
+# layout, the worst setup slack read 25.0 ps in the session and 13.6 ps in
+# the ECO stage.
+set leakage_clock_cells   0
+set leakage_fixed_cells   {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)}
+set leakage_histogram_bin 10
+set leakage_histogram_top 300
+
+# ----------------------------------------------------------------------------
 # Reports behind the tree
 # ----------------------------------------------------------------------------
 # Worst slack, total negative slack and failing ends of one corner

@@ -52,7 +52,12 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/cts.odb $(call stage_stamp,route,$(CONSTRAINT_F
 
 $(PNR_DIR)/final.v $(PNR_DIR)/final.def: $(PNR_DIR)/final.odb ;
 
-$(PNR_DIR)/eco.odb: $(PNR_DIR)/final.odb $(call stage_stamp,eco,$(CONSTRAINT_FILES))
+$(PNR_DIR)/leakage.odb: $(PNR_DIR)/final.odb $(call stage_stamp,leakage,$(CONSTRAINT_FILES))
+	$(call run_stage,leakage,leakage)
+
+$(PNR_DIR)/leakage.def: $(PNR_DIR)/leakage.odb ;
+
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/leakage.odb $(call stage_stamp,eco,$(CONSTRAINT_FILES))
 	$(call run_stage,eco,eco)
 
 $(PNR_DIR)/eco.v $(PNR_DIR)/eco.def: $(PNR_DIR)/eco.odb ;
@@ -105,11 +110,12 @@ $(PNR_DIR)/floorplan_check.txt: $(PNR_DIR)/placed.def scripts/check_floorplan.py
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: floorplan place cts route eco gds layout layout_image check_floorplan
+.PHONY: floorplan place cts route leakage eco gds layout layout_image check_floorplan
 floorplan: $(PNR_DIR)/scan_swap.odb
 place: $(PNR_DIR)/placed.odb
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/final.odb
+leakage: $(PNR_DIR)/leakage.odb
 eco: $(PNR_DIR)/eco.odb
 gds: $(PNR_DIR)/eco.gds
 layout: eco gds
