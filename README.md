@@ -112,10 +112,14 @@ stock blocks also break, which the sign-off command does not count.
 ## Open points
 
 - Release 1.1 is not made. The leakage recovery by Vt on the routed
-  database is not yet a stage of the flow, so idle power at SS (1.278 mW
+  database had not run in run 20, so idle power at SS (1.278 mW
   against 1.00), the idle ratio at SS (9.05% against 7.5%) and leakage at
   SS (0.944 mW idle and 0.572 mW at full load, against 0.42) miss the
   targets of release 1.1 ([runs/clock_gating.rst](runs/clock_gating.rst)).
+- The leakage recovery stage (flow/leakage.tcl, commit after 916e926) is
+  in the flow but not yet signed off or measured with the idle activity.
+  On the gated layout it gave setup +25.0 ps at SS, hold met, SLVT 3.5%
+  and leakage at SS without activity 0.553 to 0.332 mW.
 - Release 1.0 misses the idle limit under the random-start activity
   (16.33% at SS). Main meets it with 9.05%.
 - The gated netlist fills 53.27% of the frozen outline, above the band of
