@@ -116,7 +116,7 @@ stock blocks also break, which the sign-off command does not count.
   against 1.00), the idle ratio at SS (9.05% against 7.5%) and leakage at
   SS (0.944 mW idle and 0.572 mW at full load, against 0.42) miss the
   targets of release 1.1 ([runs/clock_gating.rst](runs/clock_gating.rst)).
-- The leakage recovery stage (flow/leakage.tcl, commit after 916e926) is
+- The leakage recovery stage (flow/leakage.tcl, commit 687733f) is
   in the flow but not yet signed off or measured with the idle activity.
   On the gated layout it gave setup +25.0 ps at SS, hold met, SLVT 3.5%
   and leakage at SS without activity 0.553 to 0.332 mW.
