@@ -17,13 +17,20 @@ set_thread_count $threads
 read_liberty $env(SLOW_LIBS)
 
 # Flops without a scan twin (true output, or asynchronous set and clear), the
-# scan flops and latches that the scan step places itself, and the
-# fractional-drive cells that the kit's platform bars for routing congestion.
+# scan flops and latches that the scan step places itself, the
+# fractional-drive cells that the kit's platform bars for routing congestion,
+# and every SLVT cell. Synthesis times on wires estimated by fan-out, which
+# read the clock 90 ps short where the routed design met it with 30 ps to
+# spare, and it spent SLVT on 16% of the cells. Mapped to RVT and LVT alone,
+# the layout's timing repair brings SLVT in only where the placed paths need
+# it (7% of the cells after routing), and idle leakage at SS after the
+# leakage stage fell from 0.55 to 0.39 mW.
 set_dont_use {
     DFFHQx4_ASAP7_75t_*  DFFLQx4_ASAP7_75t_*  DFFASRHQNx1_ASAP7_75t_*
     SDFH*_ASAP7_75t_*    SDFL*_ASAP7_75t_*
     DHLx*_ASAP7_75t_*    DLLx*_ASAP7_75t_*
     *x1p*_ASAP7_75t_*    *xp*_ASAP7_75t_*
+    *_ASAP7_75t_SL
 }
 
 # ============================================================================
