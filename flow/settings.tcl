@@ -304,10 +304,12 @@ set droute_end_iter     64
 # ----------------------------------------------------------------------------
 # On the routed database each cell takes the next higher threshold where the
 # worst setup slack through it stays at or above the margin at SS. The margin
-# keeps 15 ps over the 10 ps that the swaps must leave, for the hold buffers
-# and the routes of the ECO stage. Smaller batches swap back fewer cells that
-# share a path with a failing one, and take longer.
-set leakage_margin        25
+# keeps 5 ps over the 10 ps that the swaps must leave at sign-off, for the
+# hold buffers and routes of the ECO stage and for sign-off's extraction,
+# which read 2 ps less than the stage on the layout of margin 25. A margin of
+# 12 ps left 11.8 ps after the ECO stage. Smaller batches swap back fewer
+# cells that share a path with a failing one, and take longer.
+set leakage_margin        15
 set leakage_batch         500
 set leakage_retry_batch   100
 set leakage_undo_rounds   4
@@ -316,7 +318,8 @@ set leakage_undo_rounds   4
 # a slower tree moves every port path once the next stage reads them, which
 # the swapping session cannot see. With the tree swapped on the release 1.0
 # layout, the worst setup slack read 25.0 ps in the session and 13.6 ps in
-# the ECO stage.
+# the ECO stage; on the gated layout at a 12 ps margin, 605 of 943 clock
+# cells went to RVT and the ECO stage read 1.2 ps.
 set leakage_clock_cells   0
 set leakage_fixed_cells   {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)}
 set leakage_histogram_bin 10
