@@ -129,6 +129,13 @@ POWER_NETLIST  ?= $(FINAL_SIGNOFF_DIR)/layout/final.v
 POWER_CORNERS  := TT SS FF
 POWER_BINDING  := SS
 POWER_LIMIT    := 15
+# Power budget of release 1.1 at the binding corner: idle standard cells and
+# the idle ratio at half of release 1.0's, leakage 20% under it in either
+# window, and full load not above it.
+POWER_IDLE_MAX    := 1.00
+POWER_RATIO_GOAL  := 7.5
+POWER_LEAKAGE_MAX := 0.42
+POWER_FULL_MAX    := 14.32
 POWER_SCOPE    := katabatic_qrd_tb.dut
 POWER_RUNS     := idle workload
 POWER_FIGURES  ?= runs/idle_power_figures.rst
@@ -244,12 +251,14 @@ $(POWER_DIR)/hierarchy.verdict: $(foreach run,$(POWER_RUNS),$(call instance_tabl
 $(POWER_DIR)/verdict: $(POWER_REPORTS) scripts/power_ratio.py
 	$(PYTHON) scripts/power_ratio.py ratio --run-dir $(POWER_DIR) \
 	    --corners $(POWER_CORNERS) --binding $(POWER_BINDING) --limit $(POWER_LIMIT) \
+	    --idle-max-mw $(POWER_IDLE_MAX) --ratio-target $(POWER_RATIO_GOAL) \
+	    --leakage-max-mw $(POWER_LEAKAGE_MAX) --full-max-mw $(POWER_FULL_MAX) \
 	    --netlist $(POWER_DIR)/inputs/netlist.v --source "$(POWER_NETLIST) $(POWER_SPEFS)" \
 	    --signoff-dir $(FINAL_SIGNOFF_DIR) --commit "$(RUN_COMMIT)" \
 	    --idle-window $(subst $(space),$(comma),$(window_idle)) \
 	    --workload-window $(subst $(space),$(comma),$(window_workload)) \
 	    --output $(CHECK_DIR)/power_ratio.txt --figures $(POWER_FIGURES)
-	grep -h "POWER RATIO" $(CHECK_DIR)/power_ratio.txt > $@
+	grep -h "POWER RATIO\|POWER BUDGET" $(CHECK_DIR)/power_ratio.txt > $@
 
 # ============================================================================
 # Targets

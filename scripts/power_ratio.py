@@ -202,7 +202,7 @@ def traffic_text(run, traffic):
             f"{outputs // OUTPUT_BEATS} out ({outputs} beats)")
 
 
-def write_figures(path, args, windows, reports, ratios):
+def write_figures(path, args, windows, reports, ratios, budget):
     binding = args.binding
     corner_text = ", ".join(f"{corner} ({reports[corner]['idle']['header']['conditions']})"
                             for corner in args.corners)
@@ -266,6 +266,11 @@ def write_figures(path, args, windows, reports, ratios):
     lines += [""] + textwrap.wrap(f"The ratio at {binding} is {ratios[binding]:.2f}%, "
                                   f"{abs(margin):.2f} points {'under' if margin >= 0 else 'over'} "
                                   f"the limit of {args.limit:g}%.", 78, break_on_hyphens=False)
+    lines += [""] + textwrap.wrap(f"The power budget of the release is checked at {binding} in the table "
+                                  f"below.", 78) + [""]
+    rows = [[name, f"{figure:.3f} {unit}", f"{bound:.2f} {unit}", "met" if met else "missed"]
+            for name, figure, bound, unit, met in budget]
+    lines += rst_table(["Figure", "Value", "At most", "Result"], rows)
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
 
@@ -306,6 +311,8 @@ def ratio(args):
               for corner in args.corners}
     percent = ratios[args.binding]
     verdict = "PASS" if percent <= args.limit else "FAIL"
+    budget = budget_rows(args, reports, ratios)
+    budget_verdict = "PASS" if all(row[4] for row in budget) else "FAIL"
 
     lines = [
         f"commit       {args.commit}",
@@ -334,14 +341,36 @@ def ratio(args):
                      f"parasitics {reports[corner]['idle']['header']['parasitics']}  "
                      f"ratio {ratios[corner]:6.2f}%  {role}")
     lines += ["", f"idle to full standard-cell power at {args.binding} {percent:.2f}% (limit {args.limit:g}%)",
-              f"POWER RATIO {verdict}"]
+              f"POWER RATIO {verdict}", ""]
+    for name, figure, bound, unit, met in budget:
+        lines.append(f"{name:<44} {figure:>8.3f} {unit:<3} (at most {bound:.2f} {unit}) "
+                     f"{'met' if met else 'MISSED'}")
+    lines.append(f"POWER BUDGET {budget_verdict}")
     text = "\n".join(lines) + "\n"
     with open(args.output, "w") as out:
         out.write(text)
     if args.figures:
-        write_figures(args.figures, args, windows, reports, ratios)
+        write_figures(args.figures, args, windows, reports, ratios, budget)
     sys.stdout.write(text)
-    return 0 if verdict == "PASS" else 1
+    return 0 if verdict == "PASS" and budget_verdict == "PASS" else 1
+
+
+# The power budget of the release at the binding corner: each row is a name,
+# the figure, its bound, the unit and whether the bound is met.
+def budget_rows(args, reports, ratios):
+    corner = args.binding
+    idle, full = reports[corner]["idle"], reports[corner]["workload"]
+    rows = [
+        (f"idle standard-cell power at {corner}", idle["cell_mw"], args.idle_max_mw, "mW"),
+        (f"idle to full standard-cell power at {corner}", ratios[corner], args.ratio_target, "%"),
+        (f"leakage at {corner}, idle window", idle["split"]["leakage"], args.leakage_max_mw, "mW"),
+        (f"leakage at {corner}, full-load window", full["split"]["leakage"], args.leakage_max_mw, "mW"),
+        (f"full-load standard-cell power at {corner}", full["cell_mw"], args.full_max_mw, "mW"),
+    ]
+    for name, figure, bound, unit in rows:
+        if bound is None or bound <= 0.0:
+            raise PowerError(f"no positive bound for {name}")
+    return [(name, figure, bound, unit, figure <= bound) for name, figure, bound, unit in rows]
 
 
 def main():
@@ -368,6 +397,14 @@ def main():
     command.add_argument("--idle-window", required=True, help="START,END figure names")
     command.add_argument("--workload-window", required=True, help="START,END figure names")
     command.add_argument("--limit", type=float, default=LIMIT_PCT)
+    command.add_argument("--idle-max-mw", type=float, required=True,
+                         help="idle standard-cell power at the binding corner, at most")
+    command.add_argument("--ratio-target", type=float, required=True,
+                         help="idle to full ratio of the release at the binding corner, in percent, at most")
+    command.add_argument("--leakage-max-mw", type=float, required=True,
+                         help="leakage at the binding corner in either window, at most")
+    command.add_argument("--full-max-mw", type=float, required=True,
+                         help="full-load standard-cell power at the binding corner, at most")
     command.add_argument("--netlist", required=True, help="the netlist that was simulated")
     command.add_argument("--source", required=True, help="the files that the copies were taken from")
     command.add_argument("--signoff-dir", required=True)
