@@ -561,8 +561,33 @@ gate at registers or at ``reg_req``. The port budgets of these inputs hold
 as for any register input.
 
 SLVT cells may make up at most 28% of the cells, a cap set by the modem's
-leakage budget. LVT cells are not limited, and LVT is the base flavour of the
-flip-flops and the clock tree. Idle standard-cell power, with clocks running, no subcarrier
+leakage budget. LVT cells are not limited. The flavours are set in three
+steps:
+
+- Synthesis maps to RVT and LVT only. RVT is the base flavour of the
+  flip-flops, and LVT that of the clock tree buffers and clock gates.
+- The layout's timing repair brings SLVT in only where the placed and routed
+  paths need it.
+- The leakage stage on the routed database moves each cell, flip-flops
+  included, to the next higher threshold (SLVT to LVT, then LVT to RVT)
+  where the worst setup slack through it at SS, with the derates and the
+  clock uncertainty, stays at or above 15 ps. The ECO stage then repairs
+  both modes at SS and FF, and sign-off must read at least +10 ps at SS.
+
+Release 1.0 named LVT as the base flavour of the flip-flops and the clock
+tree. Its synthesis in fact gave RVT flip-flops, and timing repair raised
+about 1,000 of them, most of them loop registers, to LVT; from release 1.1 the
+specification states RVT as built. Synthesis of release 1.0 put SLVT on 16%
+of the cells, on wire estimates that read the clock 90 ps short, which was the
+largest part of idle leakage (0.56 of 0.94 mW at SS on the gated layout). The
+clock tree stays LVT: the clock cells are held in the leakage stage, because
+a slower tree moves the register that the port budgets are taken from
+(with the tree swapped, the worst setup slack fell to +1.2 ps in the ECO
+stage), and a tree built of RVT buffers cut its leakage by 0.03 mW but raised
+its idle internal power by about 0.09 mW through slower edges, and its mean
+insertion delay at SS from 254 to 375 ps.
+
+Idle standard-cell power, with clocks running, no subcarrier
 pending and the port quiet, must stay at or below 15% of the power at the
 sustained workload.
 
