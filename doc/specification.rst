@@ -583,9 +583,10 @@ largest part of idle leakage (0.56 of 0.94 mW at SS on the gated layout). The
 clock tree stays LVT: the clock cells are held in the leakage stage, because
 a slower tree moves the register that the port budgets are taken from
 (with the tree swapped, the worst setup slack fell to +1.2 ps in the ECO
-stage), and a tree built of RVT buffers cut its leakage by 0.03 mW but raised
-its idle internal power by about 0.09 mW through slower edges, and its mean
-insertion delay at SS from 254 to 375 ps.
+stage), and a tree built of RVT buffers and gates cut the tree's idle leakage
+at SS from 0.056 to 0.013 mW but raised its dynamic power in the idle window
+from 0.326 to 0.422 mW through slower edges, and its mean insertion delay at
+SS from 253 to 373 ps.
 
 Idle standard-cell power, with clocks running, no subcarrier
 pending and the port quiet, must stay at or below 15% of the power at the
