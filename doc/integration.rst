@@ -90,7 +90,7 @@ on M4 on the west and east edges and on M5 on the south edge. Signals inside
 the block use M1 to M7, and M8 and M9 carry only its power grid.
 
 .. generated table: pins
-.. Written by scripts/handoff_tables.py from make release of commit d7b1da9.
+.. Written by scripts/handoff_tables.py from make release of commit 80b7d51.
 
 The ports are listed in the table below, by edge. Positions are pin centres
 along the edge, in um from the die's south-west corner. Every pin reaches
@@ -105,86 +105,86 @@ along the edge, in um from the die's south-west corner. Every pin reaches
      - Layer
      - Pins
      - Position (um)
-   * - ``ch_data``
-     - west
-     - M4
-     - 128
-     - 86.796 to 100.716
    * - ``ch_ready``
      - west
      - M4
      - 1
-     - 97.452 to 97.452
+     - 86.316 to 86.316
    * - ``ch_valid``
      - west
      - M4
      - 1
-     - 97.548 to 97.548
+     - 86.412 to 86.412
+   * - ``ch_data``
+     - west
+     - M4
+     - 128
+     - 86.892 to 105.900
    * - ``reg_wdata``
      - south
      - M5
      - 32
-     - 18.828 to 66.924
-   * - ``rst_n``
-     - south
-     - M5
-     - 1
-     - 49.068 to 49.068
-   * - ``scan_out``
-     - south
-     - M5
-     - 12
-     - 54.444 to 72.300
+     - 18.828 to 73.164
    * - ``reg_rdata``
      - south
      - M5
      - 32
-     - 56.172 to 74.796
-   * - ``reg_addr``
-     - south
-     - M5
-     - 8
-     - 64.620 to 66.060
-   * - ``reg_we``
-     - south
-     - M5
-     - 1
-     - 66.828 to 66.828
-   * - ``ctl_clk``
-     - south
-     - M5
-     - 1
-     - 67.692 to 67.692
+     - 40.140 to 56.940
    * - ``ctl_rst_n``
      - south
      - M5
      - 1
-     - 68.556 to 68.556
+     - 41.388 to 41.388
+   * - ``ctl_clk``
+     - south
+     - M5
+     - 1
+     - 42.156 to 42.156
    * - ``reg_req``
      - south
      - M5
      - 1
-     - 68.748 to 68.748
+     - 43.404 to 43.404
    * - ``reg_ack``
      - south
      - M5
      - 1
-     - 70.860 to 70.860
+     - 43.692 to 43.692
+   * - ``reg_we``
+     - south
+     - M5
+     - 1
+     - 44.652 to 44.652
+   * - ``reg_addr``
+     - south
+     - M5
+     - 8
+     - 44.940 to 46.284
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - 48.780 to 48.780
+   * - ``scan_out``
+     - south
+     - M5
+     - 12
+     - 65.580 to 68.172
    * - ``scan_in``
      - south
      - M5
      - 12
-     - 72.684 to 74.124
+     - 73.260 to 74.316
    * - ``clk``
      - south
      - M5
      - 1
-     - 74.412 to 74.412
+     - 74.604 to 74.604
    * - ``scan_en``
      - south
      - M5
      - 1
-     - 74.508 to 74.508
+     - 74.796 to 74.796
    * - ``det_data``
      - east
      - M4
@@ -216,15 +216,15 @@ not in bit order, and a run such as ``ch_data[8:7]`` lists adjacent pins.
    * - west
      - M4
      - 130
-     - from the south end: ``ch_data[4]``, ``ch_data[12]``, ``ch_data[0]``, ``ch_data[13]``, ``ch_data[11]``, ``ch_data[6]``, ``ch_data[8:7]``, ``ch_data[2]``, ``ch_data[20]``, ``ch_data[26]``, ``ch_data[15:14]``, ``ch_data[19]``, ``ch_data[9]``, ``ch_data[3]``, ``ch_data[1]``, ``ch_data[5]``, ``ch_data[10]``, ``ch_data[23:21]``, ``ch_data[24]``, ``ch_data[70]``, ``ch_data[40]``, ``ch_data[38]``, ``ch_data[32]``, ``ch_data[16]``, ``ch_data[31]``, ``ch_data[25]``, ``ch_data[27]``, ``ch_data[68]``, ``ch_data[65]``, ``ch_data[59]``, ``ch_data[17]``, ``ch_data[35]``, ``ch_data[61]``, ``ch_data[39]``, ``ch_data[29]``, ``ch_data[18]``, ``ch_data[28]``, ``ch_data[43]``, ``ch_data[36]``, ``ch_data[66]``, ``ch_data[60]``, ``ch_data[34]``, ``ch_data[30]``, ``ch_data[63:62]``, ``ch_data[83:82]``, ``ch_data[74]``, ``ch_data[77]``, ``ch_data[84]``, ``ch_data[33]``, ``ch_data[37]``, ``ch_data[41:42]``, ``ch_data[64]``, ``ch_data[58]``, ``ch_data[67]``, ``ch_data[69]``, ``ch_data[71]``, ``ch_data[73]``, ``ch_data[78]``, ``ch_data[81]``, ``ch_data[85]``, ``ch_data[52]``, ``ch_data[47:46]``, ``ch_data[72]``, ``ch_data[80:79]``, ``ch_data[75:76]``, ``ch_data[56:55]``, ``ch_data[57]``, ``ch_data[51:50]``, ``ch_data[44]``, ``ch_data[112]``, ``ch_data[110]``, ``ch_data[101]``, ``ch_data[106]``, ``ch_data[113]``, ``ch_data[105]``, ``ch_data[54]``, ``ch_data[48]``, ``ch_data[45]``, ``ch_data[109]``, ``ch_data[53]``, ``ch_data[49]``, ``ch_data[103:104]``, ``ch_data[111]``, ``ch_data[100]``, ``ch_data[107]``, ``ch_data[102]``, ``ch_data[108]``, ``ch_data[86:87]``, ``ch_data[92:93]``, ``ch_data[95]``, ``ch_ready``, ``ch_valid``, ``ch_data[89:90]``, ``ch_data[124]``, ``ch_data[114]``, ``ch_data[119]``, ``ch_data[88]``, ``ch_data[91]``, ``ch_data[115]``, ``ch_data[98]``, ``ch_data[94]``, ``ch_data[121]``, ``ch_data[99]``, ``ch_data[96]``, ``ch_data[120]``, ``ch_data[97]``, ``ch_data[125]``, ``ch_data[127]``, ``ch_data[117]``, ``ch_data[123:122]``, ``ch_data[118]``, ``ch_data[116]``, ``ch_data[126]``
+     - from the south end: ``ch_ready``, ``ch_valid``, ``ch_data[81:79]``, ``ch_data[83:84]``, ``ch_data[82]``, ``ch_data[77]``, ``ch_data[75]``, ``ch_data[73]``, ``ch_data[85]``, ``ch_data[76]``, ``ch_data[72]``, ``ch_data[74]``, ``ch_data[78]``, ``ch_data[37]``, ``ch_data[31]``, ``ch_data[43]``, ``ch_data[39]``, ``ch_data[35]``, ``ch_data[33]``, ``ch_data[42]``, ``ch_data[30]``, ``ch_data[40:41]``, ``ch_data[34]``, ``ch_data[32]``, ``ch_data[38]``, ``ch_data[36]``, ``ch_data[88:87]``, ``ch_data[90]``, ``ch_data[93:92]``, ``ch_data[99]``, ``ch_data[89]``, ``ch_data[95:94]``, ``ch_data[86]``, ``ch_data[91]``, ``ch_data[97:96]``, ``ch_data[98]``, ``ch_data[14]``, ``ch_data[0]``, ``ch_data[10]``, ``ch_data[1]``, ``ch_data[12:13]``, ``ch_data[4]``, ``ch_data[11]``, ``ch_data[7:6]``, ``ch_data[3]``, ``ch_data[5]``, ``ch_data[9]``, ``ch_data[2]``, ``ch_data[8]``, ``ch_data[23:22]``, ``ch_data[20]``, ``ch_data[17]``, ``ch_data[15]``, ``ch_data[24]``, ``ch_data[68]``, ``ch_data[63:62]``, ``ch_data[19]``, ``ch_data[69]``, ``ch_data[28]``, ``ch_data[70]``, ``ch_data[29]``, ``ch_data[18]``, ``ch_data[27]``, ``ch_data[61]``, ``ch_data[58]``, ``ch_data[65]``, ``ch_data[26]``, ``ch_data[71]``, ``ch_data[21]``, ``ch_data[16]``, ``ch_data[25]``, ``ch_data[67:66]``, ``ch_data[64]``, ``ch_data[60]``, ``ch_data[47]``, ``ch_data[59]``, ``ch_data[45]``, ``ch_data[54]``, ``ch_data[56]``, ``ch_data[46]``, ``ch_data[44]``, ``ch_data[103]``, ``ch_data[101]``, ``ch_data[112]``, ``ch_data[106]``, ``ch_data[50]``, ``ch_data[55]``, ``ch_data[49]``, ``ch_data[105]``, ``ch_data[110]``, ``ch_data[108]``, ``ch_data[53:52]``, ``ch_data[48]``, ``ch_data[51]``, ``ch_data[113]``, ``ch_data[109]``, ``ch_data[57]``, ``ch_data[117]``, ``ch_data[124]``, ``ch_data[120]``, ``ch_data[107]``, ``ch_data[100]``, ``ch_data[104]``, ``ch_data[102]``, ``ch_data[111]``, ``ch_data[118]``, ``ch_data[123]``, ``ch_data[121]``, ``ch_data[125]``, ``ch_data[127]``, ``ch_data[116]``, ``ch_data[119]``, ``ch_data[126]``, ``ch_data[114:115]``, ``ch_data[122]``
    * - south
      - M5
      - 104
-     - from the west end: ``reg_wdata[10:29]``, ``reg_wdata[2]``, ``reg_wdata[30:31]``, ``reg_wdata[3:9]``, ``rst_n``, ``scan_out[0]``, ``scan_out[10]``, ``reg_rdata[10:7]``, ``reg_rdata[5]``, ``scan_out[11]``, ``reg_rdata[4]``, ``scan_out[2:1]``, ``scan_out[3]``, ``reg_rdata[3]``, ``scan_out[7]``, ``reg_rdata[6]``, ``scan_out[4]``, ``reg_rdata[11:13]``, ``reg_rdata[15:14]``, ``reg_rdata[1]``, ``scan_out[6]``, ``reg_rdata[2]``, ``reg_rdata[16]``, ``scan_out[5]``, ``reg_rdata[17]``, ``reg_rdata[0]``, ``reg_rdata[18]``, ``reg_rdata[20:19]``, ``reg_rdata[21]``, ``reg_addr[0:1]``, ``reg_addr[3:2]``, ``reg_addr[4]``, ``reg_addr[7]``, ``reg_addr[5:6]``, ``reg_wdata[0]``, ``reg_we``, ``reg_wdata[1]``, ``ctl_clk``, ``ctl_rst_n``, ``reg_req``, ``reg_ack``, ``scan_out[8]``, ``reg_rdata[22:23]``, ``scan_out[9]``, ``scan_in[0]``, ``reg_rdata[31]``, ``reg_rdata[24]``, ``scan_in[10:11]``, ``scan_in[1:4]``, ``reg_rdata[25]``, ``scan_in[5:7]``, ``reg_rdata[29]``, ``scan_in[8:9]``, ``reg_rdata[26]``, ``clk``, ``scan_en``, ``reg_rdata[28]``, ``reg_rdata[30]``, ``reg_rdata[27]``
+     - from the west end: ``reg_wdata[10:29]``, ``reg_wdata[2]``, ``reg_wdata[30:31]``, ``reg_wdata[3]``, ``reg_rdata[10]``, ``reg_rdata[7]``, ``reg_rdata[9]``, ``reg_rdata[5:6]``, ``reg_rdata[8]``, ``reg_rdata[4]``, ``ctl_rst_n``, ``reg_rdata[3:2]``, ``ctl_clk``, ``reg_rdata[1:0]``, ``reg_req``, ``reg_ack``, ``reg_we``, ``reg_wdata[1:0]``, ``reg_addr[7]``, ``reg_addr[4:6]``, ``reg_addr[2:3]``, ``reg_addr[1:0]``, ``reg_rdata[11:13]``, ``rst_n``, ``reg_rdata[14:19]``, ``reg_rdata[21:20]``, ``reg_rdata[31]``, ``reg_rdata[22]``, ``reg_rdata[29:30]``, ``reg_rdata[28]``, ``reg_rdata[23]``, ``reg_rdata[26:27]``, ``reg_rdata[25:24]``, ``scan_out[0]``, ``scan_out[10]``, ``scan_out[1]``, ``scan_out[11]``, ``scan_out[3:2]``, ``scan_out[4]``, ``scan_out[6:5]``, ``scan_out[7:9]``, ``reg_wdata[4:9]``, ``scan_in[0]``, ``scan_in[10:11]``, ``scan_in[1:9]``, ``clk``, ``scan_en``
    * - east
      - M4
      - 258
-     - from the south end: ``det_data[0]``, ``det_data[100:101]``, ``det_data[10:19]``, ``det_data[1]``, ``det_data[20:29]``, ``det_data[2]``, ``det_data[30:39]``, ``det_data[3]``, ``det_data[40:43]``, ``det_data[158]``, ``det_data[44:49]``, ``det_data[159]``, ``det_data[166]``, ``det_data[4]``, ``det_data[50:51]``, ``det_data[163]``, ``det_data[167]``, ``det_data[151]``, ``det_data[162]``, ``det_data[152]``, ``det_data[161]``, ``det_data[154]``, ``det_data[156]``, ``det_data[160]``, ``det_data[150]``, ``det_data[164]``, ``det_data[153]``, ``det_data[155]``, ``det_data[165]``, ``det_data[168]``, ``det_data[128]``, ``det_data[120]``, ``det_data[117]``, ``det_data[124:125]``, ``det_data[147]``, ``det_data[149]``, ``det_data[113]``, ``det_data[144]``, ``det_data[112]``, ``det_data[103]``, ``det_data[145]``, ``det_data[102]``, ``det_data[106:105]``, ``det_data[127]``, ``det_data[129]``, ``det_data[126]``, ``det_data[109]``, ``det_data[104]``, ``det_data[108]``, ``det_data[111]``, ``det_data[116]``, ``det_data[118]``, ``det_data[121:122]``, ``det_data[119]``, ``det_data[115]``, ``det_data[123]``, ``det_data[107]``, ``det_data[110]``, ``det_data[114]``, ``det_data[146]``, ``det_data[148]``, ``det_data[157]``, ``det_data[169:171]``, ``det_data[187:188]``, ``det_data[190:191]``, ``det_data[186]``, ``det_data[192]``, ``det_data[143]``, ``det_data[189]``, ``det_data[193]``, ``det_data[133]``, ``det_data[131]``, ``det_data[134]``, ``det_data[132]``, ``det_data[135]``, ``det_data[130]``, ``det_data[194:199]``, ``det_data[136:138]``, ``det_data[140]``, ``det_data[142]``, ``det_data[139]``, ``det_data[141]``, ``det_data[172]``, ``det_data[200:203]``, ``det_data[173]``, ``det_data[175]``, ``det_data[204:205]``, ``det_data[184]``, ``det_data[206:207]``, ``det_data[174]``, ``det_data[179]``, ``det_data[181]``, ``det_data[183]``, ``det_data[208:210]``, ``det_data[178]``, ``det_data[211]``, ``det_data[185]``, ``det_data[212:216]``, ``det_data[182]``, ``det_data[217:218]``, ``det_data[177]``, ``det_data[219]``, ``det_data[176]``, ``det_data[220:223]``, ``det_data[180]``, ``det_data[224:255]``, ``det_data[52:59]``, ``det_data[5]``, ``det_data[60:69]``, ``det_data[6]``, ``det_data[70:79]``, ``det_data[7]``, ``det_data[80:89]``, ``det_data[8]``, ``det_data[90:99]``, ``det_data[9]``, ``det_ready``, ``det_valid``
+     - from the south end: ``det_data[0]``, ``det_data[100:109]``, ``det_data[10]``, ``det_data[110:115]``, ``det_data[11:19]``, ``det_data[1]``, ``det_data[20:29]``, ``det_data[2]``, ``det_data[30:39]``, ``det_data[3]``, ``det_data[143]``, ``det_data[40:43]``, ``det_data[125]``, ``det_data[127:128]``, ``det_data[141:142]``, ``det_data[160]``, ``det_data[174]``, ``det_data[172]``, ``det_data[175]``, ``det_data[181]``, ``det_data[177]``, ``det_data[185]``, ``det_data[44]``, ``det_data[161]``, ``det_data[123:124]``, ``det_data[126]``, ``det_data[122]``, ``det_data[158:159]``, ``det_data[173]``, ``det_data[176]``, ``det_data[166]``, ``det_data[132]``, ``det_data[140]``, ``det_data[162:165]``, ``det_data[169:170]``, ``det_data[116]``, ``det_data[120]``, ``det_data[117:118]``, ``det_data[134]``, ``det_data[121]``, ``det_data[119]``, ``det_data[133]``, ``det_data[137]``, ``det_data[148]``, ``det_data[131]``, ``det_data[136:135]``, ``det_data[129:130]``, ``det_data[139]``, ``det_data[145:147]``, ``det_data[151:152]``, ``det_data[157]``, ``det_data[168:167]``, ``det_data[154]``, ``det_data[171]``, ``det_data[144]``, ``det_data[149]``, ``det_data[156]``, ``det_data[178]``, ``det_data[138]``, ``det_data[179]``, ``det_data[153]``, ``det_data[180]``, ``det_data[182:184]``, ``det_data[155]``, ``det_data[187:186]``, ``det_data[188:190]``, ``det_data[193]``, ``det_data[191]``, ``det_data[150]``, ``det_data[194:198]``, ``det_data[192]``, ``det_data[199]``, ``det_data[210:213]``, ``det_data[215]``, ``det_data[205]``, ``det_data[216:220]``, ``det_data[202]``, ``det_data[221]``, ``det_data[206:207]``, ``det_data[214]``, ``det_data[203]``, ``det_data[200]``, ``det_data[204]``, ``det_data[208:209]``, ``det_data[201]``, ``det_data[222:255]``, ``det_data[45:49]``, ``det_data[4]``, ``det_data[50:59]``, ``det_data[5]``, ``det_data[60:69]``, ``det_data[6]``, ``det_data[70:79]``, ``det_data[7]``, ``det_data[80:89]``, ``det_data[8]``, ``det_data[90:99]``, ``det_data[9]``, ``det_ready``, ``det_valid``
 
 .. end of generated table
 
@@ -239,7 +239,7 @@ and lie under the abstract's M8 obstruction. The M9 straps run north to
 south and are the supply pins.
 
 .. generated table: supplies
-.. Written by scripts/handoff_tables.py from make release of commit d7b1da9.
+.. Written by scripts/handoff_tables.py from make release of commit 80b7d51.
 
 The supply pins are listed in the table below. Each is a set of vertical
 straps, with x of the left edge of each strap and y of their extent, in um.
@@ -319,7 +319,7 @@ The block is timed with the uncertainties of the table, which must cover
 the jitter of the clocks that the top delivers.
 
 .. generated table: clocks
-.. Written by scripts/handoff_tables.py from make release of commit d7b1da9.
+.. Written by scripts/handoff_tables.py from make release of commit 80b7d51.
 
 The insertion delay of each clock is given in the table below, in ps. It is
 measured from the clock pin to the clock pin of every edge-triggered
@@ -343,31 +343,31 @@ the driver.
    * - ``clk``
      - SS
      - 6768
-     - 229.9
-     - 242.6
-     - 262.7
-     - 174.0 / 241.6
+     - 227.8
+     - 244.5
+     - 277.0
+     - 153.7 / 256.6
    * - ``ctl_clk``
      - SS
      - 51
-     - 100.0
-     - 106.2
-     - 109.3
-     - 85.6 / 101.1
+     - 102.3
+     - 107.4
+     - 110.3
+     - 89.8 / 106.6
    * - ``clk``
      - FF
      - 6768
-     - 133.8
-     - 143.2
-     - 159.2
-     - 111.1 / 154.0
+     - 131.3
+     - 143.4
+     - 167.2
+     - 98.2 / 160.0
    * - ``ctl_clk``
      - FF
      - 51
-     - 60.2
-     - 63.0
-     - 64.8
-     - 53.6 / 61.0
+     - 59.2
+     - 62.8
+     - 64.4
+     - 53.1 / 62.4
 
 .. end of generated table
 
@@ -487,14 +487,14 @@ its clock, the register nearest the mean arrival at SS. The generated table
 below gives the budgets as the SDC holds them.
 
 .. generated table: budgets
-.. Written by scripts/handoff_tables.py from make release of commit d7b1da9.
+.. Written by scripts/handoff_tables.py from make release of commit 80b7d51.
 
 The budgets of the functional SDC are listed in the table below, in ps from
 the clock arrival at the reference register of each clock, which is the
 register nearest the mean arrival at SS:
 
-* ``clk``: ``gen_unit[4].u_unit.direction_slot[0][0]$_DFFE_PP_/CLK``
-* ``ctl_clk``: ``u_reg_port.reg_rdata[18]$_DFFE_PP_/CLK``
+* ``clk``: ``gen_unit[2].u_unit.entry_re[0][2][17]$_DFFE_PP_/CLK``
+* ``ctl_clk``: ``u_reg_port.reg_rdata[22]$_DFFE_PP_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +574,7 @@ flip-flops that follow. The ``scan_in[0]`` port is therefore timed on
 ``ctl_clk``, and every other scan port on ``clk``.
 
 .. generated table: scan
-.. Written by scripts/handoff_tables.py from make release of commit d7b1da9.
+.. Written by scripts/handoff_tables.py from make release of commit 80b7d51.
 
 The chains are listed in the table below, traced in the hand-off netlist from
 ``scan_in[i]`` to ``scan_out[i]``. The mean length is 568.2 flip-flops, and
@@ -708,40 +708,61 @@ which the testbench uses as well (section 7).
 10 Power
 ========
 
-The power figures are given in the table below. The workload figures come
-from the release run of release 1.0 (run 18 of the run table) at TT, with
-the activity of the testbench's sustained run on the routed netlist. The
-idle figures come from the project's idle check of the same run, on the
-routed netlist with extracted parasitics (run record *Idle power by
+The power figures are given in the table below. The block figure comes from
+the sign-off run of the release run of release 1.1 (run 30 of the run
+table) at TT, with the activity of the testbench's sustained run on the
+routed netlist. The window figures come from the project's power check of
+the same run, on the routed netlist with extracted parasitics and activity
+runs started from a random two-state state (run record *Idle power by
 corner*).
 
 ==============================================  ==============================
 Figure                                          Value
 ==============================================  ==============================
-Block at the sustained workload, TT             72.2 mW
+Block at the sustained workload, TT             71.0 mW
 SRAMs at the workload, stated powers            55.4 mW, an estimate
-Standard cells at the workload, TT              16.7 mW
-Idle standard-cell power, SS (binding)          2.03 mW of 14.32 mW, 14.18%
-Idle standard-cell power, TT                    1.95 mW of 16.97 mW, 11.51%
-Idle standard-cell power, FF                    2.49 mW of 22.32 mW, 11.15%
+Standard cells at the workload, TT              15.80 mW
+Standard cells at the workload, SS              12.85 mW
+Idle standard-cell power, SS (binding)          0.753 mW of 12.853 mW, 5.86%
+Idle standard-cell power, TT                    0.489 mW of 15.797 mW, 3.10%
+Idle standard-cell power, FF                    0.616 mW of 20.781 mW, 2.96%
+Leakage at SS, idle and workload windows        0.391 mW and 0.247 mW
 ==============================================  ==============================
+
+Release 1.0 gave 2.339 mW idle at SS, 16.33% of the workload, under the
+same activity runs, and its leakage at SS was 0.834 mW in the idle window.
 
 The modem's DRX budget limits the block's idle standard-cell power to 15%
 of its power at the sustained workload. Idle means both clocks running, no
 subcarrier pending and the register port quiet, so the limit applies
 without any clock stop at the top. Each unit's clock is gated at the root
-of its subtree and is enabled only while the unit holds a subcarrier. BUSY
-in STATUS shows whether a subcarrier is still pending (interface, section
-4.2).
+of its subtree and is enabled only while the unit holds a subcarrier.
+Since release 1.1 every register group outside the units has a gate of its
+own as well (specification, section 9): the input buffer, dispatch, each
+sequencer lane, the result bus, the output banks and reader, the register
+file and the control-side holding registers. Each enable is decoded in the
+same cycle from ``ch_valid``, pending work, undelivered output, a register
+request or either reset, so a wake costs no cycle and ``ch_ready`` does not
+change in the wake cycle. The synchronizers and the reset synchronizers
+stay on the free clocks. BUSY in STATUS shows whether a subcarrier is still
+pending (interface, section 4.2).
+
+The threshold flavours of the release's 64,885 standard cells at sign-off
+are RVT 80.9%, LVT 18.1% and SLVT 1.0%. The flip-flops are RVT (6,056) and
+LVT (764, most of them loop registers), the clock tree buffers and clock
+gates LVT. Synthesis maps to RVT and LVT only, the layout's timing repair
+adds SLVT where the routed paths need it, and the leakage stage moves every
+cell with 15 ps of setup slack at SS to the next higher threshold (run
+record *Leakage recovery*).
 
 11 Static drop
 ==============
 
 The static drop inside the block is held to 3% on each rail. The release
-run of release 1.0 (run 18) read 1.04% (7.2 mV) on the worse rail, with the
-macro powers of section 9. That figure rests on the estimated SRAM powers. The drops
-of the block and of the chip's grid add, so the chip's limit must be
-divided between the two levels.
+run of release 1.1 (run 30) read 1.07% (7.5 mV) on the worse rail, with the
+macro powers of section 9. That figure rests on the estimated SRAM powers.
+The drops of the block and of the chip's grid add, so the chip's limit must
+be divided between the two levels.
 
 12 Not checked
 ==============
