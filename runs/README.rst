@@ -36,6 +36,15 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 19  sign-off, gated        c5b481b      sign-off   +29.6   0       +12.8  -         0    8,923        clock_gating.rst
 20  sign-off, gated        7808389      sign-off   +37.3   0       +9.8   -         0    8,952        clock_gating.rst
 21  power, release 1.0     80d29c0 (2)  check      -       -       -      -         -    8,865        clock_gating.rst
+22  sign-off, stage 25 ps   e7667d1      sign-off   +23.0   0       +9.4   -         0    8,952        leakage_recovery.rst
+23  stage, margin 12       e7667d1 (3)  eco        +11.8   0       +10.7  -         -    -            leakage_recovery.rst
+24  stage, clock cells     e7667d1 (3)  eco        +1.2    0       +10.0  -         -    -            leakage_recovery.rst
+25  RVT clock tree         e7667d1 (3)  eco        +12.0   0       +13.6  -         -    -            leakage_recovery.rst
+26  no SLVT synthesis, 12  a87bfae (3)  eco        +11.8   0       +11.3  -         -    -            leakage_recovery.rst
+27  no SLVT synthesis, 15  db70718 (3)  eco        +14.8   0       +11.3  -         -    -            leakage_recovery.rst
+28  route repair to +25    db70718 (3)  eco        +14.9   0       +11.3  -         -    -            leakage_recovery.rst
+29  recorded sign-off       db70718      sign-off   +19.8   0       +7.7   -         0    9,014        leakage_recovery.rst
+30  release 1.1            80b7d51      release    +19.8   0       +7.7   -         0    9,014        release.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
@@ -51,6 +60,11 @@ synchronizer's first stage. (2) Run 21 is ``make check_power`` on the
 release 1.0 layout of run 18's design with the random-start activity runs
 of commit a06dd4b. Runs 20 and 21 ran in clones without the locked limits
 beside them, so their lock check had nothing to compare. CI compares it.
+(3) Runs 23 to 28 are trials in scratch copies, each with the change of its
+row, from the commit's content (*Leakage recovery*, section 3); their slack
+and hold are those of the ECO stage, hold at FF. Runs 22 and 29 ran in
+clones without the locked limits beside them; runs 29 and 30 carry
+synthesis without SLVT.
 Overflow of run 6 is against the real capacity of the global route, and DRC
 is the router's count. Area from run 5 on leaves out taps and fill.
 

@@ -151,17 +151,30 @@ over the limit of 15%. Release 1.0's own record of 14.18% therefore rests on
 the unknown states, and release 1.0 does not meet the idle limit under the
 corrected activity. The workload window changed little (14.32 to 14.33 mW).
 
-6 Open
+6 Clock tree above and below the gates
+======================================
+
+The tree builder builds the tree below each gate, with the gate as the root
+of its subtree. Before the tree is built, each gate that belongs to no unit
+guide is moved to the centre of the registers that it drives and joins the
+guide that it then lies in (``flow/cts.tcl``). In the idle window of release
+1.1 (run 30) at SS, the tree above the gates takes 0.211 mW in 25 cells, the
+17 gates of the RTL with the inferred gates nested below them and their
+trees 0.066 mW, 0.051 mW of it below the gates, and the nine SRAM clock
+buffers on the free tree about
+0.14 mW (*Idle power by corner*, section 5). Against release 1.0's 0.573 mW
+above the gates, the tree's idle power fell by 0.36 mW.
+
+7 Open
 ======
 
-* The leakage recovery stage (a Vt swap by slack on the routed database,
-  ahead of the ECO stage) is not yet part of the flow, so the leakage
-  targets of release 1.1 are not met.
-* The clock tree below the new gates is the tree builder's own. The gates
-  are placed at the centre of their loads, and no tree was built by hand.
+* The clock tree below the new gates is the tree builder's own. No tree was
+  built by hand, and no other placement of the gates was tried.
 * The nine SRAM clock buffers stay on the free tree, because the SRAMs hang
   on leaf nets of the register tree for hold margin. They take about
   0.14 mW in idle.
-* The utilization of the gated netlist over the frozen outline is 53.27%,
-  listed in signoff/pending.
-* Release 1.1 has not been made. Release 1.0 stays the released version.
+* The utilization of the netlist over the frozen outline is 53.58% in
+  release 1.1 (53.27% with the gates alone), listed in signoff/pending.
+* The leakage targets are met by the leakage stage and synthesis without
+  SLVT (*Leakage recovery*); the figures of section 4 are those of run 20,
+  before either.

@@ -13,8 +13,8 @@ Idle power by corner
 runs once each on the final netlist of a whole sign-off run. Its first run
 read the sign-off run that passed on the ECO database of commit e17342c
 (run 9 of the run table, in ``build/signoff/record``). The figures of
-section 4 come from run 20, the gated layout of release 1.1 work, and name
-it. Each run went twice through the simulator at zero delay, once whole in
+sections 4 and 5 come from run 30, the release run of release 1.1, and name
+its commit. Each run went twice through the simulator at zero delay, once whole in
 four states for its verdict and its window figures, and once up to the end
 of its window with the activity of the block recorded over the window. The
 activity run starts the block from a random two-state state of seed 1
@@ -75,20 +75,28 @@ report of two decimal places with ideal clocks. On the same database, with
 propagated clocks and four places, it became 11.67%. The idle register
 power fell by 0.04 mW and the clock tree rose by 0.02 mW.
 
-The release 1.0 layout and the gated layout are compared in the table
-below, at SS, in mW, both with the random-start activity (runs 21 and 20).
+Release 1.0, the gated layout, the first layout with the leakage stage and
+release 1.1 are compared in the table below, at SS, in mW, all with the
+random-start activity (runs 21, 20, 22 and 30). The budget of release 1.1 is
+checked by ``make check_power`` since commit 9168c75.
 
-====================  ===========  ===========
-Figure                Release 1.0  Run 20
-====================  ===========  ===========
-Idle, clock tree      0.833        0.327
-Idle, registers       0.672        0.007
-Idle, leakage         0.834        0.944
-Idle, cells           2.339        1.278
-Full load, cells      14.326       14.126
-Full load, leakage    0.510        0.572
-Idle ratio            16.33%       9.05%
-====================  ===========  ===========
+====================  ===========  ===========  ===========  ===========  ===========
+Figure                Release 1.0  Run 20       Run 22       Release 1.1  Budget of
+                                   gates        stage at     run 30       release 1.1
+                                                25 ps
+====================  ===========  ===========  ===========  ===========  ===========
+Idle, clock tree      0.833        0.327        0.327        0.356        -
+Idle, registers       0.672        0.007        0.006        0.006        -
+Idle, leakage         0.834        0.944        0.549        0.391        0.42
+Idle, cells           2.339        1.278        0.882        0.753        1.00
+Full load, cells      14.326       14.126       13.435       12.853       14.32
+Full load, leakage    0.510        0.572        0.339        0.247        0.42
+Idle ratio            16.33%       9.05%        6.56%        5.86%        7.5%
+====================  ===========  ===========  ===========  ===========  ===========
+
+The idle clock tree rose by 0.029 mW from run 22 to release 1.1. The
+release's netlist comes from synthesis without SLVT, and its tree builder
+made 25 cells above the gates against 20 (section 5).
 
 5 Idle power by block, clock tree and Vt
 ========================================
@@ -103,13 +111,16 @@ idle one and every cell that is not in one block, is written to
 
 .. include:: idle_power_hierarchy.rst
 
-The tables above come from run 20, the gated layout of commit 7808389. On
-the release 1.0 layout the tree above the gates took 0.573 mW and 438
-registers were clocked straight from it (*Clock gates outside the units*,
-section 1). With the gates of release 1.1 the tree above them takes
-0.179 mW in 20 cells, and 11 registers, the synchronizers of both clocks,
-are clocked from it. Leakage is now 0.944 of the 1.278 mW, and the five
-units give 0.82 mW of it.
+The tables above come from run 30, the release run of release 1.1. On the
+release 1.0 layout the tree above the gates took 0.573 mW and 438 registers
+were clocked straight from it (*Clock gates outside the units*, section 1).
+With the gates of release 1.1 the tree above them takes 0.211 mW in 25
+cells (run 20: 0.179 mW in 20), and 11 registers, the synchronizers of both
+clocks, are clocked from it. The 17 gates of the table and the trees below
+them take 0.066 mW together, 0.051 mW of it below the gates, and the nine
+SRAM clock buffers, which hang on the free tree, about 0.14 mW. Leakage is
+0.391 of the 0.753 mW; the five units give 0.35 mW of it, against 0.82 mW in
+run 20 (*Leakage recovery*).
 
 6 Checks seen to fail
 =====================
@@ -133,6 +144,8 @@ Idle report Total raised by 0.1 mW           ``tables do not add up to the repor
                                              (4.676% over 0.5%), and make stops
 Idle report Clock group raised by 0.1 mW     ``tables do not add up to the report total:
                                              clock cells``
+Power reports of run 22 against the budget   ``POWER BUDGET FAIL`` on idle leakage 0.549 mW
+of release 1.1                               (at most 0.42 mW), exit 1
 ===========================================  =================================================
 
 The power analysis also stops when a loaded driver of the netlist has no
@@ -163,3 +176,8 @@ stopped with ``79 loaded drivers have no parasitics``.
   ratio at SS from 14.18% to 16.33%, over the limit (*Clock gates outside
   the units*, section 5). Another seed gives other register values, and
   the leakage of the idle window depends on them. Only seed 1 was run.
+* Leakage at SS reads higher in the idle window than at full load (0.391
+  against 0.247 mW in release 1.1). The kit's leakage is given by state, with
+  the output pins in each state, and under activity the power analysis
+  weights the states as if the pins were independent (*Leakage recovery*,
+  section 6). The budget holds both windows to 0.42 mW.
