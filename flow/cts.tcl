@@ -67,6 +67,7 @@ foreach inst [$block getInsts] {
 puts "Clock gates moved to their loads: $gates_moved"
 legalize_in_guides
 
+
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
@@ -224,6 +225,16 @@ foreach pin $sram_pins {
               [$macro getName] [$feed_net getName] [$leaf_inst getName] [um $best_distance] \
               [um [lindex $spot 0]]]
 }
+legalize_in_guides
+
+# ----------------------------------------------------------------------------
+# Spare cells beside the gates
+# ----------------------------------------------------------------------------
+# The tree builder moves the clock gates, so the gates of the register
+# groups reach their places only now. Their spare groups are fixed here,
+# ahead of the repair behind the tree, and the cells under them move aside.
+set spare_pass gates
+source [file join [file dirname [info script]] spares.tcl]
 legalize_in_guides
 
 # ----------------------------------------------------------------------------

@@ -39,6 +39,13 @@ set_dont_use $dont_use_cells
 global_placement -timing_driven -skip_initial_place -density $place_density
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Fixed before repair, so that repair and legalization place around them
+set spare_pass grid
+source [file join [file dirname [info script]] spares.tcl]
+
+# ----------------------------------------------------------------------------
 # Design rules
 # ----------------------------------------------------------------------------
 # scan_en is under case analysis in this mode, but it reaches every scan

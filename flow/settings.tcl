@@ -240,6 +240,22 @@ set routing_adjustment  0.25
 set density_bin         10.0
 set report_path_count   20
 
+# Spare groups: a regular grid over the rows, one group beside each clock
+# gate of the register groups and one at the register port. The mix is
+# given in the specification's section on spare cells. ASAP7 has no 2:1
+# mux, so the AND-OR cell with an inverter on the select serves as one.
+set spare_prefix        spare_
+set spare_tie           TIELOx1_ASAP7_75t_R
+set spare_mix           {sdfh  SDFHx1_ASAP7_75t_R  nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R
+                         nor0  NOR2x1_ASAP7_75t_R  nor1  NOR2x1_ASAP7_75t_R  aoi21 AOI21x1_ASAP7_75t_R
+                         oai21 OAI21x1_ASAP7_75t_R xor2  XOR2x1_ASAP7_75t_R  ao22  AO22x1_ASAP7_75t_R
+                         inv0  INVx1_ASAP7_75t_R   inv1  INVx1_ASAP7_75t_R   buf   BUFx2_ASAP7_75t_R}
+set spare_pitch         26.0
+set spare_max_distance  20.0
+set spare_gate_pattern  {u_clock_gate\.u_cell$}
+set spare_gate_count    12
+set spare_port_pattern  u_reg_port.*
+
 # Repair buffers and free cells join no group, and legalization would push
 # those inside a unit's guide out of it, up to 100 um away. Each joins the
 # group of the guide that it lies in.

@@ -6,6 +6,7 @@
 # or its constraints changes.
 
 PNR_DIR      ?= $(BUILD)/pnr
+ECO_PNR_DIR  ?= $(BUILD)/pnr_eco
 PNR_NETLIST  ?= $(SYNTH_NETLIST)
 OPENROAD     ?= openroad
 PYTHON       ?= python3
@@ -39,12 +40,12 @@ $(PNR_DIR)/guides.odb: $(PNR_DIR)/scan_swap.odb $(call stage_stamp,guides)
 $(PNR_DIR)/scan_stitch.odb: $(PNR_DIR)/guides.odb $(call stage_stamp,scan_stitch)
 	$(call run_stage,scan_stitch,scan_stitch)
 
-$(PNR_DIR)/placed.odb: $(PNR_DIR)/scan_stitch.odb $(call stage_stamp,place,$(CONSTRAINT_FILES))
+$(PNR_DIR)/placed.odb: $(PNR_DIR)/scan_stitch.odb $(call stage_stamp,place,$(CONSTRAINT_FILES) flow/spares.tcl)
 	$(call run_stage,place,placed)
 
 $(PNR_DIR)/placed.v $(PNR_DIR)/placed.def: $(PNR_DIR)/placed.odb ;
 
-$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb $(call stage_stamp,cts,$(CONSTRAINT_FILES))
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb $(call stage_stamp,cts,$(CONSTRAINT_FILES) flow/spares.tcl)
 	$(call run_stage,cts,cts)
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/cts.odb $(call stage_stamp,route,$(CONSTRAINT_FILES))
@@ -81,7 +82,7 @@ $(PNR_DIR)/%.gds: $(PNR_DIR)/%.def flow/gds.py
 	tail -2 $(PNR_DIR)/$*_gds.log
 
 # ============================================================================
-# Picture and floorplan check
+# Picture, floorplan check and spare cells
 # ============================================================================
 $(LAYOUT_IMAGE): $(PNR_DIR)/eco.def flow/image.tcl
 	mkdir -p $(dir $@)
@@ -107,10 +108,26 @@ $(PNR_DIR)/floorplan_check.txt: $(PNR_DIR)/placed.def scripts/check_floorplan.py
 	mv $@.new $@
 	cat $@
 
+# Spare groups of one stage's DEF, the placed one by default. The groups
+# beside the clock gates are checked from the clock tree stage on
+# (make check_spares SPARE_STAGE=cts, or final for the routed layout).
+SPARE_STAGE ?= placed
+
+# Without this, make -o on the DEF of a stage that has no DEF rule of its
+# own (cts) deletes that DEF as an intermediate file
+.SECONDARY: $(PNR_DIR)/$(SPARE_STAGE).def
+
+$(PNR_DIR)/%_spares.txt: $(PNR_DIR)/%.def scripts/check_spares.py scripts/check_floorplan.py flow/settings.tcl \
+    $(wildcard signoff/pending)
+	$(PYTHON) scripts/check_spares.py --def $< --flow-home $(FLOW_HOME) $(if $(filter placed,$*),--placed) \
+	    > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: floorplan place cts route leakage eco gds layout layout_image check_floorplan
+.PHONY: floorplan place cts route leakage eco gds layout layout_image check_floorplan check_spares
 floorplan: $(PNR_DIR)/scan_swap.odb
 place: $(PNR_DIR)/placed.odb
 cts: $(PNR_DIR)/cts.odb
@@ -120,7 +137,8 @@ eco: $(PNR_DIR)/eco.odb
 gds: $(PNR_DIR)/eco.gds
 layout: eco gds
 layout_image: $(LAYOUT_IMAGE) $(LAYOUT_PICTURES)
-check_floorplan: $(PNR_DIR)/floorplan_check.txt
+check_floorplan: $(PNR_DIR)/floorplan_check.txt $(PNR_DIR)/placed_spares.txt
+check_spares: $(PNR_DIR)/$(SPARE_STAGE)_spares.txt
 
 LEC_NETLIST    := $(PNR_DIR)/placed.v
 EARLY_DESIGN   := $(PNR_DIR)/placed.def
@@ -133,15 +151,17 @@ clean::
 # Hand-off views
 # ============================================================================
 # GDS, LEF, netlist, Liberty at SS and FF, SPEF and the SDC of both modes, from
-# the ECO layout and the parasitics of the whole sign-off run that read it.
+# the metal ECO's layout and the parasitics of the whole sign-off run that
+# read it.
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 # Every view is then read back by the open timer, OpenROAD and KLayout, and
 # compared with the layout and with sign-off, and the integration notes get
 # their generated tables from the views.
 HANDOFF_DIR      := $(BUILD)/handoff
-HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/full
+HANDOFF_LAYOUT   ?= $(ECO_PNR_DIR)/metal_eco
+HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/eco
 HANDOFF_READBACK  = $(HANDOFF_DIR)/readback
-HANDOFF_RUN      ?= make handoff on the ECO layout of the working tree after commit $(shell git rev-parse --short HEAD)
+HANDOFF_RUN      ?= make handoff on the metal ECO layout of the working tree after commit $(shell git rev-parse --short HEAD)
 HANDOFF_DOC      ?= doc/integration.rst
 STA              ?= sta
 PYTHON_EXE       ?= python3
@@ -162,7 +182,7 @@ HANDOFF_GATE_WHEN  := when : "(ENA) + (!ENA \* SE)";
 handoff_gate_libs   = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_GATE_LIBS)/$(notdir $(lib)),$(lib)))
 
 # $(call handoff_view,CORNER,VIEW,MODE): one layout session at one corner
-handoff_view = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) HANDOFF_VIEW=$(2) \
+handoff_view = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_LAYOUT).odb HANDOFF_CORNER=$(1) HANDOFF_VIEW=$(2) \
     HANDOFF_MODE=$(3) HANDOFF_SPEF=$(call handoff_spef,$(1)) $(PNR) flow/handoff.tcl \
     > $(HANDOFF_DIR)/$(2)_$(3)_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(2)_$(3)_$(1).log; exit 1; }
 
@@ -174,10 +194,10 @@ handoff_readback = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SUFFIX=$(2) HANDOFF_MACROS
     > $(HANDOFF_READBACK)/$(3)_$(2).log 2>&1 || { tail -20 $(HANDOFF_READBACK)/$(3)_$(2).log; exit 1; }
 
 .PHONY: handoff
-handoff: $(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds
+handoff: $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_READBACK)
-	$(PYTHON) scripts/handoff_check.py inputs --signoff $(HANDOFF_SIGNOFF) --layout $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds
+	$(PYTHON) scripts/handoff_check.py inputs --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).gds
 	cmp -s $(call handoff_spef,slow) $(call handoff_spef,fast) || { echo "the SS and FF parasitics differ"; exit 1; }
 	$(call handoff_view,slow,model,func)
 	$(call handoff_view,fast,model,func)
@@ -186,7 +206,7 @@ handoff: $(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds
 	$(call handoff_view,fast,constraints,func)
 	$(call handoff_view,slow,sdc,func)
 	$(call handoff_view,slow,sdc,shift)
-	cp $(PNR_DIR)/eco.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(HANDOFF_LAYOUT).gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(call handoff_spef,slow) $(HANDOFF_DIR)/$(TOP).spef
 	for view in $(HANDOFF_VIEWS); do \
 	    test -s $(HANDOFF_DIR)/$$view || { echo "view $$view is missing or empty"; exit 1; }; \
@@ -203,7 +223,7 @@ handoff: $(PNR_DIR)/eco.odb $(PNR_DIR)/eco.def $(PNR_DIR)/eco.gds
 	    $(call handoff_readback,$(OPENROAD),$(suffix),arcs_model,HANDOFF_CHECK=arcs HANDOFF_SOURCE=model \
 	        HANDOFF_LEFS=$(firstword $(GDS_LEFS)) HANDOFF_WRAPPER=$(HANDOFF_READBACK)/$(TOP)_top.v);)
 	$(PYTHON_EXE) scripts/handoff_check.py check --views $(HANDOFF_DIR) --readback $(HANDOFF_READBACK) \
-	    --signoff $(HANDOFF_SIGNOFF) --def $(PNR_DIR)/eco.def --gds $(PNR_DIR)/eco.gds --settings flow/settings.tcl \
+	    --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT).def --gds $(HANDOFF_LAYOUT).gds --settings flow/settings.tcl \
 	    > $(HANDOFF_DIR)/readback.rpt || { cat $(HANDOFF_DIR)/readback.rpt; exit 1; }
 	cat $(HANDOFF_DIR)/readback.rpt
 	$(PYTHON) scripts/handoff_tables.py --views $(HANDOFF_DIR) --readback $(HANDOFF_DIR)/readback.rpt \

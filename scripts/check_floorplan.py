@@ -21,6 +21,7 @@ OUTER_BANKS = ("RB0", "RB1", "RB2")
 BANK_ROLES  = dict([(role, "FN") for role in INNER_BANKS] + [(role, "N") for role in OUTER_BANKS])
 PIN_SIDES   = (("ch_", "west"), ("det_", "east"), ("", "south"))
 BUFFERS     = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
+TIE         = re.compile(r"^TIE(HI|LO)")
 
 
 class CheckError(Exception):
@@ -33,10 +34,14 @@ class CheckError(Exception):
 def read_settings(path):
     values = {}
     with open(path) as text:
-        for line in text:
+        lines = iter(text)
+        for line in lines:
             match = re.match(r"^set\s+(\w+)\s+(\S.*?)\s*$", line)
             if match:
                 value = match.group(2)
+                # A braced list may run on over several lines
+                while value.startswith("{") and value.count("{") > value.count("}"):
+                    value += " " + next(lines).strip()
                 if value.startswith("{") and value.endswith("}"):
                     value = value[1:-1]
                 values[match.group(1)] = value
@@ -55,7 +60,7 @@ def read_lef(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"size": None, "class": None, "pins": {}}
+                    macros[name] = {"size": None, "class": None, "pins": {}, "uses": {}}
                 elif name and words[0] == "SIZE":
                     macros[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "CLASS" and macros[name]["class"] is None:
@@ -64,6 +69,8 @@ def read_lef(paths):
                     pin = words[1]
                 elif name and pin and words[0] == "DIRECTION":
                     macros[name]["pins"][pin] = words[1]
+                elif name and pin and words[0] == "USE":
+                    macros[name]["uses"][pin] = words[1]
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
     return macros
@@ -92,10 +99,14 @@ def def_statements(path, section):
 
 
 def read_def(path):
-    design = {"path": path}
+    design = {"path": path, "rows": []}
     with open(path) as text:
         for line in text:
-            if line.startswith("UNITS DISTANCE MICRONS"):
+            if line.startswith("ROW "):
+                words = line.split()
+                design["rows"].append({"name": words[1], "x": int(words[3]), "y": int(words[4]),
+                                       "count": int(words[7]), "step": int(words[11])})
+            elif line.startswith("UNITS DISTANCE MICRONS"):
                 design["dbu"] = int(line.split()[3])
             elif line.startswith("DIEAREA"):
                 numbers = [int(n) for n in re.findall(r"-?\d+", line)]
@@ -179,6 +190,51 @@ def union_area(boxes):
             if any(b[0] <= xa and xb <= b[2] and b[1] <= ya and yb <= b[3] for b in boxes):
                 area += (xb - xa) * (yb - ya)
     return area
+
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+def signal_pins(master):
+    return {pin: direction for pin, direction in master["pins"].items()
+            if master["uses"].get(pin) not in ("POWER", "GROUND")}
+
+
+def spare_usage(design, macros, prefix):
+    """State of every spare cell but the tie cells: unused when every input is
+    on a net driven by a tie cell and every output is on no net, used when an
+    output drives a net and no input is open, else a fault in words."""
+    components = design["components"]
+    pin_nets = collections.defaultdict(dict)
+    tie_nets = set()
+    for net, terminals in design["nets"].items():
+        for component, pin in terminals:
+            if component == "PIN":
+                continue
+            pin_nets[component][pin] = net
+            if TIE.match(components[component]["master"]):
+                tie_nets.add(net)
+
+    states = {}
+    for name, component in components.items():
+        if not name.startswith(prefix) or TIE.match(component["master"]):
+            continue
+        pins = signal_pins(macros[component["master"]])
+        nets = pin_nets.get(name, {})
+        inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+        outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+        tied = [pin for pin in inputs if nets.get(pin) in tie_nets]
+        open_inputs = [pin for pin in inputs if pin not in nets]
+        driving = [pin for pin in outputs if pin in nets]
+        if len(tied) == len(inputs) and not driving:
+            states[name] = "unused"
+        elif driving and not open_inputs:
+            states[name] = "used"
+        elif open_inputs:
+            states[name] = f"input {'/'.join(open_inputs)} on no net"
+        else:
+            states[name] = f"inputs {'/'.join(p for p in inputs if p not in tied)} off the tie net, outputs open"
+    return states
 
 
 # ----------------------------------------------------------------------------
@@ -475,12 +531,20 @@ def check_chains(report, design, macros, settings, chain_file):
                 enabled.add(component)
             elif BUFFERS.match(master):
                 queue.append(driven.get((component, "Y")))
+    # Unused spare flops have every input tied, scan enable included, and
+    # stay off the chains. A spare flop that an ECO has connected is held to
+    # both rules like any other.
+    spares = {name for name, state in spare_usage(design, macros, settings["spare_prefix"]).items()
+              if state == "unused" and components[name]["master"].startswith("SDF")}
+    spare_note = f", {len(spares)} unused spare flops left out"
     needing = {name for name, c in components.items()
                if c["master"].startswith("SDF") or re.match(settings["clock_gate_pattern"], c["master"])}
+    needing -= spares
     missing = sorted(needing - enabled)
     report.check("scan enable", not missing,
                  f"{len(needing & enabled)} of {len(needing)} scan flops and clock gates on "
-                 f"{settings['scan_enable_port']}" + (f", first missing {missing[0]}" if missing else ""))
+                 f"{settings['scan_enable_port']}{spare_note}"
+                 + (f", first missing {missing[0]}" if missing else ""))
 
     lengths = []
     problems = []
@@ -492,7 +556,7 @@ def check_chains(report, design, macros, settings, chain_file):
         for line in text:
             chain, position, clock, instance = line.rstrip("\n").split("\t")
             listed[int(chain)].append((instance, clock))
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF")} - spares
     traced_flops = set()
     for chain in range(count):
         start = port_nets.get(f"scan_in[{chain}]")
@@ -546,13 +610,23 @@ def check_chains(report, design, macros, settings, chain_file):
                      f"{min(lengths)} to {max(lengths)} flops, mean {mean:.1f}, "
                      f"widest {100 * spread:.1f} % off (limit {100 * tolerance:.0f} %)")
     report.check("chain trace", not problems,
-                 f"{len(traced_flops)} of {len(scan_flops)} scan flops on chains"
+                 f"{len(traced_flops)} of {len(scan_flops)} scan flops on chains{spare_note}"
                  + (f"; {len(problems)} problems, first: {problems[0]}" if problems else ""))
 
 
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+def read_kit(flow_home, settings):
+    if not flow_home:
+        raise CheckError("no kit: give --flow-home or set FLOW_HOME")
+    lef_dir = os.path.join(flow_home, "platforms", "asap7", "lef")
+    lefs = [os.path.join(lef_dir, name) for name in os.listdir(lef_dir)
+            if re.match(r"asap7sc7p5t_28_(R|L|SL)_1x", name)]
+    lefs += [os.path.join(lef_dir, settings[key] + ".lef") for key in ("input_macro", "bank_macro")]
+    return read_lef(lefs)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the placed layout against the floorplan and scan targets.")
     parser.add_argument("--pnr-dir", default="build/pnr")
@@ -568,13 +642,7 @@ def main():
     try:
         report = Report(read_open_items(args.pending))
         settings = read_settings(args.settings)
-        if not args.flow_home:
-            raise CheckError("no kit: give --flow-home or set FLOW_HOME")
-        lef_dir = os.path.join(args.flow_home, "platforms", "asap7", "lef")
-        lefs = [os.path.join(lef_dir, name) for name in os.listdir(lef_dir)
-                if re.match(r"asap7sc7p5t_28_(R|L|SL)_1x", name)]
-        lefs += [os.path.join(lef_dir, settings[key] + ".lef") for key in ("input_macro", "bank_macro")]
-        macros = read_lef(lefs)
+        macros = read_kit(args.flow_home, settings)
         design = read_def(placed_def)
         stitched = read_def(stitched_def)
         print(f"Placed layout {placed_def}, scan netlist {stitched_def}, chains {chain_file}")

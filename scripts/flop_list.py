@@ -9,7 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_chains import ChainError, read_netlist
+from scan_chains import ChainError, read_netlist, unused_spare_flops
 
 FLOP       = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
 TRUE_Q     = re.compile(r"^DFF[HL]Qx")
@@ -34,11 +34,15 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    instances, _, _ = read_netlist(args.netlist)
+    instances, _, aliases = read_netlist(args.netlist)
+    # An unused spare flop has its clock tied, so it holds no state to probe
+    spares = unused_spare_flops(instances, aliases)
     flops = []
     others = {}
     for name in sorted(instances):
         cell = instances[name]["cell"]
+        if name in spares:
+            continue
         if FLOP.match(cell):
             flops.append((name, "Q" if TRUE_Q.match(cell) else "QN"))
         elif SEQUENTIAL.match(cell):
@@ -73,6 +77,7 @@ def main():
     print(f"{len(flops)} flip-flops of {args.netlist} in {args.output}")
     for cell in sorted(others):
         print(f"left out: {others[cell]} {cell}")
+    print(f"left out: {len(spares)} unused spare flops")
     return 0
 
 

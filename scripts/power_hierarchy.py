@@ -42,10 +42,12 @@ BLOCKS = (
     ("gen_unit",        "Givens units"),
 )
 FREE_TREE  = "clock tree above the gates"
+SPARES     = "spare cells"
 SHARED     = "shared by several blocks"
 PORT_ONLY  = "drives output ports only"
 NO_LOAD    = "drives no load"
-LEFT_OVER  = (FREE_TREE, SHARED, PORT_ONLY, NO_LOAD)
+LEFT_OVER  = (FREE_TREE, SPARES, SHARED, PORT_ONLY, NO_LOAD)
+SPARE_KEY  = re.compile(r"^spare_\d+_")
 
 
 class HierarchyError(Exception):
@@ -340,6 +342,12 @@ def attribute(netlist, clocks, masters):
         owner[name] = {FREE_TREE}
         reached[name] = 0
 
+    # Spare groups keep their own row, used or not, and pass it to no driver
+    for name in instances:
+        if SPARE_KEY.match(name):
+            owner[name] = {SPARES}
+            reached[name] = 0
+
     level = 0
     while frontier:
         level += 1
@@ -433,7 +441,7 @@ def analyse(instance_path, master_path, report_path, netlist_path):
     leaking = {power[name][0] for name in cells if power[name][1][2] > 0.0}
     silent = {name for name in cells if power[name][1][2] == 0.0 and power[name][0] in leaking}
 
-    blocks = {}
+    blocks = {SPARES: {"cells": 0, "registers": 0, "attributed": 0, "silent": 0, "power": [0.0, 0.0, 0.0]}}
     for name in cells:
         row = blocks.setdefault(rows[name], {"cells": 0, "registers": 0, "attributed": 0, "silent": 0,
                                              "power": [0.0, 0.0, 0.0]})
@@ -664,7 +672,9 @@ def full_section(title, result):
     lines += text_table(VT_HEADER, vt_rows(result), 2)
 
     lines += ["", "Cells not in one block", ""]
-    for key in LEFT_OVER[1:]:
+    spares = sorted(name for name in result["cells"] if result["rows"][name] == SPARES)
+    lines.append(f"{SPARES}: {len(spares)} in {len({SPARE_KEY.match(name).group(0) for name in spares})} groups")
+    for key in (SHARED, PORT_ONLY, NO_LOAD):
         names = sorted(name for name in result["cells"] if result["rows"][name] == key)
         lines.append(f"{key}: {len(names)}")
         for name in names:
@@ -706,7 +716,8 @@ def write_rst(path, args, result):
                          f"inferred clock gates) are counted in the block of the nearest named "
                          f"instances that they drive. A cell that reaches several blocks at the "
                          f"same depth is counted as shared. The tree above the gates serves every "
-                         f"block and has a row of its own. {silent:,} cells show no leakage, "
+                         f"block and has a row of its own, and so have the spare cells "
+                         f"(``spare_*``, tie cells included). {silent:,} cells show no leakage, "
                          f"although their masters leak elsewhere in the window.")
 
     lines += [""] + wrap("The power of each block is given in the table below, in mW.") + [""]

@@ -17,8 +17,14 @@ LATCH    = re.compile(r"^DLL")
 BUFFER   = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 GATE     = re.compile(r"^ICG")
+TIE      = re.compile(r"^TIE(HI|LO)")
 PASS_PIN = {"flop": "SI", "latch": "D", "buffer": "A", "inverter": "A"}
 OUTPUTS  = {"QN", "Q", "Y", "GCLK", "CON", "SN", "rd_out"}
+TIE_PINS = {"H", "L"}
+
+# Spare flops and the inputs that an unused one has tied
+SPARE        = "spare_"
+SPARE_INPUTS = ((re.compile(r"^SDF"), {"CLK", "D", "SE", "SI"}), (re.compile(r"^DFF"), {"CLK", "D"}))
 
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg"}
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
@@ -128,6 +134,21 @@ def trace(instances, drivers, aliases, chain):
     return elements, inversions
 
 
+# Unused: every input on a net that a tie cell drives, and no output on a net
+def unused_spare_flops(instances, aliases):
+    tie_nets = {net for item in instances.values() if TIE.match(item["cell"])
+                for pin, net in item["pins"].items() if pin in TIE_PINS}
+    unused = set()
+    for name, item in instances.items():
+        inputs = next((pins for pattern, pins in SPARE_INPUTS if pattern.match(item["cell"])), None)
+        if not name.startswith(SPARE) or inputs is None:
+            continue
+        pins = item["pins"]
+        if set(pins) == inputs and all(aliases.get(net, net) in tie_nets for net in pins.values()):
+            unused.add(name)
+    return unused
+
+
 # ----------------------------------------------------------------------------
 # Chain list
 # ----------------------------------------------------------------------------
@@ -193,12 +214,13 @@ def check_structure(netlist, chain_list):
                      "inversions": inversions, "latches": len(latches), "control": control,
                      "sound": len(faults) == faults_before})
 
-    netlist_flops = {name for name, item in instances.items() if FLOP.match(item["cell"])}
+    spares = unused_spare_flops(instances, aliases)
+    netlist_flops = {name for name, item in instances.items() if FLOP.match(item["cell"])} - spares
     outside = netlist_flops - traced_flops
     if outside:
         faults.append(f"{len(outside)} scan flops on no chain, first {sorted(outside)[0]}")
     listed_total = sum(len(members) for members in listed.values())
-    return rows, faults, len(netlist_flops), listed_total
+    return rows, faults, len(netlist_flops), listed_total, len(spares)
 
 
 def read_simulation(path):
@@ -230,7 +252,7 @@ def main():
     parser.add_argument("--simulation", help="log of the shift run; without it only the structure is checked")
     args = parser.parse_args()
 
-    rows, faults, netlist_total, listed_total = check_structure(args.netlist, args.chain_list)
+    rows, faults, netlist_total, listed_total, spare_total = check_structure(args.netlist, args.chain_list)
     results = read_simulation(args.simulation) if args.simulation else None
 
     print(f"Netlist {args.netlist}")
@@ -266,6 +288,7 @@ def main():
     print()
     print(f"Scan flops: netlist {netlist_total}, traced {traced_total}, listed {listed_total}"
           + (f", shifted {shifted_total}" if results else ""))
+    print(f"Unused spare flops left out: {spare_total}")
     if len({netlist_total, traced_total, listed_total} | ({shifted_total} if results else set())) != 1:
         faults.append("flop counts disagree")
     for fault in faults:
