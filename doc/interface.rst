@@ -111,7 +111,13 @@ Address  Name        Access  Reset       Fields
 0x10     IN_COUNT    RO      0x00000000  subcarriers received
 0x14     OUT_COUNT   RO      0x00000000  subcarriers delivered
 0x18     SAT_COUNT   RO      0x00000000  R words with a saturated value
+0x1C     CLOCK_CTRL  RW      0x00000000  [0] CG_DISABLE (release 1.2 ECO)
 =======  ==========  ======  ==========  =====================================
+
+CLOCK_CTRL is added to release 1.2 by the metal-only ECO on its base layout.
+Releases 1.0 and 1.1 and the base layout of release 1.2 have no register at
+0x1C, which then reads zero and ignores writes like any address that the map
+does not list.
 
 The fields are defined in the table below.
 
@@ -137,6 +143,11 @@ OUT_COUNT         Increments when the sixth beat of a subcarrier is
 SAT_COUNT         Increments for each R word in which at least one value was
                   clipped, when the word is written to its bank. It wraps at
                   2^32.
+CG_DISABLE        When 1, the clock gates of the compute domain are held
+                  open, except those of the Givens units (section 9 of the
+                  specification). Results, throughput and latency are the
+                  same at 0 and 1. It is 0 after ``rst_n``, and ``ctl_rst_n``
+                  alone leaves it unchanged. Release 1.2 ECO only.
 ================  ============================================================
 
 A read returns the register as it stands in the ``clk`` cycle in which the

@@ -560,6 +560,56 @@ gates start at registers or at ``ch_valid``, and that of the register port
 gate at registers or at ``reg_req``. The port budgets of these inputs hold
 as for any register input.
 
+Release 1.2 adds a clock gate override, CG_DISABLE in register CLOCK_CTRL at
+0x1C (section 4.2 of the interface document). It is carried by the metal-only
+ECO on the base layout of release 1.2. Releases 1.0 and 1.1 and that base
+layout have no register at 0x1C. CG_DISABLE is one flip-flop of the register
+file, on that group's gated clock. It takes bit 0 of the held write data,
+which already crosses to the compute domain for CTRL, so the change adds no
+``ctl_clk`` flip-flop and no crossing. Like CTRL it is cleared by the compute
+reset, and a control reset alone leaves it unchanged, because that reset
+changes no compute register (section 8.3).
+
+While CG_DISABLE is 1 it is ORed into the enables of eleven gates: the five
+sequencer lanes, the input buffer, dispatch, the result bus, the output
+banks, the output reader and the register file. These gates then pass every
+edge. Two kinds of gate keep their own enable:
+
+- The register port gate on ``ctl_clk``. CG_DISABLE is written through the
+  register port, so it cannot stand in for that gate. A fault of the gate
+  would stop the write that sets the bit, and holding it open would need a
+  new crossing into ``ctl_clk``.
+- The five unit gates. The proof that the gates lose no update replaces the
+  unit datapath by a stand-in, so no proof covers a unit whose gate is held
+  open.
+
+The override follows from the write as shown in the table below. Cycle N is
+the ``clk`` cycle in which the compute side performs a write of 1, and cycle
+M the one in which it performs a write of 0. The flip-flop changes at the
+rising edge that ends that cycle. A gate's latch is open while ``clk`` is
+low, so the new value first acts on the edge that ends the next cycle.
+
+==================================  =================================  =================================
+Gate                                Held open from (write of 1)        Held open up to (write of 0)
+==================================  =================================  =================================
+Sequencer lanes, input buffer,      the edge that ends cycle N+1       the edge that ends cycle M
+dispatch, result bus, output
+banks, output reader
+Register file                       the edge that ends cycle N, which  the edge that ends cycle M, which
+                                    the access itself opens            the access itself opens
+==================================  =================================  =================================
+
+From cycle M+1 every covered gate follows its own enable again. A read of
+CLOCK_CTRL performed in cycle N+1 or later returns 1. ``scan_en`` opens every
+gate at either value of CG_DISABLE. Results, throughput and latency do not
+depend on the bit, because a gate held open only adds edges at which the
+registers behind it keep their value, as in the copy with every gate open
+against which the proof compares the block. The new term starts at a
+register, so every compute enable still starts at registers or at
+``ch_valid`` and is timed as above. The idle power limit below applies with
+CG_DISABLE at 0, its reset value. No power figure has been taken with the
+bit at 1.
+
 SLVT cells may make up at most 28% of the cells, a cap set by the modem's
 leakage budget. LVT cells are not limited. The flavours are set in three
 steps:
@@ -678,3 +728,87 @@ straps, and M7, M8 and M9 straps, and ties to the chip's M8 and M9 straps with
 its supply pins on M9. The static drop limit is 3% on each rail, with 4 mW for
 each 256x128 macro and 3 mW for each 64x256 macro. These macro powers are
 estimates from abstract SRAMs.
+
+10.1 Spare cells
+----------------
+
+The layout holds groups of spare cells, so that a metal-only ECO can add or
+change logic without moving a placed cell. A group lies in one row, with its
+tie cell first and the other cells abutted after it, and is fixed before
+timing repair, so that repair and legalization place around it. The groups
+stand at three kinds of place:
+
+- One at the register port, at the centroid of the ``u_reg_port``
+  registers, placed after global placement.
+- A regular grid of 26 um pitch over the core, placed with it. A grid point
+  with no free row place within half a pitch, as over an SRAM, is left out.
+  A coverage pass then adds a group wherever a row point is still too far
+  from every group.
+- One beside each of the 12 clock gates of section 9 other than the five
+  unit gates, placed in the clock tree stage once the gates stand at their
+  loads.
+
+No point of any row may lie farther than 20 um from the bounding box of the
+nearest group. A group must lie within 10 um of the centre of each of the 12
+gates and of the centroid of the register port's registers. On a complete
+grid of 26 um pitch no point is farther than 26 / sqrt(2) = 18.4 um from a
+grid point, so the grid alone meets the 20 um limit away from the SRAMs, and
+the coverage pass serves the rows beside them.
+
+The cells of a group are given in the table below. A group is 5.40 um wide
+and one row high. The kit has no 2:1 mux cell, so the AND-OR cell with one
+of the inverters on its select serves as one.
+
+=======  =====  ==========================================================
+Cell     Count  Use
+=======  =====  ==========================================================
+TIELOx1  1      holds every input of the group low
+SDFHx1   1      scan flip-flop for a new register bit
+NAND2x1  2      decodes and enables
+NOR2x1   2      decodes and enables
+AOI21x1  1      decodes and read mux terms
+OAI21x1  1      decodes and read mux terms
+XOR2x1   1      compares and parity
+AO22x1   1      2:1 read mux, with an inverter on the select
+INVx1    2      select inversion, polarity and fan-out
+BUFx2    1      fan-out and hold delay
+=======  =====  ==========================================================
+
+Every spare cell is RVT. It is the flavour of lowest leakage, and an unused
+spare does nothing but leak. The micro-rotation loop, whose step sets the
+clock, is not changed through spares, and a change made with them is timed
+in the ECO's own sign-off like any other path. The power of the spare
+cells, tie cells included, has a row of its own in the power tables by
+block.
+
+Every input of a group is on the group's own tie net (``spare_NN_tie``),
+driven by its TIELOx1, and every output is open. The spare flip-flop
+therefore has its clock, data, scan input and scan enable held low. It holds
+no state and is on no scan chain.
+
+A spare cell is unused while every input is on a net driven by a tie cell
+and no output is on a net. The floorplan check and the scan chain checks of
+the netlist leave the unused spare flip-flops out of the rule that every
+scan flip-flop is on a chain and on ``scan_en``, and report how many they
+left out. Once an ECO connects a spare flip-flop, it is held to that rule
+like any other flip-flop. The spare check holds every group to the mix
+above, in one row, and every spare to being either unused or connected with
+no open input and an output on a net. It measures the distances above on every
+row, with points at most 0.5 um apart. It runs on the placed layout as part
+of the floorplan check, and on the layout of any later stage with the rule
+for the gate groups as well.
+
+The groups take about 1% of the placed cells. Their figures from the placed
+layout of run (run figure pending), with the groups beside the gates from its
+clock tree stage, are given in the table below.
+
+====================================  ====================
+Figure                                Value
+====================================  ====================
+Groups at the register port           1
+Groups on the grid and for coverage   (run figure pending)
+Groups beside the clock gates         12
+Spare cells                           (run figure pending)
+Share of the placed cells             (run figure pending)
+Farthest row point from a group       (run figure pending)
+====================================  ====================
