@@ -69,6 +69,7 @@ PNR_HOOKS := tools/layout_hooks.tcl
 all: synth
 
 include flow/stages.mk
+include flow/metal_eco.mk
 
 # The last netlist of the flow is proved against the RTL: the layout stages
 # set it to their placed netlist, else it is the synthesized one.
@@ -80,6 +81,7 @@ include tools/tools.mk
 include tools/checks.mk flow/checks.mk
 include formal/formal.mk
 include verif/verif.mk
+include eco/sources.mk eco/verif.mk eco/formal.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -99,16 +101,49 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(SIGNOFF_INPUTS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
-	$(MAKE) --no-print-directory checks final_reports FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
+	$(MAKE) --no-print-directory checks final_reports check_spares SPARE_STAGE=eco FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
+	$(MAKE) --no-print-directory eco_signoff
 
-# The release: the whole sign-off under the release bars, with the own
-# checks, then the hand-off views from the same run and the pictures. The sign-off command
+# ============================================================================
+# Metal ECO
+# ============================================================================
+# The patched copy, its synthesis and the metal-only layout on the signed-off
+# base, then the ECO's own sign-off and the project's checks on its netlist.
+# The sub-makes of the ECO give every folder that hashes the RTL a place of
+# its own, so that the base's stamps stay as they are.
+ECO_TOML        := signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_DIR := $(SIGNOFF_DIR)/eco
+ECO_MAKE_VARS    = SYNTH_DIR=$(ECO_DIR)/synth LEC_DIR=$(ECO_DIR)/lec RTL_FILES="$(ECO_RTL_FILES)" \
+    CHECK_DIR=$(ECO_DIR)/checks VERIF_DIR=$(ECO_DIR)/verif GATING_BENCH_DIR=$(ECO_DIR)/verif/gating \
+    BENCH_FILES="$(ECO_BENCH_FILES)" FINAL_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+    SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv POWER_FIGURES=runs/eco_power_figures.rst \
+    POWER_HIERARCHY=runs/eco_power_hierarchy.rst
+
+.PHONY: eco_layout eco_signoff eco_checks
+eco_layout:
+	$(MAKE) --no-print-directory eco-sources eco-synth
+	$(MAKE) --no-print-directory metal_eco
+
+eco_signoff: eco_layout
+	signoff run $(ECO_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
+	$(MAKE) --no-print-directory eco_checks
+
+eco_checks:
+	$(MAKE) --no-print-directory checks $(ECO_MAKE_VARS)
+	$(MAKE) --no-print-directory check_spares PNR_DIR=$(ECO_PNR_DIR) SPARE_STAGE=metal_eco
+	$(MAKE) --no-print-directory eco-bench eco-formal
+	$(MAKE) --no-print-directory eco-scan-override ECO_NETLIST=$(ECO_SIGNOFF_DIR)/layout/final.v \
+	    ECO_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv
+
+# The release: both whole sign-offs under the release bars, with the own
+# checks, then the hand-off views of the ECO layout from its run and the
+# pictures. The sign-off command
 # takes no --record under the release bars, so the release compares its
 # figures with those of a recorded make signoff run (SIGNOFF_FLAGS=--record).
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/full \
+	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) \
 	    HANDOFF_RUN="make release of commit $$(git rev-parse --short HEAD)"
 	$(MAKE) --no-print-directory layout_image
 
@@ -121,10 +156,12 @@ release:
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout
-ci: ci-function bench_gating formal ci-layout
+ci: ci-function bench_gating formal eco-bench eco-formal ci-layout
 
-ci-function:
+# The ECO's function checks run on its patched copy beside the base's.
+ci-function: eco-sources
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
+	signoff run $(ECO_TOML) -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/eco_function
 
 ci-layout: place lec early check_floorplan check_scan check_reset check_scan_idle check_reset_idle
 

@@ -41,7 +41,7 @@ if {$view eq "sdc"} {
         read_liberty $lib
     }
 }
-read_db $pnr_dir/eco.odb
+read_db [setting_from_env HANDOFF_DB $pnr_dir/eco.odb]
 
 # The constraints place the port budgets on the mean clock arrival at the
 # registers. Read ahead of the parasitics, that arrival is taken on wires of
