@@ -129,11 +129,10 @@ files     = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv", "ve
 plusargs  = ["+test=wake_after_idle", "+test=register_idle", "+test=output_hold", "+test=reset_idle"]
 timescale = "1ns/1ps"
 
-[[extra_bench]]
-top       = "katabatic_qrd_clock_ctrl_tb"
-files     = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_64x256.sv", "eco/verif/clock_ctrl_tb.sv"]
-plusargs  = ["+test=clock_ctrl_access", "+test=clock_ctrl_reset", "+test=override_workload", "+test=override_idle"]
-timescale = "1ns/1ps"
+# The CLOCK_CTRL cases (eco/verif/clock_ctrl_tb.sv) count the gated clock
+# edges inside the block by hierarchical name, which the mutant and netlist
+# runs of sign-off cannot build, so they run in make eco-bench on the patched
+# RTL instead.
 
 # ============================================================================
 # Power
