@@ -1,9 +1,10 @@
 # ============================================================================
-# pictures.py  Placement and clock tree pictures of a routed DEF
+# pictures.py  Placement, clock tree and spare pictures of a routed DEF
 # ============================================================================
-# Run by KLayout with -rd def_file, lef_files, placement_png, clock_png and
-# image_width. The DEF is read as text, so that names, groups and net types come
-# as the flow wrote them, and KLayout only draws.
+# Run by KLayout with -rd def_file, lef_files and image_width, and with any of
+# placement_png, clock_png and spares_png. The DEF is read as text, so that
+# names, groups and net types come as the flow wrote them, and KLayout only
+# draws.
 
 import os
 import re
@@ -15,7 +16,12 @@ CONTROL      = re.compile(r"^(u_reg_port|u_reg_file|u_dispatch|u_sequencer|u_com
 SKIPPED      = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CLOCK_CELLS  = re.compile(r"^(BUF|INV|ICG|CKINV)")
 UNIT_COLOURS = [0x1f77b4, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0x17becf, 0xbcbd22, 0xe377c2]
+SPARE_CELL   = re.compile(r"^spare_(\d+)_\w+$")
+GROUP_GATE   = re.compile(r"^(?!.*\.u_unit\.).*\.u_clock_gate\.u_cell$")
+TIE_CELLS    = re.compile(r"^TIE(HI|LO)")
 WIRE_WIDTH   = 0.3     # um, drawn width of a clock wire
+MARK_SIZE    = 3.0     # um, drawn height of a spare group
+RING_SIZE    = 7.0     # um, side of the ring about a register group gate
 
 
 # ----------------------------------------------------------------------------
@@ -33,6 +39,22 @@ def read_sizes(paths):
                 elif name and len(words) >= 4 and words[0] == "SIZE":
                     sizes[name] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def read_outputs(paths):
+    outputs = {}
+    for path in paths:
+        name = pin = None
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name, pin = words[1], None
+                elif name and len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "OUTPUT":
+                    outputs.setdefault(name, set()).add(pin)
+    return outputs
 
 
 def def_sections(path, wanted):
@@ -73,6 +95,12 @@ def points(words):
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
+placement_png = globals().get("placement_png")
+clock_png = globals().get("clock_png")
+spares_png = globals().get("spares_png")
+if not (placement_png or clock_png or spares_png):
+    raise RuntimeError("no picture asked for: give placement_png, clock_png or spares_png")
+
 sizes = read_sizes(lef_files.split())
 design = def_sections(def_file, ("COMPONENTS", "PINS", "REGIONS", "GROUPS", "NETS"))
 dbu = design["UNITS"]
@@ -176,6 +204,28 @@ print(f"{def_file}: {len(components)} components, {len(units)} in unit guides, "
       f"{sum(1 for d in domain.values() if d == 'ctl_clk')} on ctl_clk")
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+spare_groups = {}
+spare_pins = {}
+group_gates = []
+if spares_png:
+    for name in components:
+        match = SPARE_CELL.match(name)
+        if match:
+            spare_groups.setdefault(int(match.group(1)), []).append(name)
+        elif GROUP_GATE.match(name.replace("\\", "")):
+            group_gates.append(name)
+    for words in design["NETS"]:
+        index = 2
+        while index + 3 < len(words) and words[index] == "(":
+            if SPARE_CELL.match(words[index + 1]):
+                spare_pins.setdefault(words[index + 1], set()).add(words[index + 2])
+            index += 4
+    if not spare_groups or not group_gates:
+        raise RuntimeError(f"{def_file}: {len(spare_groups)} spare groups, {len(group_gates)} register group gates")
+
+# ----------------------------------------------------------------------------
 # Picture layout
 # ----------------------------------------------------------------------------
 picture = pya.Layout()
@@ -219,6 +269,38 @@ for net, clock in domain.items():
         add_box(f"wire {clock}", min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half)
 print("drawn: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
 
+# Spare groups and gates
+# A group is one row high, under a pixel, so each is drawn MARK_SIZE tall
+# about its row, with every cell at its own width.
+outputs = read_outputs(lef_files.split()) if spares_png else {}
+rise = round(MARK_SIZE * dbu / 2)
+spare_states = {"spare unused": 0, "spare used": 0}
+for members in spare_groups.values():
+    spans = []
+    for name in members:
+        master, x, y = components[name]
+        spans.append((x, x + round(sizes[master][0] * dbu), name, master))
+    master, x, y = components[members[0]]
+    middle = y + round(sizes[master][1] * dbu / 2)
+    for x1, x2, name, master in spans:
+        if TIE_CELLS.match(master):
+            continue
+        state = "spare used" if outputs[master] & spare_pins.get(name, set()) else "spare unused"
+        spare_states[state] += 1
+        add_box(state, x1, middle - rise, x2, middle + rise)
+    add_box("spare group", min(span[0] for span in spans), middle - rise,
+            max(span[1] for span in spans), middle + rise)
+for name in group_gates:
+    master, x, y = components[name]
+    cell_width, cell_height = sizes[master]
+    centre_x, centre_y = x + round(cell_width * dbu / 2), y + round(cell_height * dbu / 2)
+    reach = round(RING_SIZE * dbu / 2)
+    add_box("group gate", max(die[0], centre_x - reach), max(die[1], centre_y - reach),
+            min(die[2], centre_x + reach), min(die[3], centre_y + reach))
+if spares_png:
+    print(f"spares: {len(spare_groups)} groups, {spare_states['spare unused']} unused, "
+          f"{spare_states['spare used']} used, {len(group_gates)} register group gates")
+
 
 # ----------------------------------------------------------------------------
 # Rendering
@@ -231,7 +313,7 @@ def save(png, styles):
     view.set_config("grid-visible", "false")
     view.load_layout(path, True)
     view.clear_layers()
-    for name, colour, dither in styles:
+    for name, colour, dither, *width in styles:
         if name not in layers:
             continue
         properties = pya.LayerPropertiesNode()
@@ -239,7 +321,7 @@ def save(png, styles):
         properties.fill_color = colour
         properties.frame_color = colour
         properties.dither_pattern = dither
-        properties.width = 1
+        properties.width = width[0] if width else 1
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     margin = 2 * dbu
@@ -252,10 +334,19 @@ def save(png, styles):
 
 
 SOLID, HOLLOW, HATCHED = 0, 1, 5
-save(placement_png,
-     [("die", 0x000000, HOLLOW), ("other", 0xb8b8b8, SOLID), ("control", 0xff7f0e, SOLID)]
-     + [(f"unit {index}", colour, SOLID) for index, colour in enumerate(UNIT_COLOURS)]
-     + [("macro", 0x505050, HATCHED), ("guide", 0x000000, HOLLOW), ("pin", 0xe00000, SOLID)])
-save(clock_png,
-     [("die", 0x000000, HOLLOW), ("macro", 0x909090, HATCHED), ("guide", 0xc0c0c0, HOLLOW),
-      ("wire clk", 0x1f4fb4, SOLID), ("wire ctl_clk", 0xe06000, SOLID), ("clock cell", 0x000000, SOLID)])
+if placement_png:
+    save(placement_png,
+         [("die", 0x000000, HOLLOW), ("other", 0xb8b8b8, SOLID), ("control", 0xff7f0e, SOLID)]
+         + [(f"unit {index}", colour, SOLID) for index, colour in enumerate(UNIT_COLOURS)]
+         + [("macro", 0x505050, HATCHED), ("guide", 0x000000, HOLLOW), ("pin", 0xe00000, SOLID)])
+if clock_png:
+    save(clock_png,
+         [("die", 0x000000, HOLLOW), ("macro", 0x909090, HATCHED), ("guide", 0xc0c0c0, HOLLOW),
+          ("wire clk", 0x1f4fb4, SOLID), ("wire ctl_clk", 0xe06000, SOLID), ("clock cell", 0x000000, SOLID)])
+if spares_png:
+    cell_kinds = ["other", "control"] + [f"unit {index}" for index in range(len(UNIT_COLOURS))]
+    save(spares_png,
+         [("die", 0x000000, HOLLOW), ("macro", 0x909090, HATCHED)]
+         + [(kind, 0xe8e8e8, SOLID) for kind in cell_kinds]
+         + [("spare unused", 0x1f77b4, SOLID), ("spare used", 0xe00000, SOLID), ("spare group", 0x000000, HOLLOW),
+            ("group gate", 0x000000, HOLLOW, 2)])

@@ -101,6 +101,16 @@ $(LAYOUT_PICTURES) &: $(PNR_DIR)/eco.def flow/pictures.py
 	    -rd image_width=$(PICTURE_WIDTH) > $(PNR_DIR)/pictures.log 2>&1 || { tail -20 $(PNR_DIR)/pictures.log; exit 1; }
 	grep -v "^Warning" $(PNR_DIR)/pictures.log
 
+# Spare groups by use and the register group gates, drawn from the ECO's DEF
+SPARE_PICTURE := doc/images/spare_cells.png
+
+$(SPARE_PICTURE): $(ECO_PNR_DIR)/metal_eco.def flow/pictures.py
+	mkdir -p $(dir $@)
+	$(KLAYOUT) -zz -r flow/pictures.py -rd def_file=$< -rd lef_files="$(GDS_LEFS)" \
+	    -rd spares_png=$(abspath $@) -rd image_width=$(PICTURE_WIDTH) \
+	    > $(ECO_PNR_DIR)/spare_picture.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/spare_picture.log; exit 1; }
+	grep -v "^Warning" $(ECO_PNR_DIR)/spare_picture.log
+
 $(PNR_DIR)/floorplan_check.txt: $(PNR_DIR)/placed.def scripts/check_floorplan.py flow/settings.tcl \
     $(wildcard signoff/pending)
 	$(PYTHON) scripts/check_floorplan.py --pnr-dir $(PNR_DIR) --flow-home $(FLOW_HOME) > $@.new \
@@ -136,7 +146,7 @@ leakage: $(PNR_DIR)/leakage.odb
 eco: $(PNR_DIR)/eco.odb
 gds: $(PNR_DIR)/eco.gds
 layout: eco gds
-layout_image: $(LAYOUT_IMAGE) $(LAYOUT_PICTURES)
+layout_image: $(LAYOUT_IMAGE) $(LAYOUT_PICTURES) $(SPARE_PICTURE)
 check_floorplan: $(PNR_DIR)/floorplan_check.txt $(PNR_DIR)/placed_spares.txt
 check_spares: $(PNR_DIR)/$(SPARE_STAGE)_spares.txt
 
