@@ -130,7 +130,7 @@ eco_signoff: eco_layout
 
 eco_checks:
 	$(MAKE) --no-print-directory checks $(ECO_MAKE_VARS)
-	$(MAKE) --no-print-directory check_spares PNR_DIR=$(ECO_PNR_DIR) SPARE_STAGE=metal_eco
+	$(MAKE) --no-print-directory $(ECO_PNR_DIR)/metal_eco_spares.txt
 	$(MAKE) --no-print-directory eco-bench eco-formal
 	$(MAKE) --no-print-directory eco-scan-override ECO_NETLIST=$(ECO_SIGNOFF_DIR)/layout/final.v \
 	    ECO_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv

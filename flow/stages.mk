@@ -134,6 +134,14 @@ $(PNR_DIR)/%_spares.txt: $(PNR_DIR)/%.def scripts/check_spares.py scripts/check_
 	mv $@.new $@
 	cat $@
 
+# The same check on the metal ECO's layout, where used spares must have no
+# open input
+$(ECO_PNR_DIR)/%_spares.txt: $(ECO_PNR_DIR)/%.def scripts/check_spares.py scripts/check_floorplan.py \
+    flow/settings.tcl
+	$(PYTHON) scripts/check_spares.py --def $< --flow-home $(FLOW_HOME) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
 # ============================================================================
 # Targets
 # ============================================================================
