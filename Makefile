@@ -81,7 +81,7 @@ include tools/tools.mk
 include tools/checks.mk flow/checks.mk
 include formal/formal.mk
 include verif/verif.mk
-include eco/sources.mk eco/verif.mk eco/formal.mk
+include eco/sources.mk eco/verif.mk eco/formal.mk eco/power.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -131,7 +131,7 @@ eco_signoff: eco_layout
 eco_checks:
 	$(MAKE) --no-print-directory checks $(ECO_MAKE_VARS)
 	$(MAKE) --no-print-directory $(ECO_PNR_DIR)/metal_eco_spares.txt
-	$(MAKE) --no-print-directory eco-bench eco-formal
+	$(MAKE) --no-print-directory eco-bench eco-formal eco-override-power
 	$(MAKE) --no-print-directory eco-scan-override ECO_NETLIST=$(ECO_SIGNOFF_DIR)/layout/final.v \
 	    ECO_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv
 
