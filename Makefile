@@ -110,10 +110,13 @@ signoff: $(SIGNOFF_INPUTS)
 # The patched copy, its synthesis and the metal-only layout on the signed-off
 # base, then the ECO's own sign-off and the project's checks on its netlist.
 # The sub-makes of the ECO give every folder that hashes the RTL a place of
-# its own, so that the base's stamps stay as they are.
+# its own, so that the base's stamps stay as they are, and keep the base's
+# netlist as the layout's, so that the base is never rebuilt from the
+# patched one.
 ECO_TOML        := signoff/$(TOP)_eco.toml
 ECO_SIGNOFF_DIR := $(SIGNOFF_DIR)/eco
 ECO_MAKE_VARS    = SYNTH_DIR=$(ECO_DIR)/synth LEC_DIR=$(ECO_DIR)/lec RTL_FILES="$(ECO_RTL_FILES)" \
+    PNR_NETLIST=$(SYNTH_NETLIST) \
     CHECK_DIR=$(ECO_DIR)/checks VERIF_DIR=$(ECO_DIR)/verif GATING_BENCH_DIR=$(ECO_DIR)/verif/gating \
     BENCH_FILES="$(ECO_BENCH_FILES)" FINAL_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
     SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv POWER_FIGURES=runs/eco_power_figures.rst \
