@@ -408,3 +408,112 @@ the same form as those of section 1.
        region moved only 51 of the 256 output registers.
      - Setup of the ``det_`` outputs in the timing check of the sign-off
        run, +35.3 ps at SS in run 9.
+
+5 Spare cells and the metal ECO
+===============================
+
+Release 1.2 adds spare cells to the base layout and carries CLOCK_CTRL by a
+metal-only ECO on it (specification, sections 9 and 10.1). The plan of both
+was read against the requirements in the same way as in section 1, and the
+runs of the work were read for faults that a test had not yet shown. The
+findings are listed in the table below. Run numbers are those of the run
+table in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 19
+     - An ECO that starts from the route or leakage stage's database
+       changes cells that the signed-off base has: the ECO stage of the
+       base repairs hold in both modes and adds buffers after them, so the
+       ECO's layout would not be the base that sign-off judged, and its
+       power and timing would be read on another netlist.
+     - High
+     - The metal ECO reads ``build/pnr/eco.odb``, the database whose DEF
+       and GDS the base's sign-off judged, and its configuration freezes
+       that DEF (``[frozen] start``) with base layers, pins, pin order and
+       outline kept, and goals of zero cells added, removed, resized and
+       moved.
+     - The frozen check and the goals of the ECO's whole sign-off, and
+       its timing and power checks (runs 39 and 41).
+   * - 20
+     - Spare flip-flops are tied off and on no chain, so the project's
+       chain and floorplan checks, which want every flip-flop on a chain
+       and on ``scan_en``, fail on the base; a check that left out every
+       flop named ``spare_`` would also pass a used spare that an ECO left
+       off its chain.
+     - Medium
+     - The checks leave out only unused spare flops (every input on a tie
+       net, every output open), report their count, and judge every other
+       flop, used spares included.
+     - The floorplan, chain and flop-list checks, seen to fail on a copy
+       with one flop's SE or SI open and on one with a connected spare off
+       the chains (runs/spare_cells.rst, section 4).
+   * - 21
+     - CG_DISABLE lives in the compute domain and is written through the
+       register port. A new register on ``ctl_clk``, or a write strobe
+       decoded from unsynchronized port signals, would be a new crossing.
+     - Medium
+     - The write uses the held address, write flag and write data bit 0,
+       which the qualified crossing of CTRL already covers, and the
+       compute side's ``perform``; no flop is added on ``ctl_clk``.
+     - The crossings check of the ECO's whole sign-off (run 39).
+   * - 22
+     - The router rips up and moves neighbouring nets and clock trunks
+       around a changed net, and wires marked FIXED stall it, so an
+       ordinary incremental route of the ECO moves wires that the base
+       signed off, the clock tree among them.
+     - High
+     - The touched nets are routed in a scratch session in which every
+       other net is special wiring, and only their routes are spliced into
+       the connected DEF. The stage compares every other net with the
+       base's DEF and fails if a clock net changed. Hold is then read at FF
+       in both modes.
+     - The stage's comparison (0 untouched nets changed, one touched clock
+       leaf), seen to fail on a copy with one clock net moved; hold at FF
+       in the ECO's sign-off (runs 38 and 39).
+   * - 23
+     - The groups beside the clock gates were first placed at global
+       placement, and then where the clock tree stage moves the gates to
+       their loads. The tree builder moves the gates again, so in the
+       routed layouts of runs 31 and 32 ten of the twelve gates lay 6 to
+       47 um from their groups.
+     - Medium
+     - The gate groups are fixed after the tree is built, ahead of the
+       repair behind it. The grid and register port groups stay at global
+       placement, ahead of the first repair.
+     - The spare check on the routed layout: every gate within 0.41 um of
+       its group (run 34).
+   * - 24
+     - The tie net of a group took the tie cell's name. Yosys, which
+       sign-off's power and IR checks use to read the final netlist, stops
+       on a net and a cell of one name.
+     - Medium
+     - Tie nets are named ``spare_NN_low``.
+     - The power and IR checks of run 34.
+   * - 25
+     - The first override distribution chained nine BUFx2 with branch
+       wires on most stages. Sign-off read 0.39 ns of slew at two buffer
+       inputs (limit 0.32), and with shorter stages lane 4's gate enable
+       missed setup by 28 ps at SS: each RVT spare stage cost about 100 ps.
+     - Medium
+     - A spine of four buffers about 50 um apart carries the override
+       north, and the flop's own loads and the east branch hang on a local
+       buffer.
+     - The electrical and slack checks (run 38) and the gate report of the
+       ECO stage.
+   * - 26
+     - The gate groups fixed after the tree push the cells under them
+       aside without the placement repair that came before. The base's
+       worst setup slack at SS fell from +19.8 ps in release 1.1 to
+       +11.9 ps, on paths of sequencer lane 4 beside its group.
+     - Low
+     - None beyond the leakage stage's 15 ps margin: sign-off reads at
+       least +10 ps, which the release 1.1 targets ask for.
+     - The slack check of the base's whole sign-off (run 34).

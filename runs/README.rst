@@ -43,8 +43,18 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 26  no SLVT synthesis, 12  a87bfae (3)  eco        +11.8   0       +11.3  -         -    -            leakage_recovery.rst
 27  no SLVT synthesis, 15  db70718 (3)  eco        +14.8   0       +11.3  -         -    -            leakage_recovery.rst
 28  route repair to +25    db70718 (3)  eco        +14.9   0       +11.3  -         -    -            leakage_recovery.rst
-29  recorded sign-off       db70718      sign-off   +19.8   0       +7.7   -         0    9,014        leakage_recovery.rst
+29  recorded sign-off      db70718      sign-off   +19.8   0       +7.7   -         0    9,014        leakage_recovery.rst
 30  release 1.1            80b7d51      release    +19.8   0       +7.7   -         0    9,014        release.rst
+31  spares at placement    efeed76 (4)  eco        +13.7   0       +13.9  -         -    -            spare_cells.rst
+32  gate spares at move    efeed76 (4)  eco        +13.4   0       +10.8  -         -    -            spare_cells.rst
+33  gate spares, tree      efeed76 (4)  eco        +7.5    0       +14.1  -         -    -            spare_cells.rst
+34  base sign-off, record  87e6bab      sign-off   +11.9   0       +13.3  -         0    8,965        spare_cells.rst
+35  metal ECO, first list  f4f8284 (4)  metal eco  -6.1    -7.1    -11.7  -         0    -            metal_eco.rst
+36  ECO, reset and delays  f4f8284 (4)  metal eco  +7.5    0       +11.8  -         0    -            metal_eco.rst
+37  ECO, 25 um spine       d4575c6 (4)  metal eco  -28.2   -28.2   +12.7  -         0    -            metal_eco.rst
+38  ECO, 50 um spine       336bb8b      sign-off   +11.7   0       +6.5   -         0    8,965        metal_eco.rst
+39  ECO sign-off, record   336bb8b      sign-off   +11.7   0       +6.5   -         0    8,965        metal_eco.rst
+40  CI, clean clone        2f9ac2f      CI         -       -       -      -         -    -            release.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
@@ -65,6 +75,13 @@ row, from the commit's content (*Leakage recovery*, section 3); their slack
 and hold are those of the ECO stage, hold at FF. Runs 22 and 29 ran in
 clones without the locked limits beside them; runs 29 and 30 carry
 synthesis without SLVT.
+(4) Runs 31 to 33 and 35 to 37 ran on the working tree after the commit
+named, which then took the change of the row; the slack of runs 31 to 33 and
+35 to 37 is that of the stage (base ECO stage or metal ECO stage), hold at FF
+in both modes. Run 33's first sign-off stopped in its power and IR checks
+on a tie net named like its tie cell, and run 34 is its layout with the
+nets renamed. Runs 38 and 39 are the ECO's sign-off runs, 38 with ``--only
+slack,electrical``; their hold is that of shift at FF.
 Overflow of run 6 is against the real capacity of the global route, and DRC
 is the router's count. Area from run 5 on leaves out taps and fill.
 
@@ -89,8 +106,14 @@ handoff.rst               hand-off views and their read-back
 release.rst               the release run of release 1.0
 clock_gating.rst          clock gates outside the units, their proofs and
                           cases, and the corrected idle activity
+spare_cells.rst           spare cell groups of release 1.2: places, checks
+                          and cost
+metal_eco.rst             the metal-only ECO of CLOCK_CTRL on the base: the
+                          change list, held routing, runs and sign-off
 ========================  ====================================================
 
-runs/signoff.csv holds the main figures of the last whole sign-off run. It is
-written by ``signoff run signoff/katabatic_qrd.toml --record`` and compared
-by the record check of every later whole run.
+runs/signoff.csv holds the main figures of the last recorded whole sign-off
+run of each configuration, the base (``katabatic_qrd``) and the metal ECO
+(``katabatic_qrd_eco``). It is written by ``signoff run
+signoff/NAME.toml --record`` and compared by the record check of every later
+whole run.

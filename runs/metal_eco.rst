@@ -1,0 +1,171 @@
+.. ============================================================================
+.. metal_eco.rst  Metal-only ECO of CLOCK_CTRL on the release 1.2 base
+.. ============================================================================
+
+==================
+Metal-only ECO
+==================
+
+1 Change
+========
+
+The ECO adds CLOCK_CTRL (0x1C) with CG_DISABLE, which holds the 11
+compute-domain clock gates of release 1.1 open (specification, section 9;
+interface, section 4.2). The RTL and bench changes are patches in eco/ that
+make applies to a copy of the sources in ``build/eco/src``. The layout change
+is the readable list ``eco/clock_ctrl.eco``: one connection a line, a pin
+and the net it moves to. ``flow/metal_eco.mk`` runs it on the base's
+signed-off database ``build/pnr/eco.odb`` in three steps.
+
+* ``flow/metal_eco.tcl`` checks that every spare the list names exists and
+  is unused (every input on its tie net, every output open), makes the
+  connections and removes the wiring of every net that gains or loses a pin.
+* ``flow/metal_eco_route.tcl`` reads that DEF in a scratch session, turns
+  every other net into special wiring with its own shapes, and routes the
+  touched nets alone. ``scripts/eco_wiring.py`` splices their routes into
+  the connected DEF, and compares every other net, the cells, pins and
+  supply nets with the base's DEF. A changed clock net that the list does
+  not touch fails the stage.
+* ``flow/metal_eco_views.tcl`` reads the spliced DEF and writes
+  ``metal_eco.odb``, the netlist and the chain list with the new flop in
+  its place, and the timing reports of both modes at SS and FF.
+
+The GDS is merged from the spliced DEF. The base's files are only read.
+
+2 Spares and nets
+=================
+
+The list uses 51 spare cells, given in the table below by kind, and moves
+13 pins of existing cells: the enables of the 11 gates, bit 0 of the held
+read data and the scan input of DISPATCH_EN.
+
+=========  =====  ==========================================================
+Cell       Used   Function
+=========  =====  ==========================================================
+SDFHx1     1      CG_DISABLE, on the register file's gated clock, on the
+                  chain ahead of DISPATCH_EN
+NAND2x1    16     address decode, write strobe, one at each gate
+NOR2x1     7      address decode, write strobe, reset, read data
+AO22x1     1      next state: written bit or held bit
+INVx1      15     write strobe, read data, hold delays, one at each gate
+BUFx2      11     override spine (4), local and east branch (4), hold
+                  delays (2), read select (1)
+=========  =====  ==========================================================
+
+The stage's report of run 38 is::
+
+    Spare cells used                 51
+    Existing pins moved              13
+    Nets touched                     99
+    Held nets: 71942 with 1752530 shapes; nets to route: 99
+    Touched clock nets              1  clknet_leaf_1__008741_
+    Untouched clock changed         0
+    Untouched other changed         0
+    ECO WIRING PASS
+
+The one touched clock net is the leaf of the register file's tree that
+the new flop joins. Detailed routing of the 99 nets took 6 s and went from
+46 violations to none in seven passes; the whole stage takes under a
+minute at 4 threads.
+
+3 Runs
+======
+
+The runs of the ECO are given in the table below (run table in
+runs/README.rst). Slack is at SS for setup and at FF for hold.
+
+===  ==============================  =========  =========  ==============================
+Run  Change                          Setup      Hold       Result
+===  ==============================  =========  =========  ==============================
+35   first list                      -6.1 ps    -11.7 ps   reset and port paths miss
+36   reset from its buffered net,    +7.5 ps    +11.8 ps   sign-off: slew 0.39 ns at two
+     hold delays                     (stage)    (stage)    spine buffers (limit 0.32)
+37   nine 25 um spine stages         -28.2 ps   +12.7 ps   lane 4 gate enable misses
+                                     (stage)    (stage)
+38   four 50 um spine stages, local  +11.7 ps   +6.5 ps    slack and electrical PASS
+     buffer
+39   whole sign-off of run 38        +11.7 ps   +6.5 ps    SIGNOFF PASS, 29 checks
+===  ==============================  =========  =========  ==============================
+
+In run 35 the reset input of the next-state NOR took the reset
+synchronizer's own output, which drives ``det_valid`` and ``ch_ready``
+through the output logic, and with the added load those paths read
+-6.1 ps at SS. The list now takes the reset from the buffered net that
+feeds the register file. The held write data is a ``ctl_clk`` flop, and in
+shift both clocks are timed together, so its path into the new flop missed
+hold at FF by 11.7 ps; four spare cells (a buffer, two inverters, a buffer)
+now delay it, and one buffer delays the read select into bit 0 of the read
+data, which had 3.3 ps.
+
+The override runs from the register file at the south edge to lane 4's
+gate at (134, 160) um. Each BUFx2 stage at SS costs about 100 ps with its
+wire, the flop's own output 155 ps with five loads, and lane 4's gate is
+clocked 175 ps into the tree. With the spine of four stages about 50 um
+apart, and the flop's own loads and the east branch on a separate buffer,
+the enables of the gates read at least 15.6 ps of setup in the stage (the
+result bus gate, through its own enable path) and lane 4's 100 ps.
+
+4 Sign-off of the ECO
+=====================
+
+``signoff run signoff/katabatic_qrd_eco.toml --record`` (run 39) ended::
+
+    PASS  frozen       4 of 4 items passed, 254 s
+    PASS  equiv        6 of 6 items passed, 366 s
+    PASS  crossings    8 of 8 items passed, 224 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS katabatic_qrd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen figures and the main figures of the base and the ECO are given in
+the table below.
+
+=============================  =====================  =====================
+Figure                         Base (run 34)          ECO (run 39)
+=============================  =====================  =====================
+cells added, removed           -                      0, 0
+cells resized, moved           -                      0, 0
+nets rerouted                  -                      99
+setup at SS                    +11.9 ps               +11.7 ps
+hold at FF, func and shift     +13.3 ps, +13.3 ps     +13.3 ps, +6.5 ps
+static drop                    1.07% (7.5 mV)         1.07% (7.5 mV)
+block power at TT, workload    70.94 mW               70.94 mW
+synthesized cells              56,847                 56,124 (patched RTL)
+mutants caught                 -                      93.3% and 90.0%
+=============================  =====================  =====================
+
+The equivalence check compares the ECO's netlist with the synthesis of the
+patched RTL, and the crossings check finds the new flop behind the
+qualified crossing of the held write data, as CTRL's is. The patched
+synthesis has 723 fewer cells than the base's because synthesis maps the
+whole netlist again; only the layout is frozen.
+
+5 Checks seen to fail
+=====================
+
+The stage and the comparison were run once each on a bad input, and failed
+as given below.
+
+===========================================  ===================================================
+Input                                        Result
+===========================================  ===================================================
+list with ``spare_99_sdfh/D``                ``line 61: no pin spare_99_sdfh/D in the base``,
+                                             the stage stops
+the list on the ECO's own database           ``spare spare_00_nand0 is already used`` (its
+                                             input A on a decode net) and 48 more, the stage
+                                             stops
+ECO DEF with one segment of                  ``FAULT clock net clknet_leaf_3_clk changed``
+``clknet_leaf_3_clk`` moved 36 nm            (not touched by the change), ``ECO WIRING FAIL``
+===========================================  ===================================================
+
+6 Not done
+==========
+
+* The spare flop joins the chain by its functional output, as every flop
+  does; no lockup is needed since it shares the register file's clock.
+* The CLOCK_CTRL cases count gated clock edges by hierarchical name inside
+  the block, which the sign-off command's mutant and netlist builds cannot
+  compile, so they run in ``make eco-bench`` on the patched RTL and not in
+  the sign-off bench. The gate-level scan shift with CG_DISABLE at 0 and 1
+  runs on the ECO's netlist in ``make eco_checks``.
+* The five unit gates are not covered by the override (specification,
+  section 9).
