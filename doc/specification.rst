@@ -745,8 +745,9 @@ stand at three kinds of place:
   A coverage pass then adds a group wherever a row point is still too far
   from every group.
 - One beside each of the 12 clock gates of section 9 other than the five
-  unit gates, placed in the clock tree stage once the gates stand at their
-  loads.
+  unit gates, placed in the clock tree stage once the trees are built,
+  because the tree builder still moves the gates, and ahead of the repair
+  behind the tree.
 
 No point of any row may lie farther than 20 um from the bounding box of the
 nearest group. A group must lie within 10 um of the centre of each of the 12
@@ -781,7 +782,7 @@ in the ECO's own sign-off like any other path. The power of the spare
 cells, tie cells included, has a row of its own in the power tables by
 block.
 
-Every input of a group is on the group's own tie net (``spare_NN_tie``),
+Every input of a group is on the group's own tie net (``spare_NN_low``),
 driven by its TIELOx1, and every output is open. The spare flip-flop
 therefore has its clock, data, scan input and scan enable held low. It holds
 no state and is on no scan chain.
@@ -798,17 +799,16 @@ row, with points at most 0.5 um apart. It runs on the placed layout as part
 of the floorplan check, and on the layout of any later stage with the rule
 for the gate groups as well.
 
-The groups take about 1% of the placed cells. Their figures from the placed
-layout of run (run figure pending), with the groups beside the gates from its
-clock tree stage, are given in the table below.
+The groups take about 1% of the placed cells. Their figures from the routed
+layout of run 34 are given in the table below.
 
 ====================================  ====================
 Figure                                Value
 ====================================  ====================
 Groups at the register port           1
-Groups on the grid and for coverage   (run figure pending)
+Groups on the grid and for coverage   35
 Groups beside the clock gates         12
-Spare cells                           (run figure pending)
-Share of the placed cells             (run figure pending)
-Farthest row point from a group       (run figure pending)
+Spare cells                           624
+Share of the placed cells             0.96% of 64,762
+Farthest row point from a group       16.21 um
 ====================================  ====================
