@@ -709,28 +709,31 @@ which the testbench uses as well (section 7).
 ========
 
 The power figures are given in the table below. The block figure comes from
-the sign-off run of the release run of release 1.1 (run 30 of the run
+the ECO's sign-off run of the release run of release 1.2 (run 41 of the run
 table) at TT, with the activity of the testbench's sustained run on the
 routed netlist. The window figures come from the project's power check of
 the same run, on the routed netlist with extracted parasitics and activity
 runs started from a random two-state state (run record *Idle power by
-corner*).
+corner*), with CG_DISABLE at 0 unless the row says otherwise.
 
 ==============================================  ==============================
 Figure                                          Value
 ==============================================  ==============================
-Block at the sustained workload, TT             71.0 mW
+Block at the sustained workload, TT             70.9 mW
 SRAMs at the workload, stated powers            55.4 mW, an estimate
-Standard cells at the workload, TT              15.80 mW
-Standard cells at the workload, SS              12.85 mW
-Idle standard-cell power, SS (binding)          0.753 mW of 12.853 mW, 5.86%
-Idle standard-cell power, TT                    0.489 mW of 15.797 mW, 3.10%
-Idle standard-cell power, FF                    0.616 mW of 20.781 mW, 2.96%
-Leakage at SS, idle and workload windows        0.391 mW and 0.247 mW
+Standard cells at the workload, TT              15.75 mW
+Standard cells at the workload, SS              12.78 mW
+Idle standard-cell power, SS (binding)          0.747 mW of 12.784 mW, 5.84%
+Idle standard-cell power, TT                    0.516 mW of 15.752 mW, 3.28%
+Idle standard-cell power, FF                    0.652 mW of 20.736 mW, 3.14%
+Leakage at SS, idle and workload windows        0.361 mW and 0.231 mW
+Idle with CG_DISABLE at 1, SS                   1.789 mW, 14.00%
+Idle with CG_DISABLE at 1, TT and FF            1.828 mW (11.60%), 2.377 mW
+                                                (11.46%)
 ==============================================  ==============================
 
 Release 1.0 gave 2.339 mW idle at SS, 16.33% of the workload, under the
-same activity runs, and its leakage at SS was 0.834 mW in the idle window.
+same activity runs, and release 1.1 0.753 mW, 5.86%.
 
 The modem's DRX budget limits the block's idle standard-cell power to 15%
 of its power at the sustained workload. Idle means both clocks running, no
@@ -747,19 +750,46 @@ change in the wake cycle. The synchronizers and the reset synchronizers
 stay on the free clocks. BUSY in STATUS shows whether a subcarrier is still
 pending (interface, section 4.2).
 
-The threshold flavours of the release's 64,885 standard cells at sign-off
-are RVT 80.9%, LVT 18.1% and SLVT 1.0%. The flip-flops are RVT (6,056) and
+The release's 64,762 standard cells hold 624 spare cells (48 groups,
+specification section 10.1), of which the metal ECO uses 51. The threshold
+flavours of release 1.1's 64,885 standard cells at sign-off were RVT 80.9%,
+LVT 18.1% and SLVT 1.0%; release 1.2 has 0.7% SLVT. The flip-flops are RVT (6,056) and
 LVT (764, most of them loop registers), the clock tree buffers and clock
 gates LVT. Synthesis maps to RVT and LVT only, the layout's timing repair
 adds SLVT where the routed paths need it, and the leakage stage moves every
 cell with 15 ps of setup slack at SS to the next higher threshold (run
 record *Leakage recovery*).
 
+10.1 Clock gate override
+------------------------
+
+CLOCK_CTRL (0x1C) bit 0, CG_DISABLE, holds the 11 compute-domain clock gates
+of the register groups open while it is 1 (interface, section 4.2;
+specification, section 9). It is 0 after ``rst_n`` and keeps its value
+through ``ctl_rst_n`` alone. A write performed in ``clk`` cycle N opens the
+register file's gate from the edge that ends cycle N and every other
+covered gate from the edge that ends cycle N+1; a write of 0 in cycle M
+closes them after the edge that ends cycle M. The register port gate and the
+five unit gates are not covered, and ``scan_en`` opens every gate at either
+value. Results, throughput and latency do not depend on the bit.
+
+The override is built by the metal ECO of release 1.2 from spare cells: a
+spare flip-flop on the register file's gated clock, and beside each covered
+gate an inverter and a NAND that add it to the gate's enable. It is carried
+north along the unit array by four buffers about 50 um apart. Each new
+enable is timed as a setup check at its gate against the gate's own clock
+arrival, as the other enables are. In the ECO stage at SS the result bus
+gate's enable reads +15.6 ps and the output reader's +26.6 ps, and lane 4's,
+the gate farthest from the register, +173.9 ps. The top needs no new
+constraint for it. With the bit at 1 the block draws about 1.0 mW more in
+idle at SS (table above), so the register is meant for debug and for
+characterizing the gates, not for normal operation.
+
 11 Static drop
 ==============
 
 The static drop inside the block is held to 3% on each rail. The release
-run of release 1.1 (run 30) read 1.07% (7.5 mV) on the worse rail, with the
+run of release 1.2 (run 41) read 1.07% (7.5 mV) on the worse rail, with the
 macro powers of section 9. That figure rests on the estimated SRAM powers.
 The drops of the block and of the chip's grid add, so the chip's limit must
 be divided between the two levels.

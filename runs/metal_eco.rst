@@ -102,8 +102,8 @@ gate at (134, 160) um. Each BUFx2 stage at SS costs about 100 ps with its
 wire, the flop's own output 155 ps with five loads, and lane 4's gate is
 clocked 175 ps into the tree. With the spine of four stages about 50 um
 apart, and the flop's own loads and the east branch on a separate buffer,
-the enables of the gates read at least 15.6 ps of setup in the stage (the
-result bus gate, through its own enable path) and lane 4's 100 ps.
+the enables of the gates read at least +15.6 ps of setup at SS in the
+stage (the result bus gate), and lane 4's +173.9 ps.
 
 4 Sign-off of the ECO
 =====================
