@@ -607,8 +607,8 @@ registers behind it keep their value, as in the copy with every gate open
 against which the proof compares the block. The new term starts at a
 register, so every compute enable still starts at registers or at
 ``ch_valid`` and is timed as above. The idle power limit below applies with
-CG_DISABLE at 0, its reset value. No power figure has been taken with the
-bit at 1.
+CG_DISABLE at 0, its reset value. With the bit at 1 the idle power is
+measured and reported (run record *Idle power by corner*), not judged.
 
 SLVT cells may make up at most 28% of the cells, a cap set by the modem's
 leakage budget. LVT cells are not limited. The flavours are set in three

@@ -111,7 +111,7 @@ idle one and every cell that is not in one block, is written to
 
 .. include:: idle_power_hierarchy.rst
 
-The tables above come from run 30, the release run of release 1.1. On the
+Release 1.1's tables came from run 30, its release run. On the
 release 1.0 layout the tree above the gates took 0.573 mW and 438 registers
 were clocked straight from it (*Clock gates outside the units*, section 1).
 With the gates of release 1.1 the tree above them takes 0.211 mW in 25
@@ -121,6 +121,37 @@ them take 0.066 mW together, 0.051 mW of it below the gates, and the nine
 SRAM clock buffers, which hang on the free tree, about 0.14 mW. Leakage is
 0.391 of the 0.753 mW; the five units give 0.35 mW of it, against 0.82 mW in
 run 20 (*Leakage recovery*).
+
+5.1 Release 1.2 and the override
+--------------------------------
+
+The tables above come from run 41, the release run of release 1.2, on the
+base with its spare cells; the spare cells, tie cells included, have a line
+of their own (0.001 mW in idle at SS). The metal ECO's netlist is checked
+the same way with CG_DISABLE at 0, its reset value, and its figures are
+written to ``eco_power_figures.rst`` and ``eco_power_hierarchy.rst``: 0.747
+mW idle at SS, 5.84% of 12.784 mW, as the base.
+
+With CG_DISABLE at 1, ``make eco-override-power`` runs the bench's idle
+window again on the ECO's netlist, with CLOCK_CTRL written to 1 and read
+back first (``eco/verif/override_idle_tb.sv``), and computes its power with
+the parasitics of the ECO's sign-off run. The figures of the ECO's sign-off
+run are given in the table below, in mW.
+
+======  =====================  =====  =========  =======  =====  ==========
+Corner  Window                 Clock  Registers  Leakage  Cells  Ratio
+======  =====================  =====  =========  =======  =====  ==========
+SS      idle, CG_DISABLE 0     0.380  0.006      0.361    0.747  5.84%
+SS      idle, CG_DISABLE 1     1.011  0.421      0.357    1.789  14.00%
+TT      idle, CG_DISABLE 1     1.263  0.530      0.035    1.828  11.60%
+FF      idle, CG_DISABLE 1     1.683  0.674      0.020    2.377  11.46%
+======  =====================  =====  =========  =======  =====  ==========
+
+The 1.04 mW added at SS is the tree below the 11 covered gates, which now
+toggles, and the registers behind them, whose clock pins take every edge.
+The limits apply at the reset value, so these figures are reported and not
+judged. The run fails when CLOCK_CTRL does not read back 1, as on the base
+netlist, which has no CLOCK_CTRL.
 
 6 Checks seen to fail
 =====================
