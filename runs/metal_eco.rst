@@ -139,7 +139,50 @@ qualified crossing of the held write data, as CTRL's is. The patched
 synthesis has 723 fewer cells than the base's because synthesis maps the
 whole netlist again; only the layout is frozen.
 
-5 Checks seen to fail
+5 Cases, proofs and netlist checks
+==================================
+
+``make eco_checks`` runs the project's checks on the ECO's netlist and the
+patched copy after its sign-off. Their results on the sign-off run of run
+39 are given in the table below; the release run repeats them (run 41).
+
+===========================================  ============================================
+Case or check                                Result
+===========================================  ============================================
+``clock_ctrl_access``: read-back of 0, 1     BENCH PASS
+and all ones, unlisted bits zero, CTRL and
+CLOCK_CTRL independent
+``clock_ctrl_reset``: cleared by ``rst_n``,  BENCH PASS
+kept through ``ctl_rst_n`` alone
+``override_workload``: 30 subcarriers at 0,  BENCH PASS, latency 528, 102.8 cycles a
+at 1 and toggled, bit-exact                  subcarrier in every phase
+``override_idle``: each covered gate passes  BENCH PASS
+edges at 1 and closes at 0, in the cycles
+of specification section 9
+override proof, gated copy against the       PASS (induction, depth 6)
+always-open copy on the patched RTL
+planted breaks: an enable XORed with the     both FAIL with a counterexample, as they
+bit; the result bus without the override     must
+scan shift of the ECO netlist, 12 chains,    SCAN CHAINS PASS in each run
+clocks aligned and either one 3 ns late
+scan shift with CG_DISABLE at 0 and at 1     SCANOVERRIDE PASS, both
+reset from an unknown state, RTL and         RESETX PASS, 8 runs
+netlist, four offsets of ``ctl_rst_n``
+scan shift and reset from functional idle    SCANIDLE PASS, RESETIDLE PASS
+power budget with CG_DISABLE at 0            POWER RATIO PASS, POWER BUDGET PASS: 0.747
+                                             mW idle, 5.84%, leakage 0.361 and 0.231 mW,
+                                             full load 12.784 mW at SS
+spare check on the ECO's DEF                 0 misses, 525 unused spares, 51 used
+                                             and 48 tie cells
+===========================================  ============================================
+
+Every case was run once on the unpatched RTL and failed there, and a scratch
+copy of the patched RTL with one gate left without the override, or
+dispatch taking the bit a cycle late, failed ``override_idle``. The
+CLOCK_CTRL cases were written from the interface and the specification,
+apart from the RTL patch.
+
+6 Checks seen to fail
 =====================
 
 The stage and the comparison were run once each on a bad input, and failed
@@ -157,7 +200,7 @@ ECO DEF with one segment of                  ``FAULT clock net clknet_leaf_3_clk
 ``clknet_leaf_3_clk`` moved 36 nm            (not touched by the change), ``ECO WIRING FAIL``
 ===========================================  ===================================================
 
-6 Not done
+7 Not done
 ==========
 
 * The spare flop joins the chain by its functional output, as every flop
