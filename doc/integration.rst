@@ -33,22 +33,24 @@ that it comes from. The other figures name their run in the text.
 of the whole sign-off run that read that layout, and the target stops if
 that run read another layout or if a view is missing or empty.
 
-=================  =========================  ==============================
-View               File                       Content
-=================  =========================  ==============================
-Layout             katabatic_qrd.gds          full layout of the block
-Abstract           katabatic_qrd.lef          outline, signal and supply
-                                              pins, obstructions
-Gate netlist       katabatic_qrd.v            routed netlist with scan
-                                              chains and clock tree, without
-                                              fill and tap cells
-Timing model, SS   katabatic_qrd_ss.lib       SS corner, 0.63 V, 100 C
-Timing model, FF   katabatic_qrd_ff.lib       FF corner, 0.77 V, 0 C
-Parasitics         katabatic_qrd.spef         extracted parasitics of the
-                                              routed block
-Constraints        katabatic_qrd_func.sdc     functional mode, ``func``
-Constraints        katabatic_qrd_shift.sdc    scan shift mode, ``shift``
-=================  =========================  ==============================
+=================  ==========================  ==============================
+View               File                        Content
+=================  ==========================  ==============================
+Layout             katabatic_qrd.gds           full layout of the block
+Abstract           katabatic_qrd.lef           outline, signal and supply
+                                               pins, obstructions
+Gate netlist       katabatic_qrd.v             routed netlist with scan
+                                               chains and clock tree, without
+                                               fill and tap cells
+Timing model, SS   katabatic_qrd_ss.lib        SS corner, 0.63 V, 100 C
+Timing model, FF   katabatic_qrd_ff.lib        FF corner, 0.77 V, 0 C
+Parasitics         katabatic_qrd.spef          extracted parasitics of the
+                                               routed block
+Constraints, SS    katabatic_qrd_func_ss.sdc   functional mode, ``func``
+                   katabatic_qrd_shift_ss.sdc  scan shift mode, ``shift``
+Constraints, FF    katabatic_qrd_func_ff.sdc   functional mode, ``func``
+                   katabatic_qrd_shift_ff.sdc  scan shift mode, ``shift``
+=================  ==========================  ==============================
 
 Each timing model is written in a session of its own, with one corner
 loaded and the sign-off parasitics read ahead of the constraints. The
@@ -60,9 +62,11 @@ leaves the derates out of the clock to output arcs, and the view script
 scales those arcs by the same 5% after writing.
 
 The SDC files are written by the timer from the project's constraints as
-sign-off reads them, in a session with both corners loaded, so that each
-port budget counts from one reference register that lies near the mean
-clock arrival at SS and at FF. They source no file, are in ps and fF, and give every
+sign-off reads them, one corner a session as sign-off times them, so that
+each port budget counts from the register nearest that corner's mean clock
+arrival. One SDC for both corners would count from a register near both
+means, which on the release 1.2 layout lay 3.5 ps early at SS and read the
+port paths' setup better than sign-off. They source no file, are in ps and fF, and give every
 port budget as a number that counts from the clock arrival at a named
 reference register (section 7). They name the kit's ``BUFx4_ASAP7_75t_L`` as
 the driver of every input.
@@ -482,8 +486,8 @@ below.
      - as above
      - tester strobe, 30% of the period
 
-In the SDC each budget counts from the arrival at one reference register of
-its clock, the register nearest the mean arrival at SS. The generated table
+In each SDC each budget counts from the arrival at one reference register of
+its clock, the register nearest that corner's mean arrival. The generated table
 below gives the budgets as the SDC holds them.
 
 .. generated table: budgets

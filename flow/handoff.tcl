@@ -21,25 +21,23 @@ set suffix [dict get {slow ss fast ff} $corner]
 file mkdir $handoff_dir
 
 # ============================================================================
-# Design at one corner, or at both for the SDC
+# Design at one corner
 # ============================================================================
-# One corner a session, so that each model carries its own corner's delays.
-# The SDC is written from a session with both corners, because its port
-# budgets count from one reference register for both. With one corner
-# loaded the constraints pick the register nearest that corner's mean
-# arrival, and the one picked at SS lay 2.3 ps off the mean at FF.
-if {$view eq "sdc"} {
-    read_kit 1
-} else {
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $macro_lefs] {
-        read_lef $lef
-    }
-    source $platform_dir/liberty_suppressions.tcl
-    set corner_libs [expr {$corner eq "fast" ? $fast_libs : $slow_libs}]
-    foreach lib [concat $corner_libs $macro_libs] {
-        read_liberty $lib
-    }
+# One corner a session, so that each model carries its own corner's delays
+# and each corner's SDC its own reference register. Sign-off times each
+# corner in a session of its own, and its constraints pick the register
+# nearest that corner's mean arrival. One SDC for both corners picked the
+# register nearest both means, which on the metal ECO's layout lay 3.5 ps
+# early at SS and 1.7 ps early at FF, and so read setup better than
+# sign-off at the top's port paths.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+source $platform_dir/liberty_suppressions.tcl
+set corner_libs [expr {$corner eq "fast" ? $fast_libs : $slow_libs}]
+foreach lib [concat $corner_libs $macro_libs] {
+    read_liberty $lib
 }
 read_db [setting_from_env HANDOFF_DB $pnr_dir/eco.odb]
 
@@ -125,26 +123,26 @@ if {$view eq "constraints"} {
 # gives every port budget as a number from the reference register that the
 # budgets count from.
 if {$view eq "sdc"} {
-    set written $handoff_dir/${design}_$mode.sdc.new
+    set written $handoff_dir/${design}_${mode}_$suffix.sdc.new
     write_sdc -digits 4 $written
     set channel [open $written]
     set body [read $channel]
     close $channel
     file delete $written
 
-    # With both corners loaded the timer names the driver's library, and
-    # the slow one at that. The driver is named by its cell alone, so that
-    # the file reads at either corner.
+    # The driver is named by its cell alone, so that the file reads with
+    # any corner's libraries.
     set drivers [regsub -all -- {-library \S+ } $body {} body]
     puts "Driver library names taken out: $drivers"
     set mode_title [dict get {func "Functional mode" shift "Scan shift mode"} $mode]
     set rule [string repeat = 76]
-    set channel [open $handoff_dir/${design}_$mode.sdc w]
+    set corner_title [string toupper $suffix]
+    set channel [open $handoff_dir/${design}_${mode}_$suffix.sdc w]
     puts $channel "# $rule"
-    puts $channel "# ${design}_$mode.sdc  $mode_title constraints of $design, generated"
+    puts $channel "# ${design}_${mode}_$suffix.sdc  $mode_title constraints at $corner_title, generated"
     puts $channel "# $rule"
-    puts $channel "# Written by flow/handoff.tcl from constraints/$mode.sdc on the ECO layout"
-    puts $channel "# and the sign-off parasitics at SS and FF. Times are in ps and loads in fF."
+    puts $channel "# Written by flow/handoff.tcl from constraints/$mode.sdc on the layout handed"
+    puts $channel "# off and the sign-off parasitics at $corner_title. Times are in ps and loads in fF."
     puts $channel "# Port budgets count from the clock arrival at each -reference_pin."
     puts $channel "set_units -time ps -capacitance fF"
     puts -nonewline $channel $body

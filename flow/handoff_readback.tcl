@@ -68,7 +68,7 @@ if {$check eq "constraints"} {
     read_verilog $handoff_dir/$design.v
     link_design $design
     read_spef $handoff_dir/$design.spef
-    read_sdc $handoff_dir/${design}_$mode.sdc
+    read_sdc $handoff_dir/${design}_${mode}_[setting HANDOFF_SUFFIX].sdc
 
     set uncovered [unannotated_loaded_drivers]
     figure unannotated_loaded_drivers [llength $uncovered]

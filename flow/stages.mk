@@ -185,7 +185,7 @@ STA              ?= sta
 PYTHON_EXE       ?= python3
 HANDOFF_MACROS   := $(basename $(notdir $(SRAM_LIBS)))
 HANDOFF_VIEWS    := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_ss.lib $(TOP)_ff.lib $(TOP).spef \
-                    $(TOP)_func.sdc $(TOP)_shift.sdc
+                    $(foreach mode,func shift,$(TOP)_$(mode)_ss.sdc $(TOP)_$(mode)_ff.sdc)
 
 handoff_spef = $(HANDOFF_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef
 handoff_libs = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
@@ -224,6 +224,8 @@ handoff: $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).gds
 	$(call handoff_view,fast,constraints,func)
 	$(call handoff_view,slow,sdc,func)
 	$(call handoff_view,slow,sdc,shift)
+	$(call handoff_view,fast,sdc,func)
+	$(call handoff_view,fast,sdc,shift)
 	cp $(HANDOFF_LAYOUT).gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(call handoff_spef,slow) $(HANDOFF_DIR)/$(TOP).spef
 	for view in $(HANDOFF_VIEWS); do \

@@ -352,15 +352,15 @@ def check_constraints(views, readback, report, tolerance):
     forbidden = re.compile(r"^\s*(source|exec|open|cd|package|load)\b|/opt/|/work/|/var/|/home/|\$::env|"
                            r"info script|at_mean_arrival|mean_clock_arrival|file join", re.M)
     for mode in ("func", "shift"):
-        path = os.path.join(views, f"{DESIGN}_{mode}.sdc")
-        with open(path) as text:
-            body = text.read()
-        found = forbidden.search(body)
-        if found:
-            faults.append(f"{path} is not self-contained: '{found.group(0).strip()}'")
-        if not re.search(r"^set_input_delay -?[0-9.]+ ", body, re.M) or "-reference_pin" not in body:
-            faults.append(f"{path} gives no port budget as a number from a reference pin")
         for corner, suffix in (("SS", "ss"), ("FF", "ff")):
+            path = os.path.join(views, f"{DESIGN}_{mode}_{suffix}.sdc")
+            with open(path) as text:
+                body = text.read()
+            found = forbidden.search(body)
+            if found:
+                faults.append(f"{path} is not self-contained: '{found.group(0).strip()}'")
+            if not re.search(r"^set_input_delay -?[0-9.]+ ", body, re.M) or "-reference_pin" not in body:
+                faults.append(f"{path} gives no port budget as a number from a reference pin")
             figures, _ = read_figures(os.path.join(readback, f"constraints_{mode}_{suffix}.tsv"))
             setup = float(figures["setup_slack_ps"])
             hold = float(figures["hold_slack_ps"])
@@ -437,7 +437,8 @@ def run_check(args):
     faults = []
     views = args.views
     expected = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}_ss.lib", f"{DESIGN}_ff.lib",
-                f"{DESIGN}.spef", f"{DESIGN}_func.sdc", f"{DESIGN}_shift.sdc"]
+                f"{DESIGN}.spef"] + [f"{DESIGN}_{mode}_{suffix}.sdc" for mode in ("func", "shift")
+                                     for suffix in ("ss", "ff")]
     for name in expected:
         path = os.path.join(views, name)
         if not os.path.isfile(path) or os.path.getsize(path) == 0:

@@ -179,7 +179,7 @@ DELAY = re.compile(r"^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \
 def budget_table(views):
     groups = {}
     references = {}
-    with open(os.path.join(views, f"{DESIGN}_func.sdc")) as text:
+    with open(os.path.join(views, f"{DESIGN}_func_ss.sdc")) as text:
         for line in text:
             match = DELAY.match(line.strip())
             if not match:
