@@ -433,6 +433,16 @@ def check_arcs(readback, lef_pins, tolerance, conservative_tolerance, notes):
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
+PENDING_SLACK = "handoff.sdc_slack"
+
+
+def read_open_items(path):
+    if not os.path.exists(path):
+        return set()
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+
+
 def run_check(args):
     faults = []
     views = args.views
@@ -457,7 +467,20 @@ def run_check(args):
     latency_faults, latency_rows = check_latency(views, args.signoff, report, args.latency_tolerance)
     faults += latency_faults
     constraint_faults, constraint_rows = check_constraints(views, args.readback, report, args.slack_tolerance)
-    faults += constraint_faults
+
+    # A slack of the hand-off SDC off sign-off's stays open while the pending
+    # file lists it and the difference is within the listed bound. A listed
+    # row under which nothing is off is stale and fails.
+    open_items = []
+    listed = PENDING_SLACK in read_open_items(args.pending)
+    for fault in constraint_faults:
+        found = re.search(r"(setup|hold) slack ([-0-9.]+) ps, sign-off ([-0-9.]+) ps$", fault)
+        if listed and found and abs(float(found.group(2)) - float(found.group(3))) <= args.open_slack_bound:
+            open_items.append(f"{fault}, listed in the pending file as {PENDING_SLACK}")
+        else:
+            faults.append(fault)
+    if listed and not open_items:
+        faults.append(f"the pending row {PENDING_SLACK} is stale: no slack of the hand-off SDC is off sign-off's")
     notes = []
     arc_faults, arc_rows = check_arcs(args.readback, lef_pins, args.arc_tolerance,
                                       args.conservative_arc_tolerance, notes)
@@ -485,7 +508,7 @@ def run_check(args):
               f"{low:+8.2f} {high:+8.2f}")
     for note in notes:
         print(f"note: {note}")
-    return faults, arc_rows
+    return faults, open_items
 
 
 def main():
@@ -510,19 +533,25 @@ def main():
     check.add_argument("--slack-tolerance", type=float, default=0.5)
     check.add_argument("--arc-tolerance", type=float, default=2.0)
     check.add_argument("--conservative-arc-tolerance", type=float, default=5.0)
+    check.add_argument("--open-slack-bound", type=float, default=1.0)
+    check.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
     if args.command == "wrapper":
         write_wrapper(args.netlist, args.output)
         return 0
+    open_items = []
     if args.command == "inputs":
         faults = check_inputs(args.signoff, args.layout)
     else:
-        faults, _ = run_check(args)
+        faults, open_items = run_check(args)
     print()
+    for item in open_items:
+        print(f"open: {item}")
     for fault in faults:
         print(f"fault: {fault}")
-    print(f"HANDOFF {args.command.upper()} " + ("FAIL" if faults else "PASS"))
+    verdict = "FAIL" if faults else "OPEN" if open_items else "PASS"
+    print(f"HANDOFF {args.command.upper()} {verdict}")
     return 1 if faults else 0
 
 
