@@ -479,7 +479,7 @@ def run_check(args):
             open_items.append(f"{fault}, listed in the pending file as {PENDING_SLACK}")
         else:
             faults.append(fault)
-    if listed and not open_items:
+    if listed and not constraint_faults:
         faults.append(f"the pending row {PENDING_SLACK} is stale: no slack of the hand-off SDC is off sign-off's")
     notes = []
     arc_faults, arc_rows = check_arcs(args.readback, lef_pins, args.arc_tolerance,
