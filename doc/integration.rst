@@ -94,7 +94,7 @@ on M4 on the west and east edges and on M5 on the south edge. Signals inside
 the block use M1 to M7, and M8 and M9 carry only its power grid.
 
 .. generated table: pins
-.. Written by scripts/handoff_tables.py from make release of commit 80b7d51.
+.. Written by scripts/handoff_tables.py from make handoff in the clone of run 41 with the hand-off scripts of 83d0f5f.
 
 The ports are listed in the table below, by edge. Positions are pin centres
 along the edge, in um from the die's south-west corner. Every pin reaches
@@ -243,7 +243,7 @@ and lie under the abstract's M8 obstruction. The M9 straps run north to
 south and are the supply pins.
 
 .. generated table: supplies
-.. Written by scripts/handoff_tables.py from make release of commit 80b7d51.
+.. Written by scripts/handoff_tables.py from make handoff in the clone of run 41 with the hand-off scripts of 83d0f5f.
 
 The supply pins are listed in the table below. Each is a set of vertical
 straps, with x of the left edge of each strap and y of their extent, in um.
@@ -323,7 +323,7 @@ The block is timed with the uncertainties of the table, which must cover
 the jitter of the clocks that the top delivers.
 
 .. generated table: clocks
-.. Written by scripts/handoff_tables.py from make release of commit 80b7d51.
+.. Written by scripts/handoff_tables.py from make handoff in the clone of run 41 with the hand-off scripts of 83d0f5f.
 
 The insertion delay of each clock is given in the table below, in ps. It is
 measured from the clock pin to the clock pin of every edge-triggered
@@ -346,32 +346,32 @@ the driver.
      - Model early / late
    * - ``clk``
      - SS
-     - 6768
-     - 227.8
-     - 244.5
-     - 277.0
-     - 153.7 / 256.6
+     - 6769
+     - 226.4
+     - 246.2
+     - 269.1
+     - 122.0 / 251.2
    * - ``ctl_clk``
      - SS
      - 51
-     - 102.3
-     - 107.4
-     - 110.3
-     - 89.8 / 106.6
+     - 102.6
+     - 108.5
+     - 112.0
+     - 90.1 / 108.2
    * - ``clk``
      - FF
-     - 6768
-     - 131.3
-     - 143.4
-     - 167.2
-     - 98.2 / 160.0
+     - 6769
+     - 133.5
+     - 145.1
+     - 159.4
+     - 76.6 / 153.4
    * - ``ctl_clk``
      - FF
      - 51
      - 59.2
-     - 62.8
-     - 64.4
-     - 53.1 / 62.4
+     - 63.3
+     - 65.0
+     - 53.1 / 62.9
 
 .. end of generated table
 
@@ -491,14 +491,14 @@ its clock, the register nearest that corner's mean arrival. The generated table
 below gives the budgets as the SDC holds them.
 
 .. generated table: budgets
-.. Written by scripts/handoff_tables.py from make release of commit 80b7d51.
+.. Written by scripts/handoff_tables.py from make handoff in the clone of run 41 with the hand-off scripts of 83d0f5f.
 
 The budgets of the functional SDC are listed in the table below, in ps from
 the clock arrival at the reference register of each clock, which is the
 register nearest the mean arrival at SS:
 
-* ``clk``: ``gen_unit[2].u_unit.entry_re[0][2][17]$_DFFE_PP_/CLK``
-* ``ctl_clk``: ``u_reg_port.reg_rdata[22]$_DFFE_PP_/CLK``
+* ``clk``: ``gen_unit[3].u_unit.direction_slot[10][5]$_DFFE_PP_/CLK``
+* ``ctl_clk``: ``u_reg_port.reg_rdata[15]$_DFFE_PP_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -578,10 +578,10 @@ flip-flops that follow. The ``scan_in[0]`` port is therefore timed on
 ``ctl_clk``, and every other scan port on ``clk``.
 
 .. generated table: scan
-.. Written by scripts/handoff_tables.py from make release of commit 80b7d51.
+.. Written by scripts/handoff_tables.py from make handoff in the clone of run 41 with the hand-off scripts of 83d0f5f.
 
 The chains are listed in the table below, traced in the hand-off netlist from
-``scan_in[i]`` to ``scan_out[i]``. The mean length is 568.2 flip-flops, and
+``scan_in[i]`` to ``scan_out[i]``. The mean length is 568.3 flip-flops, and
 the longest departure from it is 0.1%. The clock column names the
 clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
 
@@ -621,10 +621,10 @@ clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
      - true
    * - 4
      - ``clk``
-     - 568
+     - 569
      - 0
      - -
-     - true
+     - inverted
    * - 5
      - ``clk``
      - 568

@@ -55,6 +55,9 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 38  ECO, 50 um spine       336bb8b      sign-off   +11.7   0       +6.5   -         0    8,965        metal_eco.rst
 39  ECO sign-off, record   336bb8b      sign-off   +11.7   0       +6.5   -         0    8,965        metal_eco.rst
 40  CI, clean clone        2f9ac2f      CI         -       -       -      -         -    -            release.rst
+41  release 1.2            2b6ac65      release    +11.7   0       +6.5   -         0    8,965        release.rst
+42  hand-off of run 41     83d0f5f (5)  hand-off   -       -       -      -         -    -            release.rst
+43  release, stopped       a05d933      sign-off   +11.9   0       +13.3  -         0    8,965        release.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
@@ -82,6 +85,10 @@ in both modes. Run 33's first sign-off stopped in its power and IR checks
 on a tie net named like its tie cell, and run 34 is its layout with the
 nets renamed. Runs 38 and 39 are the ECO's sign-off runs, 38 with ``--only
 slack,electrical``; their hold is that of shift at FF.
+(5) Run 42 ran in the clone of run 41 with the hand-off scripts and the
+pending file of the commit named. Run 41's slack is the ECO's; its base
+read +11.9 ps and +13.3 ps as run 34. CI passed on clean clones of 2f9ac2f
+(run 40, 24 minutes) and d473943 (25 minutes).
 Overflow of run 6 is against the real capacity of the global route, and DRC
 is the router's count. Area from run 5 on leaves out taps and fill.
 

@@ -6,7 +6,7 @@
 Releases
 ==========
 
-Release 1.0 is given in sections 1 to 5 and release 1.1 in section 6.
+Release 1.0 is given in sections 1 to 5, release 1.1 in sections 6 to 10 and release 1.2 in sections 11 to 15.
 
 Release 1.0
 ===========
@@ -188,3 +188,137 @@ views.
 As for release 1.0 (section 5). The power figures rest on activity seed 1
 alone, and the leakage of the idle window on the state that it leaves
 (*Idle power by corner*, section 7).
+
+Release 1.2
+===========
+
+11 Runs
+-------
+
+Release 1.2 is the base layout with spare cells and the metal-only ECO of
+CLOCK_CTRL on it. Its runs are given below, each in a fresh clone beside
+the locked limits, at 8 threads.
+
+* Run 34 (base) and run 39 (ECO) recorded the figures of both sign-off
+  configurations in runs/signoff.csv (*Spare cells*, *Metal-only ECO*).
+* Run 41, on a clone of commit 2b6ac65, ran ``make release`` in 77 minutes:
+  synthesis, the base layout, the base's whole sign-off under the release
+  bars and its own checks, the patched copy and its synthesis, the metal
+  ECO, the ECO's whole sign-off under the release bars and its own checks,
+  all of which passed. It then stopped at the read-back of ``make
+  handoff``, on the slack of the hand-off SDC (section 14).
+* Run 42, in the same clone, ran ``make handoff`` and ``make
+  layout_image`` with the hand-off scripts and pending file of commit
+  83d0f5f, which change nothing that the layouts or the sign-offs read.
+* Run 43, a ``make release`` of commit a05d933, passed the base's sign-off
+  (SIGNOFF PASS, 29 checks) and was stopped in the base's own checks, for
+  the session's time.
+
+Release 1.2 is therefore commit 83d0f5f: its layout flow, RTL, patches and
+configurations are those of 2b6ac65, and no single ``make release`` of it
+was run end to end.
+
+12 Sign-off
+-----------
+
+The last lines of the two sign-off reports of run 41 were::
+
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... synth_cells=56847 cell_area_um2=8965.4 wire_length_um=8.3423e+05
+             power_mw=70.941 setup_slack_ns=0.011911 hold_slack_ns=0.013346 ...
+    SIGNOFF PASS katabatic_qrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  frozen       4 of 4 items passed, 262 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... synth_cells=56124 cells_added=0 cells_removed=0 cells_resized=0
+             cells_moved=0 nets_rerouted=99 setup_slack_ns=0.011747 hold_slack_ns=0.006499 ...
+    SIGNOFF PASS katabatic_qrd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The base's layout is byte for byte that of run 34, apart from the order of
+the members of each guide group in the DEF, and the ECO's figures equal
+run 39's. Two items are pending, the utilization of the frozen outline and
+the hand-off SDC's slack (section 14); neither is a check of the sign-off
+command.
+
+13 Own checks
+-------------
+
+The own checks of run 41 passed on both netlists, as listed in the table
+below.
+
+==================================  ==================================  ==================================
+Check                               Base                                ECO
+==================================  ==================================  ==================================
+Scan shift, 12 chains, three runs   SCAN CHAINS PASS                    SCAN CHAINS PASS, new flop on
+                                                                        chain 4 (569 flops)
+Reset from X, RTL and netlist       RESETX PASS, 8 runs                 RESETX PASS, 8 runs, patched RTL
+Scan shift and reset from idle      SCANIDLE PASS, RESETIDLE PASS       SCANIDLE PASS, RESETIDLE PASS
+                                    (6,819 flops)                       (6,820 flops)
+Power budget of release 1.1 at SS   idle 0.747 mW, 5.84%, leakage       idle 0.747 mW, 5.84%, leakage
+                                    0.360 and 0.231 mW, full load       0.361 and 0.231 mW, full load
+                                    12.783 mW: PASS                     12.784 mW: PASS
+Idle power by block and Vt          POWER HIERARCHY PASS                POWER HIERARCHY PASS
+Loop paths at SS                    1,260 paths, worst +21.4 ps: PASS   not run, no loop net touched
+SLVT share                          0.7% of 64,762 cells                same cells
+Spare check                         0 misses, 576 unused                0 misses, 525 unused, 51 used
+CLOCK_CTRL cases, override proof    -                                   4 BENCH PASS, proof PASS, 2
+                                                                        breaks FAIL as they must
+Scan shift with CG_DISABLE 0 and 1  -                                   SCANOVERRIDE PASS, both
+Idle with CG_DISABLE at 1           -                                   1.789 mW at SS, 14.00%, reported
+==================================  ==================================  ==================================
+
+14 Hand-off
+-----------
+
+``make handoff`` writes the views of the ECO's layout from the ECO's
+sign-off run. In run 41 the read-back ended::
+
+    fault: func at SS on the hand-off SDC: setup slack 15.21 ps, sign-off 11.75 ps
+    fault: func at FF on the hand-off SDC: setup slack 275.25 ps, sign-off 273.51 ps
+    HANDOFF CHECK FAIL
+
+The constraints count the port budgets from the register nearest the mean
+clock arrival, and sign-off times each corner in a session of its own, with
+that corner's nearest register. The one SDC for both corners took the
+register nearest both means, which on this layout lay 3.5 ps early at SS,
+so the top would read the port paths' setup 3.5 ps better than sign-off.
+The three ways of writing the SDC that were tried are given in the table
+below, as the read-back's setup slack against sign-off's (+11.75 ps at SS,
++273.51 ps at FF).
+
+=========================================  ============  =============
+SDC                                        SS            FF
+=========================================  ============  =============
+one for both corners, layout tool          +15.21 ps     +275.25 ps
+one a corner, layout tool (kept)           +11.87 ps     +274.20 ps
+one a corner, open timer                   +12.53 ps     +274.19 ps
+=========================================  ============  =============
+
+Even a session of one corner picks another register than sign-off's of the
+same near tie, since the two timers place each arrival a fraction of a
+picosecond apart; hold and every clock arrival agree within 0.1 ps. The
+kept writer misses the 0.5 ps of the read-back by 0.19 ps at FF, on a path
+with 274 ps of slack. The item stands in signoff/pending as
+``handoff.sdc_slack``, and the read-back prints such a difference as open,
+up to 1 ps, while the row is there. Run 42 ended::
+
+    Hand-off SDC on the hand-off netlist and SPEF against sign-off, in ps
+    Mode   Corner    Setup Sign-off     Hold Sign-off     clk Sign-off ctl_clk Sign-off
+    func   SS        11.87    11.75    38.26    38.26   246.2    246.2   108.5    108.4
+    func   FF       274.20   273.51    13.34    13.34   145.0    145.0    63.3     63.2
+    ...
+    open: func at FF on the hand-off SDC: setup slack 274.20 ps, sign-off 273.51 ps, listed in the pending file as handoff.sdc_slack
+    HANDOFF CHECK OPEN
+
+The read-back was seen to fail on the same views without the pending row
+and with a bound of 0.5 ps. The generated tables of the integration notes
+were written from these views, and ``make layout_image`` drew the pictures
+of the README from the base's and the ECO's DEFs of run 41.
+
+15 Not checked
+--------------
+
+As for release 1.1 (section 10). The CLOCK_CTRL cases run in the
+four-state simulator only, and the power with CG_DISABLE at 1 rests on
+seed 1 of the activity runs, as every power figure does.
