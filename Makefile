@@ -12,7 +12,7 @@ SHELL       := /bin/bash
 # Design
 # ============================================================================
 TOP       := katabatic_qrd
-THREADS   ?= 4
+THREADS   ?= 8
 BUILD     := build
 
 RTL_PACKAGE      := rtl/qrd_pkg.sv
@@ -80,8 +80,7 @@ SIGNOFF_INPUTS ?= $(SYNTH_NETLIST)
 include tools/tools.mk
 include tools/checks.mk flow/checks.mk
 include formal/formal.mk
-include verif/verif.mk
-include eco/sources.mk eco/verif.mk eco/formal.mk eco/power.mk
+include verif/verif.mk verif/clock_ctrl.mk verif/override_power.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -94,59 +93,29 @@ early: $(EARLY_DESIGN)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(EARLY_DESIGN) --out $(SIGNOFF_DIR)/early
 
 # The whole sign-off run, then the project's own checks on its final netlist
-# and parasitics: scan shift, reset from X, idle power ratio, loop paths and
-# Vt share. The first failure stops make. SIGNOFF_FLAGS=--record writes the
-# run's figures to runs/signoff.csv.
+# and parasitics: scan shift, reset from X, idle power ratio, loop paths, Vt
+# share, spare cells, the CLOCK_CTRL cases, scan shift with CG_DISABLE at 0
+# and 1, the idle power with CG_DISABLE at 1, and the metal ECO stage's test
+# list on the signed-off layout. The first failure stops make.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: $(SIGNOFF_INPUTS)
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) --no-print-directory checks final_reports check_spares SPARE_STAGE=eco FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
-	$(MAKE) --no-print-directory eco_signoff
+	$(MAKE) --no-print-directory bench_clock_ctrl check_scan_override check_override_power \
+	    FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
+	$(MAKE) --no-print-directory metal_eco_tests
 
-# ============================================================================
-# Metal ECO
-# ============================================================================
-# The patched copy, its synthesis and the metal-only layout on the signed-off
-# base, then the ECO's own sign-off and the project's checks on its netlist.
-# The sub-makes of the ECO give every folder that hashes the RTL a place of
-# its own, so that the base's stamps stay as they are, and keep the base's
-# netlist as the layout's, so that the base is never rebuilt from the
-# patched one.
-ECO_TOML        := signoff/$(TOP)_eco.toml
-ECO_SIGNOFF_DIR := $(SIGNOFF_DIR)/eco
-ECO_MAKE_VARS    = SYNTH_DIR=$(ECO_DIR)/synth LEC_DIR=$(ECO_DIR)/lec RTL_FILES="$(ECO_RTL_FILES)" \
-    PNR_NETLIST=$(SYNTH_NETLIST) \
-    CHECK_DIR=$(ECO_DIR)/checks VERIF_DIR=$(ECO_DIR)/verif GATING_BENCH_DIR=$(ECO_DIR)/verif/gating \
-    BENCH_FILES="$(ECO_BENCH_FILES)" FINAL_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
-    SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv POWER_FIGURES=runs/eco_power_figures.rst \
-    POWER_HIERARCHY=runs/eco_power_hierarchy.rst
-
-.PHONY: eco_layout eco_signoff eco_checks
-eco_layout:
-	$(MAKE) --no-print-directory eco-sources eco-synth
-	$(MAKE) --no-print-directory metal_eco
-
-eco_signoff: eco_layout
-	signoff run $(ECO_TOML) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR)
-	$(MAKE) --no-print-directory eco_checks
-
-eco_checks:
-	$(MAKE) --no-print-directory checks $(ECO_MAKE_VARS)
-	$(MAKE) --no-print-directory $(ECO_PNR_DIR)/metal_eco_spares.txt
-	$(MAKE) --no-print-directory eco-bench eco-formal eco-override-power
-	$(MAKE) --no-print-directory eco-scan-override ECO_NETLIST=$(ECO_SIGNOFF_DIR)/layout/final.v \
-	    ECO_CHAINS=$(ECO_PNR_DIR)/scan_chains.tsv
-
-# The release: both whole sign-offs under the release bars, with the own
-# checks, then the hand-off views of the ECO layout from its run and the
-# pictures. The sign-off command
-# takes no --record under the release bars, so the release compares its
-# figures with those of a recorded make signoff run (SIGNOFF_FLAGS=--record).
+# The release: the whole sign-off under the release bars, with the own
+# checks, then the hand-off views of the signed-off layout and the pictures.
+# The sign-off command takes no --record under the release bars, so the
+# release compares its figures with those of a recorded make signoff run
+# (SIGNOFF_FLAGS=--record).
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) \
+	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/full \
 	    HANDOFF_RUN="make release of commit $$(git rev-parse --short HEAD)"
 	$(MAKE) --no-print-directory layout_image
 
@@ -159,12 +128,10 @@ release:
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-layout
-ci: ci-function bench_gating formal eco-bench eco-formal ci-layout
+ci: ci-function bench_gating bench_clock_ctrl formal ci-layout
 
-# The ECO's function checks run on its patched copy beside the base's.
-ci-function: eco-sources
+ci-function:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
-	signoff run $(ECO_TOML) -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/eco_function
 
 ci-layout: place lec early check_floorplan check_scan check_reset check_scan_idle check_reset_idle
 

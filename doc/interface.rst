@@ -111,13 +111,13 @@ Address  Name        Access  Reset       Fields
 0x10     IN_COUNT    RO      0x00000000  subcarriers received
 0x14     OUT_COUNT   RO      0x00000000  subcarriers delivered
 0x18     SAT_COUNT   RO      0x00000000  R words with a saturated value
-0x1C     CLOCK_CTRL  RW      0x00000000  [0] CG_DISABLE (release 1.2 ECO)
+0x1C     CLOCK_CTRL  RW      0x00000000  [0] CG_DISABLE
 =======  ==========  ======  ==========  =====================================
 
-CLOCK_CTRL is added to release 1.2 by the metal-only ECO on its base layout.
-Releases 1.0 and 1.1 and the base layout of release 1.2 have no register at
-0x1C, which then reads zero and ignores writes like any address that the map
-does not list.
+CLOCK_CTRL is part of the RTL from release 1.3 on. Release 1.2 carried it as
+a metal-only ECO on its base layout, with the same behaviour. Releases 1.0 and
+1.1 have no register at 0x1C, which there reads zero and ignores writes like
+any address that the map does not list.
 
 The fields are defined in the table below.
 
@@ -147,7 +147,7 @@ CG_DISABLE        When 1, the clock gates of the compute domain are held
                   open, except those of the Givens units (section 9 of the
                   specification). Results, throughput and latency are the
                   same at 0 and 1. It is 0 after ``rst_n``, and ``ctl_rst_n``
-                  alone leaves it unchanged. Release 1.2 ECO only.
+                  alone leaves it unchanged.
 ================  ============================================================
 
 A read returns the register as it stands in the ``clk`` cycle in which the

@@ -560,10 +560,11 @@ gates start at registers or at ``ch_valid``, and that of the register port
 gate at registers or at ``reg_req``. The port budgets of these inputs hold
 as for any register input.
 
-Release 1.2 adds a clock gate override, CG_DISABLE in register CLOCK_CTRL at
-0x1C (section 4.2 of the interface document). It is carried by the metal-only
-ECO on the base layout of release 1.2. Releases 1.0 and 1.1 and that base
-layout have no register at 0x1C. CG_DISABLE is one flip-flop of the register
+A clock gate override, CG_DISABLE in register CLOCK_CTRL at 0x1C (section 4.2
+of the interface document), holds the compute gates open. It is part of the
+RTL from release 1.3 on. Release 1.2 carried it as a metal-only ECO on its
+base layout, and releases 1.0 and 1.1 have no register at 0x1C. CG_DISABLE is
+one flip-flop of the register
 file, on that group's gated clock. It takes bit 0 of the held write data,
 which already crosses to the compute domain for CTRL, so the change adds no
 ``ctl_clk`` flip-flop and no crossing. Like CTRL it is cleared by the compute

@@ -156,7 +156,6 @@ subcarriers_workload := 400
 # files that sign-off and these checks write themselves are left out, since
 # a run rewrites them before its later steps ask.
 RUN_OUTPUTS := runs/signoff.csv runs/idle_power_figures.rst runs/idle_power_hierarchy.rst \
-               runs/eco_power_figures.rst runs/eco_power_hierarchy.rst \
                runs/loop_paths.rpt runs/loop_paths_worst.rpt doc/integration.rst
 RUN_COMMIT = $(shell git rev-parse --short=7 HEAD 2>/dev/null)$(if \
     $(shell GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no -- . \

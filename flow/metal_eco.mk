@@ -1,15 +1,17 @@
 # ============================================================================
-# metal_eco.mk  Metal-only ECO of CLOCK_CTRL on the signed-off base layout
+# metal_eco.mk  Metal-only ECO on the signed-off layout
 # ============================================================================
-# Starts from the base's ECO stage database, whose DEF and GDS the base's
-# sign-off judged, and writes its own views under $(ECO_PNR_DIR). The base's
-# files are read only.
+# Starts from the ECO stage database, whose DEF and GDS sign-off judged, and
+# writes its own views under $(ECO_PNR_DIR). The base's files are read only.
+# ECO_CHANGE names the change list.
 
-ECO_CHANGE  ?= eco/clock_ctrl.eco
-ECO_BASE_DB := $(PNR_DIR)/eco.odb
+ECO_CHANGE        ?=
+ECO_BASE_DB       := $(PNR_DIR)/eco.odb
+ECO_NETLIST_CELLS := $(PNR_DIR)/netlist_cells.txt
 
 ECO_LAYOUT_ENV = $(LAYOUT_ENV) PNR_DIR=$(ECO_PNR_DIR) ECO_PNR_DIR=$(ECO_PNR_DIR) \
-    BASE_DB=$(ECO_BASE_DB) ECO_CHANGE=$(ECO_CHANGE) BASE_CHAINS=$(PNR_DIR)/scan_chains.tsv
+    BASE_DB=$(ECO_BASE_DB) ECO_CHANGE=$(ECO_CHANGE) BASE_CHAINS=$(PNR_DIR)/scan_chains.tsv \
+    ECO_NETLIST_CELLS=$(ECO_NETLIST_CELLS)
 
 run_eco_step = mkdir -p $(ECO_PNR_DIR) && $(ECO_LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(ECO_PNR_DIR)/$(1).log 2>&1 \
     || { tail -40 $(ECO_PNR_DIR)/$(1).log; exit 1; }
@@ -19,10 +21,17 @@ eco_stamp = $(call content_stamp,$(ECO_PNR_DIR)/$(1).sha256,flow/$(1).tcl flow/s
 # ============================================================================
 # Steps
 # ============================================================================
+# Cells of the scan-inserted netlist, which a change list may name
+$(ECO_NETLIST_CELLS): $(PNR_DIR)/scan_stitch.def
+	awk '/^COMPONENTS /{inside = 1; next} /^END COMPONENTS/{inside = 0} inside && $$1 == "-" {print $$2}' $< > $@.new
+	[ -s $@.new ] || { echo "no components in $<"; exit 1; }
+	mv $@.new $@
+
 # Spares connected as the change list says; the touched nets lose their
 # wiring.
-$(ECO_PNR_DIR)/connected.def $(ECO_PNR_DIR)/touched_nets.txt &: $(ECO_BASE_DB) \
+$(ECO_PNR_DIR)/connected.def $(ECO_PNR_DIR)/touched_nets.txt &: $(ECO_BASE_DB) $(ECO_NETLIST_CELLS) \
     $(call eco_stamp,metal_eco,$(ECO_CHANGE))
+	@[ -n "$(ECO_CHANGE)" ] || { echo "metal ECO: ECO_CHANGE must name a change list"; exit 1; }
 	$(call run_eco_step,metal_eco)
 	cat $(ECO_PNR_DIR)/connections.rpt
 
@@ -56,6 +65,45 @@ $(ECO_PNR_DIR)/metal_eco.gds: $(ECO_PNR_DIR)/metal_eco.def flow/gds.py
 
 .PHONY: metal_eco
 metal_eco: $(ECO_PNR_DIR)/metal_eco.odb $(ECO_PNR_DIR)/metal_eco.gds
+
+# ============================================================================
+# Test list
+# ============================================================================
+# Each list of tests/cases/eco runs on the signed-off layout in a folder of
+# its own. A list marked pass must come through every step with the spare
+# check on its layout. A list marked fail must stop at its first step with
+# the message given.
+ECO_TEST_DIR   := $(BUILD)/metal_eco_tests
+ECO_TEST_LIST  := tests/cases/eco/tests.txt
+ECO_TEST_NAMES := $(shell awk '!/^\#/ && NF {print $$1}' $(ECO_TEST_LIST))
+
+$(ECO_TEST_DIR)/%.result: tests/cases/eco/%.eco $(ECO_TEST_LIST) $(ECO_BASE_DB) $(ECO_NETLIST_CELLS) \
+                          $(wildcard flow/metal_eco*.tcl) scripts/eco_wiring.py
+	rm -rf $(ECO_TEST_DIR)/$* $@
+	mkdir -p $(ECO_TEST_DIR)/$*
+	expect=$$(awk '$$1 == "$*" {print $$2}' $(ECO_TEST_LIST)) && \
+	message=$$(awk '$$1 == "$*" {$$1 = $$2 = ""; sub(/^ +/, ""); print}' $(ECO_TEST_LIST)) && \
+	vars="ECO_PNR_DIR=$(ECO_TEST_DIR)/$* ECO_CHANGE=$<" && \
+	if [ "$$expect" = pass ]; then \
+	    $(MAKE) --no-print-directory $$vars metal_eco $(ECO_TEST_DIR)/$*/metal_eco_spares.txt \
+	        > $(ECO_TEST_DIR)/$*.log 2>&1 || { tail -30 $(ECO_TEST_DIR)/$*.log; echo "$*: failed, must pass"; exit 1; }; \
+	    echo "$* PASS, as it must: $$(grep -h '^Spares used' $(ECO_TEST_DIR)/$*/metal_eco.log)" > $@; \
+	elif [ "$$expect" = fail ]; then \
+	    if $(MAKE) --no-print-directory $$vars $(ECO_TEST_DIR)/$*/connected.def > $(ECO_TEST_DIR)/$*.log 2>&1; then \
+	        echo "$*: passed, must fail"; exit 1; \
+	    fi; \
+	    grep -qF "$$message" $(ECO_TEST_DIR)/$*.log || \
+	        { tail -20 $(ECO_TEST_DIR)/$*.log; echo "$*: failed without '$$message'"; exit 1; }; \
+	    echo "$* FAIL, as it must: $$(grep -hF "$$message" $(ECO_TEST_DIR)/$*.log | head -1)" > $@; \
+	else \
+	    echo "$*: no pass or fail in $(ECO_TEST_LIST)"; exit 1; \
+	fi
+	cat $@
+
+.PHONY: metal_eco_tests
+metal_eco_tests: $(addprefix $(ECO_TEST_DIR)/,$(addsuffix .result,$(ECO_TEST_NAMES)))
+	@[ -n "$(ECO_TEST_NAMES)" ] || { echo "no tests in $(ECO_TEST_LIST)"; exit 1; }
+	cat $^ > $(ECO_TEST_DIR)/summary.txt
 
 clean::
 	rm -rf $(ECO_PNR_DIR)

@@ -70,12 +70,35 @@ proc spare_state {inst} {
     return unused
 }
 
+# Cells that the layout inserted (tree, repair and port buffers) are named
+# differently in each build, so a line must reach their nets through a pin
+# of a netlist cell instead.
+set handle [open $::env(ECO_NETLIST_CELLS)]
+set netlist_cells [dict create]
+foreach name [split [read $handle] \n] {
+    if {$name ne ""} {
+        dict set netlist_cells $name 1
+    }
+}
+close $handle
+
+proc layout_inserted {path} {
+    global netlist_cells spare_prefix
+    set name [string range $path 0 [expr {[string last / $path] - 1}]]
+    return [expr {![string match ${spare_prefix}* $name] && ![dict exists $netlist_cells $name]}]
+}
+
 set faults {}
 set spares {}
 set moved_pins {}
 set base_nets [dict create]
 foreach connection $connections {
     lassign $connection line_number pin_path net_name
+    foreach path [list $pin_path [string trimleft $net_name @]] {
+        if {($path eq $pin_path || [string index $net_name 0] eq "@") && [layout_inserted $path]} {
+            lappend faults "line $line_number: $path is on a cell inserted by the layout, name a netlist pin instead"
+        }
+    }
     set iterm [find_iterm $pin_path]
     if {$iterm eq "NULL"} {
         lappend faults "line $line_number: no pin $pin_path in the base"

@@ -101,15 +101,15 @@ $(LAYOUT_PICTURES) &: $(PNR_DIR)/eco.def flow/pictures.py
 	    -rd image_width=$(PICTURE_WIDTH) > $(PNR_DIR)/pictures.log 2>&1 || { tail -20 $(PNR_DIR)/pictures.log; exit 1; }
 	grep -v "^Warning" $(PNR_DIR)/pictures.log
 
-# Spare groups by use and the register group gates, drawn from the ECO's DEF
+# Spare groups and the clock gates beside them, drawn from the routed DEF
 SPARE_PICTURE := doc/images/spare_cells.png
 
-$(SPARE_PICTURE): $(ECO_PNR_DIR)/metal_eco.def flow/pictures.py
+$(SPARE_PICTURE): $(PNR_DIR)/eco.def flow/pictures.py
 	mkdir -p $(dir $@)
 	$(KLAYOUT) -zz -r flow/pictures.py -rd def_file=$< -rd lef_files="$(GDS_LEFS)" \
 	    -rd spares_png=$(abspath $@) -rd image_width=$(PICTURE_WIDTH) \
-	    > $(ECO_PNR_DIR)/spare_picture.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/spare_picture.log; exit 1; }
-	grep -v "^Warning" $(ECO_PNR_DIR)/spare_picture.log
+	    > $(PNR_DIR)/spare_picture.log 2>&1 || { tail -20 $(PNR_DIR)/spare_picture.log; exit 1; }
+	grep -v "^Warning" $(PNR_DIR)/spare_picture.log
 
 $(PNR_DIR)/floorplan_check.txt: $(PNR_DIR)/placed.def scripts/check_floorplan.py flow/settings.tcl \
     $(wildcard signoff/pending)
@@ -169,17 +169,17 @@ clean::
 # Hand-off views
 # ============================================================================
 # GDS, LEF, netlist, Liberty at SS and FF, SPEF and the SDC of both modes, from
-# the metal ECO's layout and the parasitics of the whole sign-off run that
+# the signed-off layout and the parasitics of the whole sign-off run that
 # read it.
 # The kit has one set of extraction rules, so one SPEF serves both corners.
 # Every view is then read back by the open timer, OpenROAD and KLayout, and
 # compared with the layout and with sign-off, and the integration notes get
 # their generated tables from the views.
 HANDOFF_DIR      := $(BUILD)/handoff
-HANDOFF_LAYOUT   ?= $(ECO_PNR_DIR)/metal_eco
-HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/eco
+HANDOFF_LAYOUT   ?= $(PNR_DIR)/eco
+HANDOFF_SIGNOFF  ?= $(BUILD)/signoff/full
 HANDOFF_READBACK  = $(HANDOFF_DIR)/readback
-HANDOFF_RUN      ?= make handoff on the metal ECO layout of the working tree after commit $(shell git rev-parse --short HEAD)
+HANDOFF_RUN      ?= make handoff on the layout of the working tree after commit $(shell git rev-parse --short HEAD)
 HANDOFF_DOC      ?= doc/integration.rst
 STA              ?= sta
 PYTHON_EXE       ?= python3

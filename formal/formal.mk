@@ -8,11 +8,14 @@ UNIT_BREAKS   := column_move_break phase_imaginary_break
 GATING_PROOFS := gating reset
 GATING_BREAKS := gating_input_valid_break gating_perform_break gating_unit_start_break \
                  reset_dispatch_break reset_unit_break
-FORMAL_PROOFS := $(UNIT_PROOFS) $(GATING_PROOFS)
-FORMAL_BREAKS := $(UNIT_BREAKS) $(GATING_BREAKS)
+OVERRIDE_PROOFS := override
+OVERRIDE_BREAKS := override_closes_break override_missing_break
+FORMAL_PROOFS := $(UNIT_PROOFS) $(GATING_PROOFS) $(OVERRIDE_PROOFS)
+FORMAL_BREAKS := $(UNIT_BREAKS) $(GATING_BREAKS) $(OVERRIDE_BREAKS)
 
 $(addprefix formal-,$(UNIT_PROOFS) $(UNIT_BREAKS)):     FORMAL_SBY := formal/unit_proofs.sby
 $(addprefix formal-,$(GATING_PROOFS) $(GATING_BREAKS)): FORMAL_SBY := formal/gating.sby
+$(addprefix formal-,$(OVERRIDE_PROOFS) $(OVERRIDE_BREAKS)): FORMAL_SBY := formal/override.sby
 
 .PHONY: formal $(addprefix formal-,$(FORMAL_PROOFS) $(FORMAL_BREAKS))
 

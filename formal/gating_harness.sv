@@ -257,6 +257,7 @@ module gating_harness
     `SAME(u_reg_file.u_request_sync.second_stage)
     `SAME(u_reg_file.acknowledge_level)
     `SAME(u_reg_file.dispatch_enable)
+    `SAME(u_reg_file.clock_gate_disable)
     `SAME(u_reg_file.in_count)
     `SAME(u_reg_file.out_count)
     `SAME(u_reg_file.sat_count)

@@ -10,6 +10,7 @@ module dispatch
   input  logic                                clk,
   input  logic                                rst,
   input  logic                                scan_en,
+  input  logic                                clock_gate_disable,
 
   input  logic                                dispatch_enable,
   input  logic                                read_available,
@@ -34,7 +35,7 @@ module dispatch
   // ==========================================================================
   // Clock gate
   // ==========================================================================
-  assign awake = rst | read_take | credit_return | (|unit_start);
+  assign awake = rst | read_take | credit_return | (|unit_start) | clock_gate_disable;
 
   clock_gate u_clock_gate (
     .clk         (clk),

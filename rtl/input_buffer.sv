@@ -8,6 +8,7 @@ module input_buffer
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   scan_en,
+  input  logic                   clock_gate_disable,
 
   input  logic                   ch_valid,
   output logic                   ch_ready,
@@ -52,7 +53,7 @@ module input_buffer
   // register below keeps its value while all of these are low, so the gate
   // opens in the cycle that needs it and adds no latency.
   assign awake = rst | ch_valid | read_take | read_now | capture_valid | input_event | ~ready_q |
-                 (occupied != 9'd0) | (whole != 9'd0) | read_available;
+                 (occupied != 9'd0) | (whole != 9'd0) | read_available | clock_gate_disable;
 
   clock_gate u_clock_gate (
     .clk         (clk),

@@ -60,6 +60,7 @@ module katabatic_qrd
   logic                   input_partial;
   logic                   input_event;
   logic                   dispatch_enable;
+  logic                   clock_gate_disable;
   logic                   credit_return;
   logic [SLOT_BITS:0]     output_fill;
 
@@ -74,34 +75,36 @@ module katabatic_qrd
   logic          [NUM_UNITS-1:0][SLOT_BITS-1:0] unit_slot;
 
   input_buffer u_input_buffer (
-    .clk            (clk),
-    .rst            (compute_reset),
-    .scan_en        (scan_en),
-    .ch_valid       (ch_valid),
-    .ch_ready       (ch_ready),
-    .ch_data        (ch_data),
-    .read_take      (read_take),
-    .read_available (read_available),
-    .read_data      (input_read_data),
-    .input_fill     (input_fill),
-    .input_partial  (input_partial),
-    .input_event    (input_event)
+    .clk                (clk),
+    .rst                (compute_reset),
+    .scan_en            (scan_en),
+    .clock_gate_disable (clock_gate_disable),
+    .ch_valid           (ch_valid),
+    .ch_ready           (ch_ready),
+    .ch_data            (ch_data),
+    .read_take          (read_take),
+    .read_available     (read_available),
+    .read_data          (input_read_data),
+    .input_fill         (input_fill),
+    .input_partial      (input_partial),
+    .input_event        (input_event)
   );
 
   dispatch #(
     .NUM_UNITS (NUM_UNITS)
   ) u_dispatch (
-    .clk             (clk),
-    .rst             (compute_reset),
-    .scan_en         (scan_en),
-    .dispatch_enable (dispatch_enable),
-    .read_available  (read_available),
-    .read_take       (read_take),
-    .unit_idle       (unit_idle),
-    .unit_start      (unit_start),
-    .unit_slot       (unit_slot),
-    .credit_return   (credit_return),
-    .output_fill     (output_fill)
+    .clk                (clk),
+    .rst                (compute_reset),
+    .scan_en            (scan_en),
+    .clock_gate_disable (clock_gate_disable),
+    .dispatch_enable    (dispatch_enable),
+    .read_available     (read_available),
+    .read_take          (read_take),
+    .unit_idle          (unit_idle),
+    .unit_start         (unit_start),
+    .unit_slot          (unit_slot),
+    .credit_return      (credit_return),
+    .output_fill        (output_fill)
   );
 
   // ==========================================================================
@@ -110,15 +113,16 @@ module katabatic_qrd
   op_sequencer #(
     .NUM_UNITS (NUM_UNITS)
   ) u_sequencer (
-    .clk          (clk),
-    .rst          (compute_reset),
-    .scan_en      (scan_en),
-    .unit_start   (unit_start),
-    .unit_idle    (unit_idle),
-    .unit_request (unit_request),
-    .unit_kind    (unit_kind),
-    .unit_grant   (unit_grant),
-    .unit_control (unit_control)
+    .clk                (clk),
+    .rst                (compute_reset),
+    .scan_en            (scan_en),
+    .clock_gate_disable (clock_gate_disable),
+    .unit_start         (unit_start),
+    .unit_idle          (unit_idle),
+    .unit_request       (unit_request),
+    .unit_kind          (unit_kind),
+    .unit_grant         (unit_grant),
+    .unit_control       (unit_control)
   );
 
   for (genvar u = 0; u < NUM_UNITS; u++) begin : gen_unit
@@ -152,54 +156,57 @@ module katabatic_qrd
   result_bus #(
     .NUM_UNITS (NUM_UNITS)
   ) u_result_bus (
-    .clk             (clk),
-    .rst             (compute_reset),
-    .scan_en         (scan_en),
-    .unit_request    (unit_request),
-    .unit_kind       (unit_kind),
-    .unit_result     (unit_result),
-    .unit_saturated  (unit_saturated),
-    .unit_slot       (unit_slot),
-    .unit_grant      (unit_grant),
-    .write_valid     (write_valid),
-    .write_kind      (write_kind),
-    .write_slot      (write_slot),
-    .write_data      (write_data),
-    .write_saturated (write_saturated)
+    .clk                (clk),
+    .rst                (compute_reset),
+    .scan_en            (scan_en),
+    .clock_gate_disable (clock_gate_disable),
+    .unit_request       (unit_request),
+    .unit_kind          (unit_kind),
+    .unit_result        (unit_result),
+    .unit_saturated     (unit_saturated),
+    .unit_slot          (unit_slot),
+    .unit_grant         (unit_grant),
+    .write_valid        (write_valid),
+    .write_kind         (write_kind),
+    .write_slot         (write_slot),
+    .write_data         (write_data),
+    .write_saturated    (write_saturated)
   );
 
   output_banks u_output_banks (
-    .clk           (clk),
-    .rst           (compute_reset),
-    .scan_en       (scan_en),
-    .write_valid   (write_valid),
-    .write_kind    (write_kind),
-    .write_slot    (write_slot),
-    .write_data    (write_data),
-    .read_request  (bank_read_request),
-    .read_kind     (bank_read_kind),
-    .read_slot     (bank_read_slot),
-    .read_ready    (bank_read_ready),
-    .read_data     (bank_read_data),
-    .slot_complete (slot_complete)
+    .clk                (clk),
+    .rst                (compute_reset),
+    .scan_en            (scan_en),
+    .clock_gate_disable (clock_gate_disable),
+    .write_valid        (write_valid),
+    .write_kind         (write_kind),
+    .write_slot         (write_slot),
+    .write_data         (write_data),
+    .read_request       (bank_read_request),
+    .read_kind          (bank_read_kind),
+    .read_slot          (bank_read_slot),
+    .read_ready         (bank_read_ready),
+    .read_data          (bank_read_data),
+    .slot_complete      (slot_complete)
   );
 
   output_reader u_output_reader (
-    .clk            (clk),
-    .rst            (compute_reset),
-    .scan_en        (scan_en),
-    .slot_complete  (slot_complete),
-    .read_request   (bank_read_request),
-    .read_kind      (bank_read_kind),
-    .read_slot      (bank_read_slot),
-    .read_ready     (bank_read_ready),
-    .read_data      (bank_read_data),
-    .credit_return  (credit_return),
-    .det_valid      (det_valid),
-    .det_ready      (det_ready),
-    .det_data       (det_data),
-    .output_event   (output_event),
-    .output_pending (output_pending)
+    .clk                (clk),
+    .rst                (compute_reset),
+    .scan_en            (scan_en),
+    .clock_gate_disable (clock_gate_disable),
+    .slot_complete      (slot_complete),
+    .read_request       (bank_read_request),
+    .read_kind          (bank_read_kind),
+    .read_slot          (bank_read_slot),
+    .read_ready         (bank_read_ready),
+    .read_data          (bank_read_data),
+    .credit_return      (credit_return),
+    .det_valid          (det_valid),
+    .det_ready          (det_ready),
+    .det_data           (det_data),
+    .output_event       (output_event),
+    .output_pending     (output_pending)
   );
 
   // ==========================================================================
@@ -234,24 +241,25 @@ module katabatic_qrd
   reg_file #(
     .NUM_UNITS (NUM_UNITS)
   ) u_reg_file (
-    .clk               (clk),
-    .rst               (compute_reset),
-    .scan_en           (scan_en),
-    .request_level     (request_level),
-    .hold_write        (hold_write),
-    .hold_address      (hold_address),
-    .hold_wdata        (hold_wdata),
-    .acknowledge_level (acknowledge_level),
-    .hold_rdata        (hold_rdata),
-    .dispatch_enable   (dispatch_enable),
-    .input_fill        (input_fill),
-    .input_partial     (input_partial),
-    .output_fill       (output_fill),
-    .output_pending    (output_pending),
-    .units_busy        (~&unit_idle),
-    .input_event       (input_event),
-    .output_event      (output_event),
-    .saturation_event  (write_valid & write_saturated)
+    .clk                (clk),
+    .rst                (compute_reset),
+    .scan_en            (scan_en),
+    .request_level      (request_level),
+    .hold_write         (hold_write),
+    .hold_address       (hold_address),
+    .hold_wdata         (hold_wdata),
+    .acknowledge_level  (acknowledge_level),
+    .hold_rdata         (hold_rdata),
+    .dispatch_enable    (dispatch_enable),
+    .clock_gate_disable (clock_gate_disable),
+    .input_fill         (input_fill),
+    .input_partial      (input_partial),
+    .output_fill        (output_fill),
+    .output_pending     (output_pending),
+    .units_busy         (~&unit_idle),
+    .input_event        (input_event),
+    .output_event       (output_event),
+    .saturation_event   (write_valid & write_saturated)
   );
 
   // ==========================================================================

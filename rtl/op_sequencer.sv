@@ -10,6 +10,7 @@ module op_sequencer
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
+  input  logic                          clock_gate_disable,
   input  logic          [NUM_UNITS-1:0] unit_start,
   output logic          [NUM_UNITS-1:0] unit_idle,
   output logic          [NUM_UNITS-1:0] unit_request,
@@ -91,7 +92,7 @@ module op_sequencer
     // Clock gate
     // ========================================================================
     // An idle lane holds its state and its control word until it is started
-    assign awake = rst | unit_start[u] | (phase != PHASE_IDLE);
+    assign awake = rst | unit_start[u] | (phase != PHASE_IDLE) | clock_gate_disable;
 
     clock_gate u_clock_gate (
       .clk         (clk),

@@ -8,6 +8,7 @@ module output_banks
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
+  input  logic                          clock_gate_disable,
 
   input  logic                          write_valid,
   input  word_kind_t                    write_kind,
@@ -40,7 +41,7 @@ module output_banks
   // ==========================================================================
   // The bank SRAMs stay on the free clock, and only the flags and the read
   // select are gated.
-  assign awake = rst | write_valid | read_request | (|read_select);
+  assign awake = rst | write_valid | read_request | (|read_select) | clock_gate_disable;
 
   clock_gate u_clock_gate (
     .clk         (clk),

@@ -8,6 +8,7 @@ module output_reader
   input  logic                          clk,
   input  logic                          rst,
   input  logic                          scan_en,
+  input  logic                          clock_gate_disable,
 
   input  logic       [2**SLOT_BITS-1:0] slot_complete,
   output logic                          read_request,
@@ -43,7 +44,8 @@ module output_reader
   // ==========================================================================
   // Clock gate
   // ==========================================================================
-  assign awake = rst | read_request | in_flight | credit_return | out_valid | skid_valid | output_event;
+  assign awake = rst | read_request | in_flight | credit_return | out_valid | skid_valid | output_event |
+                 clock_gate_disable;
 
   clock_gate u_clock_gate (
     .clk         (clk),

@@ -17,6 +17,7 @@ module reg_file #(
   output logic [31:0] hold_rdata,
 
   output logic        dispatch_enable,
+  output logic        clock_gate_disable,
 
   input  logic [8:0]  input_fill,
   input  logic        input_partial,
@@ -29,18 +30,20 @@ module reg_file #(
   input  logic        saturation_event
 );
 
-  localparam logic [7:0]  ADDRESS_ID        = 8'h00;
-  localparam logic [7:0]  ADDRESS_CTRL      = 8'h04;
-  localparam logic [7:0]  ADDRESS_STATUS    = 8'h08;
-  localparam logic [7:0]  ADDRESS_CONFIG    = 8'h0C;
-  localparam logic [7:0]  ADDRESS_IN_COUNT  = 8'h10;
-  localparam logic [7:0]  ADDRESS_OUT_COUNT = 8'h14;
-  localparam logic [7:0]  ADDRESS_SAT_COUNT = 8'h18;
-  localparam logic [31:0] BLOCK_ID          = 32'h4B515244;
+  localparam logic [7:0]  ADDRESS_ID         = 8'h00;
+  localparam logic [7:0]  ADDRESS_CTRL       = 8'h04;
+  localparam logic [7:0]  ADDRESS_STATUS     = 8'h08;
+  localparam logic [7:0]  ADDRESS_CONFIG     = 8'h0C;
+  localparam logic [7:0]  ADDRESS_IN_COUNT   = 8'h10;
+  localparam logic [7:0]  ADDRESS_OUT_COUNT  = 8'h14;
+  localparam logic [7:0]  ADDRESS_SAT_COUNT  = 8'h18;
+  localparam logic [7:0]  ADDRESS_CLOCK_CTRL = 8'h1C;
+  localparam logic [31:0] BLOCK_ID           = 32'h4B515244;
 
   logic        request_sync;
   logic        perform;
   logic        write_ctrl;
+  logic        write_clock_ctrl;
   logic        clear_counters;
   logic        busy;
   logic [31:0] status;
@@ -57,7 +60,7 @@ module reg_file #(
   // The request synchronizer and the acknowledge stay on the free clock. The
   // rest changes only on an access that the compute side performs, on an
   // event and in reset.
-  assign awake = rst | perform | input_event | output_event | saturation_event;
+  assign awake = rst | perform | input_event | output_event | saturation_event | clock_gate_disable;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -84,7 +87,7 @@ module reg_file #(
   end
 
   // ==========================================================================
-  // Control register
+  // Control registers
   // ==========================================================================
   assign write_ctrl     = perform & hold_write & (hold_address == ADDRESS_CTRL);
   assign clear_counters = write_ctrl & hold_wdata[1];
@@ -94,6 +97,19 @@ module reg_file #(
       dispatch_enable <= 1'b0;
     end else if (write_ctrl) begin
       dispatch_enable <= hold_wdata[0];
+    end
+  end
+
+  // CG_DISABLE holds every compute gate open but those of the units. No proof
+  // covers a unit with its gate held open, because the gating proof replaces
+  // the unit datapath by a stand-in, so the units keep their own enables.
+  assign write_clock_ctrl = perform & hold_write & (hold_address == ADDRESS_CLOCK_CTRL);
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      clock_gate_disable <= 1'b0;
+    end else if (write_clock_ctrl) begin
+      clock_gate_disable <= hold_wdata[0];
     end
   end
 
@@ -121,14 +137,15 @@ module reg_file #(
 
   always_comb begin
     case (hold_address)
-      ADDRESS_ID:        read_value = BLOCK_ID;
-      ADDRESS_CTRL:      read_value = {31'd0, dispatch_enable};
-      ADDRESS_STATUS:    read_value = status;
-      ADDRESS_CONFIG:    read_value = {28'd0, 4'(NUM_UNITS)};
-      ADDRESS_IN_COUNT:  read_value = in_count;
-      ADDRESS_OUT_COUNT: read_value = out_count;
-      ADDRESS_SAT_COUNT: read_value = sat_count;
-      default:           read_value = 32'd0;
+      ADDRESS_ID:         read_value = BLOCK_ID;
+      ADDRESS_CTRL:       read_value = {31'd0, dispatch_enable};
+      ADDRESS_STATUS:     read_value = status;
+      ADDRESS_CONFIG:     read_value = {28'd0, 4'(NUM_UNITS)};
+      ADDRESS_IN_COUNT:   read_value = in_count;
+      ADDRESS_OUT_COUNT:  read_value = out_count;
+      ADDRESS_SAT_COUNT:  read_value = sat_count;
+      ADDRESS_CLOCK_CTRL: read_value = {31'd0, clock_gate_disable};
+      default:            read_value = 32'd0;
     endcase
   end
 

@@ -10,6 +10,7 @@ module result_bus
   input  logic                                      clk,
   input  logic                                      rst,
   input  logic                                      scan_en,
+  input  logic                                      clock_gate_disable,
 
   input  logic       [NUM_UNITS-1:0]                unit_request,
   input  word_kind_t [NUM_UNITS-1:0]                unit_kind,
@@ -38,7 +39,7 @@ module result_bus
   // ==========================================================================
   // Clock gate
   // ==========================================================================
-  assign awake = rst | (|unit_request) | (|unit_grant) | write_valid;
+  assign awake = rst | (|unit_request) | (|unit_grant) | write_valid | clock_gate_disable;
 
   clock_gate u_clock_gate (
     .clk         (clk),

@@ -18,22 +18,3 @@ katabatic_qrd,setup_slack_ns,0.011911
 katabatic_qrd,synth_cells,56847
 katabatic_qrd,timed_endpoints,32794
 katabatic_qrd,wire_length_um,834230
-katabatic_qrd_eco,bench_cycles_per_subcarrier,102.8
-katabatic_qrd_eco,bench_idle_end_ns,3201.5
-katabatic_qrd_eco,bench_idle_start_ns,201.5
-katabatic_qrd_eco,bench_latency_cycles,528
-katabatic_qrd_eco,bench_sustained_end_ns,41831.5
-katabatic_qrd_eco,bench_sustained_start_ns,658.5
-katabatic_qrd_eco,cell_area_um2,8965.43
-katabatic_qrd_eco,core_area_um2,31345
-katabatic_qrd_eco,die_area_um2,31429
-katabatic_qrd_eco,excepted_endpoints,336
-katabatic_qrd_eco,exceptions,8
-katabatic_qrd_eco,hold_slack_ns,0.006499
-katabatic_qrd_eco,max_delays_ns,1
-katabatic_qrd_eco,period_ns,1
-katabatic_qrd_eco,power_mw,70.9425
-katabatic_qrd_eco,setup_slack_ns,0.011747
-katabatic_qrd_eco,synth_cells,56124
-katabatic_qrd_eco,timed_endpoints,32798
-katabatic_qrd_eco,wire_length_um,834926

@@ -56,7 +56,7 @@ reason = "lockup latch of scan chain 0, between its ctl_clk flops and its clk fl
 [[allow]]
 what   = "unread_input"
 names  = ["reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "only the DISPATCH_EN and CLEAR_COUNTERS bits of CTRL are writable, and every other register is read-only, so write data bits 31 to 2 are read by nothing"
+reason = "only the DISPATCH_EN and CLEAR_COUNTERS bits of CTRL and the CG_DISABLE bit of CLOCK_CTRL are writable, and every other register is read-only, so write data bits 31 to 2 are read by nothing"
 
 [[crossing]]
 scheme = "synchroniser"

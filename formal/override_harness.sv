@@ -1,5 +1,5 @@
 // ============================================================================
-// override_harness.sv  Patched gated block against its always-open copy
+// override_harness.sv  Gated block against its always-open copy
 // ============================================================================
 
 `define SAME(path) assert (u_gated.path == u_open.path);

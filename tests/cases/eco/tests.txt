@@ -1,0 +1,8 @@
+# ============================================================================
+# tests.txt  Change lists of the metal ECO stage and their outcomes
+# ============================================================================
+# name           outcome  message of a list that must fail
+spare_flop       pass
+layout_cell      fail     is on a cell inserted by the layout
+missing_pin      fail     no pin
+existing_net     fail     already exists in the base
