@@ -247,7 +247,8 @@ module givens_unit
   // ==========================================================================
   // Direction register
   // ==========================================================================
-  logic [DIRECTION_BITS-1:0] direction_slot [BANK_WORDS];
+  logic [STEPS-1:0]      direction_slot [BANK_WORDS];
+  logic [BANK_WORDS-1:0] slot_prerotated;
 
   for (genvar k = 0; k < BANK_WORDS; k++) begin : g_slot
     logic selected;
@@ -256,12 +257,23 @@ module givens_unit
 
     // Signs enter at the top, so s(i) ends in bit i after step 13
     always_ff @(posedge unit_clk) begin
-      if (control.load && selected) begin
-        direction_slot[k][STEPS] <= prerotate;
-      end
       if (control.rotate && selected) begin
-        direction_slot[k][STEPS-1:0] <= {direction, direction_slot[k][STEPS-1:1]};
+        direction_slot[k] <= {direction, direction_slot[k][STEPS-1:1]};
       end
+    end
+
+    if (PHASE_WORDS[k]) begin : g_prerotation
+      logic prerotated;
+
+      always_ff @(posedge unit_clk) begin
+        if (control.load && selected) begin
+          prerotated <= prerotate;
+        end
+      end
+
+      assign slot_prerotated[k] = prerotated;
+    end else begin : g_givens_only
+      assign slot_prerotated[k] = 1'b0;
     end
   end
 
@@ -313,7 +325,7 @@ module givens_unit
       assign blank = 1'b0;
     end
 
-    assign stored = {direction_slot[k][STEPS], 1'b0, direction_slot[k][STEPS-1:0]};
+    assign stored = {slot_prerotated[k], 1'b0, direction_slot[k]};
     assign d_word[OUTPUT_BITS*k +: OUTPUT_BITS] = blank ? '0 : stored;
   end
 

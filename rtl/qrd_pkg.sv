@@ -87,6 +87,19 @@ package qrd_pkg;
     operation_t'{OP_PHASE,  2'd3,    2'd3,  2'd3,  1'b1, 4'd14}
   };
 
+  // Words of a direction bank that a phase operation writes. Only a phase
+  // operation pre-rotates, so the other words carry a pre-rotation bit of 0.
+  function automatic logic [BANK_WORDS-1:0] phase_words();
+    phase_words = '0;
+    for (int i = 0; i < OPERATIONS; i++) begin
+      if (OPERATION_TABLE[i].kind == OP_PHASE) begin
+        phase_words[OPERATION_TABLE[i].word] = 1'b1;
+      end
+    end
+  endfunction
+
+  localparam logic [BANK_WORDS-1:0] PHASE_WORDS = phase_words();
+
   // ==========================================================================
   // Factors and column moves
   // ==========================================================================
