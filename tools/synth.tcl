@@ -46,8 +46,12 @@ set_design_rules -same_polarity
 # Clock gating
 # ============================================================================
 # Register enables of four bits or more get an inferred gate, in addition to
-# the unit gates that the RTL places.
-set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4
+# the unit gates that the RTL places. Left to itself, synthesis split the
+# enable of each 18-bit working register on a critical path over two gates
+# of 9 bits, or a gate of 15 bits and 3 bits with multiplexers, so 56 gates
+# served the 32 working registers of a unit. One gate now serves one
+# register of up to 18 bits.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4 -max_bits 18
 
 # ============================================================================
 # Design
