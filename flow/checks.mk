@@ -298,3 +298,27 @@ $(FINAL_REPORT_DIR)/loop_paths.verdict: $(FINAL_DATABASE) $(FINAL_SS_SPEF) flow/
 
 .PHONY: final_reports
 final_reports: $(FINAL_REPORT_DIR)/loop_paths.verdict
+
+# ============================================================================
+# Cell area by block
+# ============================================================================
+# The scan-inserted netlist beside the routed one, by block and by cell
+# class, with the same figures one a line in area_report.tsv for comparisons
+# between runs. The report names the run that it comes from.
+AREA_RUN   ?= layout of commit $(RUN_COMMIT)
+AREA_TABLE := $(PNR_DIR)/area_report.tsv
+AREA_LEFS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+AREA_STAMP := $(call content_stamp,$(PNR_DIR)/area_report.sha256, \
+    scripts/check_floorplan.py flow/settings.tcl $(AREA_LEFS))
+
+$(PNR_DIR)/area_report.rst: $(PNR_DIR)/scan_stitch.def $(PNR_DIR)/eco.def scripts/area_report.py $(AREA_STAMP)
+	$(PYTHON) scripts/area_report.py --scan-def $(PNR_DIR)/scan_stitch.def --routed-def $(PNR_DIR)/eco.def \
+	    --flow-home $(FLOW_HOME) --run "$(AREA_RUN)" --output $@.new --tsv $(AREA_TABLE).new \
+	    > $(PNR_DIR)/area_report.log || { cat $(PNR_DIR)/area_report.log; exit 1; }
+	mv $(AREA_TABLE).new $(AREA_TABLE)
+	mv $@.new $@
+	cat $(PNR_DIR)/area_report.log
+
+.PHONY: area_report
+area_report: $(PNR_DIR)/area_report.rst

@@ -40,6 +40,8 @@ $(PNR_DIR)/guides.odb: $(PNR_DIR)/scan_swap.odb $(call stage_stamp,guides)
 $(PNR_DIR)/scan_stitch.odb: $(PNR_DIR)/guides.odb $(call stage_stamp,scan_stitch)
 	$(call run_stage,scan_stitch,scan_stitch)
 
+$(PNR_DIR)/scan_stitch.def: $(PNR_DIR)/scan_stitch.odb ;
+
 $(PNR_DIR)/placed.odb: $(PNR_DIR)/scan_stitch.odb $(call stage_stamp,place,$(CONSTRAINT_FILES) flow/spares.tcl)
 	$(call run_stage,place,placed)
 
