@@ -85,6 +85,9 @@ close $handle
 proc layout_inserted {path} {
     global netlist_cells spare_prefix
     set name [string range $path 0 [expr {[string last / $path] - 1}]]
+    if {[[ord::get_db_block] findInst $name] eq "NULL"} {
+        return 0
+    }
     return [expr {![string match ${spare_prefix}* $name] && ![dict exists $netlist_cells $name]}]
 }
 
