@@ -77,10 +77,32 @@ module output_banks
     end
   end
 
+  // Direction words hold 0 in bit 14 of every value, in bit 15 where no phase
+  // operation writes the word, and in all of word 15 of D1. Those bits of
+  // the direction banks are left out of the read multiplexer.
+  function automatic logic [WORD_BITS-1:0] read_bits(word_kind_t kind);
+    logic [OUTPUT_BITS-1:0] lane;
+
+    read_bits = '1;
+    if (kind == KIND_D0 || kind == KIND_D1) begin
+      for (int k = 0; k < BANK_WORDS; k++) begin
+        lane     = '1;
+        lane[14] = 1'b0;
+        if (!PHASE_WORDS[k]) begin
+          lane[15] = 1'b0;
+        end
+        if (kind == KIND_D1 && k == BANK_WORDS - 1) begin
+          lane = '0;
+        end
+        read_bits[OUTPUT_BITS*k +: OUTPUT_BITS] = lane;
+      end
+    end
+  endfunction
+
   always_comb begin
     read_data = '0;
     for (int k = 0; k < BANKS; k++) begin
-      read_data = read_data | (bank_data[k] & {WORD_BITS{read_select[k]}});
+      read_data = read_data | (bank_data[k] & read_bits(word_kind_t'(k)) & {WORD_BITS{read_select[k]}});
     end
   end
 
