@@ -40,10 +40,12 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 # The gates that synthesis infers join no unit guide, so legalization left
 # most of them outside it, up to 100 um from the registers that they drive,
 # where their outputs broke the clock pin slew. Each goes to the centre of
-# its loads and joins the guide that it then lies in.
+# its loads and joins the guide that it then lies in. The register group
+# gates were fixed there at placement, beside their spare groups.
 set gates_moved 0
 foreach inst [$block getInsts] {
-    if {![regexp $clock_gate_pattern [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+    if {![regexp $clock_gate_pattern [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL" ||
+        [$inst isFixed]} {
         continue
     }
     set x 0
@@ -225,16 +227,6 @@ foreach pin $sram_pins {
               [$macro getName] [$feed_net getName] [$leaf_inst getName] [um $best_distance] \
               [um [lindex $spot 0]]]
 }
-legalize_in_guides
-
-# ----------------------------------------------------------------------------
-# Spare cells beside the gates
-# ----------------------------------------------------------------------------
-# The tree builder moves the clock gates, so the gates of the register
-# groups reach their places only now. Their spare groups are fixed here,
-# ahead of the repair behind the tree, and the cells under them move aside.
-set spare_pass gates
-source [file join [file dirname [info script]] spares.tcl]
 legalize_in_guides
 
 # ----------------------------------------------------------------------------

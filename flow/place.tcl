@@ -41,8 +41,8 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# Fixed before repair, so that repair and legalization place around them
-set spare_pass grid
+# The groups and the clock gates beside them are fixed before repair, so
+# that repair and legalization place around them
 source [file join [file dirname [info script]] spares.tcl]
 
 # ----------------------------------------------------------------------------

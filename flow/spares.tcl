@@ -1,9 +1,6 @@
 # ============================================================================
 # spares.tcl  Spare cell groups placed and fixed over the rows
 # ============================================================================
-# The placement stage sources it after global placement with spare_pass
-# grid, for the groups at the register port and on the grid, and the clock
-# tree stage with spare_pass gates, once the gates stand at their loads.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -22,15 +19,6 @@ foreach inst [$block getInsts] {
 }
 foreach blockage [$block getBlockages] {
     lappend fixed_boxes [$blockage getBBox]
-}
-
-# The gates keep their places, and their groups go beside them
-if {$spare_pass eq "gates"} {
-    foreach inst [$block getInsts] {
-        if {[regexp $spare_gate_pattern [$inst getName]] && ![regexp $unit_gate_pattern [$inst getName]]} {
-            lappend fixed_boxes [$inst getBBox]
-        }
-    }
 }
 
 set row_spans {}
@@ -62,10 +50,10 @@ foreach {suffix master_name} $spare_mix {
     incr group_width [$master getWidth]
 }
 
-# Nearest free place in the rows for a group centred on x, y, in DBU.
+# Nearest free place in the rows for a span of width DBU centred on x, y.
 # Returns the row span and the west edge, or an empty list.
-proc free_place {x y} {
-    global row_spans group_width site_step
+proc free_place {x y width} {
+    global row_spans site_step
     set best {}
     set best_distance 1e30
     foreach span $row_spans {
@@ -77,11 +65,11 @@ proc free_place {x y} {
         set start [dict get $span x1]
         foreach gap [concat $cuts [list [list [dict get $span x2] [dict get $span x2]]]] {
             lassign $gap cut_start cut_end
-            if {$cut_start - $start >= $group_width} {
-                set west [expr {max($start, min($cut_start - $group_width, $x - $group_width / 2))}]
+            if {$cut_start - $start >= $width} {
+                set west [expr {max($start, min($cut_start - $width, $x - $width / 2))}]
                 set west [expr {$start + (($west - $start + $site_step - 1) / $site_step) * $site_step}]
-                if {$west + $group_width <= $cut_start} {
-                    set distance [expr {hypot($west + $group_width / 2 - $x, $row_y - $y)}]
+                if {$west + $width <= $cut_start} {
+                    set distance [expr {hypot($west + $width / 2 - $x, $row_y - $y)}]
                     if {$distance < $best_distance} {
                         set best_distance $distance
                         set best [list $span $west]
@@ -105,22 +93,51 @@ foreach inst [$block getInsts] {
 }
 set group_boxes {}
 
-proc place_group {x y reason} {
-    global block spare_masters spare_prefix group_count group_boxes row_spans tie_master
-    set found [free_place $x $y]
+# A lead cell, such as a clock gate, is centred on x, y in place of the
+# group, at the end of the group that leaves it nearer that point, and is
+# fixed with it.
+proc place_group {x y reason {lead ""}} {
+    global block spare_masters spare_prefix group_count group_boxes row_spans tie_master group_width
+    set lead_width [expr {$lead eq "" ? 0 : [[$lead getMaster] getWidth]}]
+    set width [expr {$group_width + $lead_width}]
+    set found {}
+    set best_distance 1e30
+    set sides [list centre [expr {$width / 2}]]
+    if {$lead ne ""} {
+        set sides [list west [expr {$lead_width / 2}] east [expr {$width - $lead_width / 2}]]
+    }
+    foreach {side offset} $sides {
+        set place [free_place [expr {$x - $offset + $width / 2}] $y $width]
+        if {![llength $place]} {
+            continue
+        }
+        lassign $place span west
+        set row_y [expr {([dict get $span y1] + [dict get $span y2]) / 2}]
+        set distance [expr {hypot($west + $offset - $x, $row_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set found [list $span $west $side]
+        }
+    }
     if {![llength $found]} {
         error "no free row place for a spare group near [um $x] [um $y] ($reason)"
     }
-    lassign $found span west
+    lassign $found span west side
     set row [dict get $span row]
     set name [format "%s%02d" $spare_prefix $group_count]
+    set group_west [expr {$side eq "west" ? $west + $lead_width : $west}]
+    if {$lead ne ""} {
+        $lead setOrient [$row getOrient]
+        $lead setLocation [expr {$side eq "west" ? $west : $west + $group_width}] [dict get $span y1]
+        $lead setPlacementStatus FIRM
+    }
+    set x_at $group_west
     set tie_net [odb::dbNet_create $block ${name}_low]
     set tie [odb::dbInst_create $block $tie_master ${name}_tie]
     set cells [list $tie]
     foreach {suffix master} $spare_masters {
         lappend cells [odb::dbInst_create $block $master ${name}_$suffix]
     }
-    set x_at $west
     foreach inst $cells {
         $inst setOrient [$row getOrient]
         $inst setLocation $x_at [dict get $span y1]
@@ -145,12 +162,12 @@ proc place_group {x y reason} {
     set spans {}
     foreach other $row_spans {
         if {[dict get $other row] eq $row} {
-            dict lappend other cuts [list $west $x_at]
+            dict lappend other cuts [list $west [expr {$west + $width}]]
         }
         lappend spans $other
     }
     set row_spans $spans
-    lappend group_boxes [list $name $west [dict get $span y1] $x_at [dict get $span y2] $reason]
+    lappend group_boxes [list $name $group_west [dict get $span y1] $x_at [dict get $span y2] $reason]
     incr group_count
 }
 
@@ -165,29 +182,6 @@ proc group_distance {x y} {
         set nearest [expr {min($nearest, hypot($dx, $dy))}]
     }
     return $nearest
-}
-
-if {$spare_pass eq "gates"} {
-    # Beside each clock gate of the register groups, once the clock tree
-    # stage has moved the gates to their loads
-    set gate_count 0
-    foreach inst [$block getInsts] {
-        if {![regexp $spare_gate_pattern [$inst getName]] || [regexp $unit_gate_pattern [$inst getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        place_group [$box xCenter] [$box yCenter] "gate [$inst getName]"
-        incr gate_count
-    }
-    if {$gate_count != $spare_gate_count} {
-        error "found $gate_count register group clock gates, expected $spare_gate_count"
-    }
-    puts "Spare groups beside the clock gates: $gate_count, [expr {$gate_count * ([llength $spare_masters] / 2 + 1)}] cells"
-    foreach box $group_boxes {
-        lassign $box name x1 y1 x2 y2 reason
-        puts [format "  %-10s x %7.2f y %7.2f  %s" $name [um $x1] [um $y1] $reason]
-    }
-    return
 }
 
 # At the register port, then a regular grid over the core
@@ -219,7 +213,7 @@ for {set line 0} {$line < $lines} {incr line} {
     for {set column 0} {$column < $columns} {incr column} {
         set x [expr {round([$core xMin] + ($column + 0.5) * $step_x)}]
         set y [expr {round([$core yMin] + ($line + 0.5) * $step_y)}]
-        set found [free_place $x $y]
+        set found [free_place $x $y $group_width]
         if {![llength $found]} {
             continue
         }
@@ -230,6 +224,47 @@ for {set line 0} {$line < $lines} {incr line} {
         }
         place_group $x $y "grid $column,$line"
     }
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates of the register groups
+# ----------------------------------------------------------------------------
+# Each gate goes to the centre of its loads and is fixed there, with its
+# group abutted in the same row, ahead of the first repair. Unfixed, the
+# gates moved up to 43 um in the clock tree stage and left their groups
+# behind.
+set gate_count 0
+foreach inst [$block getInsts] {
+    if {![regexp $spare_gate_pattern [$inst getName]] || [regexp $unit_gate_pattern [$inst getName]]} {
+        continue
+    }
+    set x 0
+    set y 0
+    set loads 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        incr x [[[$iterm getInst] getBBox] xCenter]
+        incr y [[[$iterm getInst] getBBox] yCenter]
+        incr loads
+    }
+    if {!$loads} {
+        error "clock gate [$inst getName] drives no loads"
+    }
+    set x [expr {$x / $loads}]
+    set y [expr {$y / $loads}]
+    set start_x [[$inst getBBox] xCenter]
+    set start_y [[$inst getBBox] yCenter]
+    place_group $x $y "gate [$inst getName]" $inst
+    set box [$inst getBBox]
+    puts [format "  %-44s %3d loads, moved %5.2f um from global placement, %5.2f um from the centre of its loads" \
+              [$inst getName] $loads [um [expr {hypot([$box xCenter] - $start_x, [$box yCenter] - $start_y)}]] \
+              [um [expr {hypot([$box xCenter] - $x, [$box yCenter] - $y)}]]]
+    incr gate_count
+}
+if {$gate_count != $spare_gate_count} {
+    error "found $gate_count register group clock gates, expected $spare_gate_count"
 }
 
 # ----------------------------------------------------------------------------
@@ -264,8 +299,8 @@ while 1 {
 }
 
 set spare_cells [expr {$group_count * ([llength $spare_masters] / 2 + 1)}]
-puts [format "Spare groups: %d (1 at the register port, %d on the grid or for coverage), %d cells, farthest row point %.1f um" \
-          $group_count [expr {$group_count - 1}] $spare_cells [um $farthest]]
+puts [format "Spare groups: %d (1 at the register port, %d beside the clock gates, %d on the grid or for coverage), %d cells, farthest row point %.1f um" \
+          $group_count $gate_count [expr {$group_count - $gate_count - 1}] $spare_cells [um $farthest]]
 foreach box $group_boxes {
     lassign $box name x1 y1 x2 y2 reason
     puts [format "  %-10s x %7.2f y %7.2f  %s" $name [um $x1] [um $y1] $reason]

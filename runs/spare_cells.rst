@@ -115,3 +115,111 @@ are only legalized aside. The base's worst setup slack at SS fell from
 inside sequencer lane 4 (``factor[0]`` to ``control[7]``), beside its group.
 The target of at least +10 ps holds. The spares' leakage is a line of the
 idle power hierarchy report (runs/idle_power_hierarchy.rst).
+
+6 Gate groups at placement
+==========================
+
+The gate groups of run 34 were fixed after the clock tree, and the cells
+under them were only legalized aside, behind the placement's repair
+(design review, finding 26). The placement stage now moves each of the 12
+register group gates to the centre of its loads right after global
+placement, fixes it there and abuts its group at the end that leaves the
+gate nearer that centre. This is done in the pass that places the grid
+groups, ahead of the first repair. The clock tree stage passes over fixed
+gates when it moves the gates to their loads, and places no groups.
+
+On the netlist of commit 3fe5f51 the gates moved 0.4 to 44.5 um from their
+places at global placement. After the move, eleven lie within 0.3 um of the
+centre of their loads and the output reader gate 5.7 um from it, at the
+nearest free row place. The tree builder leaves fixed gates where they are: each of the 12
+has the same place and the same cell (ICGx4) in the placed, clock tree,
+routed and ECO DEFs, on both netlists below, and the five sequencer lane
+gates stay inside their unit guides.
+
+Each netlist was laid out from floorplan to the ECO stage in the flows
+given in the tables below, all at 4 threads. Slack is the worst at SS in
+functional mode and hold the worst at FF, which is the same in both modes,
+in ps. The clock pin slew is the ECO stage's largest at SS. The distance is
+the largest from a gate's centre to its nearest spare cell in the ECO DEF.
+The layouts without gate groups were built from scratch copies in which the
+12 gates were fixed alone at their places, with no group beside them. They
+served this comparison only.
+
+The first table gives the netlist of commit e6c3110.
+
+========================================  =====  =====  ========  =========  ==========  ========
+Layout                                    Clock  Route  Sign-off  Sign-off   Clock pin   Gate to
+                                          tree          setup     hold       slew        group
+========================================  =====  =====  ========  =========  ==========  ========
+groups after the tree                     +32.3  +37.7  +15.1     +12.6      60.4        0.14 um
+gate groups at placement, gate at the     +28.2  +30.1  not run   not run    60.9        0.57 um
+west end
+gate groups at placement                  +33.4  +27.7  +18.9     +9.9       60.3        0.57 um
+gates fixed at placement without gate     +28.6  +18.1  +18.2     +11.2      61.2        12.12 um
+groups
+========================================  =====  =====  ========  =========  ==========  ========
+
+The second table gives the netlist of commit 3fe5f51.
+
+========================================  =====  =====  ========  =========  ==========  ========
+Layout                                    Clock  Route  Sign-off  Sign-off   Clock pin   Gate to
+                                          tree          setup     hold       slew        group
+========================================  =====  =====  ========  =========  ==========  ========
+groups after the tree                     +36.5  +24.0  +15.8     +11.2      47.8        1.75 um
+gate groups at placement                  +19.5  +8.0   +20.2     +10.1      47.4        0.57 um
+gates fixed at placement without gate     +37.2  +40.2  +18.5     +14.2      58.1        12.06 um
+groups
+========================================  =====  =====  ========  =========  ==========  ========
+
+The flow with the groups after the tree gave the same ECO DEF on the first
+netlist at 8 threads as at 4 threads, and the same clock tree and ECO stage
+reports, so the thread count changed nothing there, although figures can
+differ between thread counts. The first try placed every gate at the west
+end of its group. That left the output banks gate 6.0 um and the result bus
+gate 7.9 um from the centre of their loads, so the gate now takes the end
+nearer it.
+
+With the gate groups at placement the sign-off setup slack is +18.9 and
++20.2 ps, against +15.1 and +15.8 ps for the groups after the tree and
++18.2 and +18.5 ps without gate groups, so the groups cost no setup at
+sign-off. The worst sign-off path moved from the channel input (``ch_valid``
+to ``u_input_buffer.occupied[8]``, on both netlists) to the sequencer lanes
+(``control[21]`` of lanes 2 and 3 to a rotation register of their unit).
+
+The stage figures do not follow sign-off. With the groups at placement the
+route stage read 10 and 16 ps less than with the groups after the tree, and
+on the second netlist the ECO stage read +8.1 ps against +8.9 ps, both under
+the leakage stage's 15 ps margin. The leakage stage therefore swapped fewer
+cells. The ECO layouts of the second netlist keep 751 SLVT cells against
+462, and their standard-cell leakage at SS reads 248 uW against 231 uW (the
+router's power report on the ECO database, leakage column only). The idle
+power check was not run, so the effect on the idle ratio is not measured.
+
+On the second netlist the paths of run 34, from ``factor`` to ``control``
+in lane 4, are again the worst of the five lanes in every layout. At SS on
+the ECO stage's parasitics they read +19.8 ps with the groups at placement,
+against +38.7 ps with the groups after the tree and +33.9 ps without gate
+groups. The worst of them is ``factor[0]`` to ``control[7]`` in both flows.
+With the groups at placement its launch clock arrives 22 ps later and its
+data path takes 18 ps longer, against a capture clock 17 ps later. Sign-off
+reads every path of that layout at +20.2 ps or more. On the first netlist
+the lane 4 paths read +96.9 ps with the groups at placement and +82.1 ps
+with the groups after the tree. Hold is met at sign-off in both modes, with 1.1 and
+2.7 ps less margin at FF than with the groups after the tree.
+
+The spare check passes on the placed and the ECO DEF of the new flow, with
+every gate 0.57 um from its group, which abuts it. The placed layout now
+holds all 48 groups, so the floorplan check holds the gates to their groups
+as well. On the placed DEF without gate groups of the second netlist it
+failed as expected::
+
+    FAIL  spares at clock gates        8 of 12 gates (expected 12) have a group within 10 um of their centre, farthest 12.06 um at u_output_reader.u_clock_gate.u_cell; 4 farther, first u_output_banks.u_clock_gate.u_cell 11.9 um
+
+The group count check passed on that DEF with 36 groups, because it asks
+only for more groups than gates. The floorplan check passes on the second
+netlist's layout. Sign-off's clock and electrical checks pass on the
+layouts of both netlists with the groups at placement. On the second, the
+clock pin slew at TT is at most 34.8 ps (limit 60 ps), and the port
+registers lie within 19.3 ps of the mean clock arrival at SS (limit 50 ps).
+The whole sign-off, the idle power check and the metal ECO were not run on
+the new layouts.

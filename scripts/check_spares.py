@@ -54,7 +54,7 @@ def nearest_group(x, y, boxes):
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-def check_groups(report, design, macros, settings, placed):
+def check_groups(report, design, macros, settings):
     prefix = settings["spare_prefix"]
     mix = settings["spare_mix"].split()
     if len(mix) % 2 or not mix:
@@ -71,7 +71,7 @@ def check_groups(report, design, macros, settings, placed):
     share = 100.0 * cells / len(placed_cells) if placed_cells else 0.0
     numbers = sorted(groups)
     gapless = numbers == list(range(len(numbers)))
-    least = 1 if placed else int(settings["spare_gate_count"]) + 1
+    least = int(settings["spare_gate_count"]) + 1
     report.check("spare groups", gapless and len(numbers) >= least and not strays,
                  f"{len(numbers)} groups numbered {prefix}00 to {prefix}{len(numbers) - 1:02d}"
                  f"{'' if gapless else ' with gaps'}, {cells} cells"
@@ -214,8 +214,7 @@ def main():
     parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME"))
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--placed", action="store_true",
-                        help="layout of the placement stage, before the groups beside the clock gates")
+    parser.add_argument("--placed", action="store_true", help="layout of the placement stage")
     args = parser.parse_args()
 
     try:
@@ -224,17 +223,10 @@ def main():
         macros = read_kit(args.flow_home, settings)
         design = read_def(args.def_file)
         print(f"Spare cells of {args.def_file}" + (", placement stage" if args.placed else ""))
-        boxes = check_groups(report, design, macros, settings, args.placed)
+        boxes = check_groups(report, design, macros, settings)
         check_coverage(report, design, settings, boxes)
         check_port(report, design, macros, settings, boxes)
-
-        # The clock tree stage moves the gates to their loads and only then
-        # places their groups, so the placed layout has none yet.
-        if args.placed:
-            print(f"SKIP  {'spares at clock gates':<28} groups placed by the clock tree stage, "
-                  f"checked on its layout and on every later one")
-        else:
-            check_gates(report, design, macros, settings, boxes)
+        check_gates(report, design, macros, settings, boxes)
     except (OSError, KeyError, ValueError, IndexError, TypeError, CheckError) as error:
         print(f"FAIL  cannot read the layout or the settings: {type(error).__name__}: {error}")
         return 1
