@@ -434,6 +434,7 @@ def check_arcs(readback, lef_pins, tolerance, conservative_tolerance, notes):
 # Report
 # ----------------------------------------------------------------------------
 PENDING_SLACK = "handoff.sdc_slack"
+PENDING_ARCS  = "handoff.model_arcs"
 
 
 def read_open_items(path):
@@ -484,7 +485,21 @@ def run_check(args):
     notes = []
     arc_faults, arc_rows = check_arcs(args.readback, lef_pins, args.arc_tolerance,
                                       args.conservative_arc_tolerance, notes)
-    faults += arc_faults
+
+    # A conservative model arc past its bound stays open in the same way,
+    # while the pending file lists it and it lies within the listed bound.
+    # An optimistic arc always fails.
+    listed = PENDING_ARCS in read_open_items(args.pending)
+    conservative_faults = 0
+    for fault in arc_faults:
+        found = re.search(r" (setup|hold) at \S+: model ([-+0-9.]+) ps from flat timing$", fault)
+        if listed and found and 0 < float(found.group(2)) <= args.open_arc_bound:
+            open_items.append(f"{fault}, conservative, listed in the pending file as {PENDING_ARCS}")
+            conservative_faults += 1
+        else:
+            faults.append(fault)
+    if listed and not conservative_faults:
+        faults.append(f"the pending row {PENDING_ARCS} is stale: no model arc is past its bound")
 
     print()
     print("Clock arrival at the register clock pins, hand-off session against sign-off, in ps")
@@ -534,6 +549,7 @@ def main():
     check.add_argument("--arc-tolerance", type=float, default=2.0)
     check.add_argument("--conservative-arc-tolerance", type=float, default=5.0)
     check.add_argument("--open-slack-bound", type=float, default=1.0)
+    check.add_argument("--open-arc-bound", type=float, default=20.0)
     check.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
