@@ -517,3 +517,107 @@ table in runs/.
      - None beyond the leakage stage's 15 ps margin: sign-off reads at
        least +10 ps, which the release 1.1 targets ask for.
      - The slack check of the base's whole sign-off (run 34).
+
+6 Release 1.3
+=============
+
+Release 1.3 takes CLOCK_CTRL into the sources, retires the release 1.2 ECO
+build and recovers cell area to the utilization band (specification,
+section 10). The work and its runs were read for faults in the same way as
+in section 5. The findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 27
+     - The locked testbench expects CLOCK_CTRL, and the sources of
+       release 1.2 hold it only as a patch. The lock check fails on
+       tb/katabatic_qrd_tb.sv, and the bench's CLOCK_CTRL cases would fail
+       on the RTL.
+     - High
+     - Both patches applied to rtl/ and tb/ as they were, in one commit
+       (ae3d469).
+     - The lock and bench checks of CI.
+   * - 28
+     - The release 1.2 ECO build patches a copy of the sources. On sources
+       that already hold the change, the patch does not apply and every
+       make target of the ECO stops.
+     - High
+     - The patches, the change list, the ECO's sign-off configuration and
+       its record rows are gone. The CLOCK_CTRL cases, the override proof
+       and its breaks, the scan shift with CG_DISABLE at 0 and 1 and the
+       override idle power run on rtl/ and the layout netlist.
+     - make ci (run 53) and make release (run 52).
+   * - 29
+     - On the folded sources the gating proof's induction fails: the
+       proof compares the gated block with its always-open copy register
+       by register, and CG_DISABLE was missing from the list, so the
+       induction starts from states in which the copies differ.
+     - Medium
+     - CG_DISABLE is compared like the other registers of the register
+       file.
+     - make formal: 5 proofs pass, 9 breaks fail.
+   * - 30
+     - The scan-inserted netlist of release 1.2 fills 53.58% of the area
+       that the SRAMs and halos leave, above the band of 52.82 to 53.00%.
+     - Medium
+     - Three changes recover 53.6 um2 (run record *Area recovery*): 52.89%.
+       The floorplan check measures it on the scan stitching stage's
+       netlist. It failed on the folded sources' layout (53.24%) once the
+       pending row was gone, and on the first set in the band while the
+       row stayed (stale row).
+     - The floorplan check of CI; the area report beside it.
+   * - 31
+     - The routed area does not fall with the counted one: 8,939.5 um2
+       against 8,931.4 um2 for the folded sources. The limit of one gate a
+       working register saves 36.6 um2 of gates, and the tree builder and
+       hold repair add 33 um2 back.
+     - Low
+     - None: no set of the changes tried lands in the band without the
+       gate limit (run record *Area recovery*, section 3). The shortfall
+       is listed in the README.
+     - The area report of runs 49 and 51.
+   * - 32
+     - Synthesis draws the cells anew on any change: the same sources
+       spread over 45 um2 across seeds, and a change of 15 flip-flops
+       moved the total by 140 um2, about five times the band. Of three
+       seeds of the kept sources, only seed 0 lies in the band.
+     - Medium
+     - Every set is judged by one synthesis at fixed settings, the spread
+       is given in the record, and every later change is judged against
+       the band again by the floorplan check.
+     - The floorplan check of CI.
+   * - 33
+     - The gate groups placed after the tree cost 7.9 ps of setup
+       (finding 26).
+     - Low
+     - Each of the 12 gates is fixed at the centre of its loads after
+       global placement, with its group beside it, ahead of the first
+       repair. Sign-off reads +20.2 ps with the groups and +18.5 ps without
+       them on the same sources.
+     - The slack check of sign-off, and the spare check's gate distance
+       (0.57 um), from the placed layout on (run 50).
+   * - 34
+     - The release 1.2 change list named cells that synthesis and the
+       layout had named, and the layout's names change with the thread
+       count.
+     - Medium
+     - A change list reaches a net of a cell that the layout inserted only
+       through a pin of a netlist cell (``@CELL/PIN``, such as the clock
+       pin of a named flip-flop), and the stage stops on a line that names
+       an inserted cell.
+     - ``make metal_eco_tests``: the spare_flop list passes, three lists
+       stop with their messages (run 46).
+   * - 35
+     - The Makefile's default of 4 layout threads differs from the 8 of the
+       releases, so a plain ``make release`` of a release commit could
+       route the metal ECO differently.
+     - Low
+     - The default is 8.
+     - make release at the default (run 52).

@@ -29,9 +29,9 @@ that it comes from. The other figures name their run in the text.
 ================
 
 ``make handoff`` writes the views of the table below into
-``build/handoff/``. Every view comes from the ECO layout and the parasitics
-of the whole sign-off run that read that layout, and the target stops if
-that run read another layout or if a view is missing or empty.
+``build/handoff/``. Every view comes from the signed-off layout and the
+parasitics of the whole sign-off run that read that layout, and the target
+stops if that run read another layout or if a view is missing or empty.
 
 =================  ==========================  ==============================
 View               File                        Content
@@ -777,15 +777,12 @@ closes them after the edge that ends cycle M. The register port gate and the
 five unit gates are not covered, and ``scan_en`` opens every gate at either
 value. Results, throughput and latency do not depend on the bit.
 
-The override is built by the metal ECO of release 1.2 from spare cells: a
-spare flip-flop on the register file's gated clock, and beside each covered
-gate an inverter and a NAND that add it to the gate's enable. It is carried
-north along the unit array by four buffers about 50 um apart. Each new
+CG_DISABLE is a flip-flop of the register file, on that group's gated clock,
+and is ORed into each covered gate's enable in the RTL from release 1.3 on.
+Release 1.2 built the same function from spare cells by its metal ECO. Each
 enable is timed as a setup check at its gate against the gate's own clock
-arrival, as the other enables are. In the ECO stage at SS the result bus
-gate's enable reads +15.6 ps and the output reader's +26.6 ps, and lane 4's,
-the gate farthest from the register, +173.9 ps. The top needs no new
-constraint for it. With the bit at 1 the block draws about 1.0 mW more in
+arrival, as the other enables are, and the top needs no new constraint for
+it. With the bit at 1 the block draws about 1.0 mW more in
 idle at SS (table above), so the register is meant for debug and for
 characterizing the gates, not for normal operation.
 

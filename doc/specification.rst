@@ -683,7 +683,9 @@ it as a setting. On every run the stage and the floorplan check of CI compute
 the utilization of the netlist over the frozen outline. Snapping the width
 to the site grid and the height to the row grid adds at most one site column
 and one row (52.9 um2), so the utilization must lie between 52.82% and 53%.
-A netlist outside that band stops the floorplan stage.
+A netlist outside that band fails the floorplan check. Releases 1.1 and 1.2
+held 53.58%. Release 1.3 holds 52.89%, after the area recovery of the run
+record *Area recovery*.
 
 =================================================  ==============
 Step                                               Value
@@ -746,9 +748,11 @@ stand at three kinds of place:
   A coverage pass then adds a group wherever a row point is still too far
   from every group.
 - One beside each of the 12 clock gates of section 9 other than the five
-  unit gates, placed in the clock tree stage once the trees are built,
-  because the tree builder still moves the gates, and ahead of the repair
-  behind the tree.
+  unit gates. After global placement each gate is moved to the centre of
+  its loads and fixed there, and its group abuts it in the same row, ahead
+  of the first repair. The clock tree stage leaves fixed gates in place.
+  Release 1.2 placed these groups after the clock tree instead, which cost
+  7.9 ps of setup.
 
 No point of any row may lie farther than 20 um from the bounding box of the
 nearest group. A group must lie within 10 um of the centre of each of the 12
@@ -797,8 +801,7 @@ like any other flip-flop. The spare check holds every group to the mix
 above, in one row, and every spare to being either unused or connected with
 no open input and an output on a net. It measures the distances above on every
 row, with points at most 0.5 um apart. It runs on the placed layout as part
-of the floorplan check, and on the layout of any later stage with the rule
-for the gate groups as well.
+of the floorplan check, and on the layout of any later stage.
 
 The groups take about 1% of the placed cells. Their figures from the routed
 layout of run 34 are given in the table below.

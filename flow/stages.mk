@@ -120,9 +120,8 @@ $(PNR_DIR)/floorplan_check.txt: $(PNR_DIR)/placed.def scripts/check_floorplan.py
 	mv $@.new $@
 	cat $@
 
-# Spare groups of one stage's DEF, the placed one by default. The groups
-# beside the clock gates are checked from the clock tree stage on
-# (make check_spares SPARE_STAGE=cts, or final for the routed layout).
+# Spare groups of one stage's DEF, the placed one by default (make
+# check_spares SPARE_STAGE=final, or eco for the signed-off layout).
 SPARE_STAGE ?= placed
 
 # Without this, make -o on the DEF of a stage that has no DEF rule of its

@@ -116,11 +116,14 @@ clock_gating.rst          clock gates outside the units, their proofs and
 spare_cells.rst           spare cell groups of release 1.2: places, checks
                           and cost
 metal_eco.rst             the metal-only ECO of CLOCK_CTRL on the base: the
-                          change list, held routing, runs and sign-off
+                          change list, held routing, runs and sign-off, and
+                          the stage's test list from release 1.3
+area_recovery.rst         release 1.3's cell area by block, the changes kept
+                          and tried, and the routed area beside them
 ========================  ====================================================
 
 runs/signoff.csv holds the main figures of the last recorded whole sign-off
-run of each configuration, the base (``katabatic_qrd``) and the metal ECO
-(``katabatic_qrd_eco``). It is written by ``signoff run
-signoff/NAME.toml --record`` and compared by the record check of every later
-whole run.
+run. It is written by ``signoff run signoff/katabatic_qrd.toml --record``
+and compared by the record check of every later whole run. Up to release 1.2
+it also held the rows of the metal ECO's configuration
+(``katabatic_qrd_eco``), which left with that configuration.

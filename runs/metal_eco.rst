@@ -212,3 +212,39 @@ ECO DEF with one segment of                  ``FAULT clock net clknet_leaf_3_clk
   runs on the ECO's netlist in ``make eco_checks``.
 * The five unit gates are not covered by the override (specification,
   section 9).
+
+8 The stage after release 1.2
+=============================
+
+From release 1.3 CLOCK_CTRL is part of the sources, and the patches, the
+change list and the ECO's own sign-off configuration of this record are no
+longer on the main line. They stay buildable from commit 83d0f5f. The
+stage itself (flow/metal_eco.mk, flow/metal_eco*.tcl, scripts/eco_wiring.py
+and the spare check) stays for the next change.
+
+A change list names each net either as a new net or as ``@CELL/PIN``, the
+net on a pin of a cell of the scan-inserted netlist, such as the clock pin
+of a named flip-flop for a clock net that the tree builder named. A line
+that names a cell that the layout inserted (tree, repair and port buffers)
+stops the stage, because those names change with the thread count. The
+stage reads the netlist's cell names from the scan stitching stage's DEF.
+
+``make metal_eco_tests`` runs the lists of tests/cases/eco on the
+signed-off layout, each in a folder of its own, after the project's checks
+of ``make signoff``. Run 46 on the layout of commit 8795aed gave the results
+below, in under a minute.
+
+============  =======  ===============================================================
+List          Outcome  Result
+============  =======  ===============================================================
+spare_flop    pass     3 spares used, 6 nets touched, one clock net among them
+                       (``clknet_leaf_8__008727_``), no untouched net changed, spare
+                       check passes
+layout_cell   fail     ``clkbuf_0_clk/Y is on a cell inserted by the layout``
+missing_pin   fail     ``no net on u_reg_file.missing_register$_DFF_P_/QN in the base``
+existing_net  fail     ``new net rst_n already exists in the base``
+============  =======  ===============================================================
+
+The first run of the lists reported the missing register twice, once as a
+cell inserted by the layout. The layout check now applies to cells of the
+base only.
