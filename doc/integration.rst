@@ -21,6 +21,29 @@ Function, ports and registers are given in the specification
 (*Katabatic-QRD interface*). Section numbers below refer to the
 specification unless the interface is named.
 
+The register map is that of the interface, section 4.2, and includes
+CLOCK_CTRL at 0x1C, whose bit 0 (CG_DISABLE) holds the compute-domain clock
+gates of the register groups open (section 10.1). Release 1.2 carried that
+register as a metal-only ECO. From release 1.3 it is part of the RTL, with
+the same behaviour and reset value.
+
+The area figures of release 1.3 are given in the table below, from its
+release run (run 52 of the run table).
+
+=============================================  ======================
+Figure                                         Value
+=============================================  ======================
+Die                                            155.412 x 202.230 um,
+                                               31,429 um2
+Nine SRAMs                                     13,550.0 um2
+Scan-inserted standard cells                   8,189.5 um2, 55,931
+                                               cells
+Utilization of the area left by the SRAMs and  52.89% (band 52.82 to
+their 2 um halos                               53.00%)
+Routed standard cells, tap and fill cells out  9,062.1 um2, 65,699
+                                               cells
+=============================================  ======================
+
 The tables of sections 3, 4, 5, 7 and 8 that are marked as generated are
 written by ``make handoff`` from the hand-off views, and each names the run
 that it comes from. The other figures name their run in the text.
@@ -94,7 +117,7 @@ on M4 on the west and east edges and on M5 on the south edge. Signals inside
 the block use M1 to M7, and M8 and M9 carry only its power grid.
 
 .. generated table: pins
-.. Written by scripts/handoff_tables.py from make handoff in the clone of run 41 with the hand-off scripts of 83d0f5f.
+.. Written by scripts/handoff_tables.py from make release of commit 4ad5761.
 
 The ports are listed in the table below, by edge. Positions are pin centres
 along the edge, in um from the die's south-west corner. Every pin reaches
@@ -123,7 +146,7 @@ along the edge, in um from the die's south-west corner. Every pin reaches
      - west
      - M4
      - 128
-     - 86.892 to 105.900
+     - 87.084 to 103.116
    * - ``reg_wdata``
      - south
      - M5
@@ -133,58 +156,58 @@ along the edge, in um from the die's south-west corner. Every pin reaches
      - south
      - M5
      - 32
-     - 40.140 to 56.940
-   * - ``ctl_rst_n``
-     - south
-     - M5
-     - 1
-     - 41.388 to 41.388
-   * - ``ctl_clk``
-     - south
-     - M5
-     - 1
-     - 42.156 to 42.156
-   * - ``reg_req``
-     - south
-     - M5
-     - 1
-     - 43.404 to 43.404
-   * - ``reg_ack``
-     - south
-     - M5
-     - 1
-     - 43.692 to 43.692
-   * - ``reg_we``
-     - south
-     - M5
-     - 1
-     - 44.652 to 44.652
+     - 44.652 to 66.060
    * - ``reg_addr``
      - south
      - M5
      - 8
-     - 44.940 to 46.284
-   * - ``rst_n``
+     - 48.588 to 49.932
+   * - ``reg_we``
      - south
      - M5
      - 1
-     - 48.780 to 48.780
+     - 50.028 to 50.028
+   * - ``ctl_rst_n``
+     - south
+     - M5
+     - 1
+     - 52.332 to 52.332
+   * - ``ctl_clk``
+     - south
+     - M5
+     - 1
+     - 52.620 to 52.620
+   * - ``reg_req``
+     - south
+     - M5
+     - 1
+     - 54.060 to 54.060
+   * - ``reg_ack``
+     - south
+     - M5
+     - 1
+     - 54.444 to 54.444
    * - ``scan_out``
      - south
      - M5
      - 12
-     - 65.580 to 68.172
+     - 58.092 to 66.732
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - 70.188 to 70.188
    * - ``scan_in``
      - south
      - M5
      - 12
-     - 73.260 to 74.316
-   * - ``clk``
+     - 73.260 to 74.412
+   * - ``scan_en``
      - south
      - M5
      - 1
-     - 74.604 to 74.604
-   * - ``scan_en``
+     - 73.548 to 73.548
+   * - ``clk``
      - south
      - M5
      - 1
@@ -220,15 +243,15 @@ not in bit order, and a run such as ``ch_data[8:7]`` lists adjacent pins.
    * - west
      - M4
      - 130
-     - from the south end: ``ch_ready``, ``ch_valid``, ``ch_data[81:79]``, ``ch_data[83:84]``, ``ch_data[82]``, ``ch_data[77]``, ``ch_data[75]``, ``ch_data[73]``, ``ch_data[85]``, ``ch_data[76]``, ``ch_data[72]``, ``ch_data[74]``, ``ch_data[78]``, ``ch_data[37]``, ``ch_data[31]``, ``ch_data[43]``, ``ch_data[39]``, ``ch_data[35]``, ``ch_data[33]``, ``ch_data[42]``, ``ch_data[30]``, ``ch_data[40:41]``, ``ch_data[34]``, ``ch_data[32]``, ``ch_data[38]``, ``ch_data[36]``, ``ch_data[88:87]``, ``ch_data[90]``, ``ch_data[93:92]``, ``ch_data[99]``, ``ch_data[89]``, ``ch_data[95:94]``, ``ch_data[86]``, ``ch_data[91]``, ``ch_data[97:96]``, ``ch_data[98]``, ``ch_data[14]``, ``ch_data[0]``, ``ch_data[10]``, ``ch_data[1]``, ``ch_data[12:13]``, ``ch_data[4]``, ``ch_data[11]``, ``ch_data[7:6]``, ``ch_data[3]``, ``ch_data[5]``, ``ch_data[9]``, ``ch_data[2]``, ``ch_data[8]``, ``ch_data[23:22]``, ``ch_data[20]``, ``ch_data[17]``, ``ch_data[15]``, ``ch_data[24]``, ``ch_data[68]``, ``ch_data[63:62]``, ``ch_data[19]``, ``ch_data[69]``, ``ch_data[28]``, ``ch_data[70]``, ``ch_data[29]``, ``ch_data[18]``, ``ch_data[27]``, ``ch_data[61]``, ``ch_data[58]``, ``ch_data[65]``, ``ch_data[26]``, ``ch_data[71]``, ``ch_data[21]``, ``ch_data[16]``, ``ch_data[25]``, ``ch_data[67:66]``, ``ch_data[64]``, ``ch_data[60]``, ``ch_data[47]``, ``ch_data[59]``, ``ch_data[45]``, ``ch_data[54]``, ``ch_data[56]``, ``ch_data[46]``, ``ch_data[44]``, ``ch_data[103]``, ``ch_data[101]``, ``ch_data[112]``, ``ch_data[106]``, ``ch_data[50]``, ``ch_data[55]``, ``ch_data[49]``, ``ch_data[105]``, ``ch_data[110]``, ``ch_data[108]``, ``ch_data[53:52]``, ``ch_data[48]``, ``ch_data[51]``, ``ch_data[113]``, ``ch_data[109]``, ``ch_data[57]``, ``ch_data[117]``, ``ch_data[124]``, ``ch_data[120]``, ``ch_data[107]``, ``ch_data[100]``, ``ch_data[104]``, ``ch_data[102]``, ``ch_data[111]``, ``ch_data[118]``, ``ch_data[123]``, ``ch_data[121]``, ``ch_data[125]``, ``ch_data[127]``, ``ch_data[116]``, ``ch_data[119]``, ``ch_data[126]``, ``ch_data[114:115]``, ``ch_data[122]``
+     - from the south end: ``ch_ready``, ``ch_valid``, ``ch_data[0]``, ``ch_data[10:13]``, ``ch_data[2:4]``, ``ch_data[15]``, ``ch_data[9]``, ``ch_data[7]``, ``ch_data[1]``, ``ch_data[6]``, ``ch_data[14]``, ``ch_data[5]``, ``ch_data[8]``, ``ch_data[17:16]``, ``ch_data[21]``, ``ch_data[25]``, ``ch_data[18:20]``, ``ch_data[31]``, ``ch_data[22]``, ``ch_data[26]``, ``ch_data[24]``, ``ch_data[28]``, ``ch_data[37]``, ``ch_data[32]``, ``ch_data[23]``, ``ch_data[27]``, ``ch_data[34]``, ``ch_data[29:30]``, ``ch_data[33]``, ``ch_data[35:36]``, ``ch_data[39]``, ``ch_data[42]``, ``ch_data[53]``, ``ch_data[38]``, ``ch_data[55]``, ``ch_data[57]``, ``ch_data[48]``, ``ch_data[60]``, ``ch_data[45]``, ``ch_data[54]``, ``ch_data[40]``, ``ch_data[44]``, ``ch_data[49]``, ``ch_data[56]``, ``ch_data[58]``, ``ch_data[51]``, ``ch_data[47]``, ``ch_data[43]``, ``ch_data[46]``, ``ch_data[41]``, ``ch_data[50]``, ``ch_data[52]``, ``ch_data[59]``, ``ch_data[61:63]``, ``ch_data[85]``, ``ch_data[72]``, ``ch_data[69]``, ``ch_data[73]``, ``ch_data[66]``, ``ch_data[64]``, ``ch_data[71]``, ``ch_data[83:82]``, ``ch_data[70]``, ``ch_data[65]``, ``ch_data[81]``, ``ch_data[84]``, ``ch_data[80]``, ``ch_data[87]``, ``ch_data[75]``, ``ch_data[67]``, ``ch_data[76]``, ``ch_data[86]``, ``ch_data[89]``, ``ch_data[68]``, ``ch_data[77]``, ``ch_data[74]``, ``ch_data[78:79]``, ``ch_data[90]``, ``ch_data[88]``, ``ch_data[91:95]``, ``ch_data[99]``, ``ch_data[96]``, ``ch_data[98]``, ``ch_data[113:114]``, ``ch_data[97]``, ``ch_data[100]``, ``ch_data[112]``, ``ch_data[101]``, ``ch_data[104]``, ``ch_data[115]``, ``ch_data[106]``, ``ch_data[116]``, ``ch_data[105]``, ``ch_data[119]``, ``ch_data[102:103]``, ``ch_data[117]``, ``ch_data[109:107]``, ``ch_data[123]``, ``ch_data[110:111]``, ``ch_data[118]``, ``ch_data[121:122]``, ``ch_data[120]``, ``ch_data[127]``, ``ch_data[125:124]``, ``ch_data[126]``
    * - south
      - M5
      - 104
-     - from the west end: ``reg_wdata[10:29]``, ``reg_wdata[2]``, ``reg_wdata[30:31]``, ``reg_wdata[3]``, ``reg_rdata[10]``, ``reg_rdata[7]``, ``reg_rdata[9]``, ``reg_rdata[5:6]``, ``reg_rdata[8]``, ``reg_rdata[4]``, ``ctl_rst_n``, ``reg_rdata[3:2]``, ``ctl_clk``, ``reg_rdata[1:0]``, ``reg_req``, ``reg_ack``, ``reg_we``, ``reg_wdata[1:0]``, ``reg_addr[7]``, ``reg_addr[4:6]``, ``reg_addr[2:3]``, ``reg_addr[1:0]``, ``reg_rdata[11:13]``, ``rst_n``, ``reg_rdata[14:19]``, ``reg_rdata[21:20]``, ``reg_rdata[31]``, ``reg_rdata[22]``, ``reg_rdata[29:30]``, ``reg_rdata[28]``, ``reg_rdata[23]``, ``reg_rdata[26:27]``, ``reg_rdata[25:24]``, ``scan_out[0]``, ``scan_out[10]``, ``scan_out[1]``, ``scan_out[11]``, ``scan_out[3:2]``, ``scan_out[4]``, ``scan_out[6:5]``, ``scan_out[7:9]``, ``reg_wdata[4:9]``, ``scan_in[0]``, ``scan_in[10:11]``, ``scan_in[1:9]``, ``clk``, ``scan_en``
+     - from the west end: ``reg_wdata[10:29]``, ``reg_wdata[2]``, ``reg_wdata[30:31]``, ``reg_wdata[3]``, ``reg_rdata[10:7]``, ``reg_rdata[5:4]``, ``reg_rdata[11]``, ``reg_rdata[6]``, ``reg_rdata[3]``, ``reg_rdata[12]``, ``reg_rdata[2]``, ``reg_rdata[13]``, ``reg_rdata[1]``, ``reg_addr[0]``, ``reg_addr[2:3]``, ``reg_addr[1]``, ``reg_rdata[0]``, ``reg_addr[4]``, ``reg_addr[7]``, ``reg_addr[5:6]``, ``reg_we``, ``reg_wdata[0:1]``, ``reg_rdata[14:15]``, ``ctl_rst_n``, ``ctl_clk``, ``reg_req``, ``reg_ack``, ``reg_rdata[17:18]``, ``reg_rdata[16]``, ``scan_out[0]``, ``reg_rdata[19]``, ``scan_out[2]``, ``reg_rdata[20]``, ``scan_out[10:11]``, ``reg_rdata[21:23]``, ``reg_rdata[31]``, ``scan_out[1]``, ``scan_out[5]``, ``reg_rdata[24]``, ``scan_out[3]``, ``reg_rdata[25:26]``, ``reg_rdata[28:27]``, ``reg_rdata[29:30]``, ``scan_out[4]``, ``scan_out[6]``, ``scan_out[8:7]``, ``scan_out[9]``, ``rst_n``, ``reg_wdata[4:9]``, ``scan_in[0]``, ``scan_in[10:11]``, ``scan_en``, ``scan_in[1:9]``, ``clk``
    * - east
      - M4
      - 258
-     - from the south end: ``det_data[0]``, ``det_data[100:109]``, ``det_data[10]``, ``det_data[110:115]``, ``det_data[11:19]``, ``det_data[1]``, ``det_data[20:29]``, ``det_data[2]``, ``det_data[30:39]``, ``det_data[3]``, ``det_data[143]``, ``det_data[40:43]``, ``det_data[125]``, ``det_data[127:128]``, ``det_data[141:142]``, ``det_data[160]``, ``det_data[174]``, ``det_data[172]``, ``det_data[175]``, ``det_data[181]``, ``det_data[177]``, ``det_data[185]``, ``det_data[44]``, ``det_data[161]``, ``det_data[123:124]``, ``det_data[126]``, ``det_data[122]``, ``det_data[158:159]``, ``det_data[173]``, ``det_data[176]``, ``det_data[166]``, ``det_data[132]``, ``det_data[140]``, ``det_data[162:165]``, ``det_data[169:170]``, ``det_data[116]``, ``det_data[120]``, ``det_data[117:118]``, ``det_data[134]``, ``det_data[121]``, ``det_data[119]``, ``det_data[133]``, ``det_data[137]``, ``det_data[148]``, ``det_data[131]``, ``det_data[136:135]``, ``det_data[129:130]``, ``det_data[139]``, ``det_data[145:147]``, ``det_data[151:152]``, ``det_data[157]``, ``det_data[168:167]``, ``det_data[154]``, ``det_data[171]``, ``det_data[144]``, ``det_data[149]``, ``det_data[156]``, ``det_data[178]``, ``det_data[138]``, ``det_data[179]``, ``det_data[153]``, ``det_data[180]``, ``det_data[182:184]``, ``det_data[155]``, ``det_data[187:186]``, ``det_data[188:190]``, ``det_data[193]``, ``det_data[191]``, ``det_data[150]``, ``det_data[194:198]``, ``det_data[192]``, ``det_data[199]``, ``det_data[210:213]``, ``det_data[215]``, ``det_data[205]``, ``det_data[216:220]``, ``det_data[202]``, ``det_data[221]``, ``det_data[206:207]``, ``det_data[214]``, ``det_data[203]``, ``det_data[200]``, ``det_data[204]``, ``det_data[208:209]``, ``det_data[201]``, ``det_data[222:255]``, ``det_data[45:49]``, ``det_data[4]``, ``det_data[50:59]``, ``det_data[5]``, ``det_data[60:69]``, ``det_data[6]``, ``det_data[70:79]``, ``det_data[7]``, ``det_data[80:89]``, ``det_data[8]``, ``det_data[90:99]``, ``det_data[9]``, ``det_ready``, ``det_valid``
+     - from the south end: ``det_data[0]``, ``det_data[100:104]``, ``det_data[10:11]``, ``det_data[120:122]``, ``det_data[105]``, ``det_data[123:128]``, ``det_data[106]``, ``det_data[129]``, ``det_data[12]``, ``det_data[130:139]``, ``det_data[13]``, ``det_data[140:141]``, ``det_data[144:147]``, ``det_data[149]``, ``det_data[14]``, ``det_data[150:152]``, ``det_data[118]``, ``det_data[153]``, ``det_data[115]``, ``det_data[143]``, ``det_data[15:16]``, ``det_data[116]``, ``det_data[172]``, ``det_data[17]``, ``det_data[113]``, ``det_data[18:19]``, ``det_data[108]``, ``det_data[1]``, ``det_data[20]``, ``det_data[148]``, ``det_data[21]``, ``det_data[142]``, ``det_data[107]``, ``det_data[22:23]``, ``det_data[114]``, ``det_data[119]``, ``det_data[109]``, ``det_data[24]``, ``det_data[112]``, ``det_data[254]``, ``det_data[177]``, ``det_data[25:28]``, ``det_data[175:176]``, ``det_data[117]``, ``det_data[183]``, ``det_data[29]``, ``det_data[2]``, ``det_data[110:111]``, ``det_data[30:33]``, ``det_data[178:179]``, ``det_data[246:247]``, ``det_data[180]``, ``det_data[34:35]``, ``det_data[155]``, ``det_data[36]``, ``det_data[182]``, ``det_data[250]``, ``det_data[37]``, ``det_data[171]``, ``det_data[156]``, ``det_data[173]``, ``det_data[181]``, ``det_data[186:187]``, ``det_data[154]``, ``det_data[222]``, ``det_data[225]``, ``det_data[159]``, ``det_data[157]``, ``det_data[174]``, ``det_data[185]``, ``det_data[224]``, ``det_data[158]``, ``det_data[162]``, ``det_data[239]``, ``det_data[248]``, ``det_data[161]``, ``det_data[249]``, ``det_data[160]``, ``det_data[165]``, ``det_data[226]``, ``det_data[228:227]``, ``det_data[229]``, ``det_data[223]``, ``det_data[167]``, ``det_data[240:241]``, ``det_data[166]``, ``det_data[163:164]``, ``det_data[169]``, ``det_data[184]``, ``det_data[242:243]``, ``det_data[170]``, ``det_data[168]``, ``det_data[238:237]``, ``det_data[232]``, ``det_data[235]``, ``det_data[244:245]``, ``det_data[231]``, ``det_data[194]``, ``det_data[233]``, ``det_data[251]``, ``det_data[200]``, ``det_data[230]``, ``det_data[192]``, ``det_data[234]``, ``det_data[236]``, ``det_data[188]``, ``det_data[190:191]``, ``det_data[197:195]``, ``det_data[198]``, ``det_data[201:202]``, ``det_data[204:203]``, ``det_data[193]``, ``det_data[208]``, ``det_data[205]``, ``det_data[212]``, ``det_data[199]``, ``det_data[189]``, ``det_data[206]``, ``det_data[217:218]``, ``det_data[216]``, ``det_data[213]``, ``det_data[219]``, ``det_data[207]``, ``det_data[210:211]``, ``det_data[209]``, ``det_data[214:215]``, ``det_data[220:221]``, ``det_data[252:253]``, ``det_data[255]``, ``det_data[38:39]``, ``det_data[3]``, ``det_data[40:49]``, ``det_data[4]``, ``det_data[50:59]``, ``det_data[5]``, ``det_data[60:69]``, ``det_data[6]``, ``det_data[70:79]``, ``det_data[7]``, ``det_data[80:89]``, ``det_data[8]``, ``det_data[90:99]``, ``det_data[9]``, ``det_ready``, ``det_valid``
 
 .. end of generated table
 
@@ -243,7 +266,7 @@ and lie under the abstract's M8 obstruction. The M9 straps run north to
 south and are the supply pins.
 
 .. generated table: supplies
-.. Written by scripts/handoff_tables.py from make handoff in the clone of run 41 with the hand-off scripts of 83d0f5f.
+.. Written by scripts/handoff_tables.py from make release of commit 4ad5761.
 
 The supply pins are listed in the table below. Each is a set of vertical
 straps, with x of the left edge of each strap and y of their extent, in um.
@@ -323,7 +346,7 @@ The block is timed with the uncertainties of the table, which must cover
 the jitter of the clocks that the top delivers.
 
 .. generated table: clocks
-.. Written by scripts/handoff_tables.py from make handoff in the clone of run 41 with the hand-off scripts of 83d0f5f.
+.. Written by scripts/handoff_tables.py from make release of commit 4ad5761.
 
 The insertion delay of each clock is given in the table below, in ps. It is
 measured from the clock pin to the clock pin of every edge-triggered
@@ -346,32 +369,32 @@ the driver.
      - Model early / late
    * - ``clk``
      - SS
-     - 6769
-     - 226.4
-     - 246.2
-     - 269.1
-     - 122.0 / 251.2
+     - 6754
+     - 232.5
+     - 246.3
+     - 306.6
+     - 172.7 / 288.4
    * - ``ctl_clk``
      - SS
      - 51
-     - 102.6
-     - 108.5
-     - 112.0
-     - 90.1 / 108.2
+     - 114.3
+     - 122.9
+     - 124.7
+     - 100.0 / 119.1
    * - ``clk``
      - FF
-     - 6769
-     - 133.5
-     - 145.1
-     - 159.4
-     - 76.6 / 153.4
+     - 6754
+     - 138.2
+     - 149.2
+     - 206.8
+     - 110.8 / 202.1
    * - ``ctl_clk``
      - FF
      - 51
-     - 59.2
-     - 63.3
-     - 65.0
-     - 53.1 / 62.9
+     - 66.0
+     - 70.9
+     - 74.9
+     - 59.4 / 71.0
 
 .. end of generated table
 
@@ -491,14 +514,14 @@ its clock, the register nearest that corner's mean arrival. The generated table
 below gives the budgets as the SDC holds them.
 
 .. generated table: budgets
-.. Written by scripts/handoff_tables.py from make handoff in the clone of run 41 with the hand-off scripts of 83d0f5f.
+.. Written by scripts/handoff_tables.py from make release of commit 4ad5761.
 
 The budgets of the functional SDC are listed in the table below, in ps from
 the clock arrival at the reference register of each clock, which is the
 register nearest the mean arrival at SS:
 
-* ``clk``: ``gen_unit[3].u_unit.direction_slot[10][5]$_DFFE_PP_/CLK``
-* ``ctl_clk``: ``u_reg_port.reg_rdata[15]$_DFFE_PP_/CLK``
+* ``clk``: ``gen_unit[4].u_unit.g_slot[13].g_prerotation.prerotated$_DFFE_PP_/CLK``
+* ``ctl_clk``: ``u_reg_port.u_acknowledge_sync.first_stage$_DFF_P_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -578,11 +601,11 @@ flip-flops that follow. The ``scan_in[0]`` port is therefore timed on
 ``ctl_clk``, and every other scan port on ``clk``.
 
 .. generated table: scan
-.. Written by scripts/handoff_tables.py from make handoff in the clone of run 41 with the hand-off scripts of 83d0f5f.
+.. Written by scripts/handoff_tables.py from make release of commit 4ad5761.
 
 The chains are listed in the table below, traced in the hand-off netlist from
-``scan_in[i]`` to ``scan_out[i]``. The mean length is 568.3 flip-flops, and
-the longest departure from it is 0.1%. The clock column names the
+``scan_in[i]`` to ``scan_out[i]``. The mean length is 567.1 flip-flops, and
+the longest departure from it is 0.2%. The clock column names the
 clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
 
 .. list-table::
@@ -597,76 +620,76 @@ clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
      - scan_out against scan_in
    * - 0
      - ``ctl_clk``
-     - 569
+     - 568
      - 51
      - after flop 51
-     - inverted
+     - true
    * - 1
      - ``clk``
-     - 569
+     - 567
      - 0
      - -
      - inverted
    * - 2
      - ``clk``
-     - 569
+     - 567
      - 0
      - -
      - inverted
    * - 3
      - ``clk``
-     - 568
+     - 567
      - 0
      - -
-     - true
+     - inverted
    * - 4
      - ``clk``
-     - 569
+     - 567
      - 0
      - -
      - inverted
    * - 5
      - ``clk``
-     - 568
+     - 567
      - 0
      - -
-     - true
+     - inverted
    * - 6
      - ``clk``
-     - 568
+     - 567
      - 0
      - -
-     - true
+     - inverted
    * - 7
      - ``clk``
-     - 568
+     - 567
      - 0
      - -
-     - true
+     - inverted
    * - 8
      - ``clk``
-     - 568
+     - 567
      - 0
      - -
-     - true
+     - inverted
    * - 9
      - ``clk``
-     - 568
+     - 567
      - 0
      - -
-     - true
+     - inverted
    * - 10
      - ``clk``
-     - 568
+     - 567
      - 0
      - -
-     - true
+     - inverted
    * - 11
      - ``clk``
-     - 568
+     - 567
      - 0
      - -
-     - true
+     - inverted
 
 .. end of generated table
 
@@ -713,31 +736,32 @@ which the testbench uses as well (section 7).
 ========
 
 The power figures are given in the table below. The block figure comes from
-the ECO's sign-off run of the release run of release 1.2 (run 41 of the run
-table) at TT, with the activity of the testbench's sustained run on the
-routed netlist. The window figures come from the project's power check of
-the same run, on the routed netlist with extracted parasitics and activity
-runs started from a random two-state state (run record *Idle power by
-corner*), with CG_DISABLE at 0 unless the row says otherwise.
+the sign-off of the release run of release 1.3 (run 52 of the run table) at
+TT, with the activity of the testbench's sustained run on the routed
+netlist. The window figures come from the project's power check of the same
+run, on the routed netlist with extracted parasitics and activity runs
+started from a random two-state state (run record *Idle power by corner*),
+with CG_DISABLE at 0 unless the row says otherwise.
 
 ==============================================  ==============================
 Figure                                          Value
 ==============================================  ==============================
-Block at the sustained workload, TT             70.9 mW
+Block at the sustained workload, TT             71.1 mW
 SRAMs at the workload, stated powers            55.4 mW, an estimate
-Standard cells at the workload, TT              15.75 mW
-Standard cells at the workload, SS              12.78 mW
-Idle standard-cell power, SS (binding)          0.747 mW of 12.784 mW, 5.84%
-Idle standard-cell power, TT                    0.516 mW of 15.752 mW, 3.28%
-Idle standard-cell power, FF                    0.652 mW of 20.736 mW, 3.14%
-Leakage at SS, idle and workload windows        0.361 mW and 0.231 mW
-Idle with CG_DISABLE at 1, SS                   1.789 mW, 14.00%
-Idle with CG_DISABLE at 1, TT and FF            1.828 mW (11.60%), 2.377 mW
-                                                (11.46%)
+Standard cells at the workload, TT              15.92 mW
+Standard cells at the workload, SS              12.99 mW
+Idle standard-cell power, SS (binding)          0.728 mW of 12.989 mW, 5.60%
+Idle standard-cell power, TT                    0.443 mW of 15.920 mW, 2.78%
+Idle standard-cell power, FF                    0.580 mW of 20.977 mW, 2.76%
+Leakage at SS, idle and workload windows        0.410 mW and 0.258 mW
+Idle with CG_DISABLE at 1, SS                   1.824 mW, 14.04%
+Idle with CG_DISABLE at 1, TT and FF            1.822 mW (11.44%), 2.402 mW
+                                                (11.45%)
 ==============================================  ==============================
 
 Release 1.0 gave 2.339 mW idle at SS, 16.33% of the workload, under the
-same activity runs, and release 1.1 0.753 mW, 5.86%.
+same activity runs, release 1.1 0.753 mW (5.86%) and release 1.2 0.747 mW
+(5.84%).
 
 The modem's DRX budget limits the block's idle standard-cell power to 15%
 of its power at the sustained workload. Idle means both clocks running, no
@@ -754,12 +778,10 @@ change in the wake cycle. The synchronizers and the reset synchronizers
 stay on the free clocks. BUSY in STATUS shows whether a subcarrier is still
 pending (interface, section 4.2).
 
-The release's 64,762 standard cells hold 624 spare cells (48 groups,
-specification section 10.1), of which the metal ECO uses 51. The threshold
-flavours of release 1.1's 64,885 standard cells at sign-off were RVT 80.9%,
-LVT 18.1% and SLVT 1.0%; release 1.2 has 0.7% SLVT. The flip-flops are RVT (6,056) and
-LVT (764, most of them loop registers), the clock tree buffers and clock
-gates LVT. Synthesis maps to RVT and LVT only, the layout's timing repair
+The release's 65,699 standard cells hold 624 unused spare cells (48 groups,
+specification section 10.1). Their threshold flavours at sign-off are RVT
+80.4%, LVT 18.5% and SLVT 1.1%. The flip-flops are RVT and LVT, the clock
+tree buffers and clock gates LVT. Synthesis maps to RVT and LVT only, the layout's timing repair
 adds SLVT where the routed paths need it, and the leakage stage moves every
 cell with 15 ps of setup slack at SS to the next higher threshold (run
 record *Leakage recovery*).
@@ -790,7 +812,7 @@ characterizing the gates, not for normal operation.
 ==============
 
 The static drop inside the block is held to 3% on each rail. The release
-run of release 1.2 (run 41) read 1.07% (7.5 mV) on the worse rail, with the
+run of release 1.3 (run 52) read 1.07% (7.5 mV) on the worse rail, with the
 macro powers of section 9. That figure rests on the estimated SRAM powers.
 The drops of the block and of the chip's grid add, so the chip's limit must
 be divided between the two levels.

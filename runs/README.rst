@@ -58,6 +58,16 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 41  release 1.2            2b6ac65      release    +11.7   0       +6.5   -         0    8,965        release.rst
 42  hand-off of run 41     83d0f5f (5)  hand-off   -       -       -      -         -    -            release.rst
 43  release, stopped       a05d933      sign-off   +11.9   0       +13.3  -         0    8,965        release.rst
+44  synthesis, folded      ae3d469      synthesis  -       -       -      -         -    7,747 (7)    area_recovery.rst
+45  layout, folded         e6c3110      eco        +15.0   0       +13.6  -         -    8,931        area_recovery.rst
+46  metal ECO test list    8795aed      metal eco  -       -       -      -         -    -            metal_eco.rst
+47  synthesis, area sets   8795aed (6)  synthesis  -       -       -      -         -    7,694 (7)    area_recovery.rst
+48  layout, first set      8795aed      eco        +14.9   0       +12.7  -         -    8,972        area_recovery.rst
+49  sign-off, kept set     3fe5f51      sign-off   +15.8   0       +11.2  -         0    8,940        area_recovery.rst
+50  gate groups at place   3fe5f51 (6)  sign-off   +20.2   0       +10.1  -         -    9,062        spare_cells.rst
+51  recorded sign-off      e81cdd1      sign-off   +20.2   0       +10.1  -         0    9,062        release.rst
+52  release 1.3            4ad5761      release    +20.2   0       +10.1  -         0    9,062        release.rst
+53  CI, clean clone        4ad5761      CI         -       -       -      -         -    -            release.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
@@ -91,6 +101,12 @@ read +11.9 ps and +13.3 ps as run 34. CI passed on clean clones of 2f9ac2f
 (run 40, 24 minutes) and d473943 (25 minutes).
 Overflow of run 6 is against the real capacity of the global route, and DRC
 is the router's count. Area from run 5 on leaves out taps and fill.
+(6) Run 47 synthesized copies of the sources with the changes of the next
+commits, one set a synthesis (runs/area_recovery.rst, section 3). Run 50
+laid out the sources of 3fe5f51 at 4 threads with the placement flow of
+the next commit, e81cdd1, which it decided. (7) Synthesized cell area; the
+scan-inserted netlists of runs 44 and 47 hold 8,243.1 and 8,189.5 um2.
+From run 44 the sources hold CLOCK_CTRL.
 
 The function checks of the testbench are recorded in first_function.rst
 (commit 40f39c8: coverage 99.4% of lines and 98.8% of branches, mutants 27 of

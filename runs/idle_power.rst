@@ -153,6 +153,20 @@ The limits apply at the reset value, so these figures are reported and not
 judged. The run fails when CLOCK_CTRL does not read back 1, as on the base
 netlist, which has no CLOCK_CTRL.
 
+5.2 Release 1.3
+---------------
+
+The tables above come from run 52, the release run of release 1.3, on the
+one layout that carries CLOCK_CTRL in its sources. Idle standard-cell power
+at SS is 0.728 mW, 5.60% of 12.989 mW. Leakage in the idle window is 0.410
+mW against 0.360 mW in release 1.2, within the budget of 0.42 mW by little:
+with the register group gates fixed at placement the ECO stage reads setup
+under the leakage stage's 15 ps margin on more paths, so fewer cells were
+moved to a higher threshold (751 SLVT cells against 462 with the groups
+after the tree), and hold repair inserts 2,929 buffers against 1,453. With
+CG_DISABLE at 1 (``make check_override_power``) idle power at SS is 1.824
+mW, 14.04%, reported and not judged.
+
 6 Checks seen to fail
 =====================
 

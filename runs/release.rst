@@ -322,3 +322,90 @@ of the README from the base's and the ECO's DEFs of run 41.
 As for release 1.1 (section 10). The CLOCK_CTRL cases run in the
 four-state simulator only, and the power with CG_DISABLE at 1 rests on
 seed 1 of the activity runs, as every power figure does.
+
+16 Release 1.3, runs
+--------------------
+
+Release 1.3 is one layout again, with CLOCK_CTRL in the sources and the
+cell area recovered to the utilization band. Its runs are given below,
+each in a fresh clone beside the locked limits, at 8 threads.
+
+* Run 51, on a clone of commit e81cdd1, ran ``make signoff
+  SIGNOFF_FLAGS=--record`` and then ``make handoff``. The sign-off passed
+  (SIGNOFF PASS, 28 checks) with every own check, and wrote
+  runs/signoff.csv. The hand-off read-back failed on two items: the pending
+  row of the hand-off SDC was stale, and the hold arc of ``reg_req`` in the
+  models lay past its bound (section 18).
+* Run 52, on a clone of commit 4ad5761, ran ``make release`` end to end in
+  42 minutes (2,506 s): synthesis, the layout, the whole sign-off under the
+  release bars, the own checks, the metal ECO stage's test list, the
+  hand-off views and their read-back, and the pictures. The layout and
+  every figure equal those of run 51.
+* Run 53, ``.ci/run`` with an empty HOME on a clone of 4ad5761, passed in
+  12 minutes (725 s), as it did on e81cdd1.
+
+17 Release 1.3, sign-off and own checks
+---------------------------------------
+
+The sign-off of run 52 ended as below::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS katabatic_qrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The main figures are given in the table below.
+
+===============================================  =======================
+Figure                                           Run 52
+===============================================  =======================
+Setup at SS, functional                          +20.2 ps
+Hold at FF, both modes                           +10.1 ps
+Loop paths at SS                                 1,260, worst +21.9 ps
+Throughput and latency                           102.8 and 528 cycles
+Scan-inserted cells, utilization                 8,189.5 um2, 52.89%
+Routed standard cells                            9,062.1 um2, 65,699
+SLVT share                                       1.1%
+Idle standard-cell power at SS, ratio            0.728 mW, 5.60%
+Leakage at SS, idle and full load                0.410 and 0.258 mW
+Full-load standard-cell power at SS              12.989 mW
+Idle with CG_DISABLE at 1, SS                    1.824 mW, 14.04%
+Static drop                                      1.07% (7.5 mV)
+Clock-pin slew at TT                             34.8 ps
+Port registers from the mean clock arrival       19.3 ps
+===============================================  =======================
+
+Every own check passed: scan shift through the 12 chains of 567 or 568
+flops in the three clock alignments, reset from X on the RTL and the
+netlist, scan shift and reset from functional idle, the power budget, the
+power hierarchy, the loop paths, the Vt share, the spare check (0.57 um from
+each register group gate to its group), the four CLOCK_CTRL cases, the scan
+shift with CG_DISABLE at 0 and 1, the override idle power, and the four
+lists of the metal ECO stage (runs/metal_eco.rst, section 8). The
+utilization is checked by the floorplan check of CI (run 53).
+
+18 Release 1.3, hand-off
+------------------------
+
+The read-back of run 52 ended as below::
+
+    open: ss reg hold at reg_req: model +14.46 ps from flat timing, conservative, listed in the pending file as handoff.model_arcs
+    open: ff reg hold at reg_req: model +7.27 ps from flat timing, conservative, listed in the pending file as handoff.model_arcs
+    HANDOFF CHECK OPEN
+
+The hand-off SDC of release 1.2 read FF setup 0.69 ps better than sign-off.
+On this layout every slack of the hand-off SDC equals sign-off's within
+the read-back's 0.5 ps, so the row was removed, and run 51 had shown the
+read-back failing on it as stale. The hold arc of ``reg_req`` in the models
+asks 34.38 ps at SS where flat timing asks 19.92 ps. The difference is on
+the side that costs the top margin, and it is over the 5 ps that the
+read-back allows such an arc. Its cause inside the model writer was not
+traced; the register port's clock gate, which ``reg_req`` enables, is fixed
+at placement from this release on. The row stands in signoff/pending.
+
+19 Release 1.3, not checked
+---------------------------
+
+As for release 1.1 (section 10). The CLOCK_CTRL cases run in the
+four-state simulator only, every power figure rests on seed 1 of the
+activity runs, and the routed area's rise against the folded sources is
+described, not repaired (runs/area_recovery.rst, section 4).
