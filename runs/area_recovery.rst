@@ -22,7 +22,7 @@ scan-inserted and the routed netlist by block and by cell class. Each logic
 cell is counted with the registers, gates, macro pins and ports that its
 forward cone reaches. The lines of the report of the folded sources that
 led the work are given below (one Givens unit, um2, layout of commit
-e6c3110 at 8 threads).
+e6c3110 at 8 threads, run 45).
 
 ======================  =============  ======  ===========================
 Part of unit 0          Scan-inserted  Routed  Note
@@ -57,6 +57,26 @@ Three changes were kept. Each is a commit of its own.
 - The bit positions of the direction banks that always hold 0 (bit 14 of
   every value, bit 15 of words 4, 6 and 11, and word 15 of D1) are left out
   of the bank read multiplexer (commit 9eb4029).
+
+The same lines for the kept set are given in the table below, from the
+area report of its layout (commit 9eb4029, flow of e6c3110, 8 threads),
+with the folded sources beside them. The output reader, which holds the bank
+read multiplexer, fell from 369.4 to 363.9 um2, and the result bus stayed
+at 323 um2.
+
+======================  ==================  ==================
+Part of unit 0          Folded, scan/routed Kept, scan/routed
+======================  ==================  ==================
+Vectoring datapath      124.1 / 126.2       122.2 / 125.1
+Rotation datapaths      395.2 / 406.6       395.8 / 409.4
+Gain correction         347.8 / 353.9       348.1 / 351.7
+Working registers       425.9 / 447.9       425.2 / 442.5
+Direction register      105.2 / 107.6       102.5 / 103.9
+Result word             4.2 / 23.4          3.1 / 38.3
+Clock gates             20.3 / 20.3         13.7 / 13.7
+Units 0 to 4            7,100.5 / 7,344.4   7,059.2 / 7,330.9
+Whole block             8,243.1 / 8,931.4   8,189.5 / 8,939.5
+======================  ==================  ==================
 
 3 Synthesis of each set
 =======================
@@ -120,7 +140,11 @@ Kept set                         8,189.5        8,939.5  153.5       116.5      
 ===============================  =============  =======  ==========  =========  ==========
 
 (1) sign-off. (2) the layout's ECO stage. Tree is the clock tree's buffers
-and hold the hold buffers, in um2.
+and hold the hold buffers, in um2. The rows are runs 34, 45, 48 and 49.
+Release 1.3 itself (runs 51 and 52) places the register group gates and
+their spare groups before the first repair (runs/spare_cells.rst, section
+6), and reads 9,062.1 um2 routed, tree 155.4 um2 and hold 241.4 um2, with
+setup +20.2 ps.
 
 The routed area did not fall with the counted figure: the kept set reads
 8.1 um2 more than the folded sources. The gate limit saves 36.6 um2 of gates,
