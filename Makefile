@@ -13,12 +13,38 @@ SHELL       := /bin/bash
 # ============================================================================
 TOP       := katabatic_qrd
 THREADS   ?= 8
-BUILD     := build
+
+# ============================================================================
+# Speed grade
+# ============================================================================
+# Each grade is named as its sign-off configuration and keeps what differs
+# from the other grade in grades/GRADE.mk: the clock period, the build
+# folder, the constraints, the utilization band and the power budgets.
+GRADES := katabatic_qrd katabatic_qrd_1g2
+GRADE  ?= katabatic_qrd
+
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE must be one of $(GRADES))
+endif
+include grades/$(GRADE).mk
+
+BUILD          := $(GRADE_BUILD)
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
+
+# $(call clock_period_ns,SDC) is the clk period that SDC creates, in ns.
+clock_period_ns = $(shell awk '$$1 == "create_clock" && $$3 == "clk" \
+    {for (i = 1; i < NF; i++) if ($$i == "-period") print $$(i + 1) / 1000}' $(1))
+
+# The compute clock period that every own simulation of the grade passes to
+# its bench, and the period of the grade's constraints that the power check
+# holds the bench's clock to
+BENCH_PERIOD     := +period_ns=$(GRADE_PERIOD_NS)
+CONSTRAINT_PERIOD = $(call clock_period_ns,$(GRADE_FUNC_SDC))
 
 RTL_PACKAGE      := rtl/qrd_pkg.sv
 RTL_FILES        := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
-CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl))
-SYNTH_SDC        := constraints/func.sdc
+CONSTRAINT_FILES := $(sort $(GRADE_FUNC_SDC) constraints/shift.sdc constraints/ports.tcl)
+SYNTH_SDC        := $(GRADE_SYNTH_SDC)
 
 # The unit count defaults to the top's own parameter, so that every build and
 # check of the RTL agrees with it.
@@ -79,8 +105,9 @@ SIGNOFF_INPUTS ?= $(SYNTH_NETLIST)
 
 include tools/tools.mk
 include tools/checks.mk flow/checks.mk
+include flow/path_classes.mk
 include formal/formal.mk
-include verif/verif.mk verif/clock_ctrl.mk verif/override_power.mk
+include verif/verif.mk verif/clock_ctrl.mk verif/override_power.mk verif/own_check_tests.mk
 
 synth: $(SYNTH_NETLIST)
 
@@ -90,7 +117,7 @@ lec: $(LEC_DIR)/equivalent
 SIGNOFF_DIR := $(BUILD)/signoff
 
 early: $(EARLY_DESIGN)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(EARLY_DESIGN) --out $(SIGNOFF_DIR)/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DESIGN) --out $(SIGNOFF_DIR)/early
 
 # The whole sign-off run, then the project's own checks on its final netlist
 # and parasitics: scan shift, reset from X, idle power ratio, loop paths, Vt
@@ -101,21 +128,34 @@ early: $(EARLY_DESIGN)
 SIGNOFF_FLAGS ?=
 
 signoff: $(SIGNOFF_INPUTS)
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) --no-print-directory checks final_reports check_spares SPARE_STAGE=eco FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
 	$(MAKE) --no-print-directory bench_clock_ctrl check_scan_override check_override_power \
 	    FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
 	$(MAKE) --no-print-directory metal_eco_tests
 
-# The release: the whole sign-off under the release bars, with the own
-# checks, then the hand-off views of the signed-off layout and the pictures.
-# The sign-off command takes no --record under the release bars, so the
-# release compares its figures with those of a recorded make signoff run
-# (SIGNOFF_FLAGS=--record).
-.PHONY: release
+# ============================================================================
+# Release
+# ============================================================================
+# Each grade: the whole sign-off with the own checks, then the hand-off views
+# of the signed-off layout and the pictures. A grade runs under the release
+# bars unless the pending file lists a sign-off item of it (NAME:CHECK). It
+# then ends open with those misses and still goes on to its views. The
+# sign-off command takes no --record under the release bars, so the release
+# compares its figures with those of a recorded make signoff run of each
+# grade (SIGNOFF_FLAGS=--record). Both grades' LEF views must then agree.
+grade_listed = $(shell grep -cE '^$(1):' signoff/pending 2>/dev/null)
+release_flags = $(if $(filter 0,$(call grade_listed,$(1))),--release)
+
+.PHONY: release release_grade
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory handoff HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/full \
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory release_grade GRADE=$(grade) &&) true
+	$(MAKE) --no-print-directory compare_lef
+	$(MAKE) --no-print-directory own_check_tests
+
+release_grade:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=$(call release_flags,$(GRADE))
+	$(MAKE) --no-print-directory handoff_grade HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/full \
 	    HANDOFF_RUN="make release of commit $$(git rev-parse --short HEAD)"
 	$(MAKE) --no-print-directory layout_image
 
@@ -124,14 +164,19 @@ release:
 # ============================================================================
 # Function checks on the sources, the mutant proofs, the flow through
 # placement, the proof of the placed netlist against the RTL, the early
-# sign-off of the placed design and the floorplan check.
-CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+# sign-off of the placed design and the floorplan check, for the 1.0 GHz
+# grade. The 1.2 GHz grade then runs its bench at its own period and its
+# own netlist through the same layout checks. Its RTL is the 1.0 GHz grade's,
+# so coverage and mutants are not run twice.
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_GRADE_CHECKS    := lock,design,bench
 
 .PHONY: ci ci-function ci-layout
 ci: ci-function bench_gating bench_clock_ctrl formal ci-layout
+	$(MAKE) --no-print-directory ci-function ci-layout GRADE=katabatic_qrd_1g2 CI_FUNCTION_CHECKS=$(CI_GRADE_CHECKS)
 
 ci-function:
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
 
 ci-layout: place lec early check_floorplan check_scan check_reset check_scan_idle check_reset_idle
 

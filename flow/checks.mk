@@ -129,16 +129,9 @@ POWER_NETLIST  ?= $(FINAL_SIGNOFF_DIR)/layout/final.v
 POWER_CORNERS  := TT SS FF
 POWER_BINDING  := SS
 POWER_LIMIT    := 15
-# Power budget of release 1.1 at the binding corner: idle standard cells and
-# the idle ratio at half of release 1.0's, leakage 20% under it in either
-# window, and full load not above it.
-POWER_IDLE_MAX    := 1.00
-POWER_RATIO_GOAL  := 7.5
-POWER_LEAKAGE_MAX := 0.42
-POWER_FULL_MAX    := 14.32
 POWER_SCOPE    := katabatic_qrd_tb.dut
 POWER_RUNS     := idle workload
-POWER_FIGURES  ?= runs/idle_power_figures.rst
+POWER_FIGURES  ?= runs/idle_power_figures$(GRADE_SUFFIX).rst
 BENCH_FILES    := $(SRAM_MODELS) tb/katabatic_qrd_tb.sv
 BENCH_DATA     := $(wildcard tests/cases/*.hex)
 
@@ -155,8 +148,9 @@ subcarriers_workload := 400
 # status runs without optional locks, so it never rewrites the index. The
 # files that sign-off and these checks write themselves are left out, since
 # a run rewrites them before its later steps ask.
-RUN_OUTPUTS := runs/signoff.csv runs/idle_power_figures.rst runs/idle_power_hierarchy.rst \
-               runs/loop_paths.rpt runs/loop_paths_worst.rpt doc/integration.rst
+RUN_OUTPUTS := runs/signoff.csv $(foreach suffix,$(empty) _1g2,runs/idle_power_figures$(suffix).rst \
+               runs/idle_power_hierarchy$(suffix).rst runs/loop_paths$(suffix).rpt runs/loop_paths_worst$(suffix).rpt) \
+               doc/integration.rst
 RUN_COMMIT = $(shell git rev-parse --short=7 HEAD 2>/dev/null)$(if \
     $(shell GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no -- . \
         $(foreach file,$(RUN_OUTPUTS),':(exclude)$(file)') 2>/dev/null), with local changes)
@@ -176,7 +170,7 @@ $(POWER_DIR)/inputs: $(POWER_NETLIST) $(POWER_SPEFS) $(POWER_INPUT_STAMP)
 	mv $@.new $@
 
 $(POWER_DIR)/%.full.log: $(POWER_DIR)/inputs $(CELL_MODELS)
-	$(call check_sim,katabatic_qrd_tb,$(CELL_MODELS) $</netlist.v $(BENCH_FILES),+test=$*,$@.run)
+	$(call check_sim,katabatic_qrd_tb,$(CELL_MODELS) $</netlist.v $(BENCH_FILES),+test=$* $(BENCH_PERIOD),$@.run)
 	grep -q "^BENCH PASS" $@.run || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
 
@@ -185,7 +179,7 @@ $(POWER_DIR)/%.saif: $(POWER_DIR)/%.full.log $(ACTIVITY_MODELS) tb/activity_wind
 	window=$$($(PYTHON) scripts/power_ratio.py window $< $(window_$*)) && set -- $$window && \
 	$(call activity_sim,katabatic_qrd_tb activity_window, \
 	    $(ACTIVITY_MODELS) $(POWER_DIR)/inputs/netlist.v $(BENCH_FILES) tb/activity_window.sv, \
-	    +test=$* +window_start_ns=$$2 +window_end_ns=$$3,$(POWER_DIR)/$*.window.log,$@.run,$$1,$(POWER_SCOPE),$(TOP))
+	    +test=$* $(BENCH_PERIOD) +window_start_ns=$$2 +window_end_ns=$$3,$(POWER_DIR)/$*.window.log,$@.run,$$1,$(POWER_SCOPE),$(TOP))
 	$(PYTHON) scripts/power_ratio.py check-window $(POWER_DIR)/$*.window.log $< $(window_$*) \
 	    --subcarriers $(subcarriers_$*)
 	mv $@.run $@
@@ -209,7 +203,7 @@ $(POWER_DIR)/workload.%.power.rpt: $(POWER_DIR)/workload.saif $(POWER_STAMP)
 # idle window by block, clock tree and Vt in runs/, and both windows in the
 # full report. The script fails when a table does not add up to the window's
 # power report.
-POWER_HIERARCHY        ?= runs/idle_power_hierarchy.rst
+POWER_HIERARCHY        ?= runs/idle_power_hierarchy$(GRADE_SUFFIX).rst
 POWER_HIERARCHY_REPORT := $(POWER_DIR)/idle.$(POWER_BINDING).hierarchy.rpt
 POWER_HIERARCHY_STAMP  := $(call content_stamp,$(POWER_DIR)/hierarchy.sha256, \
     scripts/power_hierarchy.tcl scripts/analysis_inputs.tcl flow/settings.tcl $(CONSTRAINT_FILES), \
@@ -251,8 +245,10 @@ $(POWER_DIR)/hierarchy.verdict: $(foreach run,$(POWER_RUNS),$(call instance_tabl
 $(POWER_DIR)/verdict: $(POWER_REPORTS) scripts/power_ratio.py
 	$(PYTHON) scripts/power_ratio.py ratio --run-dir $(POWER_DIR) \
 	    --corners $(POWER_CORNERS) --binding $(POWER_BINDING) --limit $(POWER_LIMIT) \
-	    --idle-max-mw $(POWER_IDLE_MAX) --ratio-target $(POWER_RATIO_GOAL) \
-	    --leakage-max-mw $(POWER_LEAKAGE_MAX) --full-max-mw $(POWER_FULL_MAX) \
+	    --ratio-target $(POWER_RATIO_GOAL) --period-ns $(CONSTRAINT_PERIOD) \
+	    $(if $(POWER_IDLE_MAX),--idle-max-mw $(POWER_IDLE_MAX)) \
+	    $(if $(POWER_LEAKAGE_MAX),--leakage-max-mw $(POWER_LEAKAGE_MAX)) \
+	    $(if $(POWER_FULL_MAX),--full-max-mw $(POWER_FULL_MAX)) \
 	    --netlist $(POWER_DIR)/inputs/netlist.v --source "$(POWER_NETLIST) $(POWER_SPEFS)" \
 	    --signoff-dir $(FINAL_SIGNOFF_DIR) --commit "$(RUN_COMMIT)" \
 	    --idle-window $(subst $(space),$(comma),$(window_idle)) \
@@ -281,8 +277,8 @@ clean::
 FINAL_DATABASE   ?= $(PNR_DIR)/eco.odb
 FINAL_SS_SPEF    := $(FINAL_SIGNOFF_DIR)/parasitics/SS.spef
 FINAL_REPORT_DIR ?= $(PNR_DIR)/reports
-LOOP_REPORT      ?= runs/loop_paths.rpt
-LOOP_WORST       ?= runs/loop_paths_worst.rpt
+LOOP_REPORT      ?= runs/loop_paths$(GRADE_SUFFIX).rpt
+LOOP_WORST       ?= runs/loop_paths_worst$(GRADE_SUFFIX).rpt
 
 $(FINAL_REPORT_DIR)/loop_paths.verdict: $(FINAL_DATABASE) $(FINAL_SS_SPEF) flow/final_reports.tcl \
                                         flow/settings.tcl scripts/analysis_inputs.tcl scripts/loop_paths.py

@@ -223,14 +223,18 @@ puts [format "  utilization               %10.2f %% (allowed %.2f to %.2f %%)" \
               [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $target_utilization}]]
 puts [format "  height over width         %10.3f" [expr {$die_height / $die_width}]]
 # A netlist outside the band stops the stage, unless the miss stands in the
-# pending file, as after an RTL change behind a frozen outline.
+# pending file, as after an RTL change behind a frozen outline. A grade that
+# only reports the band goes on.
 if {$utilization > $target_utilization + 5e-5 || $utilization < $lowest} {
     set message [format "utilization %.2f %% of the frozen outline lies outside %.2f to %.2f %%" \
                      [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $target_utilization}]]
-    if {![pending_item floorplan.utilization]} {
+    if {$utilization_band eq "report"} {
+        puts "Reported: $message, a band that binds the 1.0 GHz grade only"
+    } elseif {[pending_item floorplan.utilization]} {
+        puts "Open item: $message, listed in the pending file"
+    } else {
         error $message
     }
-    puts "Open item: $message, listed in the pending file"
 }
 
 # ----------------------------------------------------------------------------

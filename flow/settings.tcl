@@ -9,10 +9,18 @@ proc setting_from_env {name default} {
     return $default
 }
 
-# Open items of the project's own checks, one key a line in the pending file
+# Speed grade, named as its sign-off configuration. The utilization band
+# binds the 1.0 GHz grade and is only reported for the faster one.
+set grade             [setting_from_env GRADE katabatic_qrd]
+set utilization_band  [setting_from_env UTILIZATION_BAND bind]
+
+# Open items of the project's own checks, one key a line in the pending file.
+# Each key starts with the grade's name, so that a row of one grade is never
+# read for the other.
 set pending_file [file normalize [file join [file dirname [info script]] .. signoff pending]]
 
-proc pending_item {key} {
+proc pending_item {item} {
+    set key $::grade.$item
     if {![file exists $::pending_file]} {
         return 0
     }

@@ -10,10 +10,11 @@ ECO_PNR_DIR  ?= $(BUILD)/pnr_eco
 PNR_NETLIST  ?= $(SYNTH_NETLIST)
 OPENROAD     ?= openroad
 PYTHON       ?= python3
-LAYOUT_IMAGE := doc/images/layout.png
+LAYOUT_IMAGE := doc/images/layout$(GRADE_SUFFIX).png
 
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) NETLIST=$(PNR_NETLIST) PNR_DIR=$(PNR_DIR) \
-    PNR_THREADS=$(THREADS) FUNC_SDC=$(SYNTH_SDC) LAYOUT_HOOKS=$(PNR_HOOKS)
+    PNR_THREADS=$(THREADS) FUNC_SDC=$(GRADE_FUNC_SDC) LAYOUT_HOOKS=$(PNR_HOOKS) \
+    GRADE=$(GRADE) UTILIZATION_BAND=$(GRADE_UTILIZATION)
 
 run_stage = mkdir -p $(PNR_DIR) && $(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/$(2).log 2>&1 \
     || { tail -40 $(PNR_DIR)/$(2).log; exit 1; }
@@ -93,18 +94,18 @@ $(LAYOUT_IMAGE): $(PNR_DIR)/eco.def flow/image.tcl
 	    > $(PNR_DIR)/image.log 2>&1 || { tail -20 $(PNR_DIR)/image.log; exit 1; }
 
 # Placement by unit and the clock tree, drawn from the routed DEF
-LAYOUT_PICTURES := doc/images/placement.png doc/images/clock_tree.png
+LAYOUT_PICTURES := doc/images/placement$(GRADE_SUFFIX).png doc/images/clock_tree$(GRADE_SUFFIX).png
 PICTURE_WIDTH   := 480
 
 $(LAYOUT_PICTURES) &: $(PNR_DIR)/eco.def flow/pictures.py
 	mkdir -p doc/images
 	$(KLAYOUT) -zz -r flow/pictures.py -rd def_file=$< -rd lef_files="$(GDS_LEFS)" \
-	    -rd placement_png=$(abspath doc/images/placement.png) -rd clock_png=$(abspath doc/images/clock_tree.png) \
+	    -rd placement_png=$(abspath $(firstword $(LAYOUT_PICTURES))) -rd clock_png=$(abspath $(lastword $(LAYOUT_PICTURES))) \
 	    -rd image_width=$(PICTURE_WIDTH) > $(PNR_DIR)/pictures.log 2>&1 || { tail -20 $(PNR_DIR)/pictures.log; exit 1; }
 	grep -v "^Warning" $(PNR_DIR)/pictures.log
 
 # Spare groups and the clock gates beside them, drawn from the routed DEF
-SPARE_PICTURE := doc/images/spare_cells.png
+SPARE_PICTURE := doc/images/spare_cells$(GRADE_SUFFIX).png
 
 $(SPARE_PICTURE): $(PNR_DIR)/eco.def flow/pictures.py
 	mkdir -p $(dir $@)
@@ -115,7 +116,8 @@ $(SPARE_PICTURE): $(PNR_DIR)/eco.def flow/pictures.py
 
 $(PNR_DIR)/floorplan_check.txt: $(PNR_DIR)/placed.def scripts/check_floorplan.py flow/settings.tcl \
     $(wildcard signoff/pending)
-	$(PYTHON) scripts/check_floorplan.py --pnr-dir $(PNR_DIR) --flow-home $(FLOW_HOME) > $@.new \
+	$(PYTHON) scripts/check_floorplan.py --pnr-dir $(PNR_DIR) --flow-home $(FLOW_HOME) \
+	    --grade $(GRADE) --utilization $(GRADE_UTILIZATION) > $@.new \
 	    || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
@@ -130,7 +132,7 @@ SPARE_STAGE ?= placed
 
 $(PNR_DIR)/%_spares.txt: $(PNR_DIR)/%.def scripts/check_spares.py scripts/check_floorplan.py flow/settings.tcl \
     $(wildcard signoff/pending)
-	$(PYTHON) scripts/check_spares.py --def $< --flow-home $(FLOW_HOME) $(if $(filter placed,$*),--placed) \
+	$(PYTHON) scripts/check_spares.py --def $< --flow-home $(FLOW_HOME) --grade $(GRADE) $(if $(filter placed,$*),--placed) \
 	    > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
@@ -139,7 +141,7 @@ $(PNR_DIR)/%_spares.txt: $(PNR_DIR)/%.def scripts/check_spares.py scripts/check_
 # open input
 $(ECO_PNR_DIR)/%_spares.txt: $(ECO_PNR_DIR)/%.def scripts/check_spares.py scripts/check_floorplan.py \
     flow/settings.tcl
-	$(PYTHON) scripts/check_spares.py --def $< --flow-home $(FLOW_HOME) > $@.new || { cat $@.new; exit 1; }
+	$(PYTHON) scripts/check_spares.py --def $< --flow-home $(FLOW_HOME) --grade $(GRADE) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
@@ -212,8 +214,19 @@ handoff_readback = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SUFFIX=$(2) HANDOFF_MACROS
     $(1) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_readback.tcl \
     > $(HANDOFF_READBACK)/$(3)_$(2).log 2>&1 || { tail -20 $(HANDOFF_READBACK)/$(3)_$(2).log; exit 1; }
 
-.PHONY: handoff
-handoff: $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).gds
+# Both grades' views, each from its own signed-off layout, then the drop-in
+# comparison of their LEF views: same outline, pins, layers and places.
+HANDOFF_LEFS := $(foreach grade,$(GRADES),$(shell sed -n 's/^GRADE_BUILD *:= *//p' grades/$(grade).mk)/handoff/$(TOP).lef)
+
+.PHONY: handoff handoff_grade compare_lef
+handoff:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff_grade GRADE=$(grade) &&) true
+	$(MAKE) --no-print-directory compare_lef
+
+compare_lef:
+	$(PYTHON) scripts/compare_lef.py --reference $(firstword $(HANDOFF_LEFS)) --candidate $(lastword $(HANDOFF_LEFS))
+
+handoff_grade: $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).gds
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_READBACK)
 	$(PYTHON) scripts/handoff_check.py inputs --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).gds
@@ -244,9 +257,9 @@ handoff: $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).gds
 	    $(call handoff_readback,$(OPENROAD),$(suffix),arcs_model,HANDOFF_CHECK=arcs HANDOFF_SOURCE=model \
 	        HANDOFF_LEFS=$(firstword $(GDS_LEFS)) HANDOFF_WRAPPER=$(HANDOFF_READBACK)/$(TOP)_top.v);)
 	$(PYTHON_EXE) scripts/handoff_check.py check --views $(HANDOFF_DIR) --readback $(HANDOFF_READBACK) \
-	    --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT).def --gds $(HANDOFF_LAYOUT).gds --settings flow/settings.tcl \
+	    --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT).def --gds $(HANDOFF_LAYOUT).gds --settings flow/settings.tcl --grade $(GRADE) \
 	    > $(HANDOFF_DIR)/readback.rpt || { cat $(HANDOFF_DIR)/readback.rpt; exit 1; }
 	cat $(HANDOFF_DIR)/readback.rpt
 	$(PYTHON) scripts/handoff_tables.py --views $(HANDOFF_DIR) --readback $(HANDOFF_DIR)/readback.rpt \
-	    --run "$(HANDOFF_RUN)" --doc $(HANDOFF_DOC)
+	    --run "$(HANDOFF_RUN)" --doc $(HANDOFF_DOC) --suffix=$(GRADE_SUFFIX) --tables $(HANDOFF_TABLES)
 	ls -l $(HANDOFF_DIR)

@@ -250,6 +250,9 @@ def main():
     parser.add_argument("--readback", required=True, help="read-back report, which must have passed")
     parser.add_argument("--run", required=True, help="the run that the figures come from")
     parser.add_argument("--doc", required=True)
+    parser.add_argument("--suffix", default="", help="ending of the grade's table names, empty for the 1.0 GHz grade")
+    parser.add_argument("--tables", default="pins,supplies,clocks,budgets,scan",
+                        help="the tables of this grade, by comma")
     args = parser.parse_args()
 
     with open(args.readback) as text:
@@ -257,8 +260,14 @@ def main():
         if not (last.endswith("HANDOFF CHECK PASS") or last.endswith("HANDOFF CHECK OPEN")):
             raise ReadbackError(f"{args.readback} did not pass, so no table is generated")
     lef = os.path.join(args.views, f"{DESIGN}.lef")
-    tables = {"pins": pin_table(lef), "supplies": supply_table(lef), "clocks": clock_table(args.views),
-              "budgets": budget_table(args.views), "scan": scan_table(args.views)}
+    generators = {"pins": lambda: pin_table(lef), "supplies": lambda: supply_table(lef),
+                  "clocks": lambda: clock_table(args.views), "budgets": lambda: budget_table(args.views),
+                  "scan": lambda: scan_table(args.views)}
+    chosen = args.tables.split(",")
+    unknown = sorted(set(chosen) - set(generators))
+    if unknown:
+        raise ReadbackError(f"no generator for the tables {unknown}")
+    tables = {name + args.suffix: generators[name]() for name in chosen}
 
     with open(args.doc) as text:
         lines = text.read().split("\n")
@@ -276,6 +285,9 @@ def main():
         if match:
             name = match.group(1)
             if name not in tables:
+                # A table of the other grade stays as it is.
+                if any(name.startswith(base) for base in generators):
+                    continue
                 raise ReadbackError(f"{args.doc}: no generator for the table {name}")
             found.add(name)
             written += [f".. Written by scripts/handoff_tables.py from {args.run}.", ""]

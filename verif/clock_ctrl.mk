@@ -24,7 +24,7 @@ CLOCK_CTRL_BENCH_STAMP := $(call content_stamp,$(CLOCK_CTRL_BENCH_DIR)/inputs.sh
     $(KIT_CELL_MODELS), $(CLOCK_CTRL_BENCH_RTL))
 
 $(CLOCK_CTRL_BENCH_DIR)/%.log: $(CLOCK_CTRL_BENCH_RTL) $(CLOCK_CTRL_BENCH_STAMP) $(CELL_MODELS)
-	$(call check_sim,katabatic_qrd_clock_ctrl_tb,$(CLOCK_CTRL_BENCH_FILES),+test=$*,$@.run)
+	$(call check_sim,katabatic_qrd_clock_ctrl_tb,$(CLOCK_CTRL_BENCH_FILES),+test=$* $(BENCH_PERIOD),$@.run)
 	grep -q "^BENCH PASS$$" $@.run && ! grep -q "BENCH FAIL" $@.run || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
 
@@ -64,7 +64,7 @@ $(SCAN_OVERRIDE_DIR)/clock_ctrl_%.log: $(SCAN_OVERRIDE_DIR)/inputs $(CELL_MODELS
                                        verif/scan_override_tb.sv
 	$(call check_sim,scan_override_tb, \
 	    $(CELL_MODELS) $(SRAM_MODELS) $</netlist.v $</scan_chain_table.sv verif/scan_override_tb.sv, \
-	    +clock_ctrl=$*,$@.run)
+	    +clock_ctrl=$* $(BENCH_PERIOD),$@.run)
 	grep -q "^SCANOVERRIDE PASS" $@.run || { grep -h "^SCANOVERRIDE" $@.run | grep -v " mismatches 0 "; exit 1; }
 	mv $@.run $@
 

@@ -32,6 +32,8 @@ module reset_idle_tb;
   logic ctl_clk       = 1'b0;
 
   initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
     forever begin
       #(period_ns / 2.0);
       clk = ~clk;

@@ -28,6 +28,8 @@ module scan_idle_tb;
   logic ctl_clk         = 1'b0;
 
   initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
     while (functional) begin
       #(period_ns / 2.0);
       clk = 1'b1;

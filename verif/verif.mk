@@ -22,7 +22,7 @@ GATING_BENCH_STAMP := $(call content_stamp,$(GATING_BENCH_DIR)/inputs.sha256, \
     $(GATING_BENCH_RTL))
 
 $(GATING_BENCH_DIR)/%.log: $(GATING_BENCH_STAMP) $(CELL_MODELS)
-	$(call check_sim,katabatic_qrd_gating_tb,$(GATING_BENCH_FILES),+test=$*,$@.run)
+	$(call check_sim,katabatic_qrd_gating_tb,$(GATING_BENCH_FILES),+test=$* $(BENCH_PERIOD),$@.run)
 	grep -q "^BENCH PASS$$" $@.run && ! grep -q "BENCH FAIL" $@.run || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
 
@@ -62,7 +62,7 @@ $(SCAN_IDLE_DIR)/inputs: $(IDLE_NETLIST) $(IDLE_CHAINS) $(SCAN_IDLE_STAMP)
 
 $(SCAN_IDLE_DIR)/result.txt: $(SCAN_IDLE_DIR)/inputs $(CELL_MODELS) $(SRAM_MODELS) verif/scan_idle_tb.sv
 	$(call check_sim,scan_idle_tb, \
-	    $(CELL_MODELS) $(SRAM_MODELS) $</netlist.v $</scan_chain_table.sv verif/scan_idle_tb.sv,, \
+	    $(CELL_MODELS) $(SRAM_MODELS) $</netlist.v $</scan_chain_table.sv verif/scan_idle_tb.sv,$(BENCH_PERIOD), \
 	    $(SCAN_IDLE_DIR)/scan_idle.log)
 	grep -q "^SCANIDLE PASS" $(SCAN_IDLE_DIR)/scan_idle.log || { grep -h "^SCANIDLE" $(SCAN_IDLE_DIR)/scan_idle.log; exit 1; }
 	{ echo "Copy of $$(cat $</source)"; grep -h "^SCANIDLE" $(SCAN_IDLE_DIR)/scan_idle.log; } > $@
@@ -90,7 +90,7 @@ $(RESET_IDLE_DIR)/inputs: $(IDLE_NETLIST) $(RESET_IDLE_STAMP)
 $(RESET_IDLE_DIR)/result.txt: $(RESET_IDLE_DIR)/inputs $(CELL_MODELS) $(SRAM_MODELS) $(BENCH_DATA) \
                               verif/reset_idle_tb.sv
 	$(call check_sim,reset_idle_tb, \
-	    $(CELL_MODELS) $(SRAM_MODELS) $</netlist.v $</flop_probe.sv verif/reset_idle_tb.sv,, \
+	    $(CELL_MODELS) $(SRAM_MODELS) $</netlist.v $</flop_probe.sv verif/reset_idle_tb.sv,$(BENCH_PERIOD), \
 	    $(RESET_IDLE_DIR)/reset_idle.log)
 	grep -q "^RESETIDLE PASS" $(RESET_IDLE_DIR)/reset_idle.log || { tail -25 $(RESET_IDLE_DIR)/reset_idle.log; exit 1; }
 	{ echo "Copy of $$(cat $</source)"; grep -h "^RESETIDLE" $(RESET_IDLE_DIR)/reset_idle.log; } > $@
