@@ -241,30 +241,54 @@ def spare_usage(design, macros, prefix):
 # Checks
 # ----------------------------------------------------------------------------
 class Report:
-    def __init__(self, open_items):
+    def __init__(self, grade, open_items):
         self.misses = 0
+        self.grade = grade
         self.open_items = open_items
+
+    def key(self, name):
+        return f"{self.grade}.floorplan.{name.replace(' ', '_')}"
 
     # A miss listed in the pending file is printed as open and not counted.
     # A listed item that passes is a stale row, and counts as a miss.
     def check(self, name, passed, detail):
-        listed = f"floorplan.{name.replace(' ', '_')}" in self.open_items
+        key = self.key(name)
+        listed = key in self.open_items
         if passed and listed:
-            print(f"FAIL  {name:<28} {detail}, but its pending row is stale")
+            print(f"FAIL  {name:<28} {detail}, but its pending row {key} is stale")
             self.misses += 1
         elif listed:
-            print(f"OPEN  {name:<28} {detail}, listed in the pending file")
+            print(f"OPEN  {name:<28} {detail}, listed in the pending file as {key}")
         else:
             print(f"{'PASS' if passed else 'FAIL'}  {name:<28} {detail}")
             if not passed:
                 self.misses += 1
 
+    # A figure that this grade only reports neither passes nor fails, so a
+    # pending row for it is stale.
+    def report(self, name, detail):
+        key = self.key(name)
+        if key in self.open_items:
+            print(f"FAIL  {name:<28} {detail}, reported only, so its pending row {key} is stale")
+            self.misses += 1
+        else:
+            print(f"REPORT {name:<27} {detail}")
 
-def read_open_items(path):
+
+# Rows with a colon belong to the sign-off command. Of the project's own rows
+# only those of the grade are read.
+def read_open_items(path, grade):
     if not os.path.exists(path):
         return set()
+    keys = set()
     with open(path) as handle:
-        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            key = line.split()[0]
+            if ":" not in key and key.startswith(grade + "."):
+                keys.add(key)
+    return keys
 
 
 def macro_roles(design, settings):
@@ -279,7 +303,7 @@ def macro_roles(design, settings):
     return roles
 
 
-def check_outline(report, design, stitched, macros, settings, roles):
+def check_outline(report, design, stitched, macros, settings, roles, utilization_mode):
     dbu = design["dbu"]
     x1, y1, x2, y2 = design["die"]
     width, height = (x2 - x1) / dbu, (y2 - y1) / dbu
@@ -317,9 +341,12 @@ def check_outline(report, design, stitched, macros, settings, roles):
     snap_area = float(settings["site_width"]) * height + float(settings["row_height"]) * width
     lowest = target * (1.0 - snap_area / left_area)
     utilization = 100 * scan_area / left_area
-    report.check("utilization", lowest - UTILIZATION_ROUNDING <= utilization <= target + UTILIZATION_ROUNDING,
-                 f"{scan_area:.1f} um2 of scan-inserted cells over {left_area:.1f} um2 = "
-                 f"{utilization:.2f} % (allowed {lowest:.2f} to {target:.2f} by snapping)")
+    figure = f"{scan_area:.1f} um2 of scan-inserted cells over {left_area:.1f} um2 = {utilization:.2f} %"
+    if utilization_mode == "bind":
+        report.check("utilization", lowest - UTILIZATION_ROUNDING <= utilization <= target + UTILIZATION_ROUNDING,
+                     f"{figure} (allowed {lowest:.2f} to {target:.2f} by snapping)")
+    else:
+        report.report("utilization", f"{figure} (band {lowest:.2f} to {target:.2f}, not held for this grade)")
     print(f"      after placement and repair      {placed_area:.1f} um2 = "
           f"{100 * placed_area / left_area:.2f} %, macros {macro_area / dbu ** 2:.1f} um2")
     return halo_boxes
@@ -634,20 +661,24 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed DEF (default PNR_DIR/placed.def)")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--grade", required=True, help="speed grade, the prefix of its pending rows")
+    parser.add_argument("--utilization", choices=("bind", "report"), default="bind",
+                        help="hold the utilization to its band, or report it only")
     args = parser.parse_args()
 
     placed_def = args.def_file or os.path.join(args.pnr_dir, "placed.def")
     stitched_def = os.path.join(args.pnr_dir, "scan_stitch.def")
     chain_file = os.path.join(args.pnr_dir, "scan_chains.tsv")
     try:
-        report = Report(read_open_items(args.pending))
+        report = Report(args.grade, read_open_items(args.pending, args.grade))
         settings = read_settings(args.settings)
         macros = read_kit(args.flow_home, settings)
         design = read_def(placed_def)
         stitched = read_def(stitched_def)
         print(f"Placed layout {placed_def}, scan netlist {stitched_def}, chains {chain_file}")
+        print(f"Grade {args.grade}, pending rows {' '.join(sorted(report.open_items)) or 'none'}")
         roles = macro_roles(design, settings)
-        halo_boxes = check_outline(report, design, stitched, macros, settings, roles)
+        halo_boxes = check_outline(report, design, stitched, macros, settings, roles, args.utilization)
         check_macros(report, design, macros, settings, roles)
         check_keepouts(report, design, macros, halo_boxes)
         check_bank_reserve(report, design, settings, roles, macros)

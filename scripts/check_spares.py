@@ -215,14 +215,16 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--placed", action="store_true", help="layout of the placement stage")
+    parser.add_argument("--grade", required=True, help="speed grade, the prefix of its pending rows")
     args = parser.parse_args()
 
     try:
-        report = Report(read_open_items(args.pending))
+        report = Report(args.grade, read_open_items(args.pending, args.grade))
         settings = read_settings(args.settings)
         macros = read_kit(args.flow_home, settings)
         design = read_def(args.def_file)
         print(f"Spare cells of {args.def_file}" + (", placement stage" if args.placed else ""))
+        print(f"Grade {args.grade}, pending rows {' '.join(sorted(report.open_items)) or 'none'}")
         boxes = check_groups(report, design, macros, settings)
         check_coverage(report, design, settings, boxes)
         check_port(report, design, macros, settings, boxes)

@@ -437,11 +437,20 @@ PENDING_SLACK = "handoff.sdc_slack"
 PENDING_ARCS  = "handoff.model_arcs"
 
 
-def read_open_items(path):
+# Rows with a colon belong to the sign-off command. Of the project's own rows
+# only those of the grade are read.
+def read_open_items(path, grade):
     if not os.path.exists(path):
         return set()
+    keys = set()
     with open(path) as handle:
-        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            key = line.split()[0]
+            if ":" not in key and key.startswith(grade + "."):
+                keys.add(key)
+    return keys
 
 
 def run_check(args):
@@ -473,15 +482,18 @@ def run_check(args):
     # file lists it and the difference is within the listed bound. A listed
     # row under which nothing is off is stale and fails.
     open_items = []
-    listed = PENDING_SLACK in read_open_items(args.pending)
+    pending = read_open_items(args.pending, args.grade)
+    print(f"Grade {args.grade}, pending rows {' '.join(sorted(pending)) or 'none'}")
+    slack_key = f"{args.grade}.{PENDING_SLACK}"
+    listed = slack_key in pending
     for fault in constraint_faults:
         found = re.search(r"(setup|hold) slack ([-0-9.]+) ps, sign-off ([-0-9.]+) ps$", fault)
         if listed and found and abs(float(found.group(2)) - float(found.group(3))) <= args.open_slack_bound:
-            open_items.append(f"{fault}, listed in the pending file as {PENDING_SLACK}")
+            open_items.append(f"{fault}, listed in the pending file as {slack_key}")
         else:
             faults.append(fault)
     if listed and not constraint_faults:
-        faults.append(f"the pending row {PENDING_SLACK} is stale: no slack of the hand-off SDC is off sign-off's")
+        faults.append(f"the pending row {slack_key} is stale: no slack of the hand-off SDC is off sign-off's")
     notes = []
     arc_faults, arc_rows = check_arcs(args.readback, lef_pins, args.arc_tolerance,
                                       args.conservative_arc_tolerance, notes)
@@ -489,17 +501,18 @@ def run_check(args):
     # A conservative model arc past its bound stays open in the same way,
     # while the pending file lists it and it lies within the listed bound.
     # An optimistic arc always fails.
-    listed = PENDING_ARCS in read_open_items(args.pending)
+    arcs_key = f"{args.grade}.{PENDING_ARCS}"
+    listed = arcs_key in pending
     conservative_faults = 0
     for fault in arc_faults:
         found = re.search(r" (setup|hold) at \S+: model ([-+0-9.]+) ps from flat timing$", fault)
         if listed and found and 0 < float(found.group(2)) <= args.open_arc_bound:
-            open_items.append(f"{fault}, conservative, listed in the pending file as {PENDING_ARCS}")
+            open_items.append(f"{fault}, conservative, listed in the pending file as {arcs_key}")
             conservative_faults += 1
         else:
             faults.append(fault)
     if listed and not conservative_faults:
-        faults.append(f"the pending row {PENDING_ARCS} is stale: no model arc is past its bound")
+        faults.append(f"the pending row {arcs_key} is stale: no model arc is past its bound")
 
     print()
     print("Clock arrival at the register clock pins, hand-off session against sign-off, in ps")
@@ -551,6 +564,7 @@ def main():
     check.add_argument("--open-slack-bound", type=float, default=1.0)
     check.add_argument("--open-arc-bound", type=float, default=20.0)
     check.add_argument("--pending", default="signoff/pending")
+    check.add_argument("--grade", required=True, help="speed grade, the prefix of its pending rows")
     args = parser.parse_args()
 
     if args.command == "wrapper":

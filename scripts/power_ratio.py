@@ -28,6 +28,9 @@ KEYWORDS        = {"module", "input", "output", "inout", "wire", "assign", "reg"
 ANNOTATION_LINE = re.compile(r"^(saif|vcd|unannotated)\s+(\d+)\s*$")
 INPUT_BEATS     = 3
 OUTPUT_BEATS    = 6
+CLOCK_PORT      = "clk"
+CLOCK_TOLERANCE = 0.01
+TIME_UNITS      = {"fs": 1e-6, "ps": 1e-3, "ns": 1.0, "us": 1e3}
 
 
 class PowerError(Exception):
@@ -108,6 +111,76 @@ def check_window(args):
         raise PowerError(f"{args.log}: register requests in an idle window: {requests}")
     print(f"window {reference[args.start]} to {reference[args.end]} ns checked in {args.log}: "
           f"{inputs} input beats, {outputs} output beats, {requests} register requests")
+
+
+# ----------------------------------------------------------------------------
+# Clock of the activity record
+# ----------------------------------------------------------------------------
+def saif_clock(path, scope):
+    """Toggle count of the clock port in the scope of a SAIF file, with the
+    file's duration in ns."""
+    duration = None
+    unit = None
+    stack = []
+    found = None
+    target = ["SAIFILE"] + scope
+    with open(path) as text:
+        for number, line in enumerate(text, 1):
+            depth = line.count("(") - line.count(")")
+            words = line.replace("(", " ").replace(")", " ").split()
+            head = line.lstrip().startswith("(")
+            if head and words[:1] == ["DURATION"]:
+                duration = float(words[1])
+            elif head and words[:1] == ["TIMESCALE"]:
+                unit = "".join(words[1:])
+            elif head and words[:1] in (["NET"], ["PORT"]) and stack == target:
+                stack.append(words[0])
+                continue
+            elif head and depth == 0 and words[:1] == [CLOCK_PORT] and stack[:-1] == target \
+                    and stack[-1:] in (["NET"], ["PORT"]):
+                values = dict(zip(words[1::2], words[2::2]))
+                try:
+                    found = {key: int(values[key]) for key in ("T0", "T1", "TX", "TC")}
+                except (KeyError, ValueError):
+                    raise PowerError(f"{path}:{number}: unparsed line for {CLOCK_PORT}: {line.strip()}")
+            if depth > 1:
+                raise PowerError(f"{path}:{number}: unparsed line: {line.strip()}")
+            if depth == 1:
+                stack.append(words[1] if words[:1] == ["INSTANCE"] and len(words) > 1 else words[0])
+            elif depth < 0:
+                del stack[depth:]
+    if stack:
+        raise PowerError(f"{path}: {len(stack)} blocks left open at the end, last {stack[-1]}")
+    match = re.fullmatch(r"(\d+)(fs|ps|ns|us)", unit or "")
+    if duration is None or not match:
+        raise PowerError(f"{path}: no DURATION or TIMESCALE")
+    if found is None:
+        raise PowerError(f"{path}: no {CLOCK_PORT} in {'/'.join(scope)}")
+    length = duration * int(match.group(1)) * TIME_UNITS[match.group(2)]
+    return found, length
+
+
+# The bench's compute clock must run at the grade's period, or the power of
+# both windows belongs to another clock. Each edge of the clock port counts
+# one toggle, so a window holds about twice as many toggles as periods.
+def check_clock(args):
+    scope = [name for name in re.split(r"[./]", args.scope) if name]
+    lines = []
+    for run in RUNS:
+        path = os.path.join(args.run_dir, f"{run}.saif")
+        counts, length = saif_clock(path, scope)
+        if counts["TX"] or counts["TC"] < 2:
+            raise PowerError(f"{path}: {CLOCK_PORT} has {counts['TC']} toggles and {counts['TX']} unknown "
+                             f"time in {length:.1f} ns")
+        period = 2.0 * length / counts["TC"]
+        text = (f"{RUN_TITLES[run]} window: {CLOCK_PORT} period {period:.4f} ns, {counts['TC']} toggles of "
+                f"{'/'.join(scope)}/{CLOCK_PORT} in {length:.1f} ns of {path}")
+        if abs(period - args.period_ns) > CLOCK_TOLERANCE * args.period_ns:
+            raise PowerError(f"{text}, but the grade asks {args.period_ns:g} ns: the bench clock is more than "
+                             f"{100 * CLOCK_TOLERANCE:g}% off the grade period")
+        lines.append(f"{RUN_TITLES[run]:<12} {CLOCK_PORT} period {period:.4f} ns from {counts['TC']} toggles in "
+                     f"{length:.1f} ns, grade {args.period_ns:.3f} ns")
+    return lines
 
 
 # ----------------------------------------------------------------------------
@@ -268,7 +341,8 @@ def write_figures(path, args, windows, reports, ratios, budget):
                                   f"the limit of {args.limit:g}%.", 78, break_on_hyphens=False)
     lines += [""] + textwrap.wrap(f"The power budget of the release is checked at {binding} in the table "
                                   f"below.", 78) + [""]
-    rows = [[name, f"{figure:.3f} {unit}", f"{bound:.2f} {unit}", "met" if met else "missed"]
+    rows = [[name, f"{figure:.3f} {unit}", "none" if bound is None else f"{bound:.2f} {unit}",
+             "reported" if bound is None else "met" if met else "missed"]
             for name, figure, bound, unit, met in budget]
     lines += rst_table(["Figure", "Value", "At most", "Result"], rows)
     with open(path, "w") as out:
@@ -282,6 +356,7 @@ def ratio(args):
         raise PowerError(f"binding corner {args.binding} is not among {args.corners}")
     windows = {run: run_window(args.run_dir, run, names)
                for run, names in (("idle", args.idle_window), ("workload", args.workload_window))}
+    clock_lines = check_clock(args)
 
     # The analysed design must be the simulated netlist, instance for instance.
     simulated = count_instances(args.netlist)
@@ -312,7 +387,7 @@ def ratio(args):
     percent = ratios[args.binding]
     verdict = "PASS" if percent <= args.limit else "FAIL"
     budget = budget_rows(args, reports, ratios)
-    budget_verdict = "PASS" if all(row[4] for row in budget) else "FAIL"
+    budget_verdict = "PASS" if all(row[4] is not False for row in budget) else "FAIL"
 
     lines = [
         f"commit       {args.commit}",
@@ -325,6 +400,7 @@ def ratio(args):
         lines.append(f"{RUN_TITLES[run]:<12} {item['start']:.1f} to {item['end']:.1f} ns "
                      f"({item['end'] - item['start']:.1f} ns), {traffic_text(run, item['traffic'])}, "
                      f"run {item['log']}")
+    lines += clock_lines
     lines += ["", f"{'Corner':<6}  {'Window':<9}  {'Clock':>7}  {'Registers':>9}  {'Logic':>7}  "
                   f"{'Leakage':>7}  {'Cells':>7}  {'SRAM':>7}  {'Annotated':>9}  (mW)"]
     for corner in args.corners:
@@ -343,8 +419,11 @@ def ratio(args):
     lines += ["", f"idle to full standard-cell power at {args.binding} {percent:.2f}% (limit {args.limit:g}%)",
               f"POWER RATIO {verdict}", ""]
     for name, figure, bound, unit, met in budget:
-        lines.append(f"{name:<44} {figure:>8.3f} {unit:<3} (at most {bound:.2f} {unit}) "
-                     f"{'met' if met else 'MISSED'}")
+        if bound is None:
+            lines.append(f"{name:<44} {figure:>8.3f} {unit:<3} (no bound given) reported")
+        else:
+            lines.append(f"{name:<44} {figure:>8.3f} {unit:<3} (at most {bound:.2f} {unit}) "
+                         f"{'met' if met else 'MISSED'}")
     lines.append(f"POWER BUDGET {budget_verdict}")
     text = "\n".join(lines) + "\n"
     with open(args.output, "w") as out:
@@ -356,7 +435,8 @@ def ratio(args):
 
 
 # The power budget of the release at the binding corner: each row is a name,
-# the figure, its bound, the unit and whether the bound is met.
+# the figure, its bound, the unit and whether the bound is met. An absolute
+# bound that is not given leaves its figure reported only (None).
 def budget_rows(args, reports, ratios):
     corner = args.binding
     idle, full = reports[corner]["idle"], reports[corner]["workload"]
@@ -368,9 +448,10 @@ def budget_rows(args, reports, ratios):
         (f"full-load standard-cell power at {corner}", full["cell_mw"], args.full_max_mw, "mW"),
     ]
     for name, figure, bound, unit in rows:
-        if bound is None or bound <= 0.0:
+        if bound is not None and bound <= 0.0:
             raise PowerError(f"no positive bound for {name}")
-    return [(name, figure, bound, unit, figure <= bound) for name, figure, bound, unit in rows]
+    return [(name, figure, bound, unit, None if bound is None else figure <= bound)
+            for name, figure, bound, unit in rows]
 
 
 def main():
@@ -397,14 +478,18 @@ def main():
     command.add_argument("--idle-window", required=True, help="START,END figure names")
     command.add_argument("--workload-window", required=True, help="START,END figure names")
     command.add_argument("--limit", type=float, default=LIMIT_PCT)
-    command.add_argument("--idle-max-mw", type=float, required=True,
-                         help="idle standard-cell power at the binding corner, at most")
+    command.add_argument("--period-ns", type=float, required=True,
+                         help="clk period of the grade, which the bench must have run at")
+    command.add_argument("--scope", default="katabatic_qrd_tb.dut",
+                         help="instance of the design in the activity files")
+    command.add_argument("--idle-max-mw", type=float,
+                         help="idle standard-cell power at the binding corner, at most (else reported)")
     command.add_argument("--ratio-target", type=float, required=True,
                          help="idle to full ratio of the release at the binding corner, in percent, at most")
-    command.add_argument("--leakage-max-mw", type=float, required=True,
-                         help="leakage at the binding corner in either window, at most")
-    command.add_argument("--full-max-mw", type=float, required=True,
-                         help="full-load standard-cell power at the binding corner, at most")
+    command.add_argument("--leakage-max-mw", type=float,
+                         help="leakage at the binding corner in either window, at most (else reported)")
+    command.add_argument("--full-max-mw", type=float,
+                         help="full-load standard-cell power at the binding corner, at most (else reported)")
     command.add_argument("--netlist", required=True, help="the netlist that was simulated")
     command.add_argument("--source", required=True, help="the files that the copies were taken from")
     command.add_argument("--signoff-dir", required=True)

@@ -1,0 +1,175 @@
+# ============================================================================
+# own_check_tests.mk  The project's own checks fed bad inputs
+# ============================================================================
+# Needs the variables of flow/stages.mk and flow/checks.mk, so it is included
+# after them. Every input is read only. A test marked fail must end in a
+# failure of its check with the message given. A test marked pass must pass.
+
+OWN_TEST_DIR         := $(BUILD)/own_check_tests
+OWN_TEST_GRADE       ?= katabatic_qrd
+OWN_TEST_OTHER_GRADE ?= katabatic_qrd_1g2
+OWN_TEST_PNR_DIR     ?= $(PNR_DIR)
+OWN_TEST_DATABASE    ?= $(OWN_TEST_PNR_DIR)/eco.odb
+OWN_TEST_HANDOFF_DIR ?= $(HANDOFF_DIR)
+OWN_TEST_LEF         ?= $(OWN_TEST_HANDOFF_DIR)/$(TOP).lef
+OWN_TEST_SIGNOFF_DIR ?= $(HANDOFF_SIGNOFF)
+OWN_TEST_POWER_DIR   ?= $(POWER_DIR)
+OWN_TEST_PENDING     ?= signoff/pending
+
+# The bench of the power folder runs clk at the period of the 1.0 GHz grade.
+OWN_TEST_BENCH_PERIOD_NS ?= $(call clock_period_ns,constraints/func.sdc)
+OWN_TEST_OTHER_PERIOD_NS ?= $(call clock_period_ns,constraints/func_1g2.sdc)
+
+OWN_TEST_INPUTS = $(OWN_TEST_LEF) $(OWN_TEST_DATABASE) \
+    $(addprefix $(OWN_TEST_PNR_DIR)/,placed.def scan_stitch.def scan_chains.tsv eco.def eco.gds) \
+    $(OWN_TEST_HANDOFF_DIR)/readback $(OWN_TEST_SIGNOFF_DIR)/report.json \
+    $(addprefix $(OWN_TEST_POWER_DIR)/,inputs/netlist.v idle.saif workload.saif) $(OWN_TEST_PENDING)
+
+own_test_work = $(OWN_TEST_DIR)/$*
+
+# ============================================================================
+# Abstract comparison
+# ============================================================================
+own_test_expect_lef_pin_moved  := fail
+own_test_feed_lef_pin_moved    := a copy of the hand-off LEF with pin ch_data[0] one M4 track (0.048 um) north
+own_test_message_lef_pin_moved := difference: pin ch_data[0]: shapes differ
+own_test_run_lef_pin_moved      = $(PYTHON) verif/move_lef_pin.py --input $(OWN_TEST_LEF) \
+        --output $(own_test_work)/moved.lef --pin 'ch_data[0]' --dy 0.048 && \
+    $(PYTHON) scripts/compare_lef.py --reference $(OWN_TEST_LEF) --candidate $(own_test_work)/moved.lef
+
+own_test_expect_lef_copy  := pass
+own_test_feed_lef_copy    := a byte copy of the hand-off LEF
+own_test_message_lef_copy := LEF PASS
+own_test_run_lef_copy      = cp $(OWN_TEST_LEF) $(own_test_work)/copy.lef && \
+    $(PYTHON) scripts/compare_lef.py --reference $(OWN_TEST_LEF) --candidate $(own_test_work)/copy.lef
+
+# ============================================================================
+# Bench clock of the power windows
+# ============================================================================
+own_power_ratio = $(PYTHON) scripts/power_ratio.py ratio --run-dir $(OWN_TEST_POWER_DIR) \
+    --corners $(POWER_CORNERS) --binding $(POWER_BINDING) --limit $(POWER_LIMIT) --ratio-target $(POWER_RATIO_GOAL) \
+    --netlist $(OWN_TEST_POWER_DIR)/inputs/netlist.v --source $(OWN_TEST_POWER_DIR)/inputs \
+    --signoff-dir $(OWN_TEST_SIGNOFF_DIR) --commit "$(RUN_COMMIT)" \
+    --idle-window $(subst $(space),$(comma),$(window_idle)) \
+    --workload-window $(subst $(space),$(comma),$(window_workload)) --output $(own_test_work)/power_ratio.txt
+
+own_test_expect_power_other_period  := fail
+own_test_feed_power_other_period    := power windows of a $(OWN_TEST_BENCH_PERIOD_NS) ns bench, judged at the 1.2 GHz period of $(OWN_TEST_OTHER_PERIOD_NS) ns
+own_test_message_power_other_period := the bench clock is more than 1% off the grade period
+own_test_run_power_other_period      = $(own_power_ratio) --period-ns $(OWN_TEST_OTHER_PERIOD_NS)
+
+own_test_expect_power_bench_period  := pass
+own_test_feed_power_bench_period    := the same windows at the bench period of $(OWN_TEST_BENCH_PERIOD_NS) ns, no absolute budget given
+own_test_message_power_bench_period := POWER RATIO PASS
+own_test_run_power_bench_period      = $(own_power_ratio) --period-ns $(OWN_TEST_BENCH_PERIOD_NS)
+
+# ============================================================================
+# SLVT cap
+# ============================================================================
+own_test_expect_slvt_over_cap  := fail
+own_test_feed_slvt_over_cap    := the layout with cells swapped in memory to their SLVT twins up to 30% of the cells
+own_test_message_slvt_over_cap := SLVT share over the cap
+own_test_run_slvt_over_cap      = $(LAYOUT_ENV) VT_DATABASE=$(OWN_TEST_DATABASE) VT_STAGE=swapped \
+    VT_REPORT_DIR=$(own_test_work) $(PNR) verif/vt_share_swap.tcl
+
+own_test_expect_slvt_alone  := pass
+own_test_feed_slvt_alone    := the layout as it is, with the Vt share check run alone on it
+own_test_message_slvt_alone := cap 28.0 %: PASS
+own_test_run_slvt_alone      = $(LAYOUT_ENV) VT_DATABASE=$(OWN_TEST_DATABASE) VT_STAGE=alone \
+    VT_REPORT_DIR=$(own_test_work) $(PNR) flow/vt_share.tcl
+
+# ============================================================================
+# Pending rows by grade
+# ============================================================================
+# Each test writes its own pending file. The outline is frozen, so a row for
+# it can only be stale.
+own_pending = $(own_test_work)/pending
+
+own_check_floorplan = $(PYTHON) scripts/check_floorplan.py --pnr-dir $(OWN_TEST_PNR_DIR) --flow-home $(FLOW_HOME) \
+    --pending $(own_pending)
+
+own_test_expect_floorplan_stale_row  := fail
+own_test_feed_floorplan_stale_row    := a row $(OWN_TEST_GRADE).floorplan.frozen_outline for a frozen outline
+own_test_message_floorplan_stale_row := its pending row $(OWN_TEST_GRADE).floorplan.frozen_outline is stale
+own_test_run_floorplan_stale_row      = echo "$(OWN_TEST_GRADE).floorplan.frozen_outline  test row" > $(own_pending) && \
+    $(own_check_floorplan) --grade $(OWN_TEST_GRADE)
+
+own_test_expect_floorplan_other_grade  := pass
+own_test_feed_floorplan_other_grade    := the same row under $(OWN_TEST_OTHER_GRADE), checked for $(OWN_TEST_GRADE)
+own_test_message_floorplan_other_grade := Grade $(OWN_TEST_GRADE), pending rows none
+own_test_run_floorplan_other_grade      = echo "$(OWN_TEST_OTHER_GRADE).floorplan.frozen_outline  test row" > $(own_pending) && \
+    $(own_check_floorplan) --grade $(OWN_TEST_GRADE)
+
+own_test_expect_floorplan_report  := pass
+own_test_feed_floorplan_report    := no pending row, utilization reported only
+own_test_message_floorplan_report := REPORT utilization
+own_test_run_floorplan_report      = : > $(own_pending) && \
+    $(own_check_floorplan) --grade $(OWN_TEST_OTHER_GRADE) --utilization report
+
+own_test_expect_floorplan_report_row  := fail
+own_test_feed_floorplan_report_row    := a row $(OWN_TEST_OTHER_GRADE).floorplan.utilization, utilization reported only
+own_test_message_floorplan_report_row := reported only, so its pending row $(OWN_TEST_OTHER_GRADE).floorplan.utilization is stale
+own_test_run_floorplan_report_row      = echo "$(OWN_TEST_OTHER_GRADE).floorplan.utilization  test row" > $(own_pending) && \
+    $(own_check_floorplan) --grade $(OWN_TEST_OTHER_GRADE) --utilization report
+
+own_test_expect_spares_stale_row  := fail
+own_test_feed_spares_stale_row    := a row $(OWN_TEST_GRADE).floorplan.spare_mix for the routed spare groups
+own_test_message_spares_stale_row := its pending row $(OWN_TEST_GRADE).floorplan.spare_mix is stale
+own_test_run_spares_stale_row      = echo "$(OWN_TEST_GRADE).floorplan.spare_mix  test row" > $(own_pending) && \
+    $(PYTHON) scripts/check_spares.py --def $(OWN_TEST_PNR_DIR)/eco.def --flow-home $(FLOW_HOME) \
+        --pending $(own_pending) --grade $(OWN_TEST_GRADE)
+
+# The hand-off tests start from the project's pending file, whose rows the
+# views must meet.
+own_check_handoff = $(PYTHON_EXE) scripts/handoff_check.py check --views $(OWN_TEST_HANDOFF_DIR) \
+    --readback $(OWN_TEST_HANDOFF_DIR)/readback --signoff $(OWN_TEST_SIGNOFF_DIR) \
+    --def $(OWN_TEST_PNR_DIR)/eco.def --gds $(OWN_TEST_PNR_DIR)/eco.gds --settings flow/settings.tcl \
+    --pending $(own_pending) --grade $(OWN_TEST_GRADE)
+
+own_test_expect_handoff_stale_row  := fail
+own_test_feed_handoff_stale_row    := the pending file with a row $(OWN_TEST_GRADE).handoff.sdc_slack added, no slack off sign-off
+own_test_message_handoff_stale_row := the pending row $(OWN_TEST_GRADE).handoff.sdc_slack is stale
+own_test_run_handoff_stale_row      = { cat $(OWN_TEST_PENDING); echo "$(OWN_TEST_GRADE).handoff.sdc_slack  test row"; } \
+    > $(own_pending) && $(own_check_handoff)
+
+own_test_expect_handoff_other_grade  := pass
+own_test_feed_handoff_other_grade    := the pending file with a row $(OWN_TEST_OTHER_GRADE).handoff.sdc_slack added
+own_test_message_handoff_other_grade := HANDOFF CHECK
+own_test_run_handoff_other_grade      = { cat $(OWN_TEST_PENDING); echo "$(OWN_TEST_OTHER_GRADE).handoff.sdc_slack  test row"; } \
+    > $(own_pending) && $(own_check_handoff)
+
+OWN_TEST_NAMES := lef_pin_moved lef_copy power_other_period power_bench_period slvt_over_cap slvt_alone \
+                  floorplan_stale_row floorplan_other_grade floorplan_report floorplan_report_row \
+                  spares_stale_row handoff_stale_row handoff_other_grade
+
+# ============================================================================
+# Runner
+# ============================================================================
+.PHONY: own_check_inputs own_check_tests
+
+own_check_inputs:
+	@for input in $(OWN_TEST_INPUTS); do \
+	    [ -e $$input ] || { echo "own check tests: no $$input"; exit 1; }; \
+	done
+
+# Every test runs on each call, because its inputs may be another build's.
+$(OWN_TEST_DIR)/%.result: own_check_inputs
+	@[ -n "$(own_test_expect_$*)" ] || { echo "$*: no such own check test"; exit 1; }
+	@rm -rf $(own_test_work) $@
+	@mkdir -p $(own_test_work)
+	@echo "$*: feeds $(own_test_feed_$*), must $(own_test_expect_$*)"
+	@log=$(own_test_work).log; \
+	if ( $(own_test_run_$*) ) > $$log 2>&1; then result=pass; else result=fail; fi; \
+	if [ "$$result" != "$(own_test_expect_$*)" ]; then \
+	    tail -20 $$log; echo "$*: the check gave $$result, must $(own_test_expect_$*)"; exit 1; \
+	fi; \
+	grep -qF -- '$(own_test_message_$*)' $$log || \
+	    { tail -20 $$log; echo "$*: no '$(own_test_message_$*)' in $$log"; exit 1; }; \
+	echo "$* $$(echo $$result | tr a-z A-Z) as it must, on $(own_test_feed_$*): $$(grep -hF -- '$(own_test_message_$*)' $$log | head -1 | cut -c1-240)" > $@
+	@cat $@
+
+own_check_tests: $(addprefix $(OWN_TEST_DIR)/,$(addsuffix .result,$(OWN_TEST_NAMES)))
+	cat $^ > $(OWN_TEST_DIR)/summary.txt
+
+clean::
+	rm -rf $(OWN_TEST_DIR)
