@@ -138,11 +138,18 @@ foreach clock [all_clocks] {
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
 # Each SRAM clock pin loads 25 fF, so each gets a buffer of its own beside
-# the pin. The buffer is fed from the net that feeds the nearest leaf
-# buffer, so the SRAM is clocked about as early as a leaf buffer's output
-# and ahead of its flops, which earns the SRAM inputs hold margin. Their
-# write paths have time to spare. Leaves right below the root buffer are
-# passed over, since one level down they clock an SRAM 125 ps early.
+# the pin. The buffer is fed from a net that feeds leaf buffers, so the
+# SRAM is clocked about as early as a leaf buffer's output and ahead of its
+# flops, which earns the SRAM inputs hold margin. Their write paths have
+# time to spare. Leaves right below the root buffer are passed over, since
+# one level down they clock an SRAM 125 ps early.
+#
+# The feed net is the one whose driver lies nearest the pin, and a second
+# buffer beside that driver carries the long branch, so the net itself only
+# gains a pin at its source. Tapped beside the nearest leaf instead, seven
+# SRAMs hung on the far end of the net that also reaches the sequencer lane
+# gates of units 3 and 4, and their wires made both those lanes and the
+# northern SRAMs late by 30 to 65 ps.
 proc leaf_buffers {root_net} {
     set leaves {}
     set queue [list $root_net]
@@ -195,14 +202,21 @@ foreach pin $sram_pins {
         if {$feeder eq "NULL" || [[[[$feeder getInst] findITerm A] getNet] getName] eq [$clock_net getName]} {
             continue
         }
-        set distance [expr {abs([[$inst getBBox] xCenter] - $px) + abs([[$inst getBBox] yCenter] - $py)}]
+        set driver [$feeder getInst]
+        set distance [expr {abs([[$driver getBBox] xCenter] - $px) + abs([[$driver getBBox] yCenter] - $py)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
+            set best [list $feed_net $driver]
             set best_distance $distance
         }
     }
-    lassign $best leaf_inst feed_net
+    lassign $best feed_net driver
     $pin connect $feed_net
+
+    # Branch buffer beside the driver
+    set name [string map {. _} [$macro getName]]_clock
+    insert_buffer -buffer_cell $clock_buffer -load_pins [list "[$macro getName]/$sram_clock_pin"] \
+        -location [list [um [[$driver getBBox] xCenter]] [um [[$driver getBBox] yCenter]]] \
+        -buffer_name ${name}_branch -net_name ${name}_branch
 
     # The pins of IB1 and IB2 face a channel without rows, so the buffer goes
     # to the nearest point of a row wide enough to hold it.
@@ -220,11 +234,10 @@ foreach pin $sram_pins {
         }
     }
     lassign $spot -> bx by
-    set name [string map {. _} [$macro getName]]_clock
     insert_buffer -buffer_cell $clock_buffer -load_pins [list "[$macro getName]/$sram_clock_pin"] \
         -location [list [um $bx] [um $by]] -buffer_name $name -net_name $name
-    puts [format "  %-28s fed from %-24s beside leaf %s %6.1f um away, buffer %5.1f um from the pin" \
-              [$macro getName] [$feed_net getName] [$leaf_inst getName] [um $best_distance] \
+    puts [format "  %-28s fed from %-24s driven by %s %6.1f um away, buffer %5.1f um from the pin" \
+              [$macro getName] [$feed_net getName] [$driver getName] [um $best_distance] \
               [um [lindex $spot 0]]]
 }
 legalize_in_guides
