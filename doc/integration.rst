@@ -398,6 +398,13 @@ the driver.
 
 .. end of generated table
 
+The same table of the 1.2 GHz grade follows.
+
+.. generated table: clocks_1g2
+.. Written by scripts/handoff_tables.py from the 1.2 GHz grade's views.
+
+.. end of generated table
+
 The same figures were read by sign-off and by the hand-off SDC in OpenSTA to
 within 0.2 ps, as the run record *Hand-off views and their read-back*
 gives. A top that balances its registers against the block's should aim at
@@ -572,6 +579,13 @@ register nearest the mean arrival at SS:
 
 .. end of generated table
 
+The same table of the 1.2 GHz grade follows.
+
+.. generated table: budgets_1g2
+.. Written by scripts/handoff_tables.py from the 1.2 GHz grade's views.
+
+.. end of generated table
+
 The budgets assume the following of the neighbours. Every input is driven
 by ``BUFx4_ASAP7_75t_L`` or a stronger cell, and no output sees more than
 the load of the table. An input must not change before the clock edge at
@@ -690,6 +704,13 @@ clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
      - 0
      - -
      - inverted
+
+.. end of generated table
+
+The same table of the 1.2 GHz grade follows.
+
+.. generated table: scan_1g2
+.. Written by scripts/handoff_tables.py from the 1.2 GHz grade's views.
 
 .. end of generated table
 

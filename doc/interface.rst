@@ -16,7 +16,7 @@ interface. The ports are listed in the table below.
 ==============  ===  =====  =========  =====  ==================================
 Port            Dir  Width  Clock      Edge   Function
 ==============  ===  =====  =========  =====  ==================================
-clk             in   1                 south  compute clock, 1.0 GHz
+clk             in   1                 south  compute clock (section 1.1)
 rst_n           in   1      clk        south  compute reset, active low
 ctl_clk         in   1                 south  control clock, 250 MHz
 ctl_rst_n       in   1      ctl_clk    south  control reset, active low
@@ -36,6 +36,24 @@ scan_en         in   1      clk        south  scan shift enable
 scan_in         in   12     clk        south  chain inputs, one on ctl_clk (section 6)
 scan_out        out  12     clk        south  chain outputs
 ==============  ===  =====  =========  =====  ==================================
+
+1.1 Speed grades
+----------------
+
+The block is built in two speed grades with the same ports, pin places,
+outline, register map and behaviour. The grades differ only in the period
+of ``clk``, given in the table below. Every transfer, register access and
+reset takes the same number of ``clk`` and ``ctl_clk`` cycles in both
+grades, and the results are identical bit for bit. The port budgets of the
+specification (section 8.1) are in nanoseconds and are the same in both
+grades.
+
+=====================  ==========  =========  ============================
+Grade                  ``clk``     ctl_clk    Sign-off configuration
+=====================  ==========  =========  ============================
+1.0 GHz                1.0 ns      4.0 ns     ``katabatic_qrd``
+1.2 GHz                0.833 ns    4.0 ns     ``katabatic_qrd_1g2``
+=====================  ==========  =========  ============================
 
 2 Channel input
 ===============

@@ -468,7 +468,8 @@ ctl_rst_n    Clears the control side of the register port. ``reg_ack`` is
 
 The minimum reset lengths follow from what each reset must clear.
 
-* ``rst_n`` must stay low for at least 16 ``clk`` cycles (16 ns). The compute
+* ``rst_n`` must stay low for at least 16 ``clk`` cycles (16 ns, or 13.3 ns
+  in the 1.2 GHz grade of section 8.5). The compute
   reset synchronizer takes two cycles and the reset acts at the third. The
   control side must also see the compute reset through its own two-flop
   synchronizer, which takes up to three ``ctl_clk`` cycles (12 ns).
@@ -492,6 +493,41 @@ shift   10 ns       10 ns       scan_en = 1     30% of the shift period
 
 In shift mode ``clk`` and ``ctl_clk`` are timed together, so the lockup
 latch path between them is checked.
+
+8.5 Speed grades
+----------------
+
+The block is also built as a 1.2 GHz grade, a drop-in for the 1.0 GHz grade
+in the same floorplan. Both grades compute the same results in the same
+cycles, and they share the RTL, the testbench, the register map, the pins,
+the outline, the SRAMs and their places, and the layout flow. The table
+below lists what differs between them. Everything else in this
+specification holds for both.
+
+=====================================  ======================  ======================
+Item                                   1.0 GHz grade           1.2 GHz grade
+=====================================  ======================  ======================
+Sign-off configuration                 ``katabatic_qrd``       ``katabatic_qrd_1g2``
+``clk`` period in ``func``             1.0 ns                  0.833 ns
+``scan_*`` budgets in ``func``         300 ps                  250 ps
+Register crossing bound (section 8.2)  1.0 ns                  0.833 ns
+Synthesis target                       1.0 ns                  0.833 ns
+Utilization band (section 10)          binding                 reported only
+SRAM power estimates                   4.0 and 3.0 mW          4.8 and 3.6 mW
+Idle ratio at SS, limit and target     15% and 7.5%            15% and 10%
+Idle, leakage and full-load power      budgets of release 1.1  reported only
+Build folder                           ``build``               ``build/1g2``
+=====================================  ======================  ======================
+
+The port budgets of section 8.1 stay in nanoseconds, because the delays of
+the estimator and the detector do not follow this block's clock. The
+``ctl_clk`` period, the scan shift mode, the uncertainties, the cycle goals
+of section 2 and the outline are the same in both grades. Each grade's
+settings stand in one file, ``grades/katabatic_qrd.mk`` and
+``grades/katabatic_qrd_1g2.mk``, and every own simulation of a grade runs
+the compute clock at that grade's period. The 1.0 GHz grade's sources,
+constraints and synthesis settings are those of release 1.3, and its
+synthesized netlist is identical to that release's.
 
 9 Scan and clock gating
 =======================
