@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] handoff_timing.tcl]
+source [file normalize [setting_from_env HANDOFF_HOOKS $root_dir/tools/handoff_hooks.tcl]]
 
 set corner      [setting_from_env HANDOFF_CORNER slow]
 set view        [setting_from_env HANDOFF_VIEW model]
@@ -48,6 +49,13 @@ read_db [setting_from_env HANDOFF_DB $pnr_dir/eco.odb]
 # their loads reach every reduced net.
 read_spef $spef
 set ::clock_tree_built 1
+
+# Inputs of a gate tied to one net are timed one at a time, as sign-off and
+# the top's flat timing time them. Timed as switching together, the tied
+# AO32 on the shortest path from reg_req to request_level read 13.9 ps
+# faster at SS, and the model's hold arc at reg_req asked 14.46 ps more
+# than flat timing.
+time_tied_inputs_alone
 
 # A model counts the driving cell of each input into its arcs, clock pins
 # included. The models are therefore written without drivers, and the
