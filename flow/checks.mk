@@ -148,9 +148,8 @@ subcarriers_workload := 400
 # status runs without optional locks, so it never rewrites the index. The
 # files that sign-off and these checks write themselves are left out, since
 # a run rewrites them before its later steps ask.
-RUN_OUTPUTS := runs/signoff.csv $(foreach suffix,$(empty) _1g2,runs/idle_power_figures$(suffix).rst \
-               runs/idle_power_hierarchy$(suffix).rst runs/loop_paths$(suffix).rpt runs/loop_paths_worst$(suffix).rpt) \
-               doc/integration.rst
+RUN_OUTPUTS := runs/signoff.csv runs/idle_power_figures*.rst runs/idle_power_hierarchy*.rst \
+               runs/loop_paths*.rpt doc/integration.rst
 RUN_COMMIT = $(shell git rev-parse --short=7 HEAD 2>/dev/null)$(if \
     $(shell GIT_OPTIONAL_LOCKS=0 git status --porcelain --untracked-files=no -- . \
         $(foreach file,$(RUN_OUTPUTS),':(exclude)$(file)') 2>/dev/null), with local changes)
