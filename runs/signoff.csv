@@ -5,16 +5,35 @@ katabatic_qrd,bench_idle_start_ns,201.5
 katabatic_qrd,bench_latency_cycles,528
 katabatic_qrd,bench_sustained_end_ns,41831.5
 katabatic_qrd,bench_sustained_start_ns,658.5
-katabatic_qrd,cell_area_um2,9062.07
+katabatic_qrd,cell_area_um2,8940.65
 katabatic_qrd,core_area_um2,31345
 katabatic_qrd,die_area_um2,31429
 katabatic_qrd,excepted_endpoints,336
 katabatic_qrd,exceptions,8
-katabatic_qrd,hold_slack_ns,0.010095
+katabatic_qrd,hold_slack_ns,0.011621
 katabatic_qrd,max_delays_ns,1
 katabatic_qrd,period_ns,1
-katabatic_qrd,power_mw,71.1115
-katabatic_qrd,setup_slack_ns,0.020198
+katabatic_qrd,power_mw,71.157
+katabatic_qrd,setup_slack_ns,0.020354
 katabatic_qrd,synth_cells,55943
 katabatic_qrd,timed_endpoints,32474
-katabatic_qrd,wire_length_um,883756
+katabatic_qrd,wire_length_um,889594
+katabatic_qrd_1g2,bench_cycles_per_subcarrier,102.8
+katabatic_qrd_1g2,bench_idle_end_ns,2687.6
+katabatic_qrd_1g2,bench_idle_start_ns,185.6
+katabatic_qrd_1g2,bench_latency_cycles,528
+katabatic_qrd_1g2,bench_sustained_end_ns,34900.8
+katabatic_qrd_1g2,bench_sustained_start_ns,562.5
+katabatic_qrd_1g2,cell_area_um2,9347.92
+katabatic_qrd_1g2,core_area_um2,31345
+katabatic_qrd_1g2,die_area_um2,31429
+katabatic_qrd_1g2,excepted_endpoints,336
+katabatic_qrd_1g2,exceptions,8
+katabatic_qrd_1g2,hold_slack_ns,0.011901
+katabatic_qrd_1g2,max_delays_ns,0.833
+katabatic_qrd_1g2,period_ns,0.833
+katabatic_qrd_1g2,power_mw,85.7564
+katabatic_qrd_1g2,setup_slack_ns,0.015413
+katabatic_qrd_1g2,synth_cells,61997
+katabatic_qrd_1g2,timed_endpoints,32474
+katabatic_qrd_1g2,wire_length_um,823137
