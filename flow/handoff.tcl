@@ -17,7 +17,7 @@ if {$spef eq "" || ![file exists $spef]} {
 if {$corner ni $corner_names || $view ni {model constraints sdc} || $mode ni {func shift}} {
     error "unknown corner, view or mode: '$corner' '$view' '$mode'"
 }
-set mode_sdc [file join [file dirname $func_sdc] $mode.sdc]
+set mode_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 set suffix [dict get {slow ss fast ff} $corner]
 file mkdir $handoff_dir
 
@@ -149,7 +149,7 @@ if {$view eq "sdc"} {
     puts $channel "# $rule"
     puts $channel "# ${design}_${mode}_$suffix.sdc  $mode_title constraints at $corner_title, generated"
     puts $channel "# $rule"
-    puts $channel "# Written by flow/handoff.tcl from constraints/$mode.sdc on the layout handed"
+    puts $channel "# Written by flow/handoff.tcl from constraints/[file tail $mode_sdc] on the layout handed"
     puts $channel "# off and the sign-off parasitics at $corner_title. Times are in ps and loads in fF."
     puts $channel "# Port budgets count from the clock arrival at each -reference_pin."
     puts $channel "set_units -time ps -capacitance fF"
