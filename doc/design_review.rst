@@ -621,3 +621,134 @@ in section 5. The findings are listed in the table below.
      - Low
      - The default is 8.
      - make release at the default (run 52).
+
+7 Release 1.4
+=============
+
+Release 1.4 adds a 1.2 GHz grade of the block beside the 1.0 GHz grade, with
+the same function, pins, outline and SRAMs (specification, section 8.5). The
+work and its runs were read for faults in the same way as in section 5. The
+findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 36
+     - The lock holds the 1.2 GHz grade's limits, and a clone without
+       them fails the lock check. A grade with only its own limits and the
+       1.0 GHz grade's SDC would be timed at 1.0 ns against a limit of
+       0.833 ns.
+     - High
+     - The limits file is copied in as locked (commit 1863df2). The grade
+       is a configuration of its own with its own design description, SDC,
+       build folder and settings file.
+     - The lock check; the bench at 0.833 ns (run 54) and the grade's
+       sign-off (run 65).
+   * - 37
+     - At 833 ps the worst paths of release 1.3's netlist are the gain
+       correction and write-back (+14.4 ps), the sequencer lanes (+15.2 ps,
+       launched 81 ps late) and the micro-rotation loop (+17.8 ps), at the
+       tree stage with 17% SLVT, and the routed layout keeps +2.9 ps.
+     - High
+     - The grade is synthesized for its own clock, which builds the
+       datapaths for 833 ps. The layout reaches +27.5 ps at the tree stage
+       and sign-off +16.7 ps at SS with 1.3% SLVT after leakage recovery.
+     - The path class report before and after
+       (runs/path_classes_r13_833.rpt, runs/path_classes_1g2_833.rpt);
+       the slack check of runs 58 and 65.
+   * - 38
+     - Two sequencer lanes are clocked 55 to 58 ps after the mean at SS,
+       and hold repair inserts 2,929 buffers, mostly at the SRAM inputs.
+       Seven SRAMs hang on the far end of the leaf net that clocks those
+       lanes' gates.
+     - Medium
+     - Each SRAM is fed from the net whose driver lies nearest, through a
+       branch buffer beside that driver (commit 8c1c29f): lanes +11.5 and
+       +16.0 ps, 1,700 hold buffers.
+     - The clock arrivals and hold buffer counts before and after (run 59,
+       run record *Sequencer lane clocks and SRAM hold*).
+   * - 39
+     - A faster grade invites SLVT on every path, over the specification's
+       28% cap.
+     - Medium
+     - Synthesis keeps SLVT out, the layout's repair swaps only the cells of
+       paths that need it, and leakage recovery swaps back where slack
+       allows. The Vt share check runs alone on any database.
+     - The Vt share check, seen to fail once with 30.0% SLVT
+       (``make own_check_tests``, run 61).
+   * - 40
+     - A grade with a moved pin or another outline is no drop-in for the
+       floorplan that holds the other.
+     - High
+     - ``make handoff`` compares both grades' LEF views: outline, pin
+       names, directions, layers and shapes.
+     - The LEF comparison, seen to fail once on a pin moved one track
+       (run 61), and in the release run (run 67).
+   * - 41
+     - The own simulations ran their benches at a fixed 1.0 ns, so the
+       grade's power windows, scan and override runs would be taken at the
+       wrong clock, and the idle ratio would not be the grade's.
+     - Medium
+     - Every own simulation of a grade passes the grade's period to its
+       bench, and the power check reads the bench's clock from the activity
+       of each window and fails more than 1% off the grade's constraints.
+     - The power check, seen to fail once on a bench run at 1.0 ns against
+       0.833 ns (run 61).
+   * - 42
+     - One pending file serves both grades, so a row of one grade could
+       hide a miss of the other, or be judged stale by it. The utilization
+       band binds only the 1.0 GHz grade.
+     - Medium
+     - Keys of the own checks carry the grade's name, and each grade's
+       band, budgets and pending keys stand in its settings file.
+     - The floorplan, spare and hand-off checks fed rows of the other grade
+       and stale rows (run 61); the floorplan and power checks of both
+       grades in one release run (run 67).
+   * - 43
+     - An RTL change made only for the faster grade would move the 1.0 GHz
+       grade's synthesis, whose band is a window of 27.9 um2.
+     - Medium
+     - None needed: the grade closed without an RTL change, so it has no
+       RTL file of its own. The 1.0 GHz grade's synthesized netlist is
+       byte for byte release 1.3's.
+     - The 1.0 GHz grade's floorplan check (52.89%) in CI and in the
+       release run.
+   * - 44
+     - An older release's clone fails its lock check beside today's lock,
+       which holds the new grade's limits.
+     - Low
+     - The README says which locked files to place beside each release's
+       clone.
+     - Release 1.3 rebuilt through ``make ci`` beside its own locked files
+       (run 63), with the same netlist and placed design as run 52.
+   * - 45
+     - A grade with a listed sign-off miss cannot pass the release bars,
+       and a release that stops there writes no views.
+     - Medium
+     - A grade runs under the release bars unless the pending file lists a
+       sign-off item of it, and then goes on to its views and pictures.
+     - A release of the 1.2 GHz grade with a listed record miss ran on to
+       its views (run 66).
+   * - 46
+     - A change of the shared flow moves the 1.0 GHz grade's layout, whose
+       figures must hold.
+     - High
+     - The 1.0 GHz grade is laid out and signed off again with the shared
+       flow, and its figures are recorded again.
+     - Its recorded sign-off (run 64) and its sign-off in the release run
+       (run 67).
+   * - 47
+     - The model's hold arc at ``reg_req`` asked 14.46 ps more than flat
+       timing, and the 1.2 GHz grade's views would carry it too.
+     - Low
+     - Traced to the two inputs of a gate tied to one net, which the model
+       sessions timed as switching together. The sessions time them one at
+       a time, as sign-off does: 19.90 ps against 19.92 ps flat.
+     - The hand-off read-back (run 60, run record *Hold arc of reg_req in
+       the models*), and both grades' read-back in run 67.

@@ -44,6 +44,49 @@ Routed standard cells, tap and fill cells out  9,062.1 um2, 65,699
                                                cells
 =============================================  ======================
 
+1.1 Choosing a grade
+--------------------
+
+The block comes in two speed grades with the same LEF view, netlist
+interface, register map and cycle timing (specification, section 8.5). The
+1.2 GHz grade drops into the floorplan that holds the 1.0 GHz grade: both
+LEF views have the same outline, pins, layers and pin places, which ``make
+handoff`` checks. A top chooses the grade by the compute clock that it
+delivers and takes that grade's Liberty models and SDC. The 1.2 GHz grade
+delivers a subcarrier every 85.7 ns (102.8 cycles), which covers 4,800
+subcarriers, four 20 MHz carriers, in 411 us of the 500 us slot. The
+1.0 GHz grade needs 493 us for the same load and covers three carriers in
+370 us.
+
+The figures of each grade at SS are given in the table below, from the
+recorded sign-off runs of commit 12b43d7 (runs 64 and 65 of the run table).
+Power is that of the standard cells, without the SRAMs, whose estimates
+are given in section 9.
+
+=========================================  =================  =================
+Figure                                     1.0 GHz grade      1.2 GHz grade
+=========================================  =================  =================
+``clk`` period                             1.0 ns             0.833 ns
+Setup slack, SS                            +20.4 ps           +15.4 ps
+Hold slack, FF                             +11.6 ps           +11.9 ps
+Port budgets (section 7)                   400 ps ``ch_``, 450 ps ``det_``,
+                                           2.0 ns ``reg_``, the same in
+                                           both grades
+Full-load power                            13.002 mW          16.180 mW
+Idle power, CG_DISABLE at 0                0.778 mW (5.98%)   1.003 mW (6.20%)
+Leakage, idle and full-load windows        0.387, 0.246 mW    0.502, 0.313 mW
+Idle power, CG_DISABLE at 1                1.873 mW (14.40%)  2.201 mW (13.60%)
+SRAM power estimate for the drop           4.0 and 3.0 mW     4.8 and 3.6 mW
+Static drop, worst rail                    1.01%              1.53%
+Routed standard-cell area                  8,940.6 um2        9,347.9 um2
+Placed cells, taps and fill out            64,281             69,668
+SLVT share                                 1.0%               1.1%
+=========================================  =================  =================
+
+The views of the 1.2 GHz grade are written into ``build/1g2/handoff/`` with
+the same file names as the 1.0 GHz grade's views. The tables of sections 5,
+7 and 8 are given for both grades.
+
 The tables of sections 3, 4, 5, 7 and 8 that are marked as generated are
 written by ``make handoff`` from the hand-off views, and each names the run
 that it comes from. The other figures name their run in the text.

@@ -409,3 +409,91 @@ As for release 1.1 (section 10). The CLOCK_CTRL cases run in the
 four-state simulator only, every power figure rests on seed 1 of the
 activity runs, and the routed area's rise against the folded sources is
 described, not repaired (runs/area_recovery.rst, section 4).
+
+20 Release 1.3 beside its own locked files
+------------------------------------------
+
+Commit 1863df2 of release 1.4 added a second locked limits file,
+signoff/katabatic_qrd_1g2.limits.toml, for the 1.2 GHz speed grade. A clone
+of release 1.3 does not carry that file, so its lock check fails beside the
+current locked files. Run 63 cloned commit 4ad5761 into an empty build folder
+and copied the current locked files into the lock folder that the sign-off
+command reads beside the clone. ``signoff lock`` then failed::
+
+    fail files: 1 of 8 locked files are missing or changed: signoff/katabatic_qrd_1g2.limits.toml
+    pass pending: 0 pending rows are not on the locked list
+    LOCK FAIL
+
+The lock folder was emptied and filled from the commit itself with ``git
+archive 4ad5761 signoff/katabatic_qrd.limits.toml tb``. Commit 4ad5761 holds
+no tb/pending, so none was placed, and the lock check reads the locked
+pending list as empty. The check then passed::
+
+    pass files: 0 of 7 locked files are missing or changed
+    LOCK PASS
+
+Beside these files, ``make ci THREADS=4`` ran in the clone with an empty HOME
+and only PATH, FLOW_HOME and PDK_ROOT set. It passed in 17 minutes 55 s
+(1,075 s), against 725 s for run 53 at the default of 8 threads. The function
+sign-off ended as below::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        15 of 15 items passed, 162 s
+    PASS  coverage     3 of 3 items passed, 164 s
+    PASS  mutants      2 of 2 items passed, 486 s
+    SIGNOFF PARTIAL katabatic_qrd (not signed off): 5 passed; not run: ...
+
+The clock gate bench, the CLOCK_CTRL cases and the five proofs passed, and
+each of the nine planted breaks failed as it must. The placed netlist was
+proved equivalent to the RTL (``Verdict: EQUIVALENT (exit 0)``, 53 s). The
+early sign-off of the placed design passed lock, placement, constrained,
+exceptions and sdc. The floorplan check and the spare check reported 0
+misses, with the utilization at 52.89%. The scan shift passed on all 12
+chains in all three runs, and the reset checks passed on the RTL and on the
+placed netlist, including the runs from functional idle. The bench figures
+equal those of run 52 (102.8 cycles per subcarrier, latency 528 cycles).
+The mutant scores were also the same (93.3% for all mutants, 90.0% for
+control). The four surviving mutants named in the report (23, 29, 97 and
+103) are the same ones that run 52 names.
+
+``make synth THREADS=4`` had nothing left to do after CI. The table below
+compares the files of run 63 with those of the release run (run 52) by the
+first 16 digits of their SHA-256.
+
+=======================  ================  ================  =====
+File                     Run 52            Run 63            Equal
+=======================  ================  ================  =====
+synth/katabatic_qrd.v    f4929df82eebed02  f4929df82eebed02  yes
+pnr/placed.v             f7d1422246d6184a  f7d1422246d6184a  yes
+pnr/placed.def           bdf66a2a9187f14e  bdf66a2a9187f14e  yes
+pnr/scan_chains.tsv      f6712f852519cfa3  f6712f852519cfa3  yes
+=======================  ================  ================  =====
+
+The locked files of each release are listed in the table below. The limits
+file is the same in all four commits. The testbench of release 1.3 differs
+from that of releases 1.0 to 1.2, which are equal. No release commit holds a
+tb/pending.
+
+=======  =======  ==========================================================
+Release  Commit   Locked files
+=======  =======  ==========================================================
+1.3      4ad5761  signoff/katabatic_qrd.limits.toml, tb/activity_window.sv,
+                  tb/katabatic_qrd_tb.sv, tb/models/fakeram7_64x256.sv,
+                  tb/models/fakeram_256x128.sv, tb/reset_unknown_tb.sv,
+                  tb/scan_shift_tb.sv
+1.2      83d0f5f  the same seven paths
+1.1      80b7d51  the same seven paths
+1.0      d7b1da9  the same seven paths
+=======  =======  ==========================================================
+
+Clones of 83d0f5f, 80b7d51 and d7b1da9 each passed ``signoff lock`` beside
+their own files placed in the same way. Beside the current locked files, each
+failed on two files, signoff/katabatic_qrd_1g2.limits.toml and
+tb/katabatic_qrd_tb.sv.
+
+Run 63 did not run ``.ci/run`` itself, so its package step is not covered,
+but ``make check-tools`` passed separately. It did not run ``make release``,
+the whole sign-off, or the layout beyond placement, and it made no hand-off
+views. The older releases were checked only with ``signoff lock``, and none
+of them was rebuilt.

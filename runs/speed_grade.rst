@@ -1,0 +1,173 @@
+.. ============================================================================
+.. speed_grade.rst  The 1.2 GHz grade, from limits to sign-off
+.. ============================================================================
+
+============
+Speed grades
+============
+
+1 Grade
+=======
+
+The 1.2 GHz grade is the block of release 1.3 closed at a ``clk`` period of
+833 ps at SS, with the pins, outline, SRAMs and SRAM places of the 1.0 GHz
+grade. Its limits are the 1.0 GHz grade's with that period and SRAM power
+estimates scaled to 4.8 and 3.6 mW, and the lock check passed once the file
+was copied in (commit 1863df2). The grade is the sign-off configuration
+``katabatic_qrd_1g2`` with its own design description, functional SDC
+(``constraints/func_1g2.sdc``), build folder (``build/1g2``) and settings
+file (``grades/katabatic_qrd_1g2.mk``). The specification, section 8.5,
+lists what differs between the grades.
+
+The locked testbench runs unchanged at the grade's period, which the
+sign-off command passes to it. Run 54 (``--only lock,design,bench``) passed
+every run at 0.833 ns with 102.8 cycles per subcarrier and a latency of 528
+cycles, the figures of the 1.0 GHz grade.
+
+2 Where the time goes
+=====================
+
+Release 1.3's netlist, synthesized for 1.0 GHz, was laid out with the
+grade's SDC through the clock tree (run 56) and timed by class of path with
+``make path_classes`` (runs/path_classes_r13_833.rpt). The same report of
+release 1.3's own tree stage at 1.0 GHz is runs/path_classes_r13_1000.rpt.
+Both are at SS with the 5% derates, the uncertainty and the scan flops, on
+placement parasitics. The worst setup slack of each class is given in the
+table below, in ps. No endpoint failed in either.
+
+==================================  ===========  ===========
+Class                               1000 ps      833 ps
+==================================  ===========  ===========
+Micro-rotation loop                 +40.8        +17.8
+Sequencer lane control              +21.3        +15.2
+Channel input handshake             +59.4        +28.9
+SRAM inputs                         +105.2       +89.5
+SRAM outputs                        +286.9       +153.7
+Result bus and output reader        +113.2       +89.3
+Detector outputs                    +85.9        +31.2
+Register port and ctl_clk side      +315.2       +146.9
+Clock gate enables                  +104.6       +58.4
+Everything else                     +19.5        +14.4
+==================================  ===========  ===========
+
+The paths close because the layout's timing repair swaps cells to faster
+flavours where they need it. At the tree stage 17.0% of the cells were SLVT
+at 833 ps, against 6.6% at 1000 ps, and the cell area grew from 8,798 um2
+after placement to 9,186 um2. The worst path of the block is the gain
+correction and write-back into the working registers (class "everything
+else"): 100 ps clock-to-output, 391 ps in 15 AND-OR gates and 139 ps in
+three carry cells. The worst loop path spends 300 ps in eight AND-OR gates
+of the add and subtract selection, 156 ps in the inverters and buffer that
+spread the sign to the six rotation datapaths, and 59 ps in a full adder
+and its carry. The worst sequencer path starts 81 ps late, behind the lane's
+own clock gate. Routed (run 56), the same layout reached +2.9 ps at the
+route stage, with no margin for the detailed routing and extraction.
+
+The late sequencer lanes (lanes 3 and 4, 55 to 58 ps after the mean at SS)
+and the hold buffers at the SRAM inputs were traced to one cause in the
+clock tree stage: seven SRAMs hung on the far end of the leaf net that also
+clocks those lanes' gates. The run record *Sequencer lane clocks and SRAM
+hold* gives the cause and the fix, which went into the shared flow (commit
+8c1c29f) and applies to both grades.
+
+3 Closure
+=========
+
+The classes were taken in the order of the cheapest fix. The grade's
+synthesis target is its own clock (run 55), which builds the datapath
+adders and multiplexers for 833 ps. Synthesis gives 61,997 cells and
+8,175.7 um2, 6% more than at 1000 ps, and its estimate misses the clock by
+50 ps on the paths from the compute reset synchronizer to ``det_valid`` and
+``ch_ready``, which the layout then meets. The placed scan-inserted netlist
+fills 56.01% of the area left by the SRAMs and halos, which this grade only
+reports.
+
+The layout of the grade's netlist (run 57) met the tree stage at +27.5 ps
+with 12.0% SLVT, the route stage at +22.4 ps and the ECO stage at +15.0 ps
+after leakage recovery, which swapped the SLVT share back to 1.3%. Its
+sign-off slack run (run 58) read +16.7 ps of setup at SS and +12.0 ps of
+hold at FF. The path classes of the grade's final layout at the tree stage (run 65,
+with the clock tree fix) are in runs/path_classes_1g2_833.rpt, and their
+worst setup slack is given in the table below beside the report of section 2,
+in ps.
+
+==================================  ====================  ====================
+Class                               Release 1.3 netlist   Grade's netlist
+==================================  ====================  ====================
+Micro-rotation loop                 +17.8                 +42.8
+Sequencer lane control              +15.2                 +34.6
+Channel input handshake             +28.9                 +50.4
+SRAM inputs                         +89.5                 +93.6
+SRAM outputs                        +153.7                +201.8
+Result bus and output reader        +89.3                 +92.6
+Detector outputs                    +31.2                 +39.2
+Register port and ctl_clk side      +146.9                +163.0
+Clock gate enables                  +58.4                 +113.8
+Everything else                     +14.4                 +26.1
+==================================  ====================  ====================
+
+The worst loop path of each unit lies between +41.4 and +59.0 ps. No Vt setting, placement guide or RTL
+change was needed, so the grade has no RTL file of its own and the 1.0 GHz
+grade's sources and synthesis settings are release 1.3's. Its synthesized
+netlist is byte for byte release 1.3's (sha256 f4929df8...).
+
+The figures of both grades' recorded sign-off runs on the final flow (runs
+64 and 65) are given in section 4.
+
+4 Figures
+=========
+
+Both grades were laid out with the final flow in one clean clone of commit
+12b43d7 and signed off there with ``make signoff SIGNOFF_FLAGS=--record``
+(runs 64 and 65), each with every own check. Both ended in SIGNOFF PASS
+with 28 checks, and every own check passed. Their figures are given in the
+table below, at SS with CG_DISABLE at 0 unless named, beside release 1.3's
+release run (run 52).
+
+=========================================  ===========  ===========  ===========
+Figure                                     1.3, 1.0 GHz 1.4, 1.0 GHz 1.4, 1.2 GHz
+=========================================  ===========  ===========  ===========
+Setup slack, SS, ps                        +20.2        +20.4        +15.4
+Hold slack, FF, both modes, ps             +10.1        +11.6        +11.9
+Worst loop path at sign-off, ps            +21.9        +21.8        +21.8
+Throughput, cycles per subcarrier          102.8        102.8        102.8
+Latency, cycles                            528          528          528
+Scan-inserted cell area, um2               8,189.5      8,189.5      8,671.1
+Utilization of the area left, %            52.89        52.89        56.00
+Routed cell area, um2                      9,062.1      8,940.6      9,347.9
+Placed cells, taps and fill out            65,699       64,281       69,668
+SLVT share, %                              1.1          1.0          1.1
+Idle power, mW                             0.728        0.778        1.003
+Idle to full load, %                       5.60         5.98         6.20
+Leakage, idle and full load, mW            0.410/0.258  0.387/0.246  0.502/0.313
+Full-load power, mW                        12.989       13.002       16.180
+Idle power with CG_DISABLE at 1, mW        1.824        1.873        2.201
+Static drop, worst rail, %                 1.07         1.01         1.53
+Clock-pin slew, TT, ps                     34.8         34.4         39.1
+Scan chains, flops                         567-568      567-568      567-568
+Router and DRC violations                  0 and 0      0 and 0      0 and 0
+=========================================  ===========  ===========  ===========
+
+The 1.0 GHz grade holds every budget of release 1.3. Its idle power rose by
+0.050 mW, in the clock tree, and its leakage fell by 0.023 mW in the idle
+window, with 122 um2 less routed area from the fewer hold buffers. The
+1.2 GHz grade's idle ratio is within its design target of 10%, and its
+scan-inserted netlist fills 56.00% of the area left, which this grade only
+reports. Its SRAM estimates of 4.8 and 3.6 mW give the larger static drop.
+
+5 Tried and not kept
+====================
+
+* Release 1.3's netlist at 833 ps (run 56): it closes the tree stage with
+  17% SLVT, but reaches only +2.9 ps at the route stage. The grade's own
+  synthesis gives 19.5 ps more at the route stage for 55 um2 more cells
+  after the tree (run 57).
+
+6 Not checked
+=============
+
+* The reset check from an unknown state runs the locked bench at its own
+  1.0 ns clock, which has no period argument. It runs without delays, so
+  the period does not change what it checks.
+* Coverage and mutants are not run on the grade's configuration, since its
+  RTL and bench are the 1.0 GHz grade's. CI runs the grade's bench.
