@@ -142,6 +142,47 @@ if {$view eq "sdc"} {
     # any corner's libraries.
     set drivers [regsub -all -- {-library \S+ } $body {} body]
     puts "Driver library names taken out: $drivers"
+
+    # Each port budget counts from the reference register that sign-off
+    # chose for that clock at this corner. Many registers lie within a
+    # fraction of a ps of the mean arrival, and this session's ranking picked
+    # others, whose late arrival differs by up to 1.5 ps, so the SDC read
+    # port paths up to 1.47 ps off sign-off. The pins are taken from the
+    # constraints as sign-off's timer held them.
+    set signed_sdc [file join [file dirname [file dirname $spef]] timing $mode \
+                        [string toupper $suffix] effective.sdc]
+    if {![file readable $signed_sdc]} {
+        error "no constraints of the sign-off run at $signed_sdc"
+    }
+    set channel [open $signed_sdc]
+    set signed_body [read $channel]
+    close $channel
+    set pattern {-clock \[get_clocks \{(\S+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]}
+    set signed_pins [dict create]
+    foreach {-> clock pin} [regexp -all -inline -- $pattern $signed_body] {
+        dict lappend signed_pins $clock $pin
+    }
+    set lines {}
+    set moved 0
+    foreach line [split $body "\n"] {
+        if {[regexp -- $pattern $line -> clock pin]} {
+            set choices [lsort -unique [dict get $signed_pins $clock]]
+            if {[llength $choices] != 1} {
+                error "sign-off's constraints name [llength $choices] reference pins for $clock: $choices"
+            }
+            set signed_pin [lindex $choices 0]
+            if {$signed_pin ne $pin} {
+                set line [string map [list "\{$pin\}" "\{$signed_pin\}"] $line]
+                incr moved
+            }
+        }
+        lappend lines $line
+    }
+    set body [join $lines "\n"]
+    dict for {clock pins} $signed_pins {
+        puts "Reference pin of $clock as in sign-off: [lindex $pins 0]"
+    }
+    puts "Port budgets moved to sign-off's reference pins: $moved"
     set mode_title [dict get {func "Functional mode" shift "Scan shift mode"} $mode]
     set rule [string repeat = 76]
     set corner_title [string toupper $suffix]
