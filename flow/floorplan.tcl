@@ -368,11 +368,37 @@ set pin_total [expr {[llength $west_ports] + [llength $east_ports] + [llength $s
 if {$pin_total != [llength [get_ports *]]} {
     error "pin plan covers $pin_total of [llength [get_ports *]] ports"
 }
-set_io_pin_constraint -pin_names $west_ports  -region [format "left:%.3f-%.3f"   $west_y1 $west_y2]
-set_io_pin_constraint -pin_names $east_ports  -region [format "right:%.3f-%.3f"  $east_y1 $east_y2]
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" $south_x1 $south_x2]
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
-    -corner_avoidance $pin_corner_keepout
+
+# The pin placer orders the pins by the netlist, so another grade's netlist
+# would get other places. A grade that must drop into the 1.0 GHz grade's
+# floorplan takes that grade's pin places from a table instead.
+set pin_places [setting_from_env PIN_PLACES ""]
+if {$pin_places eq ""} {
+    set_io_pin_constraint -pin_names $west_ports  -region [format "left:%.3f-%.3f"   $west_y1 $west_y2]
+    set_io_pin_constraint -pin_names $east_ports  -region [format "right:%.3f-%.3f"  $east_y1 $east_y2]
+    set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" $south_x1 $south_x2]
+    place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers \
+        -corner_avoidance $pin_corner_keepout
+} else {
+    set handle [open [file normalize $pin_places]]
+    set placed {}
+    foreach row [split [read $handle] "\n"] {
+        if {$row eq "" || [string match "#*" $row]} {
+            continue
+        }
+        lassign [split $row "\t"] name layer x y width height
+        if {[get_ports -quiet $name] eq ""} {
+            error "$pin_places names $name, which is no port"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+        lappend placed $name
+    }
+    close $handle
+    if {[llength $placed] != [llength [get_ports *]]} {
+        error "$pin_places places [llength $placed] of [llength [get_ports *]] ports"
+    }
+    puts "Pins placed from $pin_places"
+}
 
 puts [format "Pins: %d west (y %.1f to %.1f), %d east (y %.1f to %.1f), %d south (x %.1f to %.1f)" \
           [llength $west_ports] $west_y1 $west_y2 [llength $east_ports] $east_y1 $east_y2 \

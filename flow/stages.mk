@@ -14,7 +14,7 @@ LAYOUT_IMAGE := doc/images/layout$(GRADE_SUFFIX).png
 
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) NETLIST=$(PNR_NETLIST) PNR_DIR=$(PNR_DIR) \
     PNR_THREADS=$(THREADS) FUNC_SDC=$(GRADE_FUNC_SDC) LAYOUT_HOOKS=$(PNR_HOOKS) \
-    GRADE=$(GRADE) UTILIZATION_BAND=$(GRADE_UTILIZATION)
+    GRADE=$(GRADE) UTILIZATION_BAND=$(GRADE_UTILIZATION) PIN_PLACES=$(GRADE_PIN_PLACES)
 
 run_stage = mkdir -p $(PNR_DIR) && $(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/$(2).log 2>&1 \
     || { tail -40 $(PNR_DIR)/$(2).log; exit 1; }
@@ -26,7 +26,7 @@ stage_stamp = $(call content_stamp,$(PNR_DIR)/$(1).sha256,flow/$(1).tcl flow/set
 # ============================================================================
 # Stages
 # ============================================================================
-$(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) $(call stage_stamp,floorplan)
+$(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) $(call stage_stamp,floorplan,$(GRADE_PIN_PLACES))
 	$(call run_stage,floorplan,floorplan)
 
 $(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb $(call stage_stamp,pdn)

@@ -23,6 +23,9 @@ GRADE_SYNTH_SDC   := $(GRADE_FUNC_SDC)
 # outline.
 GRADE_UTILIZATION := bind
 
+# The pins are placed by the floorplan stage's pin plan.
+GRADE_PIN_PLACES  :=
+
 # ============================================================================
 # Power budgets at SS
 # ============================================================================

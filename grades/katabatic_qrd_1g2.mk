@@ -23,6 +23,10 @@ GRADE_SYNTH_SDC   := $(GRADE_FUNC_SDC)
 # and binds only that grade.
 GRADE_UTILIZATION := report
 
+# The pins take the 1.0 GHz grade's places, so that the grade drops into its
+# floorplan.
+GRADE_PIN_PLACES  := flow/pin_places.tsv
+
 # ============================================================================
 # Power budgets at SS
 # ============================================================================
