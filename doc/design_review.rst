@@ -649,7 +649,7 @@ findings are listed in the table below.
        is a configuration of its own with its own design description, SDC,
        build folder and settings file.
      - The lock check; the bench at 0.833 ns (run 54) and the grade's
-       sign-off (run 65).
+       sign-off (runs 65 and 67).
    * - 37
      - At 833 ps the worst paths of release 1.3's netlist are the gain
        correction and write-back (+14.4 ps), the sequencer lanes (+15.2 ps,
@@ -661,7 +661,7 @@ findings are listed in the table below.
        and sign-off +16.7 ps at SS with 1.3% SLVT after leakage recovery.
      - The path class report before and after
        (runs/path_classes_r13_833.rpt, runs/path_classes_1g2_833.rpt);
-       the slack check of runs 58 and 65.
+       the slack check of runs 58, 65 and 67.
    * - 38
      - Two sequencer lanes are clocked 55 to 58 ps after the mean at SS,
        and hold repair inserts 2,929 buffers, mostly at the SRAM inputs.
@@ -684,12 +684,17 @@ findings are listed in the table below.
        (``make own_check_tests``, run 61).
    * - 40
      - A grade with a moved pin or another outline is no drop-in for the
-       floorplan that holds the other.
+       floorplan that holds the other. The pin placer orders the pins by
+       the netlist, and the 1.2 GHz grade's netlist put 401 of the 494
+       pins elsewhere.
      - High
      - ``make handoff`` compares both grades' LEF views: outline, pin
-       names, directions, layers and shapes.
+       names, directions, layers and shapes. The 1.2 GHz grade places its
+       pins from a table of the 1.0 GHz grade's floorplan
+       (flow/pin_places.tsv), which equals release 1.3's.
      - The LEF comparison, seen to fail once on a pin moved one track
-       (run 61), and in the release run (run 67).
+       (run 61) and on the grade's own pin places (run 66), and passing in
+       the release run (run 68).
    * - 41
      - The own simulations ran their benches at a fixed 1.0 ns, so the
        grade's power windows, scan and override runs would be taken at the
@@ -709,7 +714,7 @@ findings are listed in the table below.
        band, budgets and pending keys stand in its settings file.
      - The floorplan, spare and hand-off checks fed rows of the other grade
        and stale rows (run 61); the floorplan and power checks of both
-       grades in one release run (run 67).
+       grades in one release run (run 68).
    * - 43
      - An RTL change made only for the faster grade would move the 1.0 GHz
        grade's synthesis, whose band is a window of 27.9 um2.
@@ -733,8 +738,9 @@ findings are listed in the table below.
      - Medium
      - A grade runs under the release bars unless the pending file lists a
        sign-off item of it, and then goes on to its views and pictures.
-     - A release of the 1.2 GHz grade with a listed record miss ran on to
-       its views (run 66).
+     - A release of the 1.2 GHz grade with a listed record miss ended
+       SIGNOFF OPEN, ran its own checks and went on to its views, whose
+       read-back and comparison found findings 40, 48 and 49 (run 66).
    * - 46
      - A change of the shared flow moves the 1.0 GHz grade's layout, whose
        figures must hold.
@@ -742,7 +748,7 @@ findings are listed in the table below.
      - The 1.0 GHz grade is laid out and signed off again with the shared
        flow, and its figures are recorded again.
      - Its recorded sign-off (run 64) and its sign-off in the release run
-       (run 67).
+       (run 68).
    * - 47
      - The model's hold arc at ``reg_req`` asked 14.46 ps more than flat
        timing, and the 1.2 GHz grade's views would carry it too.
@@ -751,4 +757,25 @@ findings are listed in the table below.
        sessions timed as switching together. The sessions time them one at
        a time, as sign-off does: 19.90 ps against 19.92 ps flat.
      - The hand-off read-back (run 60, run record *Hold arc of reg_req in
-       the models*), and both grades' read-back in run 67.
+       the models*), and both grades' read-back in run 68.
+   * - 48
+     - The hand-off views of the 1.2 GHz grade were written from the
+       1.0 GHz grade's functional SDC, so its SDC and models held a clock
+       of 1000 ps. Its read-back failed on the SDC's setup slack, 182.45 ps
+       against sign-off's 15.41 ps at SS.
+     - High
+     - The view sessions read the grade's own functional SDC (commit
+       19a8909).
+     - The hand-off read-back of both grades (runs 66 and 68).
+   * - 49
+     - The hand-off SDC counts the port budgets from a reference register
+       near the mean clock arrival, which the view session ranked on its
+       own. It picked other registers than sign-off's timer, whose late
+       arrival differs by up to 1.5 ps, and the SDC read port paths
+       1.47 ps (1.2 GHz, FF) and 0.69 ps (1.0 GHz, FF) off sign-off.
+     - Medium
+     - Each SDC takes the reference pin of every clock from the
+       constraints as sign-off's timer held them at that corner and mode
+       (commit d2a5606). Both grades' SDC then match sign-off's slack.
+     - The hand-off read-back of both grades (run 66 after the fix, and
+       run 68).

@@ -130,7 +130,9 @@ scales those arcs by the same 5% after writing.
 The SDC files are written by the timer from the project's constraints as
 sign-off reads them, one corner a session as sign-off times them, so that
 each port budget counts from the register nearest that corner's mean clock
-arrival. One SDC for both corners would count from a register near both
+arrival. That register is the one that sign-off's timer chose, taken from its
+constraints of that corner and mode, because many registers lie within a
+fraction of a ps of the mean and their late arrivals differ by up to 1.5 ps. One SDC for both corners would count from a register near both
 means, which on the release 1.2 layout lay 3.5 ps early at SS and read the
 port paths' setup better than sign-off. They source no file, are in ps and fF, and give every
 port budget as a number that counts from the clock arrival at a named

@@ -513,6 +513,7 @@ Sign-off configuration                 ``katabatic_qrd``       ``katabatic_qrd_1
 Register crossing bound (section 8.2)  1.0 ns                  0.833 ns
 Synthesis target                       1.0 ns                  0.833 ns
 Utilization band (section 10)          binding                 reported only
+Pin places                             pin plan of section 10  1.0 GHz grade's places
 SRAM power estimates                   4.0 and 3.0 mW          4.8 and 3.6 mW
 Idle ratio at SS, limit and target     15% and 7.5%            15% and 10%
 Idle, leakage and full-load power      budgets of release 1.1  reported only
@@ -527,7 +528,10 @@ settings stand in one file, ``grades/katabatic_qrd.mk`` and
 ``grades/katabatic_qrd_1g2.mk``, and every own simulation of a grade runs
 the compute clock at that grade's period. The 1.0 GHz grade's sources,
 constraints and synthesis settings are those of release 1.3, and its
-synthesized netlist is identical to that release's.
+synthesized netlist is identical to that release's. The layout tool's pin
+placer orders the pins by the netlist, so the 1.2 GHz grade takes every pin
+from a table of the 1.0 GHz grade's floorplan, and the hand-off compares
+both grades' LEF views.
 
 9 Scan and clock gating
 =======================

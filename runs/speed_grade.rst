@@ -24,6 +24,31 @@ sign-off command passes to it. Run 54 (``--only lock,design,bench``) passed
 every run at 0.833 ns with 102.8 cycles per subcarrier and a latency of 528
 cycles, the figures of the 1.0 GHz grade.
 
+The own checks read pending rows by keys that start with the grade's name,
+take the grade's period, band and budgets from its settings file, and run
+every own simulation at the grade's period. ``make own_check_tests`` (run 61,
+on release 1.3's layout, views and power folder) fed each check a bad input
+and passed 13 of 13 tests. Excerpts of the lines of the checks that must
+fail follow::
+
+    lef_pin_moved FAIL as it must, ...: difference: pin ch_data[0]: shapes differ, only in the
+        reference M4 RECT 0 87.072 0.084 87.096, only in the candidate M4 RECT 0 87.12 0.084 87.144
+    power_other_period FAIL as it must, ...: error: idle window: clk period 1.0002 ns, 5999 toggles
+        of katabatic_qrd_tb/dut/clk in 3000.0 ns ..., but the grade asks 0.833 ns: the bench clock
+        is more than 1% off the grade period
+    slvt_over_cap FAIL as it must, on the layout with cells swapped in memory to their SLVT twins
+        up to 30% of the cells: Error: vt_share_swap.tcl, 45 SLVT share over the cap
+    floorplan_report_row FAIL as it must, ...: its pending row katabatic_qrd_1g2.floorplan.utilization
+        is stale
+    handoff_stale_row FAIL as it must, ...: fault: the pending row katabatic_qrd.handoff.sdc_slack
+        is stale: no slack of the hand-off SDC is off sign-off's
+
+A row of one grade was neither read nor judged stale by the other grade's
+floorplan and hand-off checks. CI with both grades (run 62) passed on a clean
+clone of commit deadba5 in 18.6 minutes, with the 1.2 GHz grade's bench,
+placed netlist proof, early sign-off, floorplan report (56.00%), scan and
+reset checks.
+
 2 Where the time goes
 =====================
 
@@ -155,7 +180,49 @@ window, with 122 um2 less routed area from the fewer hold buffers. The
 scan-inserted netlist fills 56.00% of the area left, which this grade only
 reports. Its SRAM estimates of 4.8 and 3.6 mW give the larger static drop.
 
-5 Tried and not kept
+5 Release with a listed miss, hand-off and drop-in
+==================================================
+
+Run 66 ran ``make release_grade GRADE=katabatic_qrd_1g2`` in a scratch clone
+of commit 7a3086e on the grade's layout of run 65, with one row added to the
+pending file, ``katabatic_qrd_1g2:record``, and no row of the grade in
+runs/signoff.csv. The grade then ran without the release bars::
+
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN katabatic_qrd_1g2 (not signed off): 28 passed; open: record; ...
+
+Every own check of the grade passed, and the target went on to the hand-off
+views. Their read-back failed, which found two faults of the view flow::
+
+    fault: func at SS on the hand-off SDC: setup slack 182.45 ps, sign-off 15.41 ps
+    fault: func at FF on the hand-off SDC: setup slack 338.98 ps, sign-off 170.51 ps
+
+The view sessions read the 1.0 GHz grade's functional SDC whatever the
+grade, so the SDC and the models held a 1000 ps clock. With the grade's SDC
+(commit 19a8909), the setup slack at FF still read 171.98 ps against
+170.51 ps. The view session ranks the registers by their clock arrival on
+its own to find the register nearest the mean, and picked another than
+sign-off's timer did: many registers lie within a fraction of a ps of the
+mean, and their late arrivals differ by up to 1.5 ps. The 1.0 GHz grade's
+SDC read 0.69 ps off at FF for the same reason. Each SDC now takes the
+reference pin of every clock from sign-off's constraints at that corner and
+mode (commit d2a5606), and both grades' read-back matched sign-off's slack
+to 0.01 ps and passed.
+
+The comparison of both grades' LEF views then failed on 401 differences:
+the pin placer orders the pins by the netlist, so the grade's netlist put
+401 of the 494 pins elsewhere::
+
+    difference: pin scan_out[9]: shapes differ, only in the reference M5 RECT 66.72 0 66.744 0.084, ...
+    LEF FAIL  401 differences over 3 outline and class fields, 494 pins with direction and use, ...
+
+The grade now places every pin from flow/pin_places.tsv, written by
+scripts/pin_places.py from the 1.0 GHz grade's floorplan, whose pins equal
+release 1.3's (commit 6eb20d3). Its floorplan then holds the same pins as
+the 1.0 GHz grade's, byte for byte in the DEF, and the grade was laid out
+and signed off again (run 67).
+
+6 Tried and not kept
 ====================
 
 * Release 1.3's netlist at 833 ps (run 56): it closes the tree stage with
@@ -163,7 +230,7 @@ reports. Its SRAM estimates of 4.8 and 3.6 mW give the larger static drop.
   synthesis gives 19.5 ps more at the route stage for 55 um2 more cells
   after the tree (run 57).
 
-6 Not checked
+7 Not checked
 =============
 
 * The reset check from an unknown state runs the locked bench at its own
