@@ -24,16 +24,16 @@ katabatic_qrd_1g2,bench_idle_start_ns,185.6
 katabatic_qrd_1g2,bench_latency_cycles,528
 katabatic_qrd_1g2,bench_sustained_end_ns,34900.8
 katabatic_qrd_1g2,bench_sustained_start_ns,562.5
-katabatic_qrd_1g2,cell_area_um2,9347.92
+katabatic_qrd_1g2,cell_area_um2,9333.53
 katabatic_qrd_1g2,core_area_um2,31345
 katabatic_qrd_1g2,die_area_um2,31429
 katabatic_qrd_1g2,excepted_endpoints,336
 katabatic_qrd_1g2,exceptions,8
-katabatic_qrd_1g2,hold_slack_ns,0.011901
+katabatic_qrd_1g2,hold_slack_ns,0.012461
 katabatic_qrd_1g2,max_delays_ns,0.833
 katabatic_qrd_1g2,period_ns,0.833
-katabatic_qrd_1g2,power_mw,85.7564
-katabatic_qrd_1g2,setup_slack_ns,0.015413
+katabatic_qrd_1g2,power_mw,85.7506
+katabatic_qrd_1g2,setup_slack_ns,0.018038
 katabatic_qrd_1g2,synth_cells,61997
 katabatic_qrd_1g2,timed_endpoints,32474
-katabatic_qrd_1g2,wire_length_um,823137
+katabatic_qrd_1g2,wire_length_um,810023
