@@ -658,7 +658,8 @@ findings are listed in the table below.
      - High
      - The grade is synthesized for its own clock, which builds the
        datapaths for 833 ps. The layout reaches +27.5 ps at the tree stage
-       and sign-off +16.7 ps at SS with 1.3% SLVT after leakage recovery.
+       and sign-off +16.7 ps at SS with 1.3% SLVT after leakage recovery,
+       and +18.0 ps with 1.6% on the final flow (run 67).
      - The path class report before and after
        (runs/path_classes_r13_833.rpt, runs/path_classes_1g2_833.rpt);
        the slack check of runs 58, 65 and 67.

@@ -59,7 +59,8 @@ subcarriers, four 20 MHz carriers, in 411 us of the 500 us slot. The
 370 us.
 
 The figures of each grade at SS are given in the table below, from the
-recorded sign-off runs of commit 12b43d7 (runs 64 and 65 of the run table).
+recorded sign-off runs of commits 12b43d7 (1.0 GHz, run 64 of the run table)
+and 6eb20d3 (1.2 GHz, run 67), whose layouts the release run rebuilt.
 Power is that of the standard cells, without the SRAMs, whose estimates
 are given in section 9.
 
@@ -67,20 +68,20 @@ are given in section 9.
 Figure                                     1.0 GHz grade      1.2 GHz grade
 =========================================  =================  =================
 ``clk`` period                             1.0 ns             0.833 ns
-Setup slack, SS                            +20.4 ps           +15.4 ps
-Hold slack, FF                             +11.6 ps           +11.9 ps
+Setup slack, SS                            +20.4 ps           +18.0 ps
+Hold slack, FF                             +11.6 ps           +12.5 ps
 Port budgets (section 7)                   400 ps ``ch_``, 450 ps ``det_``,
                                            2.0 ns ``reg_``, the same in
                                            both grades
-Full-load power                            13.002 mW          16.180 mW
-Idle power, CG_DISABLE at 0                0.778 mW (5.98%)   1.003 mW (6.20%)
-Leakage, idle and full-load windows        0.387, 0.246 mW    0.502, 0.313 mW
-Idle power, CG_DISABLE at 1                1.873 mW (14.40%)  2.201 mW (13.60%)
+Full-load power                            13.002 mW          16.206 mW
+Idle power, CG_DISABLE at 0                0.778 mW (5.98%)   1.001 mW (6.18%)
+Leakage, idle and full-load windows        0.387, 0.246 mW    0.524, 0.324 mW
+Idle power, CG_DISABLE at 1                1.873 mW (14.40%)  2.256 mW (13.92%)
 SRAM power estimate for the drop           4.0 and 3.0 mW     4.8 and 3.6 mW
-Static drop, worst rail                    1.01%              1.53%
-Routed standard-cell area                  8,940.6 um2        9,347.9 um2
-Placed cells, taps and fill out            64,281             69,668
-SLVT share                                 1.0%               1.1%
+Static drop, worst rail                    1.01%              1.38%
+Routed standard-cell area                  8,940.6 um2        9,333.5 um2
+Placed cells, taps and fill out            64,281             69,559
+SLVT share                                 1.0%               1.6%
 =========================================  =================  =================
 
 The views of the 1.2 GHz grade are written into ``build/1g2/handoff/`` with
@@ -162,7 +163,7 @@ on M4 on the west and east edges and on M5 on the south edge. Signals inside
 the block use M1 to M7, and M8 and M9 carry only its power grid.
 
 .. generated table: pins
-.. Written by scripts/handoff_tables.py from make release of commit 4ad5761.
+.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
 
 The ports are listed in the table below, by edge. Positions are pin centres
 along the edge, in um from the die's south-west corner. Every pin reaches
@@ -311,7 +312,7 @@ and lie under the abstract's M8 obstruction. The M9 straps run north to
 south and are the supply pins.
 
 .. generated table: supplies
-.. Written by scripts/handoff_tables.py from make release of commit 4ad5761.
+.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
 
 The supply pins are listed in the table below. Each is a set of vertical
 straps, with x of the left edge of each strap and y of their extent, in um.
@@ -391,7 +392,7 @@ The block is timed with the uncertainties of the table, which must cover
 the jitter of the clocks that the top delivers.
 
 .. generated table: clocks
-.. Written by scripts/handoff_tables.py from make release of commit 4ad5761.
+.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
 
 The insertion delay of each clock is given in the table below, in ps. It is
 measured from the clock pin to the clock pin of every edge-triggered
@@ -415,38 +416,86 @@ the driver.
    * - ``clk``
      - SS
      - 6754
-     - 232.5
-     - 246.3
-     - 306.6
-     - 172.7 / 288.4
+     - 231.6
+     - 246.7
+     - 264.1
+     - 185.5 / 245.7
    * - ``ctl_clk``
      - SS
      - 51
-     - 114.3
-     - 122.9
-     - 124.7
-     - 100.0 / 119.1
+     - 113.9
+     - 122.6
+     - 124.2
+     - 99.6 / 118.6
    * - ``clk``
      - FF
      - 6754
-     - 138.2
-     - 149.2
-     - 206.8
-     - 110.8 / 202.1
+     - 137.2
+     - 148.4
+     - 164.0
+     - 114.5 / 158.1
    * - ``ctl_clk``
      - FF
      - 51
-     - 66.0
-     - 70.9
-     - 74.9
-     - 59.4 / 71.0
+     - 65.9
+     - 70.8
+     - 75.0
+     - 59.2 / 71.0
 
 .. end of generated table
 
 The same table of the 1.2 GHz grade follows.
 
 .. generated table: clocks_1g2
-.. Written by scripts/handoff_tables.py from the 1.2 GHz grade's views.
+.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
+
+The insertion delay of each clock is given in the table below, in ps. It is
+measured from the clock pin to the clock pin of every edge-triggered
+register, midway between the early and the late arrival, on the sign-off
+parasitics with the pin driven by ``BUFx4_ASAP7_75t_L``. SRAMs, clock gates
+and the lockup latch are left out. The last column gives the models' early
+and late clock tree paths for a clock edge of no slew at the pin, without
+the driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 10 10 10 20
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min
+     - Mean
+     - Max
+     - Model early / late
+   * - ``clk``
+     - SS
+     - 6754
+     - 234.9
+     - 250.5
+     - 276.3
+     - 125.8 / 255.5
+   * - ``ctl_clk``
+     - SS
+     - 51
+     - 92.5
+     - 100.7
+     - 105.2
+     - 78.2 / 99.1
+   * - ``clk``
+     - FF
+     - 6754
+     - 139.0
+     - 148.7
+     - 165.4
+     - 82.1 / 158.2
+   * - ``ctl_clk``
+     - FF
+     - 51
+     - 51.9
+     - 57.6
+     - 60.5
+     - 44.6 / 57.6
 
 .. end of generated table
 
@@ -566,14 +615,14 @@ its clock, the register nearest that corner's mean arrival. The generated table
 below gives the budgets as the SDC holds them.
 
 .. generated table: budgets
-.. Written by scripts/handoff_tables.py from make release of commit 4ad5761.
+.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
 
 The budgets of the functional SDC are listed in the table below, in ps from
 the clock arrival at the reference register of each clock, which is the
 register nearest the mean arrival at SS:
 
-* ``clk``: ``gen_unit[4].u_unit.g_slot[13].g_prerotation.prerotated$_DFFE_PP_/CLK``
-* ``ctl_clk``: ``u_reg_port.u_acknowledge_sync.first_stage$_DFF_P_/CLK``
+* ``clk``: ``gen_unit[3].u_unit.entry_re[0][3][11]$_DFFE_PP_/CLK``
+* ``ctl_clk``: ``u_reg_port.reg_rdata[11]$_DFFE_PP_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -627,7 +676,61 @@ register nearest the mean arrival at SS:
 The same table of the 1.2 GHz grade follows.
 
 .. generated table: budgets_1g2
-.. Written by scripts/handoff_tables.py from the 1.2 GHz grade's views.
+.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
+
+The budgets of the functional SDC are listed in the table below, in ps from
+the clock arrival at the reference register of each clock, which is the
+register nearest the mean arrival at SS:
+
+* ``clk``: ``gen_unit[4].u_unit.g_rotate[2].u_real.a[13]$_DFF_P_/CLK``
+* ``ctl_clk``: ``u_reg_port.reg_rdata[10]$_DFFE_PP_/CLK``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 12 12
+
+   * - Ports
+     - Clock
+     - Input max
+     - Input min
+     - Output max
+     - Output min
+   * - ``ch_``
+     - ``clk``
+     - 400
+     - 0
+     - 400
+     - 0
+   * - ``det_``
+     - ``clk``
+     - 450
+     - 0
+     - 450
+     - 0
+   * - scan_in, scan_en
+     - ``clk``
+     - 250
+     - 0
+     - -
+     - -
+   * - ``scan_out``
+     - ``clk``
+     - -
+     - -
+     - 250
+     - 0
+   * - ``reg_``
+     - ``ctl_clk``
+     - 2000
+     - 0
+     - 2000
+     - 0
+   * - ``scan_in[0]``
+     - ``ctl_clk``
+     - 1200
+     - 0
+     - -
+     - -
 
 .. end of generated table
 
@@ -660,7 +763,7 @@ flip-flops that follow. The ``scan_in[0]`` port is therefore timed on
 ``ctl_clk``, and every other scan port on ``clk``.
 
 .. generated table: scan
-.. Written by scripts/handoff_tables.py from make release of commit 4ad5761.
+.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
 
 The chains are listed in the table below, traced in the hand-off netlist from
 ``scan_in[i]`` to ``scan_out[i]``. The mean length is 567.1 flip-flops, and
@@ -755,7 +858,95 @@ clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
 The same table of the 1.2 GHz grade follows.
 
 .. generated table: scan_1g2
-.. Written by scripts/handoff_tables.py from the 1.2 GHz grade's views.
+.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
+
+The chains are listed in the table below, traced in the hand-off netlist from
+``scan_in[i]`` to ``scan_out[i]``. The mean length is 567.1 flip-flops, and
+the longest departure from it is 0.2%. The clock column names the
+clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 12 16 16 20
+
+   * - Chain
+     - Clock at scan_in
+     - Flip-flops
+     - ctl_clk flip-flops
+     - Lockup latch
+     - scan_out against scan_in
+   * - 0
+     - ``ctl_clk``
+     - 568
+     - 51
+     - after flop 51
+     - true
+   * - 1
+     - ``clk``
+     - 567
+     - 0
+     - -
+     - inverted
+   * - 2
+     - ``clk``
+     - 567
+     - 0
+     - -
+     - inverted
+   * - 3
+     - ``clk``
+     - 567
+     - 0
+     - -
+     - inverted
+   * - 4
+     - ``clk``
+     - 567
+     - 0
+     - -
+     - inverted
+   * - 5
+     - ``clk``
+     - 567
+     - 0
+     - -
+     - inverted
+   * - 6
+     - ``clk``
+     - 567
+     - 0
+     - -
+     - inverted
+   * - 7
+     - ``clk``
+     - 567
+     - 0
+     - -
+     - inverted
+   * - 8
+     - ``clk``
+     - 567
+     - 0
+     - -
+     - inverted
+   * - 9
+     - ``clk``
+     - 567
+     - 0
+     - -
+     - inverted
+   * - 10
+     - ``clk``
+     - 567
+     - 0
+     - -
+     - inverted
+   * - 11
+     - ``clk``
+     - 567
+     - 0
+     - -
+     - inverted
 
 .. end of generated table
 

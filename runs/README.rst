@@ -68,6 +68,23 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 51  recorded sign-off      e81cdd1      sign-off   +20.2   0       +10.1  -         0    9,062        release.rst
 52  release 1.3            4ad5761      release    +20.2   0       +10.1  -         0    9,062        release.rst
 53  CI, clean clone        4ad5761      CI         -       -       -      -         -    -            release.rst
+54  bench, 1.2 GHz grade   1863df2 (8)  function   -       -       -      -         -    -            speed_grade.rst
+55  synthesis, 1.2 GHz     1863df2 (8)  synthesis  -50     -       -      -         -    8,176 (7)    speed_grade.rst
+56  layout, 1.3 at 833 ps  1863df2 (8)  route      +2.9    0       +10.8  -         -    -            speed_grade.rst
+57  layout, 1.2 GHz        1863df2 (8)  eco        +15.0   0       +13.0  -         -    -            speed_grade.rst
+58  slack, 1.2 GHz         1863df2 (8)  sign-off   +16.7   0       +12.0  -         -    -            speed_grade.rst
+59  SRAM clock feed        1863df2 (8)  sign-off   +20.4   0       +11.6  -         -    -            clock_hold.rst
+60  hand-off, tied inputs  deadba5 (8)  hand-off   -       -       -      -         -    -            handoff_arc.rst
+61  own check tests        d0b36bf (8)  checks     -       -       -      -         -    -            speed_grade.rst
+62  CI, clean clone        deadba5      CI         -       -       -      -         -    -            speed_grade.rst
+63  1.3 beside own lock    4ad5761      CI         -       -       -      -         -    -            release.rst
+64  recorded, 1.0 GHz      12b43d7      sign-off   +20.4   0       +11.6  -         0    8,941        speed_grade.rst
+65  recorded, 1.2 GHz      12b43d7      sign-off   +15.4   0       +11.9  -         0    9,348        speed_grade.rst
+66  listed miss, 1.2 GHz   7a3086e (9)  release    +15.4   0       +11.9  -         0    9,348        speed_grade.rst
+67  recorded, 1.2 GHz      6eb20d3      sign-off   +18.0   0       +12.5  -         0    9,334        speed_grade.rst
+68  release 1.4, 1.0 GHz   9a6c7f1      release    +20.4   0       +11.6  -         0    8,941        speed_grade.rst
+68  release 1.4, 1.2 GHz   9a6c7f1      release    +18.0   0       +12.5  -         0    9,334        speed_grade.rst
+69  CI, clean clone        9a6c7f1      CI         -       -       -      -         -    -            speed_grade.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
@@ -107,6 +124,16 @@ laid out the sources of 3fe5f51 at 4 threads with the placement flow of
 the next commit, e81cdd1, which it decided. (7) Synthesized cell area; the
 scan-inserted netlists of runs 44 and 47 hold 8,243.1 and 8,189.5 um2.
 From run 44 the sources hold CLOCK_CTRL.
+(8) Runs 54 to 61 ran in working trees or clones after the commit named,
+with the grade's files, the fix or the checks of the next commits; runs 56
+to 58 and 61 ran on the layout of the stage named with their own make
+variables (runs/speed_grade.rst). Run 55's slack is synthesis's estimate,
+and runs 56 and 57 give the stage's own figures, hold at FF. Run 59's
+layout started from run 52's placed database. (9) Run 66 ran in a scratch
+clone with a pending row added (runs/speed_grade.rst, section 5). Run 68 is
+one ``make release`` of both grades, given in one row for each. From run
+54 on, rows of the 1.2 GHz grade are at 833 ps, and rows 64, 65, 67 and 68
+name the grade they ran.
 
 The function checks of the testbench are recorded in first_function.rst
 (commit 40f39c8: coverage 99.4% of lines and 98.8% of branches, mutants 27 of
@@ -136,6 +163,12 @@ metal_eco.rst             the metal-only ECO of CLOCK_CTRL on the base: the
                           the stage's test list from release 1.3
 area_recovery.rst         release 1.3's cell area by block, the changes kept
                           and tried, and the routed area beside them
+speed_grade.rst           the 1.2 GHz grade: configuration, path classes at
+                          833 ps, closure, both grades' figures, the
+                          release with a listed miss and the drop-in
+clock_hold.rst            late sequencer lanes and hold buffers at the SRAM
+                          inputs, and the SRAM clock feed that fixed them
+handoff_arc.rst           the hold arc of reg_req in the hand-off models
 ========================  ====================================================
 
 runs/signoff.csv holds the main figures of the last recorded whole sign-off

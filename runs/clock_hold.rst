@@ -165,4 +165,4 @@ passed (13 and 36 items). The lane 3 clock path now reads::
   commands are the ones that were run.
 * The fix went into the shared flow (commit 8c1c29f), so both grades were
   laid out with it for release 1.4, and their whole sign-off runs
-  (*Speed grades*, runs 64 and 65) give the figures of the final layouts.
+  (*Speed grades*, runs 64 and 67) give the figures of the final layouts.

@@ -107,68 +107,92 @@ adders and multiplexers for 833 ps. Synthesis gives 61,997 cells and
 fills 56.01% of the area left by the SRAMs and halos, which this grade only
 reports.
 
+The scan-inserted cell area of both grades' netlists is given by cell
+class in the table below, from ``make area_report`` on the layouts of runs
+64 and 65 (same netlists as runs 64 and 67). The faster adders of the
+1.2 GHz grade take fewer full adder cells and more XOR, AND-OR and other
+logic.
+
+==========================  ================  ================
+Cell class (um2)            1.0 GHz grade     1.2 GHz grade
+==========================  ================  ================
+Flip-flops and latches      2,481.1           2,481.5
+Clock gates                 90.5              90.5
+Adders                      1,236.9           1,111.6
+XOR and XNOR                423.4             575.5
+Multiplexers and and-or     2,806.7           3,035.3
+Buffers and inverters       556.7             644.6
+Other logic                 594.3             732.1
+Total                       8,189.5           8,671.1
+==========================  ================  ================
+
 The layout of the grade's netlist (run 57) met the tree stage at +27.5 ps
 with 12.0% SLVT, the route stage at +22.4 ps and the ECO stage at +15.0 ps
 after leakage recovery, which swapped the SLVT share back to 1.3%. Its
 sign-off slack run (run 58) read +16.7 ps of setup at SS and +12.0 ps of
-hold at FF. The path classes of the grade's final layout at the tree stage (run 65,
-with the clock tree fix) are in runs/path_classes_1g2_833.rpt, and their
-worst setup slack is given in the table below beside the report of section 2,
-in ps.
+hold at FF. The path classes of the grade's final layout at the tree stage (run 67,
+with the clock tree fix and the 1.0 GHz grade's pin places) are in
+runs/path_classes_1g2_833.rpt, and their worst setup slack is given in the
+table below beside the report of section 2, in ps.
 
 ==================================  ====================  ====================
 Class                               Release 1.3 netlist   Grade's netlist
 ==================================  ====================  ====================
-Micro-rotation loop                 +17.8                 +42.8
-Sequencer lane control              +15.2                 +34.6
-Channel input handshake             +28.9                 +50.4
-SRAM inputs                         +89.5                 +93.6
-SRAM outputs                        +153.7                +201.8
-Result bus and output reader        +89.3                 +92.6
-Detector outputs                    +31.2                 +39.2
-Register port and ctl_clk side      +146.9                +163.0
-Clock gate enables                  +58.4                 +113.8
-Everything else                     +14.4                 +26.1
+Micro-rotation loop                 +17.8                 +34.2
+Sequencer lane control              +15.2                 +25.3
+Channel input handshake             +28.9                 +52.8
+SRAM inputs                         +89.5                 +56.4
+SRAM outputs                        +153.7                +231.5
+Result bus and output reader        +89.3                 +73.5
+Detector outputs                    +31.2                 +38.8
+Register port and ctl_clk side      +146.9                +177.5
+Clock gate enables                  +58.4                 +85.2
+Everything else                     +14.4                 +25.4
 ==================================  ====================  ====================
 
-The worst loop path of each unit lies between +41.4 and +59.0 ps. No Vt setting, placement guide or RTL
+The worst loop path of each unit lies between +34.2 and +45.3 ps at the
+tree stage. No Vt setting, placement guide or RTL
 change was needed, so the grade has no RTL file of its own and the 1.0 GHz
 grade's sources and synthesis settings are release 1.3's. Its synthesized
 netlist is byte for byte release 1.3's (sha256 f4929df8...).
 
 The figures of both grades' recorded sign-off runs on the final flow (runs
-64 and 65) are given in section 4.
+64 and 67) are given in section 4.
 
 4 Figures
 =========
 
-Both grades were laid out with the final flow in one clean clone of commit
-12b43d7 and signed off there with ``make signoff SIGNOFF_FLAGS=--record``
-(runs 64 and 65), each with every own check. Both ended in SIGNOFF PASS
-with 28 checks, and every own check passed. Their figures are given in the
-table below, at SS with CG_DISABLE at 0 unless named, beside release 1.3's
-release run (run 52).
+Both grades were laid out with the final flow in clean clones and signed
+off there with ``make signoff SIGNOFF_FLAGS=--record``, each with every own
+check: the 1.0 GHz grade on commit 12b43d7 (run 64) and the 1.2 GHz grade on
+commit 6eb20d3 with the 1.0 GHz grade's pin places (run 67, section 5). The
+1.0 GHz grade's layout in run 67's clone equals that of run 64 in every DEF
+and netlist of the stages. Both ended in SIGNOFF PASS with 28 checks, and
+every own check passed. Their figures are given in the table below, at SS
+with CG_DISABLE at 0 unless named, beside release 1.3's release run (run
+52). Run 65, the 1.2 GHz grade with its own pin places, read +15.4 ps of
+setup and +11.9 ps of hold.
 
 =========================================  ===========  ===========  ===========
 Figure                                     1.3, 1.0 GHz 1.4, 1.0 GHz 1.4, 1.2 GHz
 =========================================  ===========  ===========  ===========
-Setup slack, SS, ps                        +20.2        +20.4        +15.4
-Hold slack, FF, both modes, ps             +10.1        +11.6        +11.9
-Worst loop path at sign-off, ps            +21.9        +21.8        +21.8
+Setup slack, SS, ps                        +20.2        +20.4        +18.0
+Hold slack, FF, both modes, ps             +10.1        +11.6        +12.5
+Worst loop path at sign-off, ps            +21.9        +21.8        +20.5
 Throughput, cycles per subcarrier          102.8        102.8        102.8
 Latency, cycles                            528          528          528
 Scan-inserted cell area, um2               8,189.5      8,189.5      8,671.1
 Utilization of the area left, %            52.89        52.89        56.00
-Routed cell area, um2                      9,062.1      8,940.6      9,347.9
-Placed cells, taps and fill out            65,699       64,281       69,668
-SLVT share, %                              1.1          1.0          1.1
-Idle power, mW                             0.728        0.778        1.003
-Idle to full load, %                       5.60         5.98         6.20
-Leakage, idle and full load, mW            0.410/0.258  0.387/0.246  0.502/0.313
-Full-load power, mW                        12.989       13.002       16.180
-Idle power with CG_DISABLE at 1, mW        1.824        1.873        2.201
-Static drop, worst rail, %                 1.07         1.01         1.53
-Clock-pin slew, TT, ps                     34.8         34.4         39.1
+Routed cell area, um2                      9,062.1      8,940.6      9,333.5
+Placed cells, taps and fill out            65,699       64,281       69,559
+SLVT share, %                              1.1          1.0          1.6
+Idle power, mW                             0.728        0.778        1.001
+Idle to full load, %                       5.60         5.98         6.18
+Leakage, idle and full load, mW            0.410/0.258  0.387/0.246  0.524/0.324
+Full-load power, mW                        12.989       13.002       16.206
+Idle power with CG_DISABLE at 1, mW        1.824        1.873        2.256
+Static drop, worst rail, %                 1.07         1.01         1.38
+Clock-pin slew, TT, ps                     34.8         34.4         38.4
 Scan chains, flops                         567-568      567-568      567-568
 Router and DRC violations                  0 and 0      0 and 0      0 and 0
 =========================================  ===========  ===========  ===========
@@ -222,7 +246,36 @@ release 1.3's (commit 6eb20d3). Its floorplan then holds the same pins as
 the 1.0 GHz grade's, byte for byte in the DEF, and the grade was laid out
 and signed off again (run 67).
 
-6 Tried and not kept
+6 Release 1.4
+=============
+
+Release 1.4 is commit 9a6c7f1. Run 68 ran ``make release`` in a fresh clone
+of it with an empty build folder at the default of 8 threads, and ended
+after 84 minutes with exit 0 (while CI ran beside it for 18 of them). Each
+grade ran under the release bars, since the pending file lists nothing::
+
+    SIGNOFF PASS katabatic_qrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    HANDOFF CHECK PASS
+    SIGNOFF PASS katabatic_qrd_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    HANDOFF CHECK PASS
+    LEF PASS  katabatic_qrd: 3 outline and class fields, 494 pins with direction and use,
+        506 pin shapes on 3 layers (M4 M5 M9), 15 obstruction shapes compared, all equal
+
+Every own check of each grade passed, among them the scan shift, the reset
+checks, the idle power ratio with the bench's clock at the grade's period
+(1.0002 and 0.8340 ns), the loop paths, the Vt share, the spare groups, the
+CLOCK_CTRL cases, the scan shift and idle power with CG_DISABLE at 1 and the
+metal ECO test list. The floorplan and power checks of both grades ran in
+the one run, each with its own band, budgets and pending keys. ``make
+own_check_tests`` then passed 13 of 13 tests on the 1.0 GHz grade's views.
+Every figure equals that of the recorded runs 64 and 67 (section 4). The
+generated reports in runs/, the tables of the integration notes and the
+pictures in doc/images are those of this run.
+
+CI (run 69) passed on a clean clone of 9a6c7f1 with an empty HOME in 17.7
+minutes.
+
+7 Tried and not kept
 ====================
 
 * Release 1.3's netlist at 833 ps (run 56): it closes the tree stage with
@@ -230,11 +283,18 @@ and signed off again (run 67).
   synthesis gives 19.5 ps more at the route stage for 55 um2 more cells
   after the tree (run 57).
 
-7 Not checked
+8 Not checked
 =============
 
 * The reset check from an unknown state runs the locked bench at its own
   1.0 ns clock, which has no period argument. It runs without delays, so
   the period does not change what it checks.
-* Coverage and mutants are not run on the grade's configuration, since its
-  RTL and bench are the 1.0 GHz grade's. CI runs the grade's bench.
+* CI runs the grade's lock, design and bench checks but not its coverage
+  and mutants, since its RTL and bench are the 1.0 GHz grade's. The
+  grade's whole sign-off runs both.
+* The hand-off SDC takes its reference registers from sign-off's record of
+  its constraints, so the views need the whole sign-off run of the layout.
+* The grade's spare groups make 0.90% of its placed cells, since it has
+  more cells than the 1.0 GHz grade and the same 48 groups.
+* The hold buffers at IB1 and IB2 and at the channel input registers
+  (runs/clock_hold.rst, section 5) were not traced further in either grade.

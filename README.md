@@ -5,155 +5,156 @@ soft detector. For every subcarrier it takes the 4x4 complex channel matrix
 and delivers four upper-triangular factors, one with each spatial stream
 placed last, with the micro-rotation direction words that the detector
 replays. Five Givens units of sign-driven CORDIC datapaths do the work. The
-block is one flat ASAP7 level, `katabatic_qrd`, with nine SRAM macros, closed
-at 1.0 GHz at SS (0.63 V, 100 C).
+block is one flat ASAP7 level, `katabatic_qrd`, with nine SRAM macros. It is
+built in two speed grades with the same function, pins, outline and SRAMs:
+1.0 GHz and 1.2 GHz at SS (0.63 V, 100 C).
 
 <img src="doc/images/placement.png" width="240" alt="Placement by unit">
 
-The picture shows the placement of release 1.3 (run 52), with the cells of
-each Givens unit in their own colour, the SRAMs hatched and the pins in red.
-The [clock tree](doc/images/clock_tree.png), the
-[routed layout](doc/images/layout.png) and the
+The picture shows the placement of the 1.0 GHz grade of release 1.4 (run
+68), with the cells of each Givens unit in their own colour, the SRAMs
+hatched and the pins in red. The [clock tree](doc/images/clock_tree.png),
+the [routed layout](doc/images/layout.png) and the
 [spare cells](doc/images/spare_cells.png) of the same run are drawn beside
-it.
+it, and the same pictures of the 1.2 GHz grade
+([placement](doc/images/placement_1g2.png),
+[clock tree](doc/images/clock_tree_1g2.png),
+[layout](doc/images/layout_1g2.png),
+[spare cells](doc/images/spare_cells_1g2.png)).
 
 ## Status
 
-Release 1.3 is commit 4ad5761, a full-mask revision of the block. It carries
-CLOCK_CTRL (0x1C) with CG_DISABLE in the sources, where release 1.2 carried
-it as a metal-only ECO, and its scan-inserted netlist fills 52.89% of the
-area that the SRAMs and their halos leave in the frozen outline, inside the
-band of 52.82 to 53.00% (specification, section 10). `make release` from a
-fresh clone of 4ad5761 at its default of 8 threads rebuilt the block, ran
-the whole sign-off under the release bars with the locked limits and ended
-in **SIGNOFF PASS**, and every own check passed (run 52 of
-[runs/](runs/README.rst), record [runs/release.rst](runs/release.rst)). The
-hand-off views were written and read back with one item open: the hold arc
-of `reg_req` in the models asks 14.46 ps more than flat timing at SS, which
-costs the top margin and hides no miss (signoff/pending,
-`handoff.model_arcs`).
+Release 1.4 is commit 9a6c7f1. It adds a 1.2 GHz grade of the block, a
+drop-in for the 1.0 GHz grade: the same register map, pins and pin places,
+outline, SRAMs and SRAM places, closed with its clock at 833 ps
+(specification, section 8.5). One `make release` from a fresh clone of
+9a6c7f1 at its default of 8 threads built both grades, ran the whole
+sign-off of each under the release bars with its locked limits, and both
+ended in **SIGNOFF PASS**; every own check of both grades passed, both
+grades' hand-off views were written and read back with HANDOFF CHECK PASS,
+and their LEF views are equal in outline, pins, layers and places (run
+68 of [runs/](runs/README.rst), record
+[runs/speed_grade.rst](runs/speed_grade.rst)). Nothing is listed in
+signoff/pending.
 
-The area was recovered by three changes, each a commit of its own: no
-pre-rotation register in the direction words that only Givens operations
-write, one clock gate for each 18-bit working register, and no read
-multiplexer input for direction bits that are always 0
-([runs/area_recovery.rst](runs/area_recovery.rst)). They take the
-scan-inserted netlist from 8,243.1 to 8,189.5 um2. The routed area did not
-fall with it: on the same flow the layout reads 8,939.5 um2 against
-8,931.4 um2, because the tree builder and hold repair add back most of what
-the fewer gates save. The spare groups beside the 12 register group gates
-now go in with the grid, each gate fixed at the centre of its loads before
-the first repair, and setup at SS reads +20.2 ps against +15.8 ps with the
-groups after the tree and +18.5 ps without them; that flow more than doubles
-the hold buffers, so release 1.3 routes at 9,062.1 um2.
+The 1.2 GHz grade is synthesized for its own clock and laid out with the
+shared flow; it needed no RTL change, no Vt setting and no guide of its own,
+and its SLVT share after leakage recovery is 1.6%. The 1.0 GHz grade keeps
+release 1.3's sources, constraints and synthesis settings, and its
+synthesized netlist is byte for byte release 1.3's. Both grades were laid
+out with a change of the shared clock tree stage that feeds each SRAM from
+the net whose driver lies nearest, which takes the late sequencer lanes to
+the mean and the hold buffers from 2,929 to 1,700
+([runs/clock_hold.rst](runs/clock_hold.rst)). The hold arc of `reg_req` in
+the hand-off models, open in release 1.3, was traced to a gate with two
+inputs on one net and closed ([runs/handoff_arc.rst](runs/handoff_arc.rst)).
 
-Release 1.2 (commit 83d0f5f), release 1.1 (commit 80b7d51) and release 1.0
-(commit d7b1da9) stay buildable, each from its own commit. Figures that rest
-on the SRAM macros use abstract, typical-only views and are estimates. The
-weaknesses that remain are listed under "Open points".
+Releases 1.3 (commit 4ad5761), 1.2 (83d0f5f), 1.1 (80b7d51) and 1.0
+(d7b1da9) stay buildable, each from its own commit beside its own locked
+files (see "Build and test"). Figures that rest on the SRAM macros use
+abstract, typical-only views and are estimates. The weaknesses that remain
+are listed under "Open points".
 
-## Closed in release 1.3
+## Closed in release 1.4
 
-- CLOCK_CTRL is in rtl/ and the locked testbench in tb/; the patched copy,
-  the change list and the ECO's own sign-off configuration are gone. The
-  CLOCK_CTRL cases (`make bench_clock_ctrl`), the override proof with its
-  two planted breaks (`make formal`), the scan shift with CG_DISABLE at 0
-  and 1 (`make check_scan_override`) and the idle power with the bit at 1
-  (`make check_override_power`) run on the sources and on the layout's
-  netlist, from `make ci` and `make signoff`.
-- Utilization 52.89%, inside the band, measured by the floorplan check on
-  the scan stitching stage's netlist, with the cell area by block, by part
-  of each unit and by cell class beside the routed area (`make
-  area_report`).
-- The spare groups beside the gates no longer cost setup (specification,
-  section 10.1; [runs/spare_cells.rst](runs/spare_cells.rst), section 6).
-- The metal ECO stage stays for the next change: a change list reaches the
-  nets of cells that the layout inserted only through pins of netlist cells,
-  and `make metal_eco_tests` runs four lists on the signed-off layout, one
-  that must pass and three that must stop
-  ([runs/metal_eco.rst](runs/metal_eco.rst), section 8).
-- The hand-off SDC item of release 1.2 did not recur on the new layout.
-- The default thread count is 8, the count that the releases are built
-  with.
-
-Release 1.2 added the spare cells and the override, release 1.1 the clock
-gates outside the units, the power budget and synthesis without SLVT, and
-release 1.0 the frozen outline, both modes in the flow and the hand-off
-views; their records are in runs/.
+- The 1.2 GHz grade: its locked limits, its own sign-off configuration
+  (`signoff/katabatic_qrd_1g2.toml`), design description, functional SDC,
+  build folder (`build/1g2`) and settings file
+  (`grades/katabatic_qrd_1g2.mk`), signed off with SIGNOFF PASS under the
+  release bars. `make GRADE=katabatic_qrd_1g2 TARGET` builds and checks it
+  like the 1.0 GHz grade.
+- Where the time goes at 833 ps: a report by class of path of release 1.3's
+  netlist laid out at the grade's clock, and of the grade's own layout
+  (`make path_classes`, runs/path_classes_r13_833.rpt and
+  runs/path_classes_1g2_833.rpt).
+- Each grade's period, utilization band, power budgets and pending keys
+  stand in its settings file. Every own simulation runs the bench at the
+  grade's period, and the power check fails when the bench's clock is more
+  than 1% off the grade's constraints.
+- Drop-in: the 1.2 GHz grade places its pins from a table of the 1.0 GHz
+  grade's floorplan, and `make handoff` compares both grades' LEF views.
+- The late sequencer lanes and the hold buffers of release 1.3, traced to
+  the SRAM clock feed and fixed in the shared flow.
+- The hand-off models' `reg_req` hold arc, and the hand-off SDC's reference
+  registers, which now are sign-off's.
+- `make own_check_tests` feeds the own checks bad inputs (a moved pin, a
+  bench at 1.0 ns for the 1.2 GHz grade, SLVT over 28%, stale and other-grade
+  pending rows) and requires each failure with its message.
 
 ## Targets and results
 
-The table below gives the figures of release 1.3 from its release run (run
-52, commit 4ad5761) beside those of release 1.2's base from its release run
-(run 41). The power figures are at SS with the random-start activity and
+The table below gives the figures of release 1.4 from its release run (run
+68, commit 9a6c7f1) beside those of release 1.3 from its release
+run (run 52). The power figures are at SS with the random-start activity and
 CG_DISABLE at 0 unless a note says otherwise. Earlier releases' figures are
 in [runs/release.rst](runs/release.rst).
 
-| Target | Limit | Release 1.2 base, run 41 | Release 1.3, run 52 | Source |
-|---|---|---|---|---|
-| Setup, every mode and corner | slack >= 0 at 1.0 GHz; >= +10 ps at SS | +11.9 ps (func, SS) | +20.2 ps (func, SS) | sign-off |
-| Hold, every mode and corner | slack >= 0 | +13.3 ps (FF) | +10.1 ps (FF, both modes) | sign-off |
-| Micro-rotation loop paths at SS | all met | 1,260 paths, worst +21.4 ps | 1,260 paths, worst +21.9 ps | own check, [runs/loop_paths.rpt](runs/loop_paths.rpt) |
-| Throughput, `FIGURE cycles_per_subcarrier` | <= 107 | 102.8 | 102.8 | sign-off bench, workload run |
-| Latency, `FIGURE latency_cycles` | <= 640 | 528 | 528 | sign-off bench, workload run |
-| Utilization of the scan-inserted netlist | 52.82 to 53.00% | 53.58% (8,295.9 um2) | 52.89% (8,189.5 um2) | floorplan check |
-| Routed standard-cell area | reported | 8,965.4 um2 | 9,062.1 um2 | sign-off, area report |
-| Planned size | about 65,000 placed cells (specification 6.3) | 56,847 synthesized, 64,762 placed | 55,943 synthesized, 65,699 placed | sign-off |
-| SLVT share | <= 28% of cells | 0.7% | 1.1% | own check |
-| Idle standard-cell power at SS | <= 1.00 mW | 0.747 mW | 0.728 mW | own check, [runs/idle_power.rst](runs/idle_power.rst) |
-| Idle power ratio at SS (binding) | <= 15% of full load; <= 7.5% | 5.84% | 5.60% | own check |
-| Leakage at SS, idle and full load | <= 0.42 mW each | 0.360 and 0.231 mW | 0.410 and 0.258 mW | own check |
-| Full-load standard-cell power at SS | <= 14.32 mW | 12.783 mW | 12.989 mW | own check |
-| Idle power with CG_DISABLE at 1, SS | reported | 1.789 mW, 14.00% (ECO) | 1.824 mW, 14.04% | own check |
-| Static IR drop | <= 3% per rail | 1.07% (7.5 mV) | 1.07% (7.5 mV) | sign-off |
-| Clock-pin slew at TT | <= 60 ps | 40.1 ps | 34.8 ps | sign-off |
-| Die area, frozen outline | 31,400 to 31,450 um2 | 31,429 um2 | 31,429 um2 | sign-off goal |
-| Spare cells | about 1%, no row point over 20 um from a group, 10 um at each gate | 624 cells, 0.96%; 16.2 um; 0.41 um | 624 cells, 0.95%; 16.2 um; 0.57 um | own check |
-| Scan chains | 12, within 10% of the mean | 12 of 568 or 569 flops | 12 of 567 or 568 flops | own check |
-| Hand-off read-back | every view read back as sign-off reads the layout | HANDOFF CHECK OPEN (SDC slack, pending) | HANDOFF CHECK OPEN: model hold arc of `reg_req` (pending) | own check |
-| Router and DRC violations | none | 0 and 0 | 0 and 0 | sign-off |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with --release | SIGNOFF PASS with --release, 29 checks | sign-off |
+| Target | Limit | Release 1.3, run 52 | 1.4, 1.0 GHz, run 68 | 1.4, 1.2 GHz, run 68 | Source |
+|---|---|---|---|---|---|
+| Setup, every mode and corner | slack >= 0; 1.0 GHz >= +10 ps, 1.2 GHz >= +8 ps at SS | +20.2 ps | +20.4 ps | +18.0 ps (833 ps clock) | sign-off |
+| Hold, every mode and corner | slack >= 0 | +10.1 ps (FF) | +11.6 ps (FF) | +12.5 ps (FF) | sign-off |
+| Micro-rotation loop paths at SS | all met | 1,260 paths, worst +21.9 ps | worst +21.8 ps | worst +20.5 ps | own check, [runs/loop_paths.rpt](runs/loop_paths.rpt), [runs/loop_paths_1g2.rpt](runs/loop_paths_1g2.rpt) |
+| Throughput, `FIGURE cycles_per_subcarrier` | <= 107 | 102.8 | 102.8 | 102.8 (85.7 ns) | sign-off bench, workload run |
+| Latency, `FIGURE latency_cycles` | <= 640 | 528 | 528 | 528 | sign-off bench, workload run |
+| Utilization of the scan-inserted netlist | 1.0 GHz: 52.82 to 53.00%; 1.2 GHz: reported | 52.89% (8,189.5 um2) | 52.89% (8,189.5 um2) | 56.00% (8,671.1 um2) | floorplan check |
+| Routed standard-cell area | reported | 9,062.1 um2 | 8,940.6 um2 | 9,333.5 um2 | sign-off |
+| Planned size | about 65,000 placed cells (specification 6.3) | 55,943 synthesized, 65,699 placed | 55,943 synthesized, 64,281 placed | 61,997 synthesized, 69,559 placed | sign-off |
+| SLVT share | <= 28% of cells | 1.1% | 1.0% | 1.6% | own check |
+| Idle standard-cell power at SS | 1.0 GHz <= 1.00 mW; 1.2 GHz reported | 0.728 mW | 0.778 mW | 1.001 mW | own check, [runs/idle_power.rst](runs/idle_power.rst) |
+| Idle power ratio at SS (binding) | <= 15% of full load; 1.0 GHz <= 7.5%, 1.2 GHz <= 10% | 5.60% | 5.98% | 6.18% | own check |
+| Leakage at SS, idle and full load | 1.0 GHz <= 0.42 mW each; 1.2 GHz reported | 0.410 and 0.258 mW | 0.387 and 0.246 mW | 0.524 and 0.324 mW | own check |
+| Full-load standard-cell power at SS | 1.0 GHz <= 14.32 mW; 1.2 GHz reported | 12.989 mW | 13.002 mW | 16.206 mW | own check |
+| Idle power with CG_DISABLE at 1, SS | reported | 1.824 mW, 14.04% | 1.873 mW, 14.40% | 2.256 mW, 13.92% | own check |
+| Static IR drop | <= 3% per rail | 1.07% (7.5 mV) | 1.01% (7.1 mV) | 1.38% (9.6 mV) | sign-off |
+| Clock-pin slew at TT | <= 60 ps | 34.8 ps | 34.4 ps | 38.4 ps | sign-off |
+| Die area, frozen outline | 31,400 to 31,450 um2 | 31,429 um2 | 31,429 um2 | 31,429 um2 | sign-off goal |
+| Pins and outline of the 1.2 GHz grade | equal to the 1.0 GHz grade's | - | - | LEF PASS, 494 pins, 506 shapes | own check (`make handoff`) |
+| Spare cells | about 1%, no row point over 20 um from a group, 10 um at each gate | 624 cells, 0.95%; 16.2 um; 0.57 um | 624 cells, 0.97%; 16.2 um; 0.57 um | 624 cells, 0.90%; 16.2 um; 0.57 um | own check |
+| Scan chains | 12, within 10% of the mean | 12 of 567 or 568 flops | 12 of 567 or 568 flops | 12 of 567 or 568 flops | own check |
+| Hand-off read-back | every view read back as sign-off reads the layout | HANDOFF CHECK OPEN (model arc of `reg_req`) | HANDOFF CHECK PASS | HANDOFF CHECK PASS | own check |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 29 checks | SIGNOFF PASS with --release, 29 checks | SIGNOFF PASS with --release, 29 checks | sign-off |
 
-The DRC deck reads about 60,700 markers of rules that stock blocks also
-break, which the sign-off command does not count.
+The DRC deck reads about 63,100 (1.0 GHz) and 57,100 (1.2 GHz) markers of
+rules that stock blocks also break, which the sign-off command does not
+count.
 
 ## Open points
 
-- The routed area does not fall with the counted one. The limit of one
-  gate a working register saves 36.6 um2 of gates, but the tree builder adds
-  about 16 um2 of buffers below the larger gates and hold repair about
-  17 um2 (runs/area_recovery.rst, section 4). No set of the changes tried
-  lands in the band without that limit.
-- The band holds for these sources at these settings only: synthesis draws
-  the cells anew on any change, the same sources spread over 45 um2 across
-  seeds, and two of three seeds of the kept sources lie above the band.
-  Every later change is judged against it again by the floorplan check.
-- With the gates fixed at placement, hold repair inserts 2,929 buffers
-  (241 um2) against 1,453 with the groups after the tree, most of them at
-  the SRAM inputs of the input buffer and the output banks, and one
-  sequencer lane's clock arrives about 40 ps after the mean. The cause was
-  not traced. Leakage in the idle window reads 0.410 mW, within the
-  budget of 0.42 mW by little, because the layout's stage figures sit under
-  the leakage stage's margin and fewer cells were swapped.
-- The hold arc of `reg_req` in the hand-off models asks 14.46 ps more than
-  flat timing at SS and 7.27 ps at FF (signoff/pending,
-  `handoff.model_arcs`). It is conservative; its cause inside the model
-  writer was not traced.
-- With CG_DISABLE at 1 idle power is over the 1.00 mW budget and within the
-  15% limit; the limits apply at the reset value 0. The five unit gates are
-  not covered by the override, since no proof holds them open
-  (specification, section 9).
-- The CLOCK_CTRL cases count gated clock edges by hierarchical name, which
-  the sign-off command's mutant and netlist builds cannot compile, so they
-  run in the four-state simulator only, not in the sign-off bench.
-- The clock tree and the clock gates stay LVT (runs/leakage_recovery.rst).
-  Leakage reads higher in the idle window than at full load because of how
-  the power analysis weights the kit's leakage states; only activity seed 1
-  was run.
+- The 1.2 GHz grade's scan-inserted netlist fills 56.00% of the area that the
+  SRAMs and halos leave, against the 1.0 GHz grade's band of 52.82 to
+  53.00%, which binds that grade only. Its routed area is 4.4% larger.
+- Hold repair still inserts about 1,700 buffers in the 1.0 GHz grade: IB1
+  and IB2 are clocked 30 to 40 ps after IB0 and take 426, and the channel
+  input registers take 481 because they are clocked about 30 ps after the
+  mean at FF. Neither was traced further (runs/clock_hold.rst, section 5).
+- The hand-off SDC takes its reference registers from sign-off's own record
+  of its constraints, so `make handoff` needs the whole sign-off run of the
+  layout that it hands off.
+- The kit's Liberty times each input of a gate alone, so sign-off, flat
+  timing and the models read a gate with two inputs on one net slower than
+  it switches when both move; the other 10,185 such gates were not looked
+  at (runs/handoff_arc.rst, section 5).
+- The band holds for the 1.0 GHz grade's sources at these settings only:
+  synthesis draws the cells anew on any change, and two of three seeds of
+  the kept sources lie above the band.
+- With CG_DISABLE at 1 idle power is over the 1.00 mW budget of the 1.0 GHz
+  grade and within the 15% limit; the limits apply at the reset value 0.
+  The five unit gates are not covered by the override (specification,
+  section 9).
+- The CLOCK_CTRL cases run in the four-state simulator only, not in the
+  sign-off bench.
+- The reset check from an unknown state runs the locked bench at its own
+  1.0 ns clock, since that bench takes no period argument; it runs without
+  delays, so the period does not change what it checks. CI runs coverage
+  and mutants on the 1.0 GHz grade only, since both grades share the RTL
+  and the bench; each grade's whole sign-off runs them.
+- The clock tree and the clock gates stay LVT. Leakage reads higher in the
+  idle window than at full load because of how the power analysis weights
+  the kit's leakage states; only activity seed 1 was run.
 - Mutant 22 (the sign bit of the Givens y operand) survives; mutants 29, 97
   and 103 are proved equivalent, which the sign-off command does not read
   (runs/mutants.rst).
-- The shift mode is repaired only by the ECO stage (runs/closure.rst).
 - Gate-level own checks use the kit's RVT models at TT for every flavour, at
   zero delay. The kit has no fast corner at high temperature.
 - The hand-off read-back compares the model arcs at one slew and load, and
@@ -180,31 +181,26 @@ override with their planted breaks (`make formal`), the flow through
 placement, the proof of the placed netlist against the RTL, the early
 sign-off of the placed design, the floorplan and spare check, and the scan
 shift and reset checks on the placed netlist, each also from functional
-idle with the gates closed.
+idle with the gates closed, for the 1.0 GHz grade. It then runs the lock,
+design and bench checks and the same layout checks for the 1.2 GHz grade.
 
-Release 1.3 is rebuilt from a fresh clone with:
-
-    git clone <repository> katabatic_qrd && cd katabatic_qrd
-    git checkout 4ad5761
-    make release
-
-Release 1.2 is rebuilt the same way with `git checkout 83d0f5f` and `make
-release THREADS=8`, release 1.1 with `git checkout 80b7d51` and release 1.0
-with `git checkout d7b1da9`. Each commit carries the record that its
-release run compares with.
-
-`make release` synthesizes, builds the layout to its GDS, runs `make
-signoff` under the release bars, which runs the whole sign-off, the own
-checks and the metal ECO stage's test list, then writes the hand-off views
-of the signed-off layout with `make handoff`, into `build/handoff/`, and
-the pictures with `make layout_image`. Its record check compares with
-runs/signoff.csv, which `make signoff SIGNOFF_FLAGS=--record` writes. The
-release run of release 1.3 took 42 minutes at 8 threads. Other
-targets: `make layout` (layout and GDS), `make signoff`, `make area_report`
-(cell area by block and class), `make check_floorplan`, `make
-check_spares`, `make metal_eco ECO_CHANGE=FILE` (a metal-only change on
-the signed-off layout, into `build/pnr_eco`), `make metal_eco_tests`, `make
-handoff` and `make layout_image`.
+Every target takes `GRADE=katabatic_qrd` (the default, 1.0 GHz, into
+`build/`) or `GRADE=katabatic_qrd_1g2` (1.2 GHz, into `build/1g2/`).
+`make release` builds both grades: for each, it synthesizes, builds the
+layout to its GDS, runs `make signoff` under the release bars, which runs
+the whole sign-off, the own checks and the metal ECO stage's test list,
+writes the hand-off views of the signed-off layout into the grade's
+`handoff/` folder and draws its pictures. It then compares both grades'
+LEF views and runs `make own_check_tests`. A grade whose sign-off has a row
+in signoff/pending (`NAME:CHECK`) runs without the release bars, ends
+SIGNOFF OPEN with its listed misses and still goes on to its views. The
+record check compares with runs/signoff.csv, which `make signoff
+SIGNOFF_FLAGS=--record` writes for each grade. The release run of release
+1.4 took 84 minutes at 8 threads. Other targets: `make layout`,
+`make signoff`, `make handoff` (both grades' views and the LEF comparison),
+`make path_classes`, `make area_report`, `make check_floorplan`, `make
+check_spares`, `make metal_eco ECO_CHANGE=FILE`, `make metal_eco_tests` and
+`make layout_image`.
 
 A metal-only change is written as a change list, one pin and the net that it
 moves to a line, and the stage connects spares, routes the touched nets with
@@ -213,6 +209,32 @@ every other net held, and fails if an untouched net changes
 scan-inserted netlist, never by the name that the layout gave a buffer.
 
 `build/` is the work folder. It may be a link to a folder elsewhere.
+
+### Rebuilding a release
+
+The lock check compares the clone with every file in the lock folder that
+the sign-off command reads beside the clone (`signoff help project` gives
+its path), so each release is built beside the locked files of its own
+commit: its `signoff/*.limits.toml` and `tb/`. Release 1.4 locks both grades'
+limits files and the seven files of its testbench; releases 1.0 to 1.3 lock
+only `signoff/katabatic_qrd.limits.toml` and the testbench, and fail the
+lock check beside release 1.4's files. Before the build, empty the lock
+folder and fill it from the release commit. From the clone's root, with
+`<lock folder>` standing for that folder:
+
+    git checkout <commit>
+    rm -rf <lock folder> && mkdir -p <lock folder>
+    git archive <commit> 'signoff/*.limits.toml' tb | tar -x -C <lock folder>
+    signoff lock
+    make release
+
+The commits are 9a6c7f1 (release 1.4), 4ad5761 (1.3), 83d0f5f (1.2,
+with `make release THREADS=8`), 80b7d51 (1.1) and d7b1da9 (1.0). `signoff
+lock` must print LOCK PASS before the build. Each commit carries the record
+that its release run compares with. Clones of two releases need separate
+parent folders, because each reads the one lock folder beside it. Release
+1.3 was rebuilt this way through `make ci` (run 63,
+[runs/release.rst](runs/release.rst), section 20).
 
 ## Contents
 
@@ -225,9 +247,10 @@ scan-inserted netlist, never by the name that the layout gave a buffer.
 | verif/ | clock gate and CLOCK_CTRL benches, the idle and override netlist checks |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated test inputs and expected outputs, metal ECO test lists |
-| constraints/ | SDC of the `func` and `shift` modes |
-| flow/ | layout, picture and hand-off scripts by stage, and their settings |
+| constraints/ | SDC of the `func` mode of each grade and of the `shift` mode |
+| flow/ | layout, picture and hand-off scripts by stage, their settings, the pin table of the 1.2 GHz grade |
+| grades/ | the settings that differ between the 1.0 GHz and 1.2 GHz grades |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configuration of each grade, their shared settings and the locked limits |
 | runs/ | run table, run records and generated reports |
 | tools/ | tool commands, synthesis script, layout hooks, versions |
