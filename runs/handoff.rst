@@ -178,7 +178,10 @@ shift   FF      4832.77 / 4832.77  9.98 / 9.98        143.4 / 143.4
 The hand-off SDC takes its reference registers from the helper of the layout
 tool, which counts the SRAM clock pins, so they differ from sign-off's. Both
 lie at the mean, and the slack is the same. Section 7 gives how the SDC came
-to be written with both corners loaded.
+to be written with both corners loaded. From release 1.4 on, the SDC takes
+the reference registers that sign-off chose, because other registers at the
+mean read port paths up to 1.47 ps off (run record *Speed grades*, section
+5).
 
 6 Checks on bad inputs
 ======================
