@@ -43,8 +43,9 @@ and its SLVT share after leakage recovery is 1.6%. The 1.0 GHz grade keeps
 release 1.3's sources, constraints and synthesis settings, and its
 synthesized netlist is byte for byte release 1.3's. Both grades were laid
 out with a change of the shared clock tree stage that feeds each SRAM from
-the net whose driver lies nearest, which takes the late sequencer lanes to
-the mean and the hold buffers from 2,929 to 1,700
+the net whose driver lies nearest, which takes the late sequencer lanes from
+55 to 58 ps after the mean to 12 to 16 ps and the hold buffers from 2,929
+to 1,700
 ([runs/clock_hold.rst](runs/clock_hold.rst)). The hold arc of `reg_req` in
 the hand-off models, open in release 1.3, was traced to a gate with two
 inputs on one net and closed ([runs/handoff_arc.rst](runs/handoff_arc.rst)).
@@ -67,8 +68,9 @@ are listed under "Open points".
   netlist laid out at the grade's clock, and of the grade's own layout
   (`make path_classes`, runs/path_classes_r13_833.rpt and
   runs/path_classes_1g2_833.rpt).
-- Each grade's period, utilization band, power budgets and pending keys
-  stand in its settings file. Every own simulation runs the bench at the
+- Each grade's period, utilization band and power budgets stand in its
+  settings file, and its own pending keys start with its name. Every own
+  simulation runs the bench at the
   grade's period, and the power check fails when the bench's clock is more
   than 1% off the grade's constraints.
 - Drop-in: the 1.2 GHz grade places its pins from a table of the 1.0 GHz
