@@ -48,6 +48,11 @@ scan_plusargs_aligned  :=
 scan_plusargs_clk_late := +clk_delay_ns=3
 scan_plusargs_ctl_late := +ctl_delay_ns=3
 
+# $(call scan_window,CHAINS) is the shift window for the chain table CHAINS,
+# twice its longest chain, or nothing for a table without chains.
+scan_window = $(shell awk -F'\t' 'NR > 1 {count[$$1]++} \
+    END {for (chain in count) if (count[chain] > longest) longest = count[chain]; if (longest) print 2 * longest}' $(1))
+
 SCAN_STAMP := $(call content_stamp,$(SCAN_DIR)/inputs.sha256, \
     $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_shift_tb.sv scripts/scan_chains.py $(SRAM_MODELS), \
     $(SCAN_NETLIST) $(SCAN_CHAINS))
@@ -64,7 +69,7 @@ $(SCAN_DIR)/inputs: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_STAMP)
 
 $(SCAN_DIR)/%.txt: $(SCAN_DIR)/inputs $(CELL_MODELS)
 	$(call check_sim,scan_shift_tb,$(CELL_MODELS) $(SRAM_MODELS) $</netlist.v tb/scan_shift_tb.sv, \
-	    $(scan_plusargs_$*),$(SCAN_DIR)/$*.log)
+	    +shift_cycles=$(call scan_window,$</chains.tsv) $(scan_plusargs_$*),$(SCAN_DIR)/$*.log)
 	$(PYTHON) scripts/scan_chains.py --netlist $</netlist.v --chain-list $</chains.tsv \
 	    --simulation $(SCAN_DIR)/$*.log > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# compare_lef.py  Drop-in comparison of two abstracts of one block
+# compare_lef.py  Drop-in or pin-side comparison of two abstracts
 # ============================================================================
 
 import argparse
@@ -253,12 +253,164 @@ def compare(reference, candidate):
     return differences, counts
 
 
+# ----------------------------------------------------------------------------
+# Sides
+# ----------------------------------------------------------------------------
+SUPPLY_USES = ("POWER", "GROUND")
+EDGE_ORDER = ("west", "east", "south", "north")
+
+
+def outline_box(macro):
+    """Lower-left and upper-right corners of the outline in shape coordinates."""
+    origin_x, origin_y = macro["outline"].get("ORIGIN", (0, 0))
+    width, height = macro["size"]
+    return -origin_x, -origin_y, width - origin_x, height - origin_y
+
+
+def pin_box(pin):
+    """Bounding box of every shape of a pin, or the first shape kind without a known extent."""
+    boxes = []
+    for port in pin["ports"]:
+        for layer, kind, mask, values in port:
+            if kind not in ("RECT", "POLYGON"):
+                return None, kind
+            boxes.append((min(values[0::2]), min(values[1::2]), max(values[0::2]), max(values[1::2])))
+    if not boxes:
+        return None, None
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes)), None
+
+
+def touched_edges(box, outline):
+    left, bottom, right, top = outline
+    touched = {"west": box[0] <= left, "east": box[2] >= right, "south": box[1] <= bottom, "north": box[3] >= top}
+    return [edge for edge in EDGE_ORDER if touched[edge]]
+
+
+def along_edge(box, edge):
+    if edge in ("west", "east"):
+        return (box[1] + box[3]) / 2
+    return (box[0] + box[2]) / 2
+
+
+def pin_sides(label, macro, differences):
+    """Edge of every signal pin and the touched edges of every supply pin."""
+    outline = outline_box(macro)
+    sides = {}
+    for name, pin in sorted(macro["pins"].items()):
+        box, kind = pin_box(pin)
+        if kind:
+            differences.append(f"pin {name}: a {kind} shape in the {label}, whose extent is not read")
+            continue
+        if box is None:
+            differences.append(f"pin {name}: no shape in the {label}")
+            continue
+        edges = touched_edges(box, outline)
+        if pin["use"] in SUPPLY_USES:
+            sides[name] = (tuple(edges), box)
+        elif len(edges) != 1:
+            differences.append(f"pin {name}: touches {' and '.join(edges) if edges else 'no'} "
+                               f"edge{'s' if len(edges) > 1 else ''} of the {label} outline "
+                               f"({microns(box)})")
+        else:
+            sides[name] = (edges[0], box)
+    return sides
+
+
+def bus_order(pins, sides, differences):
+    """Each bus of the candidate in bit order along its edge, one entry a bus."""
+    buses = collections.defaultdict(list)
+    for name, (edge, box) in sides.items():
+        match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+        if match and pins[name]["use"] not in SUPPLY_USES:
+            buses[match.group(1)].append((int(match.group(2)), edge, along_edge(box, edge)))
+    orders = []
+    for bus, bits in sorted(buses.items()):
+        bits.sort()
+        edges = sorted({edge for _, edge, _ in bits})
+        if len(edges) != 1:
+            differences.append(f"bus {bus}: bits on the {' and '.join(edges)} edges of the candidate")
+            continue
+        if len(bits) < 2:
+            continue
+        steps = [(high[2] - low[2], low[0], high[0], low[2], high[2]) for low, high in zip(bits, bits[1:])]
+        if all(step[0] > 0 for step in steps):
+            direction = "rising"
+        elif all(step[0] < 0 for step in steps):
+            direction = "falling"
+        else:
+            sign = 1 if steps[0][0] > 0 else -1
+            step = next(step for step in steps if step[0] * sign <= 0)
+            axis = "y" if edges[0] in ("west", "east") else "x"
+            differences.append(f"bus {bus}: bits out of order along the {edges[0]} edge of the candidate, "
+                               f"bit {step[1]} at {axis} {step[3] / SCALE:g} and bit {step[2]} at "
+                               f"{axis} {step[4] / SCALE:g} um")
+            continue
+        first, last = bits[0], bits[-1]
+        orders.append(f"{bus}[{first[0]}:{last[0]}] {edges[0]} {direction} from {first[2] / SCALE:g} "
+                      f"to {last[2] / SCALE:g} um")
+    return orders
+
+
+def compare_sides(reference, candidate, check_order):
+    differences = []
+
+    # Pin names
+    pins, other = reference["pins"], candidate["pins"]
+    for name in sorted(set(pins) - set(other)):
+        differences.append(f"pin {name}: only in the reference")
+    for name in sorted(set(other) - set(pins)):
+        differences.append(f"pin {name}: only in the candidate")
+    common = sorted(set(pins) & set(other))
+
+    # Direction, use and layers of each pin
+    for name in common:
+        ours, theirs = pins[name], other[name]
+        for key in ("direction", "use"):
+            if ours[key] != theirs[key]:
+                differences.append(f"pin {name}: {key} {ours[key]} in the reference, {theirs[key]} in the candidate")
+        our_layers = sorted({shape[0] for port in ours["ports"] for shape in port})
+        their_layers = sorted({shape[0] for port in theirs["ports"] for shape in port})
+        if our_layers != their_layers:
+            differences.append(f"pin {name}: layers {' '.join(our_layers) or 'none'} in the reference, "
+                               f"{' '.join(their_layers) or 'none'} in the candidate")
+
+    # Side of each pin, each against its own outline
+    our_sides = pin_sides("reference", reference, differences)
+    their_sides = pin_sides("candidate", candidate, differences)
+    counts = collections.Counter()
+    for name in common:
+        if name not in our_sides or name not in their_sides:
+            continue
+        ours, theirs = our_sides[name][0], their_sides[name][0]
+        if pins[name]["use"] in SUPPLY_USES:
+            counts["supply"] += 1
+            ours, theirs = " and ".join(ours) or "no edge", " and ".join(theirs) or "no edge"
+        else:
+            counts[ours] += 1
+        if ours != theirs:
+            differences.append(f"pin {name}: side {ours} in the reference, {theirs} in the candidate")
+
+    orders = bus_order(other, their_sides, differences) if check_order else []
+    return differences, counts, orders
+
+
+def size_text(macro):
+    return f"{macro['size'][0] / SCALE:g} x {macro['size'][1] / SCALE:g} um"
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare a candidate abstract of the block with the reference.")
     parser.add_argument("--reference", required=True, help="LEF that the top level was built with")
     parser.add_argument("--candidate", required=True, help="LEF that must drop in for it")
     parser.add_argument("--macro", help="macro to compare, default the only one in each file")
+    parser.add_argument("--sides", action="store_true",
+                        help="compare names, direction, use, layers and side only, each against its own outline")
+    parser.add_argument("--bus-order", action="store_true",
+                        help="with --sides, also hold each bus of the candidate in bit order along its edge")
     args = parser.parse_args()
+    if args.bus_order and not args.sides:
+        parser.error("--bus-order needs --sides")
 
     try:
         name, reference = read_macro(args.reference, args.macro)
@@ -267,6 +419,8 @@ def main():
         print(f"LEF FAIL  cannot read an abstract: {error}")
         return 1
     print(f"Reference {args.reference}, candidate {args.candidate}, macro {name}")
+    if args.sides:
+        return main_sides(name, reference, candidate, args.bus_order)
     differences, counts = compare(reference, candidate)
     for difference in differences:
         print(f"difference: {difference}")
@@ -275,6 +429,27 @@ def main():
                f"{counts['pin shapes']} pin shapes on {len(layers)} layer{'' if len(layers) == 1 else 's'} "
                f"({' '.join(layers)}), "
                f"{counts['obstruction shapes']} obstruction shapes")
+    if differences:
+        print(f"LEF FAIL  {len(differences)} differences over {summary}")
+        return 1
+    print(f"LEF PASS  {name}: {summary} compared, all equal")
+    return 0
+
+
+# Outline, places and obstructions are reported, not compared
+def main_sides(name, reference, candidate, check_order):
+    print(f"Outline {size_text(reference)} in the reference, {size_text(candidate)} in the candidate, not compared")
+    differences, counts, orders = compare_sides(reference, candidate, check_order)
+    for order in orders:
+        print(f"bus order: {order}")
+    for difference in differences:
+        print(f"difference: {difference}")
+    layers = sorted({shape[0] for pin in reference["pins"].values() for port in pin["ports"] for shape in port})
+    edges = ", ".join(f"{counts[edge]} {edge}" for edge in EDGE_ORDER)
+    summary = (f"{len(reference['pins'])} pins with direction, use, layers ({' '.join(layers)}) and side "
+               f"({edges}, {counts['supply']} supply)")
+    if check_order:
+        summary += f", {len(orders)} buses of the candidate in bit order"
     if differences:
         print(f"LEF FAIL  {len(differences)} differences over {summary}")
         return 1

@@ -32,6 +32,7 @@ PIN      = re.compile(r"\.(\w+)\(([^()]*)\)")
 ASSIGN   = re.compile(r"^\s*assign\s+(\S+(?:\s*\[\d+\])?)\s*=\s*(\S+(?:\s*\[\d+\])?)\s*;")
 SIM_LINE = re.compile(r"^SCANCHAIN (\d+) length (-?\d+) inverted (-?\d+) checked (\d+) "
                       r"mismatches (\d+) early (\d+)$")
+WINDOW   = re.compile(r"^SCANSHIFT WINDOW (\d+) cycles$")
 
 
 class ChainError(Exception):
@@ -225,11 +226,17 @@ def check_structure(netlist, chain_list):
 
 def read_simulation(path):
     results = {}
+    window = None
     finished = False
     with open(path) as text:
         for line in text:
             line = line.strip()
-            if line.startswith("SCANCHAIN "):
+            if line.startswith("SCANSHIFT WINDOW"):
+                match = WINDOW.match(line)
+                if not match or window is not None:
+                    raise ChainError(f"{path}: unparsed line: {line}")
+                window = int(match.group(1))
+            elif line.startswith("SCANCHAIN "):
                 match = SIM_LINE.match(line)
                 if not match:
                     raise ChainError(f"{path}: unparsed line: {line}")
@@ -240,9 +247,11 @@ def read_simulation(path):
                 finished = True
     if not finished:
         raise ChainError(f"{path}: the shift run did not finish")
+    if window is None:
+        raise ChainError(f"{path}: the shift run gave no window")
     if sorted(results) != list(range(CHAIN_COUNT)):
         raise ChainError(f"{path}: results for chains {sorted(results)}")
-    return results
+    return results, window
 
 
 def main():
@@ -253,10 +262,12 @@ def main():
     args = parser.parse_args()
 
     rows, faults, netlist_total, listed_total, spare_total = check_structure(args.netlist, args.chain_list)
-    results = read_simulation(args.simulation) if args.simulation else None
+    results, window = read_simulation(args.simulation) if args.simulation else (None, None)
 
     print(f"Netlist {args.netlist}")
     print(f"Chain list {args.chain_list}")
+    if results:
+        print(f"Shift window {window} cycles, chains of up to {window // 2} flops")
     print()
     header = f"{'Chain':>5}  {'Listed':>6}  {'Traced':>6}  {'Inversions':>10}  {'Latch':>5}"
     if results:
@@ -279,6 +290,12 @@ def main():
                               f"{result['inverted']} with {result['mismatches']} mismatches and "
                               f"{result['early']} early values, against {row['flops']} flops and "
                               f"inversion {expected_inversion}")
+            # A length beyond half the window is only the bench's guess from
+            # its first known sample, since its search stops there.
+            if result["length"] > window // 2:
+                sim_ok = False
+                faults.append(f"chain {chain}: shifted length {result['length']} lies beyond the "
+                              f"window of {window} cycles, which finds chains of up to {window // 2} flops")
             ok = ok and sim_ok
             line += (f"  {result['length']:>7}  {result['inverted']:>8}  {result['checked']:>7}  "
                      f"{result['mismatches'] + result['early']:>6}")

@@ -43,6 +43,28 @@ own_test_message_lef_copy := LEF PASS
 own_test_run_lef_copy      = cp $(OWN_TEST_LEF) $(own_test_work)/copy.lef && \
     $(PYTHON) scripts/compare_lef.py --reference $(OWN_TEST_LEF) --candidate $(own_test_work)/copy.lef
 
+# A configuration with an outline of its own keeps only the pins' names,
+# direction, use, layers and sides. The pin placer does not place buses in
+# bit order, so the hand-off LEF itself fails the bus order check.
+own_test_expect_lef_side_moved  := fail
+own_test_feed_lef_side_moved    := a copy of the hand-off LEF with pin ch_data[0] moved to the east edge, sides compared
+own_test_message_lef_side_moved := difference: pin ch_data[0]: side west in the reference, east in the candidate
+own_test_run_lef_side_moved      = $(PYTHON) verif/move_lef_pin.py --input $(OWN_TEST_LEF) \
+        --output $(own_test_work)/moved.lef --pin 'ch_data[0]' --to-edge east && \
+    $(PYTHON) scripts/compare_lef.py --sides --reference $(OWN_TEST_LEF) --candidate $(own_test_work)/moved.lef
+
+own_test_expect_lef_side_copy  := pass
+own_test_feed_lef_side_copy    := a byte copy of the hand-off LEF, sides compared
+own_test_message_lef_side_copy := pins with direction, use, layers
+own_test_run_lef_side_copy      = cp $(OWN_TEST_LEF) $(own_test_work)/copy.lef && \
+    $(PYTHON) scripts/compare_lef.py --sides --reference $(OWN_TEST_LEF) --candidate $(own_test_work)/copy.lef
+
+own_test_expect_lef_bus_order  := fail
+own_test_feed_lef_bus_order    := the hand-off LEF, whose buses the pin placer placed, held to bit order along its edges
+own_test_message_lef_bus_order := difference: bus ch_data: bits out of order along the west edge
+own_test_run_lef_bus_order      = cp $(OWN_TEST_LEF) $(own_test_work)/copy.lef && \
+    $(PYTHON) scripts/compare_lef.py --sides --bus-order --reference $(OWN_TEST_LEF) --candidate $(own_test_work)/copy.lef
+
 # ============================================================================
 # Bench clock of the power windows
 # ============================================================================
@@ -138,9 +160,39 @@ own_test_message_handoff_other_grade := HANDOFF CHECK
 own_test_run_handoff_other_grade      = { cat $(OWN_TEST_PENDING); echo "$(OWN_TEST_OTHER_GRADE).handoff.sdc_slack  test row"; } \
     > $(own_pending) && $(own_check_handoff)
 
-OWN_TEST_NAMES := lef_pin_moved lef_copy power_other_period power_bench_period slvt_over_cap slvt_alone \
+# ============================================================================
+# Scan shift window
+# ============================================================================
+# The power folder holds a copy of the final netlist that sign-off checked,
+# whose chains are those of the layout's chain table. The cell wrappers are
+# written afresh into each test's folder.
+own_scan_window  = $(call scan_window,$(OWN_TEST_PNR_DIR)/scan_chains.tsv)
+own_scan_short   = $(shell echo $$(( $(own_scan_window) - 1 )))
+own_scan_netlist = $(OWN_TEST_POWER_DIR)/inputs/netlist.v
+
+# $(call own_scan_shift,WINDOW) shifts the final netlist in WINDOW cycles and
+# judges the log as the scan check does.
+own_scan_shift = $(PYTHON) scripts/cell_models.py --models $(KIT_CELL_MODELS) \
+        --output $(own_test_work)/cell_flavours.v && \
+    $(call check_sim,scan_shift_tb,$(KIT_CELL_MODELS) $(own_test_work)/cell_flavours.v $(SRAM_MODELS) \
+        $(own_scan_netlist) tb/scan_shift_tb.sv,+shift_cycles=$(1),$(own_test_work)/shift.log) && \
+    $(PYTHON) scripts/scan_chains.py --netlist $(own_scan_netlist) --chain-list $(OWN_TEST_PNR_DIR)/scan_chains.tsv \
+        --simulation $(own_test_work)/shift.log
+
+own_test_expect_scan_window_short  := fail
+own_test_feed_scan_window_short    := the final netlist shifted in $(own_scan_short) cycles, one short of the window of $(own_scan_window) for the longest chain of the chain table
+own_test_message_scan_window_short := chains failed the shift in a window of
+own_test_run_scan_window_short      = $(call own_scan_shift,$(own_scan_short))
+
+own_test_expect_scan_window_table  := pass
+own_test_feed_scan_window_table    := the final netlist shifted in the window of $(own_scan_window) cycles that the chain table gives
+own_test_message_scan_window_table := SCAN CHAINS PASS
+own_test_run_scan_window_table      = $(call own_scan_shift,$(own_scan_window))
+
+OWN_TEST_NAMES := lef_pin_moved lef_copy lef_side_moved lef_side_copy lef_bus_order \
+                  power_other_period power_bench_period slvt_over_cap slvt_alone \
                   floorplan_stale_row floorplan_other_grade floorplan_report floorplan_report_row \
-                  spares_stale_row handoff_stale_row handoff_other_grade
+                  spares_stale_row handoff_stale_row handoff_other_grade scan_window_short scan_window_table
 
 # ============================================================================
 # Runner
