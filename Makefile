@@ -15,17 +15,33 @@ TOP       := katabatic_qrd
 THREADS   ?= 8
 
 # ============================================================================
-# Speed grade
+# Configuration
 # ============================================================================
-# Each grade is named as its sign-off configuration and keeps what differs
-# from the other grade in grades/GRADE.mk: the clock period, the build
-# folder, the constraints, the utilization band and the power budgets.
-GRADES := katabatic_qrd katabatic_qrd_1g2
-GRADE  ?= katabatic_qrd
+# GRADE selects the configuration, named as its sign-off configuration. Each
+# keeps what differs from the 1.0 GHz grade in grades/GRADE.mk: the clock
+# period, the build folder, the constraints, the utilization band, the power
+# budgets, and for the derivative its unit count, top and outline. The two
+# speed grades are released together. The four-carrier derivative is built
+# and checked in the same way but is not yet part of the release.
+GRADES         := katabatic_qrd katabatic_qrd_1g2
+DERIVATIVES    := katabatic_qrd_4c
+CONFIGURATIONS := $(GRADES) $(DERIVATIVES)
+GRADE          ?= katabatic_qrd
 
-ifeq ($(filter $(GRADE),$(GRADES)),)
-$(error GRADE must be one of $(GRADES))
+ifeq ($(filter $(GRADE),$(CONFIGURATIONS)),)
+$(error GRADE must be one of $(CONFIGURATIONS))
 endif
+
+# Defaults of the 1.0 GHz grade, which a settings file may override
+GRADE_TOP_FILE    := rtl/katabatic_qrd.sv
+GRADE_DIE_WIDTH   :=
+GRADE_DIE_HEIGHT  :=
+GRADE_PIN_ORDER   :=
+GRADE_SPARE_GATES :=
+GRADE_BANK_SIDE_RESERVE :=
+GRADE_BANK_TOP_RESERVE  :=
+GRADE_UNIT_RESULT_LOGIC :=
+GRADE_ROUTE_START_SLACK :=
 include grades/$(GRADE).mk
 
 BUILD          := $(GRADE_BUILD)
@@ -41,14 +57,17 @@ clock_period_ns = $(shell awk '$$1 == "create_clock" && $$3 == "clk" \
 BENCH_PERIOD     := +period_ns=$(GRADE_PERIOD_NS)
 CONSTRAINT_PERIOD = $(call clock_period_ns,$(GRADE_FUNC_SDC))
 
+# A derivative's own top takes the shared top's place in the list, so that
+# the grades' list stays as it was.
 RTL_PACKAGE      := rtl/qrd_pkg.sv
-RTL_FILES        := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+RTL_FILES        := $(RTL_PACKAGE) $(strip $(patsubst rtl/$(TOP).sv,$(GRADE_TOP_FILE), \
+                        $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))))
 CONSTRAINT_FILES := $(sort $(GRADE_FUNC_SDC) constraints/shift.sdc constraints/ports.tcl)
 SYNTH_SDC        := $(GRADE_SYNTH_SDC)
 
 # The unit count defaults to the top's own parameter, so that every build and
 # check of the RTL agrees with it.
-NUM_UNITS ?= $(shell sed -n 's/^ *parameter int NUM_UNITS *= *\([0-9]*\).*/\1/p' rtl/$(TOP).sv)
+NUM_UNITS ?= $(shell sed -n 's/^ *parameter int NUM_UNITS *= *\([0-9]*\).*/\1/p' $(GRADE_TOP_FILE))
 
 # ============================================================================
 # Kit
@@ -160,25 +179,76 @@ release_grade:
 	$(MAKE) --no-print-directory layout_image
 
 # ============================================================================
+# Derived top and released netlists
+# ============================================================================
+# A configuration with its own unit count has a top derived from the shared
+# one, committed beside it and compared with a fresh copy in CI.
+derived_units = $(shell sed -n 's/^GRADE_UNITS *:= *//p' grades/$(1).mk)
+derive_top = $(PYTHON) scripts/derive_top.py --source rtl/$(TOP).sv --units $(call derived_units,$(1)) \
+    --configuration "$(shell sed -n 's/^GRADE_TITLE *:= *//p' grades/$(1).mk)" \
+    --output $(shell sed -n 's/^GRADE_TOP_FILE *:= *//p' grades/$(1).mk)
+
+.PHONY: derived_top check_derived_top check_release_netlists
+derived_top:
+	$(foreach config,$(DERIVATIVES),$(call derive_top,$(config)) &&) true
+
+check_derived_top:
+	$(foreach config,$(DERIVATIVES),$(call derive_top,$(config)) --check &&) true
+
+# The synthesized netlists of both speed grades must stay those of release
+# 1.4, byte for byte, while the derivative changes shared files or settings.
+RELEASE_NETLISTS := grades/release_netlists.sha256
+
+check_release_netlists:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory synth GRADE=$(grade) &&) true
+	@status=0; \
+	for grade in $(GRADES); do \
+	    expected=$$(awk -v grade=$$grade '$$2 == grade {print $$1}' $(RELEASE_NETLISTS)); \
+	    netlist=$$(sed -n 's/^GRADE_BUILD *:= *//p' grades/$$grade.mk)/synth/$(TOP).v; \
+	    actual=$$(sha256sum $$netlist | cut -d' ' -f1); \
+	    if [ -z "$$expected" ]; then echo "NETLIST FAIL  $$grade: no hash in $(RELEASE_NETLISTS)"; status=1; \
+	    elif [ "$$actual" = "$$expected" ]; then echo "NETLIST PASS  $$grade: $$netlist is release 1.4's ($$actual)"; \
+	    else echo "NETLIST FAIL  $$grade: $$netlist has $$actual, release 1.4 has $$expected"; status=1; fi; \
+	done; exit $$status
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
-# Function checks on the sources, the mutant proofs, the flow through
-# placement, the proof of the placed netlist against the RTL, the early
-# sign-off of the placed design and the floorplan check, for the 1.0 GHz
-# grade. The 1.2 GHz grade then runs its bench at its own period and its
-# own netlist through the same layout checks. Its RTL is the 1.0 GHz grade's,
-# so coverage and mutants are not run twice.
+# Each configuration runs its own checks in its own build folder, side by
+# side with the others. The 1.0 GHz grade runs the function checks on the
+# sources with coverage and mutants, the clock gate bench, the CLOCK_CTRL
+# cases and the proofs, then the flow through placement, the proof of the
+# placed netlist against the RTL, the early sign-off of the placed design,
+# the bus report, the floorplan check and the netlist checks. The 1.2 GHz grade and the
+# derivative run their lock, design and bench checks and the same layout
+# checks. The 1.2 GHz grade's RTL is the 1.0 GHz grade's, and the
+# derivative's differs only in its unit count, so coverage and mutants are
+# not run again. Then the derivative's pins are compared with the 1.0 GHz
+# grade's, and both grades' netlists with release 1.4's.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS    := lock,design,bench
+CI_THREADS         ?= 5
 
-.PHONY: ci ci-function ci-layout
-ci: ci-function bench_gating bench_clock_ctrl formal ci-layout
-	$(MAKE) --no-print-directory ci-function ci-layout GRADE=katabatic_qrd_1g2 CI_FUNCTION_CHECKS=$(CI_GRADE_CHECKS)
+.PHONY: ci ci-function ci-layout ci-configurations $(addprefix ci-,$(CONFIGURATIONS))
+ci: check_derived_top
+	$(MAKE) --no-print-directory -j $(words $(CONFIGURATIONS)) --output-sync=recurse ci-configurations
+	$(MAKE) --no-print-directory compare_pin_sides
+	$(MAKE) --no-print-directory check_release_netlists
+
+ci-configurations: $(addprefix ci-,$(CONFIGURATIONS))
+
+ci-katabatic_qrd:
+	$(MAKE) --no-print-directory -j1 ci-function bench_gating bench_clock_ctrl formal ci-layout \
+	    GRADE=katabatic_qrd THREADS=$(CI_THREADS)
+
+ci-katabatic_qrd_1g2 ci-katabatic_qrd_4c:
+	$(MAKE) --no-print-directory -j1 ci-function ci-layout GRADE=$(patsubst ci-%,%,$@) \
+	    CI_FUNCTION_CHECKS=$(CI_GRADE_CHECKS) THREADS=$(CI_THREADS)
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
 
-ci-layout: place lec early check_floorplan check_scan check_reset check_scan_idle check_reset_idle
+ci-layout: place bus_report lec early check_floorplan check_scan check_reset check_scan_idle check_reset_idle pin_lef
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/synth_* $(BUILD)/lec

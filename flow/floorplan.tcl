@@ -222,6 +222,26 @@ puts [format "  snapping allowance        %10.1f um2" $snap_area]
 puts [format "  utilization               %10.2f %% (allowed %.2f to %.2f %%)" \
               [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $target_utilization}]]
 puts [format "  height over width         %10.3f" [expr {$die_height / $die_width}]]
+
+# The outline that this netlist gives, as it is derived at RTL freeze: the
+# width from the needed area and the aspect ratio, up to the site grid, and
+# the height from the width, up to the row grid. The halos follow the
+# outline, so the derivation is repeated until it settles.
+set derived_width  $die_width
+set derived_height $die_height
+for {set round 0} {$round < 5} {incr round} {
+    set derived_halos [halo_area [macro_plan $derived_width $derived_height] $derived_width $derived_height]
+    set derived_area  [expr {$free_area + $macro_area + $derived_halos}]
+    set next_width    [snap_up [expr {sqrt($derived_area / $aspect_ratio)}] $site_width]
+    set next_height   [snap_up [expr {$aspect_ratio * $next_width}] $row_height]
+    if {abs($next_width - $derived_width) < 1e-6 && abs($next_height - $derived_height) < 1e-6} {
+        break
+    }
+    set derived_width  $next_width
+    set derived_height $next_height
+}
+puts [format "  outline of this netlist   %10.3f x %.3f um = %.1f um2 (halos %.1f um2)" \
+              $derived_width $derived_height [expr {$derived_width * $derived_height}] $derived_halos]
 # A netlist outside the band stops the stage, unless the miss stands in the
 # pending file, as after an RTL change behind a frozen outline. A grade that
 # only reports the band goes on.
@@ -229,7 +249,7 @@ if {$utilization > $target_utilization + 5e-5 || $utilization < $lowest} {
     set message [format "utilization %.2f %% of the frozen outline lies outside %.2f to %.2f %%" \
                      [expr {100 * $utilization}] [expr {100 * $lowest}] [expr {100 * $target_utilization}]]
     if {$utilization_band eq "report"} {
-        puts "Reported: $message, a band that binds the 1.0 GHz grade only"
+        puts "Reported: $message, a band that does not bind $grade"
     } elseif {[pending_item floorplan.utilization]} {
         puts "Open item: $message, listed in the pending file"
     } else {
@@ -371,9 +391,88 @@ if {$pin_total != [llength [get_ports *]]} {
 
 # The pin placer orders the pins by the netlist, so another grade's netlist
 # would get other places. A grade that must drop into the 1.0 GHz grade's
-# floorplan takes that grade's pin places from a table instead.
+# floorplan takes that grade's pin places from a table instead. A
+# configuration with an outline of its own places each bus in bit order
+# along its side, with the buses in the order and on the layers that the
+# 1.0 GHz grade's table gives them.
+proc read_pin_table {path} {
+    set handle [open [file normalize $path]]
+    set table {}
+    foreach row [split [read $handle] "\n"] {
+        if {$row eq "" || [string match "#*" $row]} {
+            continue
+        }
+        lassign [split $row "\t"] name layer x y width height
+        dict set table $name [list $layer $x $y $width $height]
+    }
+    close $handle
+    return $table
+}
+
+proc bus_of {name} {
+    if {[regexp {^([^\[]+)\[(\d+)\]$} $name -> bus bit]} {
+        return [list $bus $bit]
+    }
+    return [list $name 0]
+}
+
+proc place_side_in_bus_order {ports side low high reference} {
+    global die_width die_height m4_pitch m5_pitch m5_offset
+    set along_index [expr {$side eq "south" ? 1 : 2}]
+    set positions {}
+    set members {}
+    foreach port $ports {
+        set name [get_name $port]
+        if {![dict exists $reference $name]} {
+            error "the reference pin table has no place for $name"
+        }
+        lassign [bus_of $name] bus bit
+        dict lappend positions $bus [lindex [dict get $reference $name] $along_index]
+        dict lappend members $bus [list $bit $name]
+    }
+    set buses [lsort -real -index 1 [lmap bus [dict keys $positions] {
+        set values [dict get $positions $bus]
+        list $bus [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }]]
+    set ordered {}
+    foreach entry $buses {
+        foreach member [lsort -integer -index 0 [dict get $members [lindex $entry 0]]] {
+            lappend ordered [lindex $member 1]
+        }
+    }
+
+    set pitch  [expr {$side eq "south" ? $m5_pitch : $m4_pitch}]
+    set offset [expr {$side eq "south" ? $m5_offset : 0.012}]
+    set step   [expr {floor(($high - $low) / [llength $ordered] / $pitch) * $pitch}]
+    if {$step < 2 * $pitch} {
+        error "the $side side holds [llength $ordered] pins at a step of $step um, under two tracks"
+    }
+    set first [snap_up [expr {$low + ($high - $low - ([llength $ordered] - 1) * $step) / 2.0}] $pitch $offset]
+    set index 0
+    foreach name $ordered {
+        lassign [dict get $reference $name] layer x y width height
+        set along [expr {$first + $index * $step}]
+        switch $side {
+            west  { set location [list [expr {$width / 2.0}] $along] }
+            east  { set location [list [expr {$die_width - $width / 2.0}] $along] }
+            south { set location [list $along [expr {$height / 2.0}]] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height] -placed_status
+        incr index
+    }
+    puts [format "  %-5s %3d pins at a step of %.3f um from %.3f to %.3f um" $side [llength $ordered] \
+              $step $first [expr {$first + ([llength $ordered] - 1) * $step}]]
+}
+
 set pin_places [setting_from_env PIN_PLACES ""]
-if {$pin_places eq ""} {
+set pin_order  [setting_from_env PIN_ORDER ""]
+if {$pin_order eq "bus"} {
+    set reference [read_pin_table $reference_pin_places]
+    puts "Pins in bus order, buses ordered as in $reference_pin_places"
+    place_side_in_bus_order $west_ports  west  $west_y1  $west_y2  $reference
+    place_side_in_bus_order $east_ports  east  $east_y1  $east_y2  $reference
+    place_side_in_bus_order $south_ports south $south_x1 $south_x2 $reference
+} elseif {$pin_places eq ""} {
     set_io_pin_constraint -pin_names $west_ports  -region [format "left:%.3f-%.3f"   $west_y1 $west_y2]
     set_io_pin_constraint -pin_names $east_ports  -region [format "right:%.3f-%.3f"  $east_y1 $east_y2]
     set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" $south_x1 $south_x2]

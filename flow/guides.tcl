@@ -98,6 +98,86 @@ while {[llength $queue]} {
     set queue $next
 }
 
+# A configuration may also give each unit the gates that only its own
+# registers drive, such as the select of its result word, which otherwise
+# joins nothing and is placed beside the result bus with every working
+# register of the unit wired to it. Constants count for no owner.
+set forward [dict create]
+if {$unit_result_logic} {
+    proc forward_owner {inst} {
+        global forward
+        set owners {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL"} {
+                return other
+            }
+            set source [$driver getInst]
+            set name [$source getName]
+            if {[string match TIE* [[$source getMaster] getName]]} {
+                continue
+            } elseif {[is_stop $source]} {
+                lappend owners [owner_of $name]
+            } elseif {[dict exists $forward $name]} {
+                lappend owners [dict get $forward $name]
+            } else {
+                return ""
+            }
+        }
+        set owners [lsort -unique $owners]
+        if {[llength $owners] != 1 || $owners eq "other"} {
+            return other
+        }
+        return [lindex $owners 0]
+    }
+
+    proc output_loads {inst} {
+        set loads {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load getIoType] eq "INPUT" && ![is_stop [$load getInst]]} {
+                    lappend loads [$load getInst]
+                }
+            }
+        }
+        return $loads
+    }
+
+    set decided [dict create]
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {[is_stop $inst] && [owner_of [$inst getName]] ne "other"} {
+            lappend queue {*}[output_loads $inst]
+        }
+    }
+    while {[llength $queue]} {
+        set next {}
+        foreach inst $queue {
+            set name [$inst getName]
+            if {[dict exists $decided $name]} {
+                continue
+            }
+            set owner [forward_owner $inst]
+            if {$owner eq ""} {
+                continue
+            }
+            dict set decided $name 1
+            if {$owner ne "other"} {
+                dict set forward $name $owner
+                lappend next {*}[output_loads $inst]
+            }
+        }
+        set queue $next
+    }
+    puts "Gates driven by one unit's registers alone: [dict size $forward]"
+}
+
 set unit_cells {}
 set unit_area  {}
 set other_area {}
@@ -110,6 +190,9 @@ foreach inst [$block getInsts] {
     set owner [owner_of $name]
     if {$owner eq "other" && [dict exists $reach $name] && [llength [dict get $reach $name]] == 1} {
         set owner [lindex [dict get $reach $name] 0]
+    }
+    if {$owner eq "other" && [dict exists $forward $name]} {
+        set owner [dict get $forward $name]
     }
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {$owner ne "other"} {

@@ -160,9 +160,10 @@ proc dbu {value} {
 # scan-inserted netlist and a height of 1.3 times the width. The stage
 # checks the netlist against it on every run. One row of margin at the
 # south and north edges keeps the outer rails inside the die. Macros sit
-# on the die's east and west edges.
-set die_width           155.412
-set die_height          202.230
+# on the die's east and west edges. A configuration with an outline of its
+# own sets it in its settings file.
+set die_width           [setting_from_env DIE_WIDTH 155.412]
+set die_height          [setting_from_env DIE_HEIGHT 202.230]
 set target_utilization  0.53
 set aspect_ratio        1.3
 set core_margin_y       0.270
@@ -189,6 +190,7 @@ set min_tapped_row      4.0
 set pin_hor_layers      {M4}
 set pin_ver_layers      {M5}
 set pin_corner_keepout  2.0
+set reference_pin_places $root_dir/flow/pin_places.tsv
 
 # Routing: M1 holds the cells' own pins and rails
 set signal_layers       M2-M7
@@ -233,9 +235,10 @@ set max_guide_density   0.70
 set unit_guide_type     INCLUSIVE
 # UNIT_GUIDES=0 places the units without guides, for comparison runs only
 set unit_guides         [setting_from_env UNIT_GUIDES 1]
+set unit_result_logic   [setting_from_env UNIT_RESULT_LOGIC 0]
 set min_guide_share     0.05
-set bank_side_reserve   8.0
-set bank_top_reserve    4.0
+set bank_side_reserve   [setting_from_env BANK_SIDE_RESERVE 8.0]
+set bank_top_reserve    [setting_from_env BANK_TOP_RESERVE 4.0]
 set unit_pattern        {^((?:[^.]*\.)*?u_unit[^.]*)\.}
 set companion_pattern   {^u_sequencer\.g_unit\\?\[(\d+)\\?\]\.}
 set control_pattern     {^(u_reg_port|u_reg_file|u_dispatch|u_sequencer|u_compute_reset|u_control_reset)$}
@@ -261,7 +264,7 @@ set spare_mix           {sdfh  SDFHx1_ASAP7_75t_R  nand0 NAND2x1_ASAP7_75t_R nan
 set spare_pitch         26.0
 set spare_max_distance  20.0
 set spare_gate_pattern  {u_clock_gate\.u_cell$}
-set spare_gate_count    12
+set spare_gate_count    [setting_from_env SPARE_GATE_COUNT 12]
 set spare_port_pattern  u_reg_port.*
 
 # Repair buffers and free cells join no group, and legalization would push
@@ -317,7 +320,7 @@ set cts_setup_margin    10
 # ----------------------------------------------------------------------------
 set rcx_rules           $platform_dir/rcx_patterns.rules
 set route_hold_margin   10
-set route_start_slack   -100
+set route_start_slack   [setting_from_env ROUTE_START_SLACK -100]
 set routed_repair_rounds 3
 # Rows hold cells of three implants, and each gap takes fill of its own.
 set filler_masters      [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

@@ -12,21 +12,32 @@ OPENROAD     ?= openroad
 PYTHON       ?= python3
 LAYOUT_IMAGE := doc/images/layout$(GRADE_SUFFIX).png
 
+# Layout settings that a configuration's settings file overrides, for the
+# layout and for every script that reads the layout settings
+SETTINGS_ENV = DIE_WIDTH=$(GRADE_DIE_WIDTH) DIE_HEIGHT=$(GRADE_DIE_HEIGHT) SPARE_GATE_COUNT=$(GRADE_SPARE_GATES) \
+    BANK_SIDE_RESERVE=$(GRADE_BANK_SIDE_RESERVE) BANK_TOP_RESERVE=$(GRADE_BANK_TOP_RESERVE) \
+    UNIT_RESULT_LOGIC=$(GRADE_UNIT_RESULT_LOGIC) ROUTE_START_SLACK=$(GRADE_ROUTE_START_SLACK)
+
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) NETLIST=$(PNR_NETLIST) PNR_DIR=$(PNR_DIR) \
     PNR_THREADS=$(THREADS) FUNC_SDC=$(GRADE_FUNC_SDC) LAYOUT_HOOKS=$(PNR_HOOKS) \
-    GRADE=$(GRADE) UTILIZATION_BAND=$(GRADE_UTILIZATION) PIN_PLACES=$(GRADE_PIN_PLACES)
+    GRADE=$(GRADE) UTILIZATION_BAND=$(GRADE_UTILIZATION) PIN_PLACES=$(GRADE_PIN_PLACES) \
+    PIN_ORDER=$(GRADE_PIN_ORDER) $(SETTINGS_ENV)
 
 run_stage = mkdir -p $(PNR_DIR) && $(LAYOUT_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/$(2).log 2>&1 \
     || { tail -40 $(PNR_DIR)/$(2).log; exit 1; }
 
 # The thread count is left out of the stamps: any make call recomputes them,
 # and one with another count would otherwise rebuild every stage.
-stage_stamp = $(call content_stamp,$(PNR_DIR)/$(1).sha256,flow/$(1).tcl flow/settings.tcl $(PNR_HOOKS) $(2))
+stage_stamp = $(call content_stamp,$(PNR_DIR)/$(1).sha256,flow/$(1).tcl flow/settings.tcl $(PNR_HOOKS) $(2),$(SETTINGS_ENV) $(3))
+
+# Settings of the floorplan that come from the configuration's settings file
+FLOORPLAN_WORDS = $(GRADE_PIN_ORDER) $(GRADE_UTILIZATION)
 
 # ============================================================================
 # Stages
 # ============================================================================
-$(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) $(call stage_stamp,floorplan,$(GRADE_PIN_PLACES))
+$(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) \
+    $(call stage_stamp,floorplan,$(GRADE_PIN_PLACES) $(if $(GRADE_PIN_ORDER),flow/pin_places.tsv),$(FLOORPLAN_WORDS))
 	$(call run_stage,floorplan,floorplan)
 
 $(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb $(call stage_stamp,pdn)
@@ -47,6 +58,11 @@ $(PNR_DIR)/placed.odb: $(PNR_DIR)/scan_stitch.odb $(call stage_stamp,place,$(CON
 	$(call run_stage,place,placed)
 
 $(PNR_DIR)/placed.v $(PNR_DIR)/placed.def: $(PNR_DIR)/placed.odb ;
+
+# Input read bus and result bus of every unit on the placed database
+$(PNR_DIR)/reports/placed_bus.rpt: $(PNR_DIR)/placed.odb $(call stage_stamp,bus_report,$(CONSTRAINT_FILES))
+	$(call run_stage,bus_report,bus_report)
+	cat $@
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb $(call stage_stamp,cts,$(CONSTRAINT_FILES) flow/spares.tcl)
 	$(call run_stage,cts,cts)
@@ -85,6 +101,34 @@ $(PNR_DIR)/%.gds: $(PNR_DIR)/%.def flow/gds.py
 	tail -2 $(PNR_DIR)/$*_gds.log
 
 # ============================================================================
+# Pin abstracts
+# ============================================================================
+# An abstract of a stage's database, for the pin checks of the placed layout
+$(PNR_DIR)/%.lef: $(PNR_DIR)/%.odb $(call stage_stamp,pin_lef)
+	$(LAYOUT_ENV) LEF_STAGE=$* $(PNR) flow/pin_lef.tcl > $(PNR_DIR)/$*_lef.log 2>&1 \
+	    || { tail -40 $(PNR_DIR)/$*_lef.log; exit 1; }
+	grep '^wrote' $(PNR_DIR)/$*_lef.log
+
+# The derivative's pins against the 1.0 GHz grade's: names, direction, use,
+# layers and sides, and each bus in bit order. The target only reads both
+# placed abstracts. Building the other configuration's layout from here
+# would rewrite its stage stamps while a make of its own may be running.
+PIN_SIDE_CONFIGURATIONS := $(firstword $(GRADES)) $(firstword $(DERIVATIVES))
+PIN_SIDE_LEFS           := $(strip $(foreach grade,$(PIN_SIDE_CONFIGURATIONS), \
+                               $(shell sed -n 's/^GRADE_BUILD *:= *//p' grades/$(grade).mk)/pnr/placed.lef))
+
+.PHONY: pin_lef compare_pin_sides
+pin_lef: $(PNR_DIR)/placed.lef
+
+compare_pin_sides:
+	@set -- $(PIN_SIDE_LEFS); for grade in $(PIN_SIDE_CONFIGURATIONS); do \
+	    [ -s $$1 ] || { echo "compare_pin_sides: no $$1, make pin_lef GRADE=$$grade first"; exit 1; }; \
+	    shift; \
+	done
+	$(PYTHON) scripts/compare_lef.py --sides --bus-order \
+	    --reference $(firstword $(PIN_SIDE_LEFS)) --candidate $(lastword $(PIN_SIDE_LEFS))
+
+# ============================================================================
 # Picture, floorplan check and spare cells
 # ============================================================================
 $(LAYOUT_IMAGE): $(PNR_DIR)/eco.def flow/image.tcl
@@ -116,7 +160,7 @@ $(SPARE_PICTURE): $(PNR_DIR)/eco.def flow/pictures.py
 
 $(PNR_DIR)/floorplan_check.txt: $(PNR_DIR)/placed.def scripts/check_floorplan.py flow/settings.tcl \
     $(wildcard signoff/pending)
-	$(PYTHON) scripts/check_floorplan.py --pnr-dir $(PNR_DIR) --flow-home $(FLOW_HOME) \
+	$(SETTINGS_ENV) $(PYTHON) scripts/check_floorplan.py --pnr-dir $(PNR_DIR) --flow-home $(FLOW_HOME) \
 	    --grade $(GRADE) --utilization $(GRADE_UTILIZATION) > $@.new \
 	    || { cat $@.new; exit 1; }
 	mv $@.new $@
@@ -132,7 +176,7 @@ SPARE_STAGE ?= placed
 
 $(PNR_DIR)/%_spares.txt: $(PNR_DIR)/%.def scripts/check_spares.py scripts/check_floorplan.py flow/settings.tcl \
     $(wildcard signoff/pending)
-	$(PYTHON) scripts/check_spares.py --def $< --flow-home $(FLOW_HOME) --grade $(GRADE) $(if $(filter placed,$*),--placed) \
+	$(SETTINGS_ENV) $(PYTHON) scripts/check_spares.py --def $< --flow-home $(FLOW_HOME) --grade $(GRADE) $(if $(filter placed,$*),--placed) \
 	    > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
@@ -141,16 +185,17 @@ $(PNR_DIR)/%_spares.txt: $(PNR_DIR)/%.def scripts/check_spares.py scripts/check_
 # open input
 $(ECO_PNR_DIR)/%_spares.txt: $(ECO_PNR_DIR)/%.def scripts/check_spares.py scripts/check_floorplan.py \
     flow/settings.tcl
-	$(PYTHON) scripts/check_spares.py --def $< --flow-home $(FLOW_HOME) --grade $(GRADE) > $@.new || { cat $@.new; exit 1; }
+	$(SETTINGS_ENV) $(PYTHON) scripts/check_spares.py --def $< --flow-home $(FLOW_HOME) --grade $(GRADE) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	cat $@
 
 # ============================================================================
 # Targets
 # ============================================================================
-.PHONY: floorplan place cts route leakage eco gds layout layout_image check_floorplan check_spares
+.PHONY: floorplan place bus_report cts route leakage eco gds layout layout_image check_floorplan check_spares
 floorplan: $(PNR_DIR)/scan_swap.odb
 place: $(PNR_DIR)/placed.odb
+bus_report: $(PNR_DIR)/reports/placed_bus.rpt
 cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/final.odb
 leakage: $(PNR_DIR)/leakage.odb
@@ -256,7 +301,7 @@ handoff_grade: $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).gds
 	    $(call handoff_readback,$(STA),$(suffix),arcs_flat,HANDOFF_CHECK=arcs HANDOFF_SOURCE=flat); \
 	    $(call handoff_readback,$(OPENROAD),$(suffix),arcs_model,HANDOFF_CHECK=arcs HANDOFF_SOURCE=model \
 	        HANDOFF_LEFS=$(firstword $(GDS_LEFS)) HANDOFF_WRAPPER=$(HANDOFF_READBACK)/$(TOP)_top.v);)
-	$(PYTHON_EXE) scripts/handoff_check.py check --views $(HANDOFF_DIR) --readback $(HANDOFF_READBACK) \
+	$(SETTINGS_ENV) $(PYTHON_EXE) scripts/handoff_check.py check --views $(HANDOFF_DIR) --readback $(HANDOFF_READBACK) \
 	    --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT).def --gds $(HANDOFF_LAYOUT).gds --settings flow/settings.tcl --grade $(GRADE) \
 	    > $(HANDOFF_DIR)/readback.rpt || { cat $(HANDOFF_DIR)/readback.rpt; exit 1; }
 	cat $(HANDOFF_DIR)/readback.rpt

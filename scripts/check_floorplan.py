@@ -44,6 +44,10 @@ def read_settings(path):
                     value += " " + next(lines).strip()
                 if value.startswith("{") and value.endswith("}"):
                     value = value[1:-1]
+                # A setting that a configuration may override, as the layout reads it
+                override = re.match(r"^\[setting_from_env\s+(\w+)\s+(\S+)\]$", value)
+                if override:
+                    value = os.environ.get(override.group(1)) or override.group(2)
                 values[match.group(1)] = value
     return values
 

@@ -13,6 +13,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_chains import read_netlist, ChainError  # noqa: E402
+from check_floorplan import read_settings  # noqa: E402
 
 DESIGN = "katabatic_qrd"
 
@@ -90,15 +91,14 @@ def check_inputs(signoff_dir, layouts):
 # Abstract against the layout
 # ----------------------------------------------------------------------------
 def frozen_outline(settings):
-    with open(settings) as text:
-        body = text.read()
-    values = {}
+    values = read_settings(settings)
+    outline = []
     for name in ("die_width", "die_height"):
-        match = re.search(rf"^set\s+{name}\s+([0-9.]+)", body, re.M)
-        if not match:
+        try:
+            outline.append(float(values[name]))
+        except (KeyError, ValueError):
             raise ReadbackError(f"no {name} in {settings}")
-        values[name] = float(match.group(1))
-    return values["die_width"], values["die_height"]
+    return tuple(outline)
 
 
 def read_def_pins(path):
