@@ -180,12 +180,12 @@ own_scan_shift = $(PYTHON) scripts/cell_models.py --models $(KIT_CELL_MODELS) \
         --simulation $(own_test_work)/shift.log
 
 own_test_expect_scan_window_short  := fail
-own_test_feed_scan_window_short    := the final netlist shifted in $(own_scan_short) cycles, one short of the window of $(own_scan_window) for the longest chain of the chain table
+own_test_feed_scan_window_short     = the final netlist shifted in $(own_scan_short) cycles, one short of the window of $(own_scan_window) for the longest chain of the chain table
 own_test_message_scan_window_short := chains failed the shift in a window of
 own_test_run_scan_window_short      = $(call own_scan_shift,$(own_scan_short))
 
 own_test_expect_scan_window_table  := pass
-own_test_feed_scan_window_table    := the final netlist shifted in the window of $(own_scan_window) cycles that the chain table gives
+own_test_feed_scan_window_table     = the final netlist shifted in the window of $(own_scan_window) cycles that the chain table gives
 own_test_message_scan_window_table := SCAN CHAINS PASS
 own_test_run_scan_window_table      = $(call own_scan_shift,$(own_scan_window))
 
