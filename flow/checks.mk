@@ -53,8 +53,17 @@ scan_plusargs_ctl_late := +ctl_delay_ns=3
 scan_window = $(shell awk -F'\t' 'NR > 1 {count[$$1]++} \
     END {for (chain in count) if (count[chain] > longest) longest = count[chain]; if (longest) print 2 * longest}' $(1))
 
+# The grades run the testbench's scan bench, whose fixed window of 1,400
+# cycles finds chains of up to 700 flops. A configuration with longer
+# chains runs a copy that takes its window from the chain table.
+SCAN_BENCH        := $(if $(GRADE_SCAN_BENCH),$(GRADE_SCAN_BENCH),tb/scan_shift_tb.sv)
+SCAN_BENCH_TOP    := $(basename $(notdir $(SCAN_BENCH)))
+SCAN_FIXED_WINDOW := 1400
+scan_window_args   = $(if $(GRADE_SCAN_BENCH),+shift_cycles=$(call scan_window,$(1)))
+scan_window_check  = $(if $(GRADE_SCAN_BENCH),,--window $(SCAN_FIXED_WINDOW))
+
 SCAN_STAMP := $(call content_stamp,$(SCAN_DIR)/inputs.sha256, \
-    $(SCAN_NETLIST) $(SCAN_CHAINS) tb/scan_shift_tb.sv scripts/scan_chains.py $(SRAM_MODELS), \
+    $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_BENCH) scripts/scan_chains.py $(SRAM_MODELS), \
     $(SCAN_NETLIST) $(SCAN_CHAINS))
 
 # Every run reads copies of its inputs, so that a layout stage that rewrites
@@ -68,10 +77,10 @@ $(SCAN_DIR)/inputs: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_STAMP)
 	mv $@.new $@
 
 $(SCAN_DIR)/%.txt: $(SCAN_DIR)/inputs $(CELL_MODELS)
-	$(call check_sim,scan_shift_tb,$(CELL_MODELS) $(SRAM_MODELS) $</netlist.v tb/scan_shift_tb.sv, \
-	    +shift_cycles=$(call scan_window,$</chains.tsv) $(scan_plusargs_$*),$(SCAN_DIR)/$*.log)
+	$(call check_sim,$(SCAN_BENCH_TOP),$(CELL_MODELS) $(SRAM_MODELS) $</netlist.v $(SCAN_BENCH), \
+	    $(call scan_window_args,$</chains.tsv) $(scan_plusargs_$*),$(SCAN_DIR)/$*.log)
 	$(PYTHON) scripts/scan_chains.py --netlist $</netlist.v --chain-list $</chains.tsv \
-	    --simulation $(SCAN_DIR)/$*.log > $@.new || { cat $@.new; exit 1; }
+	    --simulation $(SCAN_DIR)/$*.log $(scan_window_check) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
 $(CHECK_DIR)/scan_shift.txt: $(addprefix $(SCAN_DIR)/,$(addsuffix .txt,$(SCAN_RUNS)))

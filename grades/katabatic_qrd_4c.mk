@@ -53,6 +53,14 @@ GRADE_UNIT_RESULT_LOGIC := 1
 GRADE_SPARE_GATES := 14
 
 # ============================================================================
+# Scan
+# ============================================================================
+# Chains of about 750 flops are longer than the 700 that the testbench's
+# scan bench finds, so the derivative runs the copy whose window follows
+# the longest chain of the chain table.
+GRADE_SCAN_BENCH  := verif/scan_shift_window_tb.sv
+
+# ============================================================================
 # Power budgets at SS
 # ============================================================================
 # The idle ratio has the specification's limit of 15% and the 1.0 GHz

@@ -224,7 +224,7 @@ def check_structure(netlist, chain_list):
     return rows, faults, len(netlist_flops), listed_total, len(spares)
 
 
-def read_simulation(path):
+def read_simulation(path, given_window):
     results = {}
     window = None
     finished = False
@@ -247,8 +247,13 @@ def read_simulation(path):
                 finished = True
     if not finished:
         raise ChainError(f"{path}: the shift run did not finish")
+    # A bench of a fixed window prints none, and the caller gives it.
     if window is None:
-        raise ChainError(f"{path}: the shift run gave no window")
+        window = given_window
+    elif given_window is not None and given_window != window:
+        raise ChainError(f"{path}: the shift run took a window of {window} cycles, not {given_window}")
+    if window is None:
+        raise ChainError(f"{path}: the shift run gave no window and none was given")
     if sorted(results) != list(range(CHAIN_COUNT)):
         raise ChainError(f"{path}: results for chains {sorted(results)}")
     return results, window
@@ -259,10 +264,11 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chain-list", required=True)
     parser.add_argument("--simulation", help="log of the shift run; without it only the structure is checked")
+    parser.add_argument("--window", type=int, help="shift window in cycles of a bench that prints none")
     args = parser.parse_args()
 
     rows, faults, netlist_total, listed_total, spare_total = check_structure(args.netlist, args.chain_list)
-    results, window = read_simulation(args.simulation) if args.simulation else (None, None)
+    results, window = read_simulation(args.simulation, args.window) if args.simulation else (None, None)
 
     print(f"Netlist {args.netlist}")
     print(f"Chain list {args.chain_list}")

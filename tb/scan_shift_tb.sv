@@ -7,33 +7,9 @@
 module scan_shift_tb;
 
   localparam int CHAINS    = 12;
+  localparam int CYCLES    = 1400;
   localparam int ALTERNATE = 64;
   localparam int WALK      = 48;
-
-  // ==========================================================================
-  // Shift window
-  // ==========================================================================
-  // The judgement searches delays below half the window, so a chain of L
-  // flops needs a window of at least 2L cycles. Make passes twice the longest
-  // chain of the chain table as +shift_cycles, the shortest window that finds
-  // every chain.
-  int cycles;
-
-  function automatic int read_window();
-    string text;
-    int    window;
-    if (!$value$plusargs("shift_cycles=%s", text))
-      $fatal(1, "no shift window given (+shift_cycles=N)");
-    if (text.len() == 0 || text.len() > 6)
-      $fatal(1, "shift window '%s' is not a number of 1 to 6 digits", text);
-    foreach (text[i])
-      if (text[i] < "0" || text[i] > "9")
-        $fatal(1, "shift window '%s' is not a number of 1 to 6 digits", text);
-    window = text.atoi();
-    if (window < 2)
-      $fatal(1, "shift window of %0d cycles holds no chain", window);
-    return window;
-  endfunction
 
   // ==========================================================================
   // Clocks
@@ -101,18 +77,13 @@ module scan_shift_tb;
   // Each chain gets alternating bits, a walking one, a walking zero, its own
   // number and then a pseudo-random tail that differs between chains, so a
   // swapped or shortened chain cannot match.
-  logic pattern [CHAINS][];
-  logic sample  [CHAINS][];
+  logic pattern [CHAINS][CYCLES];
 
   initial begin
-    cycles = read_window();
-    $display("SCANSHIFT WINDOW %0d cycles", cycles);
     for (int chain = 0; chain < CHAINS; chain++) begin
       logic [15:0] lfsr;
-      pattern[chain] = new[cycles];
-      sample[chain]  = new[cycles];
       lfsr = 16'hACE1 ^ (16'(chain) * 16'h3B5);
-      for (int k = 0; k < cycles; k++) begin
+      for (int k = 0; k < CYCLES; k++) begin
         int offset;
         if (k < ALTERNATE) begin
           pattern[chain][k] = ~k[0];
@@ -139,9 +110,11 @@ module scan_shift_tb;
   // scan_in changes and scan_out is sampled at the falling tester edge, so
   // sample k follows rising edge k. A chain of L flops shows bit k - L + 1
   // there.
+  logic sample [CHAINS][CYCLES];
+
   initial begin
     #(period_ns / 2.0);
-    for (int k = 0; k < cycles; k++) begin
+    for (int k = 0; k < CYCLES; k++) begin
       for (int chain = 0; chain < CHAINS; chain++)
         scan_in[chain] = pattern[chain][k];
       #(period_ns / 2.0);
@@ -164,7 +137,7 @@ module scan_shift_tb;
   function automatic int mismatches_at(int chain, int delay, logic inverted);
     int count;
     count = 0;
-    for (int k = delay; k < cycles; k++)
+    for (int k = delay; k < CYCLES; k++)
       if (sample[chain][k] !== (pattern[chain][k - delay] ^ inverted))
         count++;
     return count;
@@ -184,29 +157,29 @@ module scan_shift_tb;
       checked    = 0;
       mismatches = 0;
       early      = 0;
-      for (int candidate = 0; candidate < cycles / 2 && delay < 0; candidate++)
+      for (int candidate = 0; candidate < CYCLES / 2 && delay < 0; candidate++)
         for (int polarity = 0; polarity < 2 && delay < 0; polarity++)
           if (mismatches_at(chain, candidate, polarity[0]) == 0) begin
             delay    = candidate;
             inverted = polarity;
           end
       if (delay >= 0) begin
-        checked = cycles - delay;
+        checked = CYCLES - delay;
         for (int k = 0; k < delay; k++)
           if (!$isunknown(sample[chain][k]))
             early++;
       end else begin
         // No delay fits: the first known sample gives the nearest guess.
-        for (int k = 0; k < cycles && delay < 0; k++)
+        for (int k = 0; k < CYCLES && delay < 0; k++)
           if (!$isunknown(sample[chain][k])) begin
             delay    = k;
             inverted = (sample[chain][k] !== pattern[chain][0]);
           end
         if (delay >= 0) begin
-          checked    = cycles - delay;
+          checked    = CYCLES - delay;
           mismatches = mismatches_at(chain, delay, inverted[0]);
         end else begin
-          mismatches = cycles;
+          mismatches = CYCLES;
         end
         failed++;
       end
@@ -217,8 +190,7 @@ module scan_shift_tb;
     end
     $display("SCANSHIFT DONE");
     if (failed != 0)
-      $error("%0d of %0d chains failed the shift in a window of %0d cycles, which finds chains of up to %0d flops",
-             failed, CHAINS, cycles, cycles / 2);
+      $error("%0d of %0d chains failed the shift", failed, CHAINS);
   endtask
 
 endmodule

@@ -174,8 +174,8 @@ own_scan_netlist = $(OWN_TEST_POWER_DIR)/inputs/netlist.v
 # judges the log as the scan check does.
 own_scan_shift = $(PYTHON) scripts/cell_models.py --models $(KIT_CELL_MODELS) \
         --output $(own_test_work)/cell_flavours.v && \
-    $(call check_sim,scan_shift_tb,$(KIT_CELL_MODELS) $(own_test_work)/cell_flavours.v $(SRAM_MODELS) \
-        $(own_scan_netlist) tb/scan_shift_tb.sv,+shift_cycles=$(1),$(own_test_work)/shift.log) && \
+    $(call check_sim,scan_shift_window_tb,$(KIT_CELL_MODELS) $(own_test_work)/cell_flavours.v $(SRAM_MODELS) \
+        $(own_scan_netlist) verif/scan_shift_window_tb.sv,+shift_cycles=$(1),$(own_test_work)/shift.log) && \
     $(PYTHON) scripts/scan_chains.py --netlist $(own_scan_netlist) --chain-list $(OWN_TEST_PNR_DIR)/scan_chains.tsv \
         --simulation $(own_test_work)/shift.log
 
