@@ -24,7 +24,7 @@ CLOCK_CTRL_BENCH_STAMP := $(call content_stamp,$(CLOCK_CTRL_BENCH_DIR)/inputs.sh
     $(KIT_CELL_MODELS), $(CLOCK_CTRL_BENCH_RTL))
 
 $(CLOCK_CTRL_BENCH_DIR)/%.log: $(CLOCK_CTRL_BENCH_RTL) $(CLOCK_CTRL_BENCH_STAMP) $(CELL_MODELS)
-	$(call check_sim,katabatic_qrd_clock_ctrl_tb,$(CLOCK_CTRL_BENCH_FILES),+test=$* $(BENCH_PERIOD),$@.run)
+	$(call check_sim,katabatic_qrd_clock_ctrl_tb,$(CLOCK_CTRL_BENCH_FILES),-G LANES=$(NUM_UNITS) +test=$* $(BENCH_PERIOD),$@.run)
 	grep -q "^BENCH PASS$$" $@.run && ! grep -q "BENCH FAIL" $@.run || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
 

@@ -4,7 +4,9 @@
 
 `timescale 1ns / 1ps
 
-module katabatic_qrd_clock_ctrl_tb;
+module katabatic_qrd_clock_ctrl_tb #(
+  parameter int LANES = 5
+);
 
   // ==========================================================================
   // Register map and limits
@@ -43,19 +45,19 @@ module katabatic_qrd_clock_ctrl_tb;
   // ==========================================================================
   // Clock gates
   // ==========================================================================
-  // The override covers the first eleven. The register port gate runs on
-  // ctl_clk, and the unit gates follow their sequencer lanes.
-  localparam int LANES         = 5;
-  localparam int GATE_INPUT    = 5;
-  localparam int GATE_DISPATCH = 6;
-  localparam int GATE_BUS      = 7;
-  localparam int GATE_BANKS    = 8;
-  localparam int GATE_READER   = 9;
-  localparam int GATE_REGISTER = 10;
-  localparam int COVERED       = 11;
-  localparam int GATE_PORT     = 11;
-  localparam int GATE_UNIT     = 12;
-  localparam int GATES         = 17;
+  // The override covers the sequencer lanes and the next six. The register
+  // port gate runs on ctl_clk, and the unit gates follow their sequencer
+  // lanes. LANES is the unit count of the configuration under test.
+  localparam int GATE_INPUT    = LANES;
+  localparam int GATE_DISPATCH = LANES + 1;
+  localparam int GATE_BUS      = LANES + 2;
+  localparam int GATE_BANKS    = LANES + 3;
+  localparam int GATE_READER   = LANES + 4;
+  localparam int GATE_REGISTER = LANES + 5;
+  localparam int COVERED       = LANES + 6;
+  localparam int GATE_PORT     = LANES + 6;
+  localparam int GATE_UNIT     = LANES + 7;
+  localparam int GATES         = 2 * LANES + 7;
 
   function automatic string gate_name(int gate);
     if (gate < LANES)
