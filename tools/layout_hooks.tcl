@@ -11,8 +11,8 @@
 # The scan enable is under case analysis in both modes, and without
 # -case_ports its net keeps every load unbuffered.
 proc repair_drivers {} {
-    global slew_margin cap_margin
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
+    global drv_slew_margin cap_margin
+    repair_design -slew_margin $drv_slew_margin -cap_margin $cap_margin -case_ports
 }
 
 # ----------------------------------------------------------------------------
@@ -29,12 +29,15 @@ proc build_clock_trees {} {
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
 # Rounds of repair on extracted parasitics, each routed and extracted again,
-# in every scene that is defined.
+# in every scene that is defined. Its design repair, which runs only where a
+# limit is broken, buffers the scan enable too: a routed scan enable net of
+# the four-carrier derivative reached 453 ps of slew against 320 ps.
 proc repair_on_routes {} {
     global routed_repair_rounds route_hold_margin rcx_rules droute_end_iter
     repair_routed_timing -rounds $routed_repair_rounds \
         -hold_margin $route_hold_margin \
         -extract_args [list -ext_model_file $rcx_rules] \
+        -design_args [list -case_ports] \
         -route_args [list -droute_end_iter $droute_end_iter]
 }
 
