@@ -226,22 +226,21 @@ puts [format "  height over width         %10.3f" [expr {$die_height / $die_widt
 # The outline that this netlist gives, as it is derived at RTL freeze: the
 # width from the needed area and the aspect ratio, up to the site grid, and
 # the height from the width, up to the row grid. The halos follow the
-# outline, so the derivation is repeated until it settles.
+# outline, so the derivation is repeated from the frozen width. Where it
+# alternates between two widths, as the outer banks' halos cross the east
+# edge, both are printed.
 set derived_width  $die_width
-set derived_height $die_height
-for {set round 0} {$round < 5} {incr round} {
-    set derived_halos [halo_area [macro_plan $derived_width $derived_height] $derived_width $derived_height]
-    set derived_area  [expr {$free_area + $macro_area + $derived_halos}]
-    set next_width    [snap_up [expr {sqrt($derived_area / $aspect_ratio)}] $site_width]
-    set next_height   [snap_up [expr {$aspect_ratio * $next_width}] $row_height]
-    if {abs($next_width - $derived_width) < 1e-6 && abs($next_height - $derived_height) < 1e-6} {
-        break
-    }
-    set derived_width  $next_width
-    set derived_height $next_height
+set tried_widths   {}
+while {[lsearch -exact $tried_widths [format %.3f $derived_width]] < 0 && [llength $tried_widths] < 8} {
+    lappend tried_widths [format %.3f $derived_width]
+    set derived_height [snap_up [expr {$aspect_ratio * $derived_width}] $row_height]
+    set derived_halos  [halo_area [macro_plan $derived_width $derived_height] $derived_width $derived_height]
+    set derived_area   [expr {$free_area + $macro_area + $derived_halos}]
+    puts [format "  outline from %.3f um      %10.3f x %.3f um = %.1f um2, needs %.1f um2 with halos of %.1f um2" \
+              $derived_width $derived_width $derived_height [expr {$derived_width * $derived_height}] \
+              $derived_area $derived_halos]
+    set derived_width  [snap_up [expr {sqrt($derived_area / $aspect_ratio)}] $site_width]
 }
-puts [format "  outline of this netlist   %10.3f x %.3f um = %.1f um2 (halos %.1f um2)" \
-              $derived_width $derived_height [expr {$derived_width * $derived_height}] $derived_halos]
 # A netlist outside the band stops the stage, unless the miss stands in the
 # pending file, as after an RTL change behind a frozen outline. A grade that
 # only reports the band goes on.

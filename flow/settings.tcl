@@ -245,6 +245,9 @@ set control_pattern     {^(u_reg_port|u_reg_file|u_dispatch|u_sequencer|u_comput
 set loop_registers      {u_vector.* g_rotate*.u_real.* g_rotate*.u_imag.*}
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 set slew_margin         10
+# Design repair of the placed and clock tree stages. A configuration whose
+# crowded routes lengthen long nets keeps more in hand there.
+set drv_slew_margin     [setting_from_env DRV_SLEW_MARGIN $slew_margin]
 set cap_margin          10
 set setup_margin        0
 set routing_adjustment  0.25

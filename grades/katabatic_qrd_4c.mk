@@ -33,8 +33,8 @@ GRADE_SYNTH_SDC   := $(GRADE_FUNC_SDC)
 GRADE_DIE_WIDTH   := 168.750
 GRADE_DIE_HEIGHT  := 219.510
 
-# The band is reported until the outline is frozen.
-GRADE_UTILIZATION := report
+# The band binds from the RTL freeze on.
+GRADE_UTILIZATION := bind
 
 # The pins keep the 1.0 GHz grade's names, layers and sides, and each bus
 # is placed in bit order along the derivative's own edges.
@@ -71,9 +71,18 @@ POWER_LEAKAGE_MAX :=
 POWER_FULL_MAX    :=
 
 # ============================================================================
+# Placement
+# ============================================================================
+# Slew kept in hand, in percent, by the design repair of the placed and
+# clock tree stages. The routes over units 3 and 4 go round the crowded
+# strip, and with the grades' 10% a scan enable net of 28 loads there read
+# 453 ps at sign-off against its limit of 320 ps.
+GRADE_DRV_SLEW_MARGIN := 40
+
+# ============================================================================
 # Routing
 # ============================================================================
 # Setup on global routes from which detailed routing still starts. The
 # first full pass routes the derivative at -158 ps on the result bus,
 # whose long nets are buffered only after detailed routing.
-GRADE_ROUTE_START_SLACK := -200
+GRADE_ROUTE_START_SLACK := -300
