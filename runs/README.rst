@@ -85,6 +85,19 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 68  release 1.4, 1.0 GHz   9a6c7f1      release    +20.4   0       +11.6  -         0    8,941        speed_grade.rst
 68  release 1.4, 1.2 GHz   9a6c7f1      release    +18.0   0       +12.5  -         0    9,334        speed_grade.rst
 69  CI, clean clone        9a6c7f1      CI         -       -       -      -         -    -            speed_grade.rst
+70  sizing, 6 and 7 units  c6a8d6c (10) synthesis  -287.6  -       -      -         -    10,510 (7)   derivative.rst
+71  placement, 4c          c6a8d6c (10) placement  +41.4   0       -      2,381     -    11,897       derivative.rst
+72  strip 12, band 8       c6a8d6c (10) route      +24.1   0       -      -         -    11,862       derivative.rst
+73  layout, 4c             c6a8d6c      eco        +0.8    0       +10.4  709       0    12,154       derivative.rst
+74  sign-off of 73         4a58797      sign-off   +16.5   0       +8.8   -         0    12,154       derivative.rst
+75  own checks of 74       913b7cd (10) checks     -       -       -      -         -    -            derivative.rst
+76  routed design repair   59e2fed (10) eco        +0.9    0       +10.4  709       0    -            derivative.rst
+77  design margin 40%      0f5a55b (10) route      +38.5   0       -      902       -    11,830       derivative.rst
+78  wire length 80 um      0f5a55b (10) placement  -32.1   -335    -      2,462     -    11,957       derivative.rst
+79  layout, margin 40%     0f5a55b      eco        +4.8    0       +10.1  902       0    12,162       derivative.rst
+80  sign-off of 79         0f5a55b      sign-off   +5.0    0       +5.9   -         0    12,162       derivative.rst
+81  CI, derivative part    4a58797      CI         -       -       -      -         -    -            derivative.rst
+82  CI, clean clone        0f5a55b      CI         -       -       -      -         -    -            derivative.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
@@ -134,6 +147,16 @@ clone with a pending row added (runs/speed_grade.rst, section 5). Run 68 is
 one ``make release`` of both grades, given in one row for each. From run
 54 on, rows of the 1.2 GHz grade are at 833 ps, and rows 64, 65, 67 and 68
 name the grade they ran.
+(10) Rows 70 to 82 are of the four-carrier derivative, each in its own
+build folder. Runs 70 to 72 and 76 to 78 ran in working trees or clones
+with the change of their row, from the content of the commit named; runs 71
+and 72 had the result selects outside the unit guides. Run 70's slack is
+synthesis's estimate for seven units, and its area the synthesized cell
+area. Runs 71, 72, 77 and 78 give the placed stage's slack; 72 ended in
+global routing with overflow, 77 on global routes at -271.7 ps, past the
+bound of -200 ps that it then had, and 78 was dropped at placement. Run 75
+ran the own checks on run 74's sign-off folder with the CLOCK_CTRL bench of
+commit 913b7cd. Run 76's slack is its ECO stage's.
 
 The function checks of the testbench are recorded in first_function.rst
 (commit 40f39c8: coverage 99.4% of lines and 98.8% of branches, mutants 27 of
@@ -169,10 +192,13 @@ speed_grade.rst           the 1.2 GHz grade: configuration, path classes at
 clock_hold.rst            late sequencer lanes and hold buffers at the SRAM
                           inputs, and the SRAM clock feed that fixed them
 handoff_arc.rst           the hold arc of reg_req in the hand-off models
+derivative.rst            the four-carrier derivative: size, outline,
+                          floorplan and bus report, the first full pass and
+                          the scan enable repair, and its RTL freeze
 ========================  ====================================================
 
 runs/signoff.csv holds the main figures of the last recorded whole sign-off
-run. It is written by ``signoff run signoff/katabatic_qrd.toml --record``
+run of each configuration. It is written by ``signoff run signoff/NAME.toml --record``
 and compared by the record check of every later whole run. Up to release 1.2
 it also held the rows of the metal ECO's configuration
 (``katabatic_qrd_eco``), which left with that configuration.

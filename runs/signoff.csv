@@ -37,3 +37,22 @@ katabatic_qrd_1g2,setup_slack_ns,0.018038
 katabatic_qrd_1g2,synth_cells,61997
 katabatic_qrd_1g2,timed_endpoints,32474
 katabatic_qrd_1g2,wire_length_um,810023
+katabatic_qrd_4c,bench_cycles_per_subcarrier,74.4
+katabatic_qrd_4c,bench_idle_end_ns,3201.5
+katabatic_qrd_4c,bench_idle_start_ns,201.5
+katabatic_qrd_4c,bench_latency_cycles,528
+katabatic_qrd_4c,bench_sustained_end_ns,30486.5
+katabatic_qrd_4c,bench_sustained_start_ns,658.5
+katabatic_qrd_4c,cell_area_um2,12162.4
+katabatic_qrd_4c,core_area_um2,36951.2
+katabatic_qrd_4c,die_area_um2,37042.3
+katabatic_qrd_4c,excepted_endpoints,336
+katabatic_qrd_4c,exceptions,8
+katabatic_qrd_4c,hold_slack_ns,0.005919
+katabatic_qrd_4c,max_delays_ns,1
+katabatic_qrd_4c,period_ns,1
+katabatic_qrd_4c,power_mw,76.9192
+katabatic_qrd_4c,setup_slack_ns,0.004953
+katabatic_qrd_4c,synth_cells,76740
+katabatic_qrd_4c,timed_endpoints,41590
+katabatic_qrd_4c,wire_length_um,1.12671e+06
