@@ -780,3 +780,145 @@ findings are listed in the table below.
        (commit d2a5606). Both grades' SDC then match sign-off's slack.
      - The hand-off read-back of both grades (run 66 after the fix, and
        run 68).
+
+8 Four-carrier derivative, part one
+===================================
+
+The four-carrier derivative adds two Givens units in an outline of its own
+(specification, section 11). Its configuration, sizing, floorplan and first
+full pass were read for faults in the same way as in section 5. The
+findings are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 50
+     - The lock holds the derivative's limits, and a checkout without them
+       fails the lock check. Run with the 1.0 GHz grade's configuration,
+       the derivative would be held to 107 cycles and a cell ceiling of
+       100,000 instead of its own.
+     - High
+     - The limits file is copied in as locked (commit a0cfe24). The
+       derivative is a configuration of its own with its own design
+       description, settings file, build folder and sign-off rows.
+     - The lock check of every configuration in CI and in the derivative's
+       whole sign-off (run 73).
+   * - 51
+     - Six units deliver a subcarrier every 86.1 cycles, over the goal of
+       80.
+     - High
+     - Seven units (74.4 cycles), the fewest that meet the goal.
+     - The workload run of the derivative's bench and its goal check in CI
+       and in sign-off (run 70, run 73).
+   * - 52
+     - The locked testbench cannot override parameters, so a seven-unit
+       build of the shared top would run five units under the sign-off
+       command.
+     - High
+     - The derivative's top is derived from the shared top with only the
+       banner and the default unit count changed, and CI compares it with a
+       fresh copy. A define in the shared top would have changed its text,
+       and with it the grades' netlists.
+     - ``make check_derived_top`` in CI; CONFIG reads 7 in the derivative's
+       bench runs.
+   * - 53
+     - A change of a shared file or setting for the derivative can move a
+       speed grade's synthesized netlist, whose band is a window of
+       27.9 um2.
+     - High
+     - Every setting that the derivative overrides defaults to the grades'
+       value, and the grades' file list stays as it was. Both netlists are
+       compared with release 1.4's by hash.
+     - ``make check_release_netlists`` in CI (NETLIST PASS for both
+       grades); its own check test fails on a changed hash.
+   * - 54
+     - The scan shift bench finds chains of at most 700 flops in its
+       window of 1,400 cycles, and the derivative's chains reach 753. The
+       bench is among the locked files of the testbench, so its window
+       cannot change.
+     - High
+     - The grades keep the locked bench. The derivative runs a copy with
+       every check kept and a window of twice the longest chain of its
+       chain table (1,506 cycles). The judging script also fails a chain
+       longer than half the window, which it had passed when the bench
+       only guessed a length.
+     - The derivative's scan shift runs in CI and in sign-off; own check
+       tests ``scan_window_short`` (fails one cycle short) and
+       ``scan_window_table``.
+   * - 55
+     - With an outline of its own the derivative cannot take the 1.0 GHz
+       grade's pin places, and the pin placer orders pins by the netlist,
+       not by bit.
+     - Medium
+     - Each bus is placed in bit order along its side, in the 1.0 GHz
+       grade's order of buses and on its layers. A check compares the
+       derivative's pin abstract with the 1.0 GHz grade's for names,
+       directions, use, layers and sides, and holds its buses to bit order.
+     - ``make compare_pin_sides`` in CI; own check tests
+       ``lef_side_moved`` (a pin moved to another edge fails) and
+       ``lef_bus_order`` (the grade's own LEF fails bit order).
+   * - 56
+     - The result word selects of the units joined no guide and were
+       placed beside the result bus, with every working register wired to
+       them. With seven units global routing asked for 136% of what
+       detailed routing can fill beside the top inner bank, the clock root
+       nets there lost their spacing and setup on global routes read
+       -214 ps.
+     - High
+     - In the derivative a unit's guide also takes the gates that only its
+       own registers drive. Crowded gcell edges after placement fell from
+       2,381 to 709, and detailed routing finished with no violation.
+       Widening the bank-side strip and band instead overflowed.
+     - Runs 71 and 72 (run record *Four-carrier derivative*, section 3).
+   * - 57
+     - The input read bus spans up to 334 um to the farthest unit, and the
+       result bus up to 201 um; a bus that misses a cycle needs a register
+       stage and a cycle of latency.
+     - Medium
+     - The bus report of the placed layout gives each unit's worst slack
+       on both buses; every unit is reached with at least +84.9 ps at SS
+       in the placement of the RTL freeze (+48.5 ps in the first), so
+       neither bus gets a stage.
+     - ``make bus_report`` in CI; runs/bus_report_4c.rpt.
+   * - 58
+     - The halos inside the die follow the outline, so the derivation of
+       the width alternates between 168.750 and 168.804 um and has no
+       single answer.
+     - Low
+     - The narrower outline is taken: its area holds the need and its
+       utilization (52.95%) lies in the band. The floorplan stage prints
+       both.
+     - The floorplan stage's outline lines and the floorplan check.
+   * - 59
+     - The CLOCK_CTRL bench numbered the clock gates for five units and
+       failed on the derivative's CONFIG of 7.
+     - Low
+     - The bench takes the unit count as a parameter from make and numbers
+       the gates from it. The design was not changed.
+     - The four CLOCK_CTRL cases on the derivative's RTL (run 75) and on the
+       1.0 GHz grade's in CI.
+   * - 60
+     - The first full pass failed sign-off's electrical check on 92 scan
+       enable pins of units 3 and 4, up to 448 ps at SS against 320 ps: a
+       net buffered at placement with 10% of the limit in hand grew by half
+       once routed round the crowded strip, and the routed stages' repair
+       rounds that buffered it were undone on new router violations.
+     - High
+     - The derivative's design repair in the placed and clock tree stages
+       keeps 40% in hand. A bound of 80 um on unbuffered wires instead
+       crowded the placement (2,462 edges) and missed setup by 32 ps.
+     - Runs 74 (the miss) and 79 and 80 (the layout with 40% in hand and its
+       whole sign-off).
+   * - 61
+     - After the RTL freeze a netlist outside the derivative's band of
+       30.4 um2 would no longer fit the frozen outline at 53%.
+     - Medium
+     - The floorplan stage and the floorplan check bind the band for the
+       derivative from the freeze on, in CI and in sign-off runs.
+     - The derivative's floorplan check in CI (run 82), 52.95%.

@@ -52,11 +52,15 @@ interface, register map and cycle timing (specification, section 8.5). The
 1.2 GHz grade drops into the floorplan that holds the 1.0 GHz grade: both
 LEF views have the same outline, pins, layers and pin places, which ``make
 handoff`` checks. A top chooses the grade by the compute clock that it
-delivers and takes that grade's Liberty models and SDC. The 1.2 GHz grade
-delivers a subcarrier every 85.7 ns (102.8 cycles), which covers 4,800
-subcarriers, four 20 MHz carriers, in 411 us of the 500 us slot. The
-1.0 GHz grade needs 493 us for the same load and covers three carriers in
-370 us.
+delivers and takes that grade's Liberty models and SDC. The block must
+finish each slot's subcarriers in 385 us of the 500 us slot. Both grades
+cover three 20 MHz carriers (3,600 subcarriers) in that window, in 370 us
+at 1.0 GHz and 308 us at 1.2 GHz. Four carriers (4,800 subcarriers) take
+the 1.2 GHz grade 411 us (85.7 ns, or 102.8 cycles, a subcarrier), which
+is past the window, and the 1.0 GHz grade 493 us. Four carriers need the
+four-carrier derivative, which delivers a subcarrier every 74.4 cycles at
+1.0 GHz and takes 357 us for them. The derivative has its own outline and
+pin places and is not yet released (section 1.2).
 
 The figures of each grade at SS are given in the table below, from the
 recorded sign-off runs of commits 12b43d7 (1.0 GHz, run 64 of the run table)
@@ -91,6 +95,35 @@ the same file names as the 1.0 GHz grade's views. The tables of sections 5,
 The tables of sections 3, 4, 5, 7 and 8 that are marked as generated are
 written by ``make handoff`` from the hand-off views, and each names the run
 that it comes from. The other figures name their run in the text.
+
+1.2 Four-carrier derivative
+---------------------------
+
+The four-carrier derivative (specification, section 11) is not yet
+released. Its RTL and outline are frozen and one whole sign-off run of its
+layout passed (run 80 of the run table), but its locked limits do not yet
+hold its die area and it has no hand-off views. A top can plan for it now.
+It differs from the 1.0 GHz grade for integration as the table below gives,
+from that run. Its clocks, port budgets, supplies and scan are those of this
+document.
+
+=========================================  =================  ====================
+Figure                                     1.0 GHz grade      Derivative
+=========================================  =================  ====================
+Outline                                    155.412 x          168.750 x
+                                           202.230 um         219.510 um
+Die area                                   31,429 um2         37,042 um2
+Pins                                       494, pin plan      494, the same names,
+                                                              layers and edges,
+                                                              each bus in bit
+                                                              order
+Subcarrier interval                        102.8 cycles       74.4 cycles
+Placed cells, taps and fill out            64,281             88,283
+=========================================  =================  ====================
+
+The pin places along each edge differ from the grades', so the derivative
+does not drop into the grades' floorplan. The west edge still abuts the
+channel estimator and the east edge faces the detector.
 
 2 Hand-off views
 ================

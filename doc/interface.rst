@@ -55,6 +55,21 @@ Grade                  ``clk``     ctl_clk    Sign-off configuration
 1.2 GHz                0.833 ns    4.0 ns     ``katabatic_qrd_1g2``
 =====================  ==========  =========  ============================
 
+1.2 Four-carrier derivative
+---------------------------
+
+The four-carrier derivative (sign-off configuration ``katabatic_qrd_4c``)
+has seven Givens units instead of five and runs ``clk`` at 1.0 ns. Its
+ports have the names, directions, widths, clocks, layers and edges of the
+table above, and its register map, transfers, resets and scan are those of
+this document. A read of CONFIG returns 7. Each subcarrier's results are
+identical bit for bit to those of the grades, and a subcarrier sent alone
+into the empty block leaves after the same number of cycles. Under the
+sustained workload the derivative delivers a subcarrier every 74.4 cycles
+against 102.8, so the outputs of a long stream come in the same order but
+at other cycles. The outline and the pin places along each edge differ
+(specification, section 11), and each bus lies in bit order along its edge.
+
 2 Channel input
 ===============
 

@@ -19,7 +19,8 @@ previous factor by a column move and a Givens re-triangularization.
 The block is one flat ASAP7 level named ``katabatic_qrd``. It is closed at
 1.0 GHz at the SS corner (0.63 V, 100 C) and holds about 65,000 placed cells
 and nine SRAM macros. The modem has one instance, which feeds the detector for
-up to three aggregated 20 MHz carriers.
+up to three aggregated 20 MHz carriers. A four-carrier derivative with seven
+Givens units in an outline of its own is specified in section 11.
 
 Subcarriers enter from the channel estimator on the west edge, wait in a
 256-deep input buffer, are dispatched to one of ``NUM_UNITS`` Givens units and
@@ -856,3 +857,230 @@ Spare cells                           624
 Share of the placed cells             0.96% of 64,762
 Farthest row point from a group       16.21 um
 ====================================  ====================
+
+11 Four-carrier derivative
+==========================
+
+The four-carrier derivative serves the modem's product that aggregates
+four 20 MHz carriers: 4,800 subcarriers in the same 385 us of each 500 us
+slot, which is one subcarrier every 80 cycles at 1.0 GHz. It keeps the
+1.0 GHz clock, the function, the ports and their names, the register map,
+the nine SRAMs and the data flow of the floorplan, and adds Givens units in
+an outline of its own. Everything in sections 1 to 10 holds for it except
+what this section states. Its sign-off configuration is
+``katabatic_qrd_4c``, its settings stand in ``grades/katabatic_qrd_4c.mk``
+and it builds in ``build/4c``. The two speed grades of section 8.5 are not
+changed by it: their synthesized netlists stay byte for byte those of
+release 1.4, which CI checks by hash.
+
+The items that differ are listed in the table below.
+
+=====================================  ======================  ======================
+Item                                   1.0 GHz grade           Derivative
+=====================================  ======================  ======================
+Sign-off configuration                 ``katabatic_qrd``       ``katabatic_qrd_4c``
+Givens units (``NUM_UNITS``, CONFIG)   5                       7
+Throughput goal (section 2)            107 cycles              80 cycles
+Cell ceiling of the limits             100,000                 176,000
+Outline (section 11.2)                 155.412 x 202.230 um    168.750 x 219.510 um
+Pin places                             pin plan of section 10  bus order, section 11.3
+Unit guides                            registers' fan-in       fan-in and own fan-out
+Slew in hand, placed design repair     10%                     40%
+Scan shift bench window                1,400 cycles            twice the longest chain
+Build folder                           ``build``               ``build/4c``
+=====================================  ======================  ======================
+
+The locked testbench reads the unit count from CONFIG and cannot override
+parameters, so the derivative's top, ``rtl/katabatic_qrd_4c/katabatic_qrd.sv``,
+is derived from the shared top by ``scripts/derive_top.py``. Only its banner
+and the default of ``NUM_UNITS`` differ, and CI compares the committed copy
+with a fresh one. Every other RTL file is shared.
+
+11.1 Sizing
+-----------
+
+The unit count is the fewest whose sustained workload run meets 80 cycles.
+The workload run and the first synthesis at 1.0 GHz give the figures of the
+table below on the sources of release 1.4. Release 1.0's first synthesis
+record measured the same intervals (86.1 cycles at six units, 74.4 at
+seven).
+
+=============================  ===========  ===========  ===========
+Figure                         5 units      6 units      7 units
+=============================  ===========  ===========  ===========
+``cycles_per_subcarrier``      102.8        86.1         74.4
+``latency_cycles``             528          528          528
+Synthesized cells              55,943       66,302       76,740
+Flip-flops                     6,805        7,919        9,033
+Cell area (um2)                7,694.1      9,105.9      10,509.6
+=============================  ===========  ===========  ===========
+
+Six units miss the goal, so the derivative has seven. Seven units deliver
+4,800 subcarriers in 357 us. The plan of the derivative named about 88,000
+placed cells. The first placement of the seven-unit netlist holds 85,618
+cells, so the planned size is about 86,000 placed cells, well within the
+ceiling of 176,000 and within the 132,000 synthesized cells that the
+sign-off command allows against it.
+
+11.2 Outline
+------------
+
+The outline is derived as that of section 10, from the derivative's
+scan-inserted netlist: the scan-inserted cell area at 53% utilization plus
+the nine SRAMs and their 2 um halos inside the die, in a rectangle 1.3
+times as tall as it is wide. The width is taken up to the site grid and the
+height up to the row grid.
+
+=================================================  ==============
+Step                                               Value
+=================================================  ==============
+Scan-inserted cell area (flops at their scan twin  11,168.3 um2
+and one lockup latch)
+Cell area at 53% utilization                       21,072.3 um2
+Nine SRAMs                                         13,550.0 um2
+Their 2 um halos, inside the die only              2,401.6 um2
+Die area needed                                    37,023.9 um2
+Width, sqrt(area / 1.3), on the site grid          168.750 um
+Height, 1.3 times the width, on the row grid       219.510 um
+Die area                                           37,042.3 um2
+=================================================  ==============
+
+The halos inside the die depend on the outline, because the outer banks are
+placed on M5 tracks back from the east edge and their halos reach past it by
+a different amount. At a width of 168.750 um they cover 2,401.6 um2 and
+sqrt(area / 1.3) lies just above that width, at 168.760 um. At the next
+site, 168.804 um, they cover 2,395.3 um2 and the root falls back to
+168.746 um. The narrower outline is taken: its area of 37,042.3 um2 holds the
+37,023.9 um2 needed, because the height is rounded up to the row grid, and
+its utilization lies within the band below.
+
+Snapping adds at most one site column and one row, 57.4 um2, so the
+utilization of the scan-inserted netlist must lie between 52.86% and 53.00%
+of the 21,090.7 um2 that the SRAMs and their halos leave. That is a window
+of 30.4 um2 of scan-inserted cell area, from 11,147.6 to 11,178.1 um2. The
+netlist of the RTL freeze holds 11,168.3 um2 (52.95%).
+
+11.3 Floorplan and pins
+-----------------------
+
+The floorplan keeps the data flow of section 10. The input SRAMs stand on the
+west edge with the channel gap between IB0 and IB1, which holds the channel
+input pins and the capture register. The six banks stand in pairs around one
+12 um read channel on the east side, and the unit array lies between them.
+The detector pins are on the east edge above the banks. Clocks, resets, the
+register port and scan are on the south edge. The macro places, computed by
+the floorplan stage from the outline as in section 10, are given in the table
+below. The bank channel is 12.02 um wide and the channel between IB1 and IB2
+6.02 um.
+
+========  ===========  =================  =================
+Macro     Orientation  x (um)             y (um)
+========  ===========  =================  =================
+IB0       MY           0.008 - 16.728     0.288 - 84.288
+IB1       MY           0.008 - 16.728     135.216 - 219.216
+IB2       R0           22.752 - 39.472    135.216 - 219.216
+DB1       MY           90.182 - 123.432   0.288 - 47.088
+RB0       R0           135.456 - 168.706  0.288 - 47.088
+RB3       MY           90.182 - 123.432   51.120 - 97.920
+RB1       R0           135.456 - 168.706  51.120 - 97.920
+DB0       MY           90.182 - 123.432   101.952 - 148.752
+RB2       R0           135.456 - 168.706  101.952 - 148.752
+========  ===========  =================  =================
+
+The seven unit guides share the array as in section 10, each sized from its
+unit's synthesized area, with the 8 um strip beside the inner banks and the
+4 um band above the top bank row left free. In the derivative a guide also
+takes every gate that only its own unit's registers and sequencer lane
+drive, among them the select of the unit's result word. The guides of the
+netlist of the RTL freeze are given in the table below.
+
+=====  =======  =========  ==================================================
+Unit   Cells    Area       Boxes x1 y1 x2 y2 (um)
+=====  =======  =========  ==================================================
+0      9,952    1,430.5    18.7 2.7 80.2 42.7
+1      9,967    1,430.1    18.7 42.7 80.2 82.6
+2      9,933    1,430.7    18.7 82.6 80.2 122.6
+3      9,984    1,437.5    18.7 122.6 80.2 133.2 and 41.5 133.2 80.2 179.9
+4      9,861    1,425.7    41.5 179.9 80.2 219.2 and 80.2 154.8 94.3 219.2
+5      9,923    1,427.3    94.3 154.8 132.1 219.2
+6      9,874    1,423.3    132.1 154.8 168.8 219.2
+=====  =======  =========  ==================================================
+
+Without the result selects in the guides, the selects of all seven units
+were placed beside the result bus with every working register of its unit
+wired to them. Global routing then asked for up to 136% of what detailed
+routing can fill in the strip beside DB0, the clock root nets there lost
+their wider spacing, and setup on global routes read -214 ps. With the
+selects in the guides the crowded gcell edges after placement fell from
+2,381 to 709 (the 1.0 GHz grade has 539), and setup on global routes read
+-158 ps on result bus paths whose long nets are buffered after detailed
+routing.
+
+The pins keep the 1.0 GHz grade's names, directions, layers and sides. Along
+each side the buses stand in the order in which the 1.0 GHz grade's pin
+placer put them, each bus in bit order from the south or west end, spread
+evenly over the side's span on the layer's tracks, as the table below gives.
+A check compares the derivative's pin abstract with the 1.0 GHz grade's for
+names, directions, use, layers and sides, and holds every bus of the
+derivative to bit order.
+
+=====  =====  =====  ========  ======================
+Side   Layer  Pins   Step      Span (um)
+=====  =====  =====  ========  ======================
+West   M4     130    0.336 um  y 88.092 to 131.436
+East   M4     258    0.240 um  y 153.324 to 215.004
+South  M5     104    0.624 um  x 21.324 to 85.596
+=====  =====  =====  ========  ======================
+
+11.4 Buses
+----------
+
+The 384-bit input read bus, from the input SRAMs to every unit, and the
+256-bit result bus, from every unit into the result bus register and on to
+the six banks, are the longest wires. The bus report of the placed layout
+gives for each unit the worst setup slack at SS of its paths on each bus and
+the distance that they span, as the table below gives for the placement of
+the RTL freeze. Every bus reaches every
+unit within one cycle at SS, so neither bus gets a register stage and the
+latency stays 528 cycles.
+
+=====  ==================  ================  ==================  ================
+Unit   Input read, slack   Input read, span  Result, slack       Result, span
+=====  ==================  ================  ==================  ================
+0      +203.7 ps           198.5 um          +185.3 ps           168.4 um
+1      +220.6 ps           159.2 um          +187.1 ps           137.9 um
+2      +272.9 ps           168.7 um          +93.2 ps            94.8 um
+3      +299.7 ps           199.0 um          +196.1 ps           108.7 um
+4      +188.7 ps           264.3 um          +110.2 ps           133.7 um
+5      +101.6 ps           295.4 um          +111.0 ps           148.2 um
+6      +151.6 ps           334.0 um          +84.9 ps            203.5 um
+=====  ==================  ================  ==================  ================
+
+A span is the longest Manhattan distance from the pin at which the data
+leaves its SRAM or register to the endpoint. The bank write stage, from the
+result bus register to the six banks, is shared by all units and has a worst
+slack of +476.3 ps over at most 205.6 um. The tightest row is the
+result bus of unit 6 at +84.9 ps; in the first placement, before the design
+repair margin of section 11.5, it was the result bus of unit 4 at +48.5 ps.
+The report is written by ``make bus_report`` into the placed layout's
+reports, and the one of the table is kept as runs/bus_report_4c.rpt.
+
+11.5 RTL freeze
+---------------
+
+The derivative's RTL is frozen at commit c6a8d6c, with seven units and the
+outline of section 11.2: 168.750 x 219.510 um, a die area of 37,042.3 um2.
+Its floorplan check binds the utilization band of 52.86 to 53.00%, which is
+11,147.6 to 11,178.1 um2 of scan-inserted cell area. The first full pass,
+its layout through sign-off with every own check, called for no RTL change
+(run record *Four-carrier derivative*). A later change to the derivative's
+RTL, which is the shared RTL and its derived top, cites the report, review
+finding or failing test that calls for it. The die area is to join the
+derivative's locked limits as a goal, as it did for the 1.0 GHz grade.
+
+The routes over units 3 and 4 go round the crowded strip beside DB0, which
+lengthens long nets after placement. The derivative's design repair in the
+placed and clock tree stages therefore keeps 40% of each slew limit in hand
+instead of 10%. With 10% a scan enable net read 453 ps at sign-off against
+its limit of 320 ps.
+

@@ -7,7 +7,9 @@ placed last, with the micro-rotation direction words that the detector
 replays. Five Givens units of sign-driven CORDIC datapaths do the work. The
 block is one flat ASAP7 level, `katabatic_qrd`, with nine SRAM macros. It is
 built in two speed grades with the same function, pins, outline and SRAMs:
-1.0 GHz and 1.2 GHz at SS (0.63 V, 100 C).
+1.0 GHz and 1.2 GHz at SS (0.63 V, 100 C). A four-carrier derivative with
+seven Givens units in an outline of its own is frozen at RTL and is not
+yet released (see "Four-carrier derivative").
 
 <img src="doc/images/placement.png" width="240" alt="Placement by unit">
 
@@ -121,6 +123,75 @@ The DRC deck reads about 63,100 (1.0 GHz) and 57,100 (1.2 GHz) markers of
 rules that stock blocks also break, which the sign-off command does not
 count.
 
+## Four-carrier derivative
+
+The four-carrier derivative (`GRADE=katabatic_qrd_4c`) serves four 20 MHz
+carriers: one subcarrier every 80 cycles at 1.0 GHz. It keeps the clock,
+function, ports, register map and SRAMs of the 1.0 GHz grade and has seven
+Givens units in an outline of its own (specification, section 11). This is
+its first part, which takes it to its RTL freeze. It is **not released**:
+it has no hand-off views, and its locked limits do not yet hold its die
+area; closure, hand-off and release follow.
+
+Its RTL is frozen at commit c6a8d6c: the shared RTL with a top derived by
+`scripts/derive_top.py` that differs only in the unit count (7). The
+outline is 168.750 x 219.510 um (37,042.3 um2), and the floorplan check
+binds its band of 52.86 to 53.00%, a window of 30.4 um2 of scan-inserted
+cell area (11,147.6 to 11,178.1 um2); the frozen netlist holds 52.95%.
+Both release 1.4 grades' synthesized netlists are byte for byte as
+released, which CI checks by hash.
+
+The first full pass (runs 73 to 75, record
+[runs/derivative.rst](runs/derivative.rst)) built the layout to its GDS and
+metal ECO stage and ran the whole sign-off, which ended **SIGNOFF FAIL**
+with 27 checks passed and one failed: `electrical`, the slew of scan enable
+nets of units 3 and 4, up to 448 ps at SS against 320 ps (92 pins). Every
+own check passed on it. The miss called for no RTL change. The
+derivative's design repair in the placed and clock tree stages now keeps
+40% of each slew limit in hand, and the recorded whole sign-off of that
+layout at commit 0f5a55b (runs 79 and 80) ended in **SIGNOFF PASS** with 28
+checks, with every own check passing. Nothing of the derivative is listed
+in signoff/pending. The table below gives both passes beside the 1.0 GHz
+grade's release run.
+
+| Target | Limit | 1.0 GHz grade, run 68 | Derivative, first pass, runs 74, 75 | Derivative, run 80 | Source |
+|---|---|---|---|---|---|
+| Throughput, `FIGURE cycles_per_subcarrier` | 1.0 GHz <= 107; derivative <= 80 | 102.8 | 74.4 | 74.4 | sign-off bench |
+| Latency, `FIGURE latency_cycles` | <= 640 | 528 | 528 | 528 | sign-off bench |
+| Setup, every mode and corner | slack >= 0 | +20.4 ps | +16.5 ps | +5.0 ps | sign-off |
+| Hold, every mode and corner | slack >= 0 | +11.6 ps (FF) | +8.8 ps (FF) | +5.9 ps (FF, shift) | sign-off |
+| Slew, capacitance, fanout | within limits | met | 92 scan enable pins over 320 ps | met | sign-off |
+| Micro-rotation loop paths at SS | all met | worst +21.8 ps | 1,764 paths, worst +21.7 ps | 1,764 paths, worst +20.4 ps | own check |
+| Utilization of the scan-inserted netlist | 1.0 GHz 52.82 to 53.00%; derivative 52.86 to 53.00% | 52.89% | 52.95% | 52.95% (11,167.4 um2) | floorplan check |
+| Synthesized and placed cells | derivative: ceiling 176,000 | 55,943 and 64,281 | 76,740 and 87,868 | 76,740 and 88,283 | sign-off |
+| Routed standard-cell area | reported | 8,940.6 um2 | 12,154.2 um2 | 12,162.4 um2 | sign-off |
+| Hold buffers | reported | 1,700 | 973 | 1,035 | layout |
+| SLVT share | <= 28% | 1.0% | 0.7% | 1.0% | own check |
+| Idle power ratio at SS | <= 15%; target 7.5% | 5.98% | 5.38% (0.950 of 17.647 mW) | 5.60% (0.999 of 17.820 mW) | own check |
+| Static IR drop | <= 3% per rail | 1.01% | 1.16% | 1.15% | sign-off |
+| Clock-pin slew at TT | <= 60 ps | 34.4 ps | - | 41.3 ps | sign-off |
+| Scan chains | 12, within 10% of the mean | 567 or 568 flops | 752 or 753 flops | 752 or 753 flops | own check |
+| Pins against the 1.0 GHz grade | names, directions, layers, sides | - | equal, buses in bit order | equal, buses in bit order | own check (`make compare_pin_sides`) |
+| Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with --release | SIGNOFF FAIL (electrical) | SIGNOFF PASS, 28 checks | sign-off |
+
+Its layout of run 79 is drawn in the
+[placement](doc/images/placement_4c.png),
+[clock tree](doc/images/clock_tree_4c.png),
+[layout](doc/images/layout_4c.png) and
+[spare cells](doc/images/spare_cells_4c.png) pictures.
+
+Closed for the derivative: its locked limits, configuration and settings
+file; the unit count, measured at six and seven units; the derived top and
+its check in CI; the outline, floorplan and pin order, with the pin side
+comparison; the bus report at placement, by which neither bus needs a
+register stage; the result selects in the unit guides, which cleared the
+global route crowding; the scan shift window; the first full pass with
+every own check; the scan enable slew; the RTL freeze. Open: setup at SS
+has only +5.0 ps and hold +5.9 ps in hand, against +20.4 and +11.6 ps in
+the 1.0 GHz grade; detailed routing starts from -272 ps on global routes;
+closure, hand-off views and the release.
+
 ## Open points
 
 - The 1.2 GHz grade's scan-inserted netlist fills 56.00% of the area that the
@@ -176,18 +247,27 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on the
-sources, the clock gate bench (`make bench_gating`), the CLOCK_CTRL cases
-(`make bench_clock_ctrl`), the proofs of the gates, of reset and of the
-override with their planted breaks (`make formal`), the flow through
-placement, the proof of the placed netlist against the RTL, the early
-sign-off of the placed design, the floorplan and spare check, and the scan
-shift and reset checks on the placed netlist, each also from functional
-idle with the gates closed, for the 1.0 GHz grade. It then runs the lock,
-design and bench checks and the same layout checks for the 1.2 GHz grade.
+It first compares the derivative's committed top with a fresh one (`make
+check_derived_top`). Then the three configurations run side by side, each
+in its own build folder and at `CI_THREADS` threads (default 5). The
+1.0 GHz grade runs `signoff run --only lock,design,bench,coverage,mutants`
+on the sources, the clock gate bench (`make bench_gating`), the CLOCK_CTRL
+cases (`make bench_clock_ctrl`), the proofs of the gates, of reset and of
+the override with their planted breaks (`make formal`), the flow through
+placement, the bus report, the proof of the placed netlist against the RTL,
+the early sign-off of the placed design, the floorplan and spare check, the
+scan shift and reset checks on the placed netlist, each also from
+functional idle with the gates closed, and the pin abstract of the placed
+layout. The 1.2 GHz grade and the derivative run their lock, design and
+bench checks and the same layout checks. Then the derivative's pins are
+compared with the 1.0 GHz grade's (`make compare_pin_sides`) and both
+grades' synthesized netlists with release 1.4's by hash (`make
+check_release_netlists`). It took 16.9 minutes on a clean clone (run 82).
 
 Every target takes `GRADE=katabatic_qrd` (the default, 1.0 GHz, into
-`build/`) or `GRADE=katabatic_qrd_1g2` (1.2 GHz, into `build/1g2/`).
+`build/`), `GRADE=katabatic_qrd_1g2` (1.2 GHz, into `build/1g2/`) or
+`GRADE=katabatic_qrd_4c` (the four-carrier derivative, into `build/4c/`).
+Each configuration's settings stand in `grades/GRADE.mk`.
 `make release` builds both grades: for each, it synthesizes, builds the
 layout to its GDS, runs `make signoff` under the release bars, which runs
 the whole sign-off, the own checks and the metal ECO stage's test list,
@@ -220,7 +300,8 @@ its path), so each release is built beside the locked files of its own
 commit: its `signoff/*.limits.toml` and `tb/`. Release 1.4 locks both grades'
 limits files and the seven files of its testbench; releases 1.0 to 1.3 lock
 only `signoff/katabatic_qrd.limits.toml` and the testbench, and fail the
-lock check beside release 1.4's files. Before the build, empty the lock
+lock check beside release 1.4's files. Today's lock also holds the
+derivative's limits, which no release commit has. Before the build, empty the lock
 folder and fill it from the release commit. From the clone's root, with
 `<lock folder>` standing for that folder:
 
@@ -243,15 +324,15 @@ parent folders, because each reads the one lock folder beside it. Release
 | Folder | Contents |
 |---|---|
 | doc/ | specification, interface, design review, integration notes, pictures |
-| rtl/ | SystemVerilog of the block, one module per file |
+| rtl/ | SystemVerilog of the block, one module per file; rtl/katabatic_qrd_4c/ holds the derivative's generated top |
 | tb/ | top-level testbench, scan, reset and activity benches, SRAM models |
 | formal/ | proofs of the clock gates, of reset, of the override and of the mutant record |
-| verif/ | clock gate and CLOCK_CTRL benches, the idle and override netlist checks |
+| verif/ | clock gate and CLOCK_CTRL benches, the idle and override netlist checks, the derivative's scan shift bench |
 | model/ | bit-exact reference model and the case generator |
 | tests/cases/ | generated test inputs and expected outputs, metal ECO test lists |
 | constraints/ | SDC of the `func` mode of each grade and of the `shift` mode |
 | flow/ | layout, picture and hand-off scripts by stage, their settings, the pin table of the 1.2 GHz grade |
-| grades/ | the settings that differ between the 1.0 GHz and 1.2 GHz grades |
+| grades/ | the settings of each configuration (1.0 GHz, 1.2 GHz, four-carrier derivative) and the release 1.4 netlist hashes |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration of each grade, their shared settings and the locked limits |
 | runs/ | run table, run records and generated reports |
