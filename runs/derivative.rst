@@ -280,6 +280,7 @@ the ECO stage's layout, and the other figures come from sign-off.
 Figure                                 1.0 GHz, run 68  4c, run 74       4c, run 80
 =====================================  ===============  ===============  ===============
 Synthesized cells                      55,943           76,740           76,740
+Synthesized cell area                  7,694.1 um2      10,509.6 um2     10,509.6 um2
 Placed cells, taps and fill out        64,281           87,868           88,283
 Routed standard-cell area              8,940.6 um2      12,154.2 um2     12,162.4 um2
 Hold buffers                           1,700            973              1,035
