@@ -311,8 +311,13 @@ section 11.5).
 9 Not run or open
 =================
 
-- The derivative has no hand-off views, and ``make release`` does not build
-  it. Its locked limits hold no die area goal yet.
+- The derivative is not signed off: run 80 passed against its locked
+  limits as they stand, which hold no die area goal yet, and not under the
+  release bars. It has no hand-off views, and ``make release`` does not
+  build it.
+- ``make own_check_tests`` passed 19 of 19 on the release 1.4 layout after
+  the last change of an own check; its tests run on the 1.0 GHz grade's
+  inputs only.
 - Setup at SS has +5.0 ps and hold +5.9 ps in hand in run 80, the least of
   any signed-off layout of the block. The route stage left +4.5 ps, below
   the leakage stage's margin of 15 ps, so that stage kept its thresholds on

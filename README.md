@@ -129,9 +129,11 @@ The four-carrier derivative (`GRADE=katabatic_qrd_4c`) serves four 20 MHz
 carriers: one subcarrier every 80 cycles at 1.0 GHz. It keeps the clock,
 function, ports, register map and SRAMs of the 1.0 GHz grade and has seven
 Givens units in an outline of its own (specification, section 11). This is
-its first part, which takes it to its RTL freeze. It is **not released**:
-it has no hand-off views, and its locked limits do not yet hold its die
-area; closure, hand-off and release follow.
+its first part, which takes it to its RTL freeze. It is **not yet signed
+off**: its whole sign-off passed against its locked limits as they stand
+(run 80), which do not yet hold its die area, no run under the release
+bars was made, and it has no hand-off views. Closure, hand-off and release
+follow.
 
 Its RTL is frozen at commit c6a8d6c: the shared RTL with a top derived by
 `scripts/derive_top.py` that differs only in the unit count (7). The
