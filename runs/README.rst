@@ -98,6 +98,7 @@ No  Run                    Commit       Stage      WNS     TNS     Hold   Overfl
 80  sign-off of 79         0f5a55b      sign-off   +5.0    0       +5.9   -         0    12,162       derivative.rst
 81  CI, derivative part    4a58797      CI         -       -       -      -         -    -            derivative.rst
 82  CI, clean clone        0f5a55b      CI         -       -       -      -         -    -            derivative.rst
+83  CI, clean clone        7fd5924      CI         -       -       -      -         -    -            derivative.rst
 ==  =====================  ===========  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst

@@ -267,7 +267,9 @@ the three configurations side by side on a clean clone of commit 0f5a55b,
 with an empty HOME, in 16.9 minutes at 3 threads each while a sign-off ran
 beside it (run 82): the derived top matched, the floorplan check bound the
 derivative's band (52.95%), the pin sides compared equal with every bus in
-bit order, and both grades' netlists read NETLIST PASS.
+bit order, and both grades' netlists read NETLIST PASS. On a clean clone of
+commit 7fd5924, on an otherwise idle machine at the default of 5 threads for each
+configuration, ``.ci/run`` passed in 12.8 minutes (run 83).
 
 7 Figures beside the 1.0 GHz grade
 ==================================

@@ -264,7 +264,8 @@ layout. The 1.2 GHz grade and the derivative run their lock, design and
 bench checks and the same layout checks. Then the derivative's pins are
 compared with the 1.0 GHz grade's (`make compare_pin_sides`) and both
 grades' synthesized netlists with release 1.4's by hash (`make
-check_release_netlists`). It took 16.9 minutes on a clean clone (run 82).
+check_release_netlists`). It took 12.8 minutes on a clean clone of commit
+7fd5924 at the default threads (run 83).
 
 Every target takes `GRADE=katabatic_qrd` (the default, 1.0 GHz, into
 `build/`), `GRADE=katabatic_qrd_1g2` (1.2 GHz, into `build/1g2/`) or
