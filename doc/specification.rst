@@ -958,7 +958,14 @@ Snapping adds at most one site column and one row, 57.4 um2, so the
 utilization of the scan-inserted netlist must lie between 52.86% and 53.00%
 of the 21,090.7 um2 that the SRAMs and their halos leave. That is a window
 of 30.4 um2 of scan-inserted cell area, from 11,147.6 to 11,178.1 um2. The
-netlist of the RTL freeze holds 11,168.3 um2 (52.95%).
+netlist of the RTL freeze holds 11,168.3 um2 by the floorplan stage's count
+above, made before scan goes in, and 11,167.4 um2 in the floorplan check,
+which reads the stitched netlist: scan stitching takes out the twelve
+buffers and the tie cell that synthesis put on the scan outputs, 0.9 um2 in
+all. Both are 52.95% (the layout of run 79, whose sign-off is run 80), and
+the band is checked on the stitched figure. The frozen outline stands in
+the derivative's locked limits as a goal on the die area, 37,020 to
+37,050 um2.
 
 11.3 Floorplan and pins
 -----------------------

@@ -63,6 +63,13 @@ the 1.0 GHz grade's was. The lines of the seven-unit netlist are::
     snapping allowance              57.4 um2
     utilization                    52.95 % (allowed 52.86 to 53.00 %)
 
+The floorplan stage counts the synthesized netlist with each flop at its
+scan twin and one lockup latch, before scan goes in. The floorplan check
+reads the stitched netlist of the same layout and finds 11,167.4 um2
+(52.95%): scan stitching takes out the twelve buffers and the tie cell that
+synthesis put on the scan outputs, 0.9 um2 in all. The band is checked on
+the stitched figure. Both figures are those of the layout of run 79.
+
 The halos inside the die follow the outline, because the outer banks stand
 on M5 tracks back from the east edge. At 168.750 um they cover 2,401.6 um2
 and the width from the area comes to 168.760 um, one site more. At 168.804

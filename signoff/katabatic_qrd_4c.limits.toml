@@ -1,6 +1,5 @@
 # Katabatic-QRD, four-carrier derivative: the specification's limits for the
-# flat block with more Givens units, at 1.0 GHz, in an outline of its own;
-# the outline joins these limits once it is frozen
+# flat block with more Givens units, at 1.0 GHz, in an outline of its own
 kind = "block"
 kit = "asap7"
 cells = 176000                 # ceiling: twice the planned 88,000 placed cells
@@ -91,3 +90,10 @@ max = 80                       # 4,800 subcarriers in 385 us of each 500 us slot
 [[goal]]
 figure = "bench_latency_cycles"
 max = 640
+
+# Outline fixed at RTL freeze: 168.750 x 219.510 um, from 53% utilization of
+# the scan-inserted netlist over the area left by the SRAMs and their halos
+[[goal]]
+figure = "die_area_um2"
+min = 37020
+max = 37050

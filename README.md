@@ -164,7 +164,7 @@ grade's release run.
 | Hold, every mode and corner | slack >= 0 | +11.6 ps (FF) | +8.8 ps (FF) | +5.9 ps (FF, shift) | sign-off |
 | Slew, capacitance, fanout | within limits | met | 92 scan enable pins over 320 ps | met | sign-off |
 | Micro-rotation loop paths at SS | all met | worst +21.8 ps | 1,764 paths, worst +21.7 ps | 1,764 paths, worst +20.4 ps | own check |
-| Utilization of the scan-inserted netlist | 1.0 GHz 52.82 to 53.00%; derivative 52.86 to 53.00% | 52.89% | 52.95% | 52.95% (11,167.4 um2) | floorplan check |
+| Utilization of the scan-inserted netlist | 1.0 GHz 52.82 to 53.00%; derivative 52.86 to 53.00% | 52.89% | 52.95% | 52.95% (11,167.4 um2 stitched; 11,168.3 um2 counted before scan) | floorplan check |
 | Synthesized and placed cells | derivative: ceiling 176,000 | 55,943 and 64,281 | 76,740 and 87,868 | 76,740 and 88,283 | sign-off |
 | Routed standard-cell area | reported | 8,940.6 um2 | 12,154.2 um2 | 12,162.4 um2 | sign-off |
 | Hold buffers | reported | 1,700 | 973 | 1,035 | layout |
