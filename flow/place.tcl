@@ -36,7 +36,12 @@ set_dont_use $dont_use_cells
 # Placement
 # ----------------------------------------------------------------------------
 # The first placement, which ordered the chains, is the start.
-global_placement -timing_driven -skip_initial_place -density $place_density
+if {$place_routability} {
+    global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density \
+        -routability_max_density $routability_density
+} else {
+    global_placement -timing_driven -skip_initial_place -density $place_density
+}
 
 # ----------------------------------------------------------------------------
 # Spare cells
@@ -44,6 +49,47 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 # The groups and the clock gates beside them are fixed before repair, so
 # that repair and legalization place around them
 source [file join [file dirname [info script]] spares.tcl]
+
+# ----------------------------------------------------------------------------
+# Scan enable trees
+# ----------------------------------------------------------------------------
+# The scan enable port drives every scan flop. Left to design repair as one
+# net, its clusters can mix loads far apart behind one buffer; with a buffer
+# for each unit guide at the centre of its scan flops, the tree below each
+# one is built from loads that lie together.
+if {$scan_enable_trees} {
+    set enable_net [[$block findBTerm $scan_enable_port] getNet]
+    set loads_by_group {}
+    foreach iterm [$enable_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || [$inst getGroup] eq "NULL"} {
+            continue
+        }
+        dict lappend loads_by_group [[$inst getGroup] getName] $iterm
+    }
+    dict for {group iterms} $loads_by_group {
+        set x 0
+        set y 0
+        set pins {}
+        foreach iterm $iterms {
+            incr x [[[$iterm getInst] getBBox] xCenter]
+            incr y [[[$iterm getInst] getBBox] yCenter]
+            lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+        set location [list [um [expr {$x / [llength $iterms]}]] [um [expr {$y / [llength $iterms]}]]]
+        insert_buffer -buffer_cell $scan_enable_buffer -load_pins $pins -location $location \
+            -buffer_name scan_enable_$group -net_name scan_enable_$group
+        set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+        if {[$buffer getMaster] ne [[ord::get_db] findMaster $scan_enable_buffer]} {
+            error "the scan enable loads of $group are not behind the new buffer"
+        }
+        [$block findGroup $group] addInst $buffer
+        puts "Scan enable of $group: [llength $pins] loads behind [$buffer getName] at $location"
+    }
+    if {![dict size $loads_by_group]} {
+        error "no scan flop of a unit guide is on the scan enable net"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Design rules
@@ -67,6 +113,18 @@ repair_drivers
 # Legal placement
 # ----------------------------------------------------------------------------
 legalize_in_guides
+
+# Repair on the parasitics of a trial global route, from the legal places
+if {$place_route_repair} {
+    set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    puts [format "Setup on trial global routes before repair: %.1f ps" [lindex [corner_slack slow max] 0]]
+    repair_timing -setup -setup_margin $setup_margin
+    repair_drivers
+    puts [format "Setup on trial global routes after repair: %.1f ps" [lindex [corner_slack slow max] 0]]
+    legalize_in_guides
+}
 
 # Drivers that repair put between IB1 and IB2, where no row is, land far
 # from their loads, so their nets are repaired once more where they stand.

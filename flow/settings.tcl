@@ -249,6 +249,19 @@ set slew_margin         10
 # crowded routes lengthen long nets keeps more in hand there.
 set drv_slew_margin     [setting_from_env DRV_SLEW_MARGIN $slew_margin]
 set cap_margin          10
+# PLACE_ROUTABILITY=1 has the global placer look at trial routes and make
+# room where they crowd, within the density cap below.
+set place_routability   [setting_from_env PLACE_ROUTABILITY 0]
+set routability_density 0.80
+# SCAN_ENABLE_TREES=1 gives each unit's scan flops a buffer of their own at
+# their centre, ahead of design repair, which then builds the unit's scan
+# enable tree below it from loads that lie together.
+set scan_enable_trees   [setting_from_env SCAN_ENABLE_TREES 0]
+set scan_enable_buffer  BUFx12f_ASAP7_75t_R
+# PLACE_ROUTE_REPAIR=1 repairs setup and design rules at placement once more
+# on the parasitics of a trial global route, which sees the ways round the
+# banks and the crowded strips that the placement estimate does not.
+set place_route_repair  [setting_from_env PLACE_ROUTE_REPAIR 0]
 set setup_margin        0
 set routing_adjustment  0.25
 set density_bin         10.0
