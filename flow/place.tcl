@@ -57,12 +57,44 @@ source [file join [file dirname [info script]] spares.tcl]
 # net, its clusters can mix loads far apart behind one buffer; with a buffer
 # for each unit guide at the centre of its scan flops, the tree below each
 # one is built from loads that lie together.
+# Timing-driven placement has buffered the net already; those buffers are
+# taken out first, and an inverter in the tree stops the stage.
 if {$scan_enable_trees} {
     set enable_net [[$block findBTerm $scan_enable_port] getNet]
+    set tree_buffers {}
+    set nets [list $enable_net]
+    set enable_loads {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^INV} $master]} {
+                error "the scan enable tree holds an inverter, [$inst getName]"
+            } elseif {[regexp {^BUF} $master]} {
+                lappend tree_buffers [$inst getName]
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend enable_loads [list [$inst getName] [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    if {[llength $tree_buffers]} {
+        remove_buffers {*}[lmap name $tree_buffers {get_cells $name}]
+    }
+    puts "Scan enable: [llength $tree_buffers] buffers of placement taken out, [llength $enable_loads] loads"
     set loads_by_group {}
-    foreach iterm [$enable_net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm getIoType] ne "INPUT" || [$inst getGroup] eq "NULL"} {
+    foreach load $enable_loads {
+        lassign $load name pin
+        set inst [$block findInst $name]
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne $enable_net} {
+            error "the scan enable load $name/$pin is not on the port net once the buffers are out"
+        }
+        if {[$inst getGroup] eq "NULL"} {
             continue
         }
         dict lappend loads_by_group [[$inst getGroup] getName] $iterm
