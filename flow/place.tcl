@@ -33,71 +33,25 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
-# Placement
-# ----------------------------------------------------------------------------
-# The first placement, which ordered the chains, is the start.
-if {$place_routability} {
-    global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density \
-        -routability_max_density $routability_density
-} else {
-    global_placement -timing_driven -skip_initial_place -density $place_density
-}
-
-# ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-# The groups and the clock gates beside them are fixed before repair, so
-# that repair and legalization place around them
-source [file join [file dirname [info script]] spares.tcl]
-
-# ----------------------------------------------------------------------------
 # Scan enable trees
 # ----------------------------------------------------------------------------
-# The scan enable port drives every scan flop. Left to design repair as one
-# net, its clusters can mix loads far apart behind one buffer; with a buffer
-# for each unit guide at the centre of its scan flops, the tree below each
-# one is built from loads that lie together.
-# Timing-driven placement has buffered the net already; those buffers are
-# taken out first, and an inverter in the tree stops the stage.
+# The scan enable port drives every scan flop. Left to placement and design
+# repair as one net, its clusters can mix loads far apart behind one
+# buffer; with a buffer for each unit guide at the centre of its scan flops
+# in the first placement, the tree below each one is built from loads that
+# lie together. The buffers are kept through the repairs.
 if {$scan_enable_trees} {
     set enable_net [[$block findBTerm $scan_enable_port] getNet]
-    set tree_buffers {}
-    set nets [list $enable_net]
-    set enable_loads {}
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^INV} $master]} {
-                error "the scan enable tree holds an inverter, [$inst getName]"
-            } elseif {[regexp {^BUF} $master]} {
-                lappend tree_buffers [$inst getName]
-                lappend nets [[$inst findITerm Y] getNet]
-            } else {
-                lappend enable_loads [list [$inst getName] [[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    if {[llength $tree_buffers]} {
-        remove_buffers {*}[lmap name $tree_buffers {get_cells $name}]
-    }
-    puts "Scan enable: [llength $tree_buffers] buffers of placement taken out, [llength $enable_loads] loads"
     set loads_by_group {}
-    foreach load $enable_loads {
-        lassign $load name pin
-        set inst [$block findInst $name]
-        set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne $enable_net} {
-            error "the scan enable load $name/$pin is not on the port net once the buffers are out"
-        }
-        if {[$inst getGroup] eq "NULL"} {
+    foreach iterm [$enable_net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || [$inst getGroup] eq "NULL"} {
             continue
         }
         dict lappend loads_by_group [[$inst getGroup] getName] $iterm
+    }
+    if {![dict size $loads_by_group]} {
+        error "no scan flop of a unit guide is on the scan enable net"
     }
     dict for {group iterms} $loads_by_group {
         set x 0
@@ -116,12 +70,28 @@ if {$scan_enable_trees} {
             error "the scan enable loads of $group are not behind the new buffer"
         }
         [$block findGroup $group] addInst $buffer
+        set_dont_touch [get_cells [$buffer getName]]
         puts "Scan enable of $group: [llength $pins] loads behind [$buffer getName] at $location"
     }
-    if {![dict size $loads_by_group]} {
-        error "no scan flop of a unit guide is on the scan enable net"
-    }
 }
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The first placement, which ordered the chains, is the start.
+if {$place_routability} {
+    global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density \
+        -routability_max_density $routability_density
+} else {
+    global_placement -timing_driven -skip_initial_place -density $place_density
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The groups and the clock gates beside them are fixed before repair, so
+# that repair and legalization place around them
+source [file join [file dirname [info script]] spares.tcl]
 
 # ----------------------------------------------------------------------------
 # Design rules
