@@ -63,8 +63,11 @@ if {$scan_enable_trees} {
             lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         }
         set location [list [um [expr {$x / [llength $iterms]}]] [um [expr {$y / [llength $iterms]}]]]
+        if {![regexp {\[(\d+)\\?\]} $group -> index]} {
+            error "unit guide $group has no index"
+        }
         insert_buffer -buffer_cell $scan_enable_buffer -load_pins $pins -location $location \
-            -buffer_name scan_enable_$group -net_name scan_enable_$group
+            -buffer_name scan_enable_unit$index -net_name scan_enable_unit$index
         set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
         if {[$buffer getMaster] ne [[ord::get_db] findMaster $scan_enable_buffer]} {
             error "the scan enable loads of $group are not behind the new buffer"
