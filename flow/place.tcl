@@ -124,10 +124,10 @@ if {$place_route_repair} {
     set_global_routing_layer_adjustment $signal_layers $routing_adjustment
     global_route -allow_congestion
     estimate_parasitics -global_routing
-    puts [format "Setup on trial global routes before repair: %.1f ps" [sta::time_sta_ui [sta::worst_slack -max]]]
+    puts [format "Setup on trial global routes before repair: %.1f ps" [sta::worst_slack -max]]
     repair_timing -setup -setup_margin $setup_margin
     repair_drivers
-    puts [format "Setup on trial global routes after repair: %.1f ps" [sta::time_sta_ui [sta::worst_slack -max]]]
+    puts [format "Setup on trial global routes after repair: %.1f ps" [sta::worst_slack -max]]
     legalize_in_guides
 }
 
