@@ -47,6 +47,7 @@ GRADE_DRV_SLEW_MARGIN   :=
 GRADE_PLACE_ROUTABILITY :=
 GRADE_SCAN_ENABLE_TREES :=
 GRADE_PLACE_ROUTE_REPAIR :=
+GRADE_PORT_BUDGETS_ON_ROUTES :=
 include grades/$(GRADE).mk
 
 BUILD          := $(GRADE_BUILD)
@@ -151,8 +152,10 @@ early: $(EARLY_DESIGN)
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff: $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/full
 	$(MAKE) --no-print-directory checks final_reports check_spares SPARE_STAGE=eco FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
 	$(MAKE) --no-print-directory bench_clock_ctrl check_scan_override check_override_power \
 	    FINAL_SIGNOFF_DIR=$(SIGNOFF_DIR)/full
@@ -161,26 +164,48 @@ signoff: $(SIGNOFF_INPUTS)
 # ============================================================================
 # Release
 # ============================================================================
-# Each grade: the whole sign-off with the own checks, then the hand-off views
-# of the signed-off layout and the pictures. A grade runs under the release
-# bars unless the pending file lists a sign-off item of it (NAME:CHECK). It
-# then ends open with those misses and still goes on to its views. The
-# sign-off command takes no --record under the release bars, so the release
-# compares its figures with those of a recorded make signoff run of each
-# grade (SIGNOFF_FLAGS=--record). Both grades' LEF views must then agree.
+# Each configuration: the whole sign-off with the own checks, then the
+# hand-off views of the signed-off layout and the pictures. A configuration
+# runs under the release bars unless the pending file lists a sign-off item
+# of it (NAME:CHECK). It then ends open with those misses and still goes on
+# to its views. The sign-off command takes no --record under the release
+# bars, so the release compares its figures with those of a recorded make
+# signoff run of each configuration (SIGNOFF_FLAGS=--record).
+#
+# The layout of each configuration is built at its own pinned thread count
+# (RELEASE_THREADS of its settings file), since the router's result follows
+# the count: the grades at release 1.4's 8 threads, so that their layouts
+# stay release 1.4's. The grades run one after the other beside the
+# derivatives, with four sign-off jobs each, so that two sign-off runs fit
+# the machine's memory. The tables of the integration notes are written once
+# both streams are done, one configuration at a time.
 grade_listed = $(shell grep -cE '^$(1):' signoff/pending 2>/dev/null)
 release_flags = $(if $(filter 0,$(call grade_listed,$(1))),--release)
+release_threads = $(shell sed -n 's/^RELEASE_THREADS *:= *//p' grades/$(1).mk)
+RELEASE_SIGNOFF_JOBS := 4
+RELEASE_RUN = make release of commit $$(git rev-parse --short HEAD)
 
-.PHONY: release release_grade
+.PHONY: release release_streams release_grades release_derivatives release_grade
 release:
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory release_grade GRADE=$(grade) &&) true
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse release_streams
+	$(foreach config,$(CONFIGURATIONS),$(MAKE) --no-print-directory handoff_tables GRADE=$(config) \
+	    HANDOFF_RUN="$(RELEASE_RUN)" &&) true
 	$(MAKE) --no-print-directory compare_lef
+	$(MAKE) --no-print-directory compare_handoff_pins
+	$(MAKE) --no-print-directory configuration_table HANDOFF_RUN="$(RELEASE_RUN)"
 	$(MAKE) --no-print-directory own_check_tests
+
+release_streams: release_grades release_derivatives
+
+release_grades release_derivatives:
+	$(foreach config,$(if $(filter release_grades,$@),$(GRADES),$(DERIVATIVES)), \
+	    $(MAKE) --no-print-directory release_grade GRADE=$(config) THREADS=$(call release_threads,$(config)) \
+	        SIGNOFF_JOBS=$(RELEASE_SIGNOFF_JOBS) &&) true
 
 release_grade:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=$(call release_flags,$(GRADE))
-	$(MAKE) --no-print-directory handoff_grade HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/full \
-	    HANDOFF_RUN="make release of commit $$(git rev-parse --short HEAD)"
+	$(MAKE) --no-print-directory handoff_grade HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/full HANDOFF_TABLES= \
+	    HANDOFF_RUN="$(RELEASE_RUN)"
 	$(MAKE) --no-print-directory layout_image
 
 # ============================================================================

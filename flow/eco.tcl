@@ -12,6 +12,9 @@ read_stage leakage 1
 # Both modes at both corners. Shift times the two clocks together, so the
 # register port crossing and the reset pins have hold checks there that the
 # functional constraints waive.
+if {$port_budgets_on_routes} {
+    extract_parasitics -ext_model_file $rcx_rules
+}
 read_modes
 source $platform_dir/setRC.tcl
 

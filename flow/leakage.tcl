@@ -30,6 +30,9 @@ foreach corner {slow fast typical} libs [list $slow_libs $fast_libs $typical_lib
 }
 read_db $database
 
+if {$port_budgets_on_routes} {
+    extract_parasitics -ext_model_file $rcx_rules
+}
 read_modes
 source $platform_dir/setRC.tcl
 

@@ -335,6 +335,13 @@ set cts_setup_margin    10
 # Routing
 # ----------------------------------------------------------------------------
 set rcx_rules           $platform_dir/rcx_patterns.rules
+# PORT_BUDGETS_ON_ROUTES=1 has the leakage and ECO stages read the
+# constraints once the routed wires are extracted. The port budgets count
+# from the register nearest the mean clock arrival when they are read, and
+# read before extraction that is another register than sign-off's: 13 ps
+# earlier on the derivative's layout, where the ECO stage then read +19 ps
+# on det_ready paths that sign-off failed by 1.9 ps.
+set port_budgets_on_routes [setting_from_env PORT_BUDGETS_ON_ROUTES 0]
 set route_hold_margin   10
 set route_start_slack   [setting_from_env ROUTE_START_SLACK -100]
 set routed_repair_rounds 3

@@ -8,6 +8,9 @@ GRADE_SUFFIX      :=
 GRADE_DESIGN      := design.json
 GRADE_FUNC_SDC    := constraints/func.sdc
 
+# Layout threads of the release, pinned so that the layout repeats
+RELEASE_THREADS   := 8
+
 # Tables of the integration notes that the grade's views generate
 HANDOFF_TABLES    := pins,supplies,clocks,budgets,scan
 

@@ -8,6 +8,9 @@ GRADE_SUFFIX      := _1g2
 GRADE_DESIGN      := design_1g2.json
 GRADE_FUNC_SDC    := constraints/func_1g2.sdc
 
+# Layout threads of the release, pinned so that the layout repeats
+RELEASE_THREADS   := 8
+
 # Tables of the integration notes that the grade's views generate
 HANDOFF_TABLES    := clocks,budgets,scan
 

@@ -8,6 +8,9 @@ GRADE_SUFFIX      := _4c
 GRADE_DESIGN      := design_4c.json
 GRADE_FUNC_SDC    := constraints/func.sdc
 
+# Layout threads of the release, pinned so that the layout repeats
+RELEASE_THREADS   := 4
+
 # Tables of the integration notes that the configuration's views generate
 HANDOFF_TABLES    :=
 
@@ -73,16 +76,22 @@ POWER_FULL_MAX    :=
 # ============================================================================
 # Placement
 # ============================================================================
-# Slew kept in hand, in percent, by the design repair of the placed and
-# clock tree stages. The routes over units 3 and 4 go round the crowded
-# strip, and with the grades' 10% a scan enable net of 28 loads there read
-# 453 ps at sign-off against its limit of 320 ps.
-GRADE_DRV_SLEW_MARGIN := 40
+# The result words of seven units meet in the strip beside the top inner
+# bank, whose vertical tracks global routing overfilled (132% at its worst).
+# The placer makes room there from trial routes, and the placed design is
+# repaired once more on the parasitics of a trial global route, which sees
+# the ways round the banks that the placement estimate takes straight.
+GRADE_PLACE_ROUTABILITY  := 1
+GRADE_PLACE_ROUTE_REPAIR := 1
+
+# Each unit's scan flops get a scan enable buffer of their own, below which
+# design repair builds the unit's tree. As one net, a cluster of 28 loads
+# over 67 x 80 um behind one buffer read 453 ps at sign-off against 320 ps.
+GRADE_SCAN_ENABLE_TREES  := 1
 
 # ============================================================================
-# Routing
+# Leakage and ECO stages
 # ============================================================================
-# Setup on global routes from which detailed routing still starts. The
-# first full pass routes the derivative at -158 ps on the result bus,
-# whose long nets are buffered only after detailed routing.
-GRADE_ROUTE_START_SLACK := -300
+# The port budgets are read on extracted wires, so that they count from the
+# register that sign-off takes.
+GRADE_PORT_BUDGETS_ON_ROUTES := 1

@@ -24,3 +24,11 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Goals of the configuration
+# ============================================================================
+# The 1.0 GHz grade's floor of setup slack at SS in the functional mode
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.010
