@@ -192,7 +192,7 @@ release:
 	    HANDOFF_RUN="$(RELEASE_RUN)" &&) true
 	$(MAKE) --no-print-directory compare_lef
 	$(MAKE) --no-print-directory compare_handoff_pins
-	$(MAKE) --no-print-directory configuration_table HANDOFF_RUN="$(RELEASE_RUN)"
+	$(MAKE) --no-print-directory configuration_table
 	$(MAKE) --no-print-directory own_check_tests
 
 release_streams: release_grades release_derivatives

@@ -44,17 +44,160 @@ Routed standard cells, tap and fill cells out  9,062.1 um2, 65,699
                                                cells
 =============================================  ======================
 
-1.1 Choosing a grade
---------------------
+1.1 Choosing a configuration
+----------------------------
 
-The block comes in two speed grades with the same LEF view, netlist
-interface, register map and cycle timing (specification, section 8.5). The
-1.2 GHz grade drops into the floorplan that holds the 1.0 GHz grade: both
-LEF views have the same outline, pins, layers and pin places, which ``make
-handoff`` checks. A top chooses the grade by the compute clock that it
-delivers and takes that grade's Liberty models and SDC. The block must
-finish each slot's subcarriers in 385 us of the 500 us slot. Both grades
-cover three 20 MHz carriers (3,600 subcarriers) in that window, in 370 us
+The block comes in three configurations: two speed grades and the
+four-carrier derivative. The block must finish each slot's subcarriers in
+385 us of the 500 us slot (specification, section 2), and a 20 MHz carrier
+brings 1,200 subcarriers a slot. A top chooses the configuration by the
+carriers that it aggregates and the compute clock that it delivers, and
+takes that configuration's views. The speed grades' columns come from the
+release run of release 1.4 (run 68 of the run table), and the derivative's
+from its sign-off run 80 and the hand-off views of section 1.2.
+
+.. generated table: configurations
+.. Written by scripts/configuration_table.py from the release outputs of each configuration
+.. (1.0 GHz grade from build, 1.2 GHz grade from build/1g2, Four-carrier derivative from build/4c).
+
+The configurations are compared in the table below. Outline, pins and supply
+straps come from each hand-off abstract, cells and area from its sign-off
+run, the cycle figures from that run's workload simulation, and power from
+its own power check on the routed netlist with extracted parasitics.
+Power is that of the standard cells without the SRAMs. The run row names
+each configuration's sign-off run and the commit of its own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - 1.0 GHz grade
+     - 1.2 GHz grade
+     - Four-carrier derivative
+   * - Sign-off configuration
+     - ``katabatic_qrd``
+     - ``katabatic_qrd_1g2``
+     - ``katabatic_qrd_4c``
+   * - Run
+     - sign-off PASS under the release bars, own checks of commit 9a6c7f1, read-back PASS
+     - sign-off PASS under the release bars, own checks of commit 9a6c7f1 with local changes, read-back PASS
+     - sign-off PASS outside the release bars, own checks of commit 0f5a55b, read-back PASS
+   * - Givens units
+     - 5
+     - 5
+     - 7
+   * - ``clk`` period
+     - 1.000 ns
+     - 0.833 ns
+     - 1.000 ns
+   * - Subcarrier interval
+     - 102.8 cycles, 102.8 ns
+     - 102.8 cycles, 85.6 ns
+     - 74.4 cycles, 74.4 ns
+   * - Latency, one subcarrier
+     - 528 cycles, 528 ns
+     - 528 cycles, 440 ns
+     - 528 cycles, 528 ns
+   * - 20 MHz carriers in 385 us of the 500 us slot
+     - 3 (3,600 subcarriers in 370 us), 4 would take 493 us
+     - 3 (3,600 subcarriers in 308 us), 4 would take 411 us
+     - 4 (4,800 subcarriers in 357 us), 5 would take 446 us
+   * - Outline
+     - 155.412 x 202.230 um
+     - 155.412 x 202.230 um
+     - 168.750 x 219.510 um
+   * - Die area
+     - 31,429 um2
+     - 31,429 um2
+     - 37,042 um2
+   * - Placed cells, taps and fill out
+     - 64,281
+     - 69,559
+     - 88,283
+   * - Routed standard-cell area
+     - 8,940.6 um2
+     - 9,333.5 um2
+     - 12,162.4 um2
+   * - SRAMs
+     - 3 ``fakeram_256x128``, 6 ``fakeram7_64x256``, 13,550.0 um2
+     - 3 ``fakeram_256x128``, 6 ``fakeram7_64x256``, 13,550.0 um2
+     - 3 ``fakeram_256x128``, 6 ``fakeram7_64x256``, 13,550.0 um2
+   * - Signal pins
+     - 492: 130 west on M4, 258 east on M4, 104 south on M5
+     - 492: 130 west on M4, 258 east on M4, 104 south on M5
+     - 492: 130 west on M4, 258 east on M4, 104 south on M5
+   * - Pins against the first column
+     - reference
+     - the same abstract: outline, pins, layers and places
+     - the same names, directions, use, layers and sides, other places
+   * - Supply pins
+     - 7 ``VDD`` and 7 ``VSS`` straps on M9, 1.6 um wide, 21.6 um pitch
+     - 7 ``VDD`` and 7 ``VSS`` straps on M9, 1.6 um wide, 21.6 um pitch
+     - 8 ``VDD`` and 8 ``VSS`` straps on M9, 1.6 um wide, 21.6 um pitch
+   * - Static drop, worst rail
+     - 1.01% (7.1 mV)
+     - 1.38% (9.6 mV)
+     - 1.15% (8.1 mV)
+   * - Full-load standard-cell power, SS
+     - 13.002 mW
+     - 16.206 mW
+     - 17.820 mW
+   * - Idle standard-cell power, SS
+     - 0.778 mW (5.98%)
+     - 1.001 mW (6.18%)
+     - 0.999 mW (5.60%)
+   * - Leakage at SS, idle and full-load windows
+     - 0.387 and 0.246 mW
+     - 0.524 and 0.324 mW
+     - 0.525 and 0.329 mW
+
+.. end of generated table
+
+What the chip's floorplan, power grid and power budget must change for each
+configuration, against the 1.0 GHz grade, is given in the table below. The
+differences are those of the generated table above. Power is that of the
+standard cells at SS, and the SRAM powers are the estimates of section 9.
+
+=================  ==========================  ==========================
+Chip item          1.2 GHz grade               Four-carrier derivative
+=================  ==========================  ==========================
+Floorplan          none: the same abstract,    an outline 13.338 um wider
+                   outline and pin places      and 17.280 um taller
+                                               (37,042 against 31,429 um2,
+                                               17.9% more), and the pins
+                                               at other places along the
+                                               same edges, so the
+                                               estimator's abutment and
+                                               the detector's channel are
+                                               planned again
+Power grid         none: the same seven        eight ``VDD`` and eight
+                   ``VDD`` and seven ``VSS``   ``VSS`` M9 straps at the
+                   M9 straps                   same width and pitch over
+                                               the wider outline, and the
+                                               chip's M8 straps stop at
+                                               its own edges
+Clock              ``clk`` at 1.2 GHz, with    none
+                   the grade's Liberty models
+                   and SDC
+Power budget       full load 3.204 mW more     full load 4.818 mW more
+                   (24.6%), idle 0.223 mW      (37.1%), idle 0.221 mW
+                   more, and SRAM estimates    more, and the same SRAM
+                   of 36.0 mW in place of      estimates of 30.0 mW
+                   30.0 mW
+=================  ==========================  ==========================
+
+Each configuration holds its static drop within the limit of 3% on its own
+(generated table above), on the estimated SRAM powers. The drops of the
+block and of the chip's grid add, so the chip's share is the rest of its
+limit (section 11).
+
+The two speed grades have the same LEF view, netlist interface, register
+map and cycle timing (specification, section 8.5). The 1.2 GHz grade drops
+into the floorplan that holds the 1.0 GHz grade: both LEF views have the
+same outline, pins, layers and pin places, which ``make handoff`` checks.
+A top chooses the grade by the compute clock that it delivers and takes
+that grade's Liberty models and SDC. Both grades cover three 20 MHz carriers (3,600 subcarriers) in that window, in 370 us
 at 1.0 GHz and 308 us at 1.2 GHz. Four carriers (4,800 subcarriers) take
 the 1.2 GHz grade 411 us (85.7 ns, or 102.8 cycles, a subcarrier), which
 is past the window, and the 1.0 GHz grade 493 us. Four carriers need the
@@ -74,9 +217,9 @@ Figure                                     1.0 GHz grade      1.2 GHz grade
 ``clk`` period                             1.0 ns             0.833 ns
 Setup slack, SS                            +20.4 ps           +18.0 ps
 Hold slack, FF                             +11.6 ps           +12.5 ps
-Port budgets (section 7)                   400 ps ``ch_``, 450 ps ``det_``,
-                                           2.0 ns ``reg_``, the same in
-                                           both grades
+Port budgets (section 7)                   400 ps ``ch_``,    the same
+                                           450 ps ``det_``,
+                                           2.0 ns ``reg_``
 Full-load power                            13.002 mW          16.206 mW
 Idle power, CG_DISABLE at 0                0.778 mW (5.98%)   1.001 mW (6.18%)
 Leakage, idle and full-load windows        0.387, 0.246 mW    0.524, 0.324 mW
@@ -93,37 +236,31 @@ the same file names as the 1.0 GHz grade's views. The tables of sections 5,
 7 and 8 are given for both grades.
 
 The tables of sections 3, 4, 5, 7 and 8 that are marked as generated are
-written by ``make handoff`` from the hand-off views, and each names the run
-that it comes from. The other figures name their run in the text.
+written by ``make handoff`` and ``make handoff_grade`` from the hand-off
+views, and the configuration table by ``make configuration_table`` from
+every configuration's release outputs. Each names the run that it comes
+from. The other figures name their run in the text.
 
 1.2 Four-carrier derivative
 ---------------------------
 
 The four-carrier derivative (specification, section 11) is not yet
-released. Its RTL and outline are frozen and one whole sign-off run of its
-layout passed (run 80 of the run table), but its locked limits do not yet
-hold its die area and it has no hand-off views. A top can plan for it now.
-It differs from the 1.0 GHz grade for integration as the table below gives,
-from that run. Its clocks, port budgets, supplies and scan are those of this
-document.
-
-=========================================  =================  ====================
-Figure                                     1.0 GHz grade      Derivative
-=========================================  =================  ====================
-Outline                                    155.412 x          168.750 x
-                                           202.230 um         219.510 um
-Die area                                   31,429 um2         37,042 um2
-Pins                                       494, pin plan      494, the same names,
-                                                              layers and edges,
-                                                              each bus in bit
-                                                              order
-Subcarrier interval                        102.8 cycles       74.4 cycles
-Placed cells, taps and fill out            64,281             88,283
-=========================================  =================  ====================
+released. Its RTL and outline are frozen, and its locked limits hold its
+die area as a goal of 37,020 to 37,050 um2. One whole sign-off run of its
+layout passed (run 80 of the run table), made before that goal joined the
+limits, and its die area of 37,042 um2 lies within it. Its hand-off views are written from that run's layout by ``make
+handoff_grade GRADE=katabatic_qrd_4c`` into ``build/4c/handoff/``, with the
+same file names as the grades' views, and are read back as the grades' are.
+The generated tables of sections 3, 4, 5, 7 and 8 are given for it as well.
+It differs from the 1.0 GHz grade for integration as the tables of section
+1.1 give.
 
 The pin places along each edge differ from the grades', so the derivative
 does not drop into the grades' floorplan. The west edge still abuts the
-channel estimator and the east edge faces the detector.
+channel estimator and the east edge faces the detector. ``make
+compare_handoff_pins`` holds its hand-off abstract to the 1.0 GHz grade's
+for pin names, directions, use, layers and sides, and each of its buses to
+bit order along its edge.
 
 2 Hand-off views
 ================
@@ -334,6 +471,150 @@ not in bit order, and a run such as ``ch_data[8:7]`` lists adjacent pins.
 
 .. end of generated table
 
+The derivative's outline is a rectangle of 168.750 um by 219.510 um, fixed
+at its RTL freeze (specification, section 11.2). Its pins keep the names,
+directions, layers and edges above, at places of its own. The same table of
+the four-carrier derivative follows.
+
+.. generated table: pins_4c
+.. Written by scripts/handoff_tables.py from make handoff_grade on the layout of run 80 (sign-off of commit 0f5a55b), working tree after commit a9514a3.
+
+The ports are listed in the table below, by edge. Positions are pin centres
+along the edge, in um from the die's south-west corner. Every pin reaches
+0.084 um into the die from its edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 10 30
+
+   * - Port
+     - Edge
+     - Layer
+     - Pins
+     - Position (um)
+   * - ``ch_ready``
+     - west
+     - M4
+     - 1
+     - 88.092 to 88.092
+   * - ``ch_valid``
+     - west
+     - M4
+     - 1
+     - 88.428 to 88.428
+   * - ``ch_data``
+     - west
+     - M4
+     - 128
+     - 88.764 to 131.436
+   * - ``reg_wdata``
+     - south
+     - M5
+     - 32
+     - 21.324 to 40.668
+   * - ``reg_addr``
+     - south
+     - M5
+     - 8
+     - 41.292 to 45.660
+   * - ``reg_we``
+     - south
+     - M5
+     - 1
+     - 46.284 to 46.284
+   * - ``ctl_rst_n``
+     - south
+     - M5
+     - 1
+     - 46.908 to 46.908
+   * - ``ctl_clk``
+     - south
+     - M5
+     - 1
+     - 47.532 to 47.532
+   * - ``reg_req``
+     - south
+     - M5
+     - 1
+     - 48.156 to 48.156
+   * - ``reg_ack``
+     - south
+     - M5
+     - 1
+     - 48.780 to 48.780
+   * - ``reg_rdata``
+     - south
+     - M5
+     - 32
+     - 49.404 to 68.748
+   * - ``scan_out``
+     - south
+     - M5
+     - 12
+     - 69.372 to 76.236
+   * - ``rst_n``
+     - south
+     - M5
+     - 1
+     - 76.860 to 76.860
+   * - ``scan_en``
+     - south
+     - M5
+     - 1
+     - 77.484 to 77.484
+   * - ``scan_in``
+     - south
+     - M5
+     - 12
+     - 78.108 to 84.972
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - 85.596 to 85.596
+   * - ``det_data``
+     - east
+     - M4
+     - 256
+     - 153.324 to 214.524
+   * - ``det_ready``
+     - east
+     - M4
+     - 1
+     - 214.764 to 214.764
+   * - ``det_valid``
+     - east
+     - M4
+     - 1
+     - 215.004 to 215.004
+
+The order of the pins along each edge is given in the table below. Each bus
+is placed in bit order along its edge, and a run such as ``ch_data[0:127]``
+lists adjacent pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 8 76
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order
+   * - west
+     - M4
+     - 130
+     - from the south end: ``ch_ready``, ``ch_valid``, ``ch_data[0:127]``
+   * - south
+     - M5
+     - 104
+     - from the west end: ``reg_wdata[0:31]``, ``reg_addr[0:7]``, ``reg_we``, ``ctl_rst_n``, ``ctl_clk``, ``reg_req``, ``reg_ack``, ``reg_rdata[0:31]``, ``scan_out[0:11]``, ``rst_n``, ``scan_en``, ``scan_in[0:11]``, ``clk``
+   * - east
+     - M4
+     - 258
+     - from the south end: ``det_data[0:255]``, ``det_ready``, ``det_valid``
+
+.. end of generated table
+
 4 Power grid
 ============
 
@@ -378,6 +659,46 @@ straps, with x of the left edge of each strap and y of their extent, in um.
      - 3.200 to 132.800
      - 21.600
      - 0.261 to 201.969
+
+.. end of generated table
+
+The same table of the four-carrier derivative follows. Its straps have the
+same width and pitch, and its wider outline holds eight of each net.
+
+.. generated table: supplies_4c
+.. Written by scripts/handoff_tables.py from make handoff_grade on the layout of run 80 (sign-off of commit 0f5a55b), working tree after commit a9514a3.
+
+The supply pins are listed in the table below. Each is a set of vertical
+straps, with x of the left edge of each strap and y of their extent, in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 8 8 10 22 10 18
+
+   * - Net
+     - Use
+     - Layer
+     - Straps
+     - Width (um)
+     - Left edges x (um)
+     - Pitch (um)
+     - Extent y (um)
+   * - ``VDD``
+     - power
+     - M9
+     - 8
+     - 1.600
+     - 6.400 to 157.600
+     - 21.600
+     - 0.261 to 219.249
+   * - ``VSS``
+     - ground
+     - M9
+     - 8
+     - 1.600
+     - 3.200 to 154.400
+     - 21.600
+     - 0.261 to 219.249
 
 .. end of generated table
 
@@ -529,6 +850,61 @@ the driver.
      - 57.6
      - 60.5
      - 44.6 / 57.6
+
+.. end of generated table
+
+The same table of the four-carrier derivative follows.
+
+.. generated table: clocks_4c
+.. Written by scripts/handoff_tables.py from make handoff_grade on the layout of run 80 (sign-off of commit 0f5a55b), working tree after commit a9514a3.
+
+The insertion delay of each clock is given in the table below, in ps. It is
+measured from the clock pin to the clock pin of every edge-triggered
+register, midway between the early and the late arrival, on the sign-off
+parasitics with the pin driven by ``BUFx4_ASAP7_75t_L``. SRAMs, clock gates
+and the lockup latch are left out. The last column gives the models' early
+and late clock tree paths for a clock edge of no slew at the pin, without
+the driver.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 10 10 10 20
+
+   * - Clock
+     - Corner
+     - Registers
+     - Min
+     - Mean
+     - Max
+     - Model early / late
+   * - ``clk``
+     - SS
+     - 8982
+     - 245.4
+     - 268.7
+     - 315.9
+     - 148.8 / 296.3
+   * - ``ctl_clk``
+     - SS
+     - 51
+     - 99.2
+     - 106.0
+     - 109.6
+     - 84.9 / 104.0
+   * - ``clk``
+     - FF
+     - 8982
+     - 142.2
+     - 162.7
+     - 199.0
+     - 91.5 / 192.6
+   * - ``ctl_clk``
+     - FF
+     - 51
+     - 56.7
+     - 60.7
+     - 64.3
+     - 50.0 / 60.2
 
 .. end of generated table
 
@@ -767,6 +1143,67 @@ register nearest the mean arrival at SS:
 
 .. end of generated table
 
+The same table of the four-carrier derivative follows.
+
+.. generated table: budgets_4c
+.. Written by scripts/handoff_tables.py from make handoff_grade on the layout of run 80 (sign-off of commit 0f5a55b), working tree after commit a9514a3.
+
+The budgets of the functional SDC are listed in the table below, in ps from
+the clock arrival at the reference register of each clock, which is the
+register nearest the mean arrival at SS:
+
+* ``clk``: ``gen_unit[6].u_unit.entry_im[3][0][9]$_DFFE_PP_/CLK``
+* ``ctl_clk``: ``u_reg_port.u_acknowledge_sync.first_stage$_DFF_P_/CLK``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 12 12 12
+
+   * - Ports
+     - Clock
+     - Input max
+     - Input min
+     - Output max
+     - Output min
+   * - ``ch_``
+     - ``clk``
+     - 400
+     - 0
+     - 400
+     - 0
+   * - ``det_``
+     - ``clk``
+     - 450
+     - 0
+     - 450
+     - 0
+   * - scan_in, scan_en
+     - ``clk``
+     - 300
+     - 0
+     - -
+     - -
+   * - ``scan_out``
+     - ``clk``
+     - -
+     - -
+     - 300
+     - 0
+   * - ``reg_``
+     - ``ctl_clk``
+     - 2000
+     - 0
+     - 2000
+     - 0
+   * - ``scan_in[0]``
+     - ``ctl_clk``
+     - 1200
+     - 0
+     - -
+     - -
+
+.. end of generated table
+
 The budgets assume the following of the neighbours. Every input is driven
 by ``BUFx4_ASAP7_75t_L`` or a stronger cell, and no output sees more than
 the load of the table. An input must not change before the clock edge at
@@ -775,7 +1212,10 @@ delay of zero outside the block, and the hold of a top register behind an
 output must be met by the top's own path. At SS an input of ``ch_`` must
 therefore be valid at the pin within about 641 ps (241 ps of insertion and
 400 ps) of the clock edge at the block's clock pin, and must stay valid
-until at least 241 ps after it. ``ch_ready`` and ``det_valid`` come from
+until at least 241 ps after it. In the derivative, whose mean ``clk``
+insertion at SS is 268.7 ps (its clock table in section 5), the same input
+must be valid within about 669 ps and stay valid until 269 ps after the
+edge. ``ch_ready`` and ``det_valid`` come from
 registers and do not depend on ``ch_valid`` or ``det_ready``, so neither
 handshake closes a combinational loop through the block.
 
@@ -983,6 +1423,101 @@ clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
 
 .. end of generated table
 
+The same table of the four-carrier derivative follows.
+
+.. generated table: scan_4c
+.. Written by scripts/handoff_tables.py from make handoff_grade on the layout of run 80 (sign-off of commit 0f5a55b), working tree after commit a9514a3.
+
+The chains are listed in the table below, traced in the hand-off netlist from
+``scan_in[i]`` to ``scan_out[i]``. The mean length is 752.8 flip-flops, and
+the longest departure from it is 0.1%. The clock column names the
+clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 12 16 16 20
+
+   * - Chain
+     - Clock at scan_in
+     - Flip-flops
+     - ctl_clk flip-flops
+     - Lockup latch
+     - scan_out against scan_in
+   * - 0
+     - ``ctl_clk``
+     - 753
+     - 51
+     - after flop 51
+     - inverted
+   * - 1
+     - ``clk``
+     - 753
+     - 0
+     - -
+     - inverted
+   * - 2
+     - ``clk``
+     - 753
+     - 0
+     - -
+     - inverted
+   * - 3
+     - ``clk``
+     - 753
+     - 0
+     - -
+     - inverted
+   * - 4
+     - ``clk``
+     - 753
+     - 0
+     - -
+     - inverted
+   * - 5
+     - ``clk``
+     - 753
+     - 0
+     - -
+     - inverted
+   * - 6
+     - ``clk``
+     - 753
+     - 0
+     - -
+     - inverted
+   * - 7
+     - ``clk``
+     - 753
+     - 0
+     - -
+     - inverted
+   * - 8
+     - ``clk``
+     - 753
+     - 0
+     - -
+     - inverted
+   * - 9
+     - ``clk``
+     - 752
+     - 0
+     - -
+     - true
+   * - 10
+     - ``clk``
+     - 752
+     - 0
+     - -
+     - true
+   * - 11
+     - ``clk``
+     - 752
+     - 0
+     - -
+     - true
+
+.. end of generated table
+
 ``scan_en`` high selects shift in every scan flip-flop and the test enable of
 every clock gate. It is timed on ``clk`` and must be held low in functional
 mode, for which the constraints set it to 0 by case analysis. ``scan_out``
@@ -1127,3 +1662,8 @@ The items below were not checked for the hand-off:
   flat timing, for a cause inside the model writer that was not traced.
   It costs the top margin and hides no miss.
 * The SRAM figures of section 9 are estimates.
+* The derivative's views come from the layout of run 80, which signed off
+  outside the release bars and before its die area goal joined its locked
+  limits. No run of the derivative under the release bars was made.
+* The table of what the chip must change in section 1.1 is written by hand
+  from the generated configuration table, and is not rewritten with it.

@@ -274,7 +274,53 @@ handoff:
 compare_lef:
 	$(PYTHON) scripts/compare_lef.py --reference $(firstword $(HANDOFF_LEFS)) --candidate $(lastword $(HANDOFF_LEFS))
 
-handoff_grade: $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).gds
+# The derivative's hand-off abstract against the 1.0 GHz grade's, as
+# compare_pin_sides holds their placed abstracts. Outline and pin places
+# differ by design and are only reported.
+HANDOFF_PIN_LEFS := $(strip $(foreach grade,$(PIN_SIDE_CONFIGURATIONS), \
+                        $(shell sed -n 's/^GRADE_BUILD *:= *//p' grades/$(grade).mk)/handoff/$(TOP).lef))
+
+.PHONY: compare_handoff_pins
+compare_handoff_pins:
+	@set -- $(HANDOFF_PIN_LEFS); for grade in $(PIN_SIDE_CONFIGURATIONS); do \
+	    [ -s $$1 ] || { echo "compare_handoff_pins: no $$1, make handoff_grade GRADE=$$grade first"; exit 1; }; \
+	    shift; \
+	done
+	$(PYTHON) scripts/compare_lef.py --sides --bus-order \
+	    --reference $(firstword $(HANDOFF_PIN_LEFS)) --candidate $(lastword $(HANDOFF_PIN_LEFS))
+
+# ============================================================================
+# Configuration table
+# ============================================================================
+# Every configuration side by side in the integration notes, from its
+# release outputs: the hand-off views, the whole sign-off run that they were
+# read back against, and the power check. The slot is the specification's
+# (section 2): three 20 MHz carriers are 3,600 subcarriers, to be finished in
+# 385 us of each 500 us slot.
+SLOT_US             := 500
+SLOT_WINDOW_US      := 385
+CARRIER_SUBCARRIERS := 1200
+
+configuration_title_katabatic_qrd     := 1.0 GHz grade
+configuration_title_katabatic_qrd_1g2 := 1.2 GHz grade
+configuration_title_katabatic_qrd_4c  := Four-carrier derivative
+
+.PHONY: configuration_table
+configuration_table:
+	$(PYTHON) scripts/configuration_table.py --doc $(HANDOFF_DOC) --slot-us $(SLOT_US) --window-us $(SLOT_WINDOW_US) \
+	    --carrier-subcarriers $(CARRIER_SUBCARRIERS) \
+	    $(foreach config,$(CONFIGURATIONS),--configuration $(config) "$(configuration_title_$(config))" \
+	        $(shell sed -n 's/^GRADE_BUILD *:= *//p' grades/$(config).mk))
+
+# The views are written from the layout that sign-off read, whose hashes the
+# inputs check compares, so the layout is not a prerequisite. A rebuild here
+# could only fail that check. The GDS merge is dated against flow/gds.py,
+# which a fresh clone dates after every build, and its writer stamps the time
+# into the stream.
+handoff_grade:
+	for file in $(addprefix $(HANDOFF_LAYOUT),.odb .def .gds); do \
+	    test -s $$file || { echo "no layout $$file, make signoff GRADE=$(GRADE) first"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_READBACK)
 	$(PYTHON) scripts/handoff_check.py inputs --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).gds
@@ -308,6 +354,14 @@ handoff_grade: $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).gds
 	    --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT).def --gds $(HANDOFF_LAYOUT).gds --settings flow/settings.tcl --grade $(GRADE) \
 	    > $(HANDOFF_DIR)/readback.rpt || { cat $(HANDOFF_DIR)/readback.rpt; exit 1; }
 	cat $(HANDOFF_DIR)/readback.rpt
+	$(if $(HANDOFF_TABLES),$(MAKE) --no-print-directory handoff_tables)
+	ls -l $(HANDOFF_DIR)
+
+# The configuration's tables of the integration notes, from its views. The
+# release writes them once every configuration is built, since two makes
+# side by side would both rewrite the notes.
+.PHONY: handoff_tables
+handoff_tables:
+	test -s $(HANDOFF_DIR)/readback.rpt || { echo "no read-back of the views in $(HANDOFF_DIR)"; exit 1; }
 	$(PYTHON) scripts/handoff_tables.py --views $(HANDOFF_DIR) --readback $(HANDOFF_DIR)/readback.rpt \
 	    --run "$(HANDOFF_RUN)" --doc $(HANDOFF_DOC) --suffix=$(GRADE_SUFFIX) --tables $(HANDOFF_TABLES)
-	ls -l $(HANDOFF_DIR)

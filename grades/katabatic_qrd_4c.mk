@@ -11,8 +11,9 @@ GRADE_FUNC_SDC    := constraints/func.sdc
 # Layout threads of the release, pinned so that the layout repeats
 RELEASE_THREADS   := 4
 
-# Tables of the integration notes that the configuration's views generate
-HANDOFF_TABLES    :=
+# Tables of the integration notes that the configuration's views generate.
+# Outline, pin places and supply straps all differ from the 1.0 GHz grade's.
+HANDOFF_TABLES    := pins,supplies,clocks,budgets,scan
 
 # ============================================================================
 # Units

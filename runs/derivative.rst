@@ -317,16 +317,62 @@ outline of 168.750 x 219.510 um and the band of 11,147.6 to 11,178.1 um2,
 which the floorplan check binds from commit 0f5a55b on (specification,
 section 11.5).
 
-9 Not run or open
-=================
+9 Hand-off views
+================
+
+Run 84 wrote the derivative's views from the layout and parasitics of run
+80 (``make handoff_grade GRADE=katabatic_qrd_4c``). The first call wanted to
+merge the GDS again, because the merge is dated against its script and a
+fresh clone dates every script after the build. A new GDS would carry a new
+time stamp and fail the inputs check against the stream that sign-off read.
+The hand-off therefore no longer lists the layout as a prerequisite. It
+stops when a layout file is missing, and the inputs check still compares
+the hashes of the DEF and GDS with sign-off's.
+
+The read-back passed on the first run with the derivative's outline taken
+from its settings file. Its figures against sign-off are given in the table
+below.
+
+=====================================  ==================  ==================
+Read-back                              Hand-off            Sign-off
+=====================================  ==================  ==================
+Abstract and layout                    168.75 x 219.51 um  168.75 x 219.51 um
+                                       494 pins            494 pins
+Netlist cells and nets                 88,292 and 97,696   88,292 and 97,696
+Setup, func at SS                      +4.95 ps            +4.95 ps
+Hold, func at FF                       +7.30 ps            +7.30 ps
+Mean ``clk`` arrival at SS             268.7 ps            268.7 ps
+Largest model arc off flat timing      +1.27 ps            -
+=====================================  ==================  ==================
+
+::
+
+    Abstract build/4c/handoff/katabatic_qrd.lef: 168.75 x 219.51 um, 494 pins; layout 168.75 x 219.51 um, 494 pins; frozen 168.75 x 219.51 um
+    SS     ch_   clock to output, late        1    760.5    759.2    +1.27    +1.27
+    HANDOFF CHECK PASS
+
+The hand-off tables of the integration notes were written for the
+derivative with the suffix ``_4c``. The pin order sentence of the pin table
+is now chosen from the abstract, because the derivative's buses are in bit
+order and the grades' are not. The grades' tables come out unchanged from
+their release 1.4 views. ``make compare_handoff_pins`` holds the hand-off
+LEF to the 1.0 GHz grade's and passed with the seven buses in bit order,
+and its own check tests fail on a copy with ``ch_data[0]`` on the east
+edge. ``make configuration_table`` wrote the configuration table from the
+release 1.4 folders of both grades and run 80's folder with these views.
+
+10 Not run or open
+==================
 
 - The derivative is not signed off: run 80 passed against its locked
-  limits as they stand, which hold no die area goal yet, and not under the
-  release bars. It has no hand-off views, and ``make release`` does not
-  build it.
+  limits as they stood before the die area goal joined them, and not under
+  the release bars. Its hand-off views come from that run's layout, and
+  ``make release`` does not build it but reads its build folder.
 - ``make own_check_tests`` passed 19 of 19 on the release 1.4 layout after
-  the last change of an own check; its tests run on the 1.0 GHz grade's
-  inputs only.
+  the last change of an own check. The five tests added with run 84 and the
+  pending row tests were run on the derivative's folder only. The whole
+  list was not run, because the 1.0 GHz grade's layout was not in the
+  working tree of run 84.
 - Setup at SS has +5.0 ps and hold +5.9 ps in hand in run 80, the least of
   any signed-off layout of the block. The route stage left +4.5 ps, below
   the leakage stage's margin of 15 ps, so that stage kept its thresholds on

@@ -15,6 +15,7 @@ from scan_chains import (CHAIN_COUNT, ChainError, clock_root, read_netlist, trac
 
 BEGIN = re.compile(r"^\.\. generated table: (\w+)$")
 END = ".. end of generated table"
+OTHER_GENERATED = "configurations"
 BIT = re.compile(r"^(\w+)\[(\d+)\]$")
 
 
@@ -51,6 +52,24 @@ def pin_runs(names):
         else:
             shown.append(f"``{base}[{first}:{last}]``")
     return ", ".join(shown)
+
+
+def buses_in_bit_order(pins, width, height):
+    """Whether every bus of more than one bit rises or falls along its edge with its bit index."""
+    buses = {}
+    for name, pin in pins.items():
+        match = BIT.match(name)
+        if not match or pin["use"] in ("POWER", "GROUND"):
+            continue
+        side = side_of(pin["shapes"], width, height)
+        along = 2 if side in ("west", "east") else 1
+        centre = (min(shape[along] for shape in pin["shapes"]) + max(shape[along + 2] for shape in pin["shapes"])) / 2
+        buses.setdefault(match.group(1), []).append((int(match.group(2)), centre))
+    for bits in buses.values():
+        steps = [high[1] - low[1] for low, high in zip(sorted(bits), sorted(bits)[1:])]
+        if steps and not (all(step > 0 for step in steps) or all(step < 0 for step in steps)):
+            return False
+    return True
 
 
 def pin_table(lef):
@@ -98,9 +117,14 @@ def pin_table(lef):
         start = "south" if side in ("west", "east") else "west"
         order_rows.append([side, "/".join(sorted(layers)), str(len(found)),
                            f"from the {start} end: " + pin_runs([name for _, name, _ in found])])
-    lines += ["", "The order of the pins along each edge is given in the table below. The pin",
-              "placer put each pin near the logic that it serves, so buses are",
-              "not in bit order, and a run such as ``ch_data[8:7]`` lists adjacent pins."] + [""]
+    if buses_in_bit_order(pins, width, height):
+        lines += ["", "The order of the pins along each edge is given in the table below. Each bus",
+                  "is placed in bit order along its edge, and a run such as ``ch_data[0:127]``",
+                  "lists adjacent pins."] + [""]
+    else:
+        lines += ["", "The order of the pins along each edge is given in the table below. The pin",
+                  "placer put each pin near the logic that it serves, so buses are",
+                  "not in bit order, and a run such as ``ch_data[8:7]`` lists adjacent pins."] + [""]
     lines += list_table(["Edge", "Layer", "Pins", "Order"], order_rows, [8, 8, 8, 76])
     return lines
 
@@ -285,8 +309,10 @@ def main():
         if match:
             name = match.group(1)
             if name not in tables:
-                # A table of the other grade stays as it is.
-                if any(name.startswith(base) for base in generators):
+                # A table of another configuration stays as it is, and so
+                # does the configuration table, which has a generator of its
+                # own.
+                if any(name.startswith(base) for base in generators) or name == OTHER_GENERATED:
                     continue
                 raise ReadbackError(f"{args.doc}: no generator for the table {name}")
             found.add(name)

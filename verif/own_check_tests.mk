@@ -20,7 +20,8 @@ OWN_TEST_PENDING     ?= signoff/pending
 OWN_TEST_BENCH_PERIOD_NS ?= $(call clock_period_ns,constraints/func.sdc)
 OWN_TEST_OTHER_PERIOD_NS ?= $(call clock_period_ns,constraints/func_1g2.sdc)
 
-OWN_TEST_INPUTS = $(OWN_TEST_LEF) $(OWN_TEST_DATABASE) \
+OWN_TEST_INPUTS = $(OWN_TEST_LEF) $(OWN_TEST_PIN_REFERENCE_LEF) $(OWN_TEST_PIN_DERIVATIVE_LEF) $(OWN_TEST_DATABASE) \
+    $(OWN_TEST_CONFIGURATION_POWER) \
     $(addprefix $(OWN_TEST_PNR_DIR)/,placed.def scan_stitch.def scan_chains.tsv eco.def eco.gds) \
     $(OWN_TEST_HANDOFF_DIR)/readback $(OWN_TEST_SIGNOFF_DIR)/report.json \
     $(addprefix $(OWN_TEST_POWER_DIR)/,inputs/netlist.v idle.saif workload.saif) $(OWN_TEST_PENDING)
@@ -65,6 +66,62 @@ own_test_message_lef_bus_order := difference: bus ch_data: bits out of order alo
 own_test_run_lef_bus_order      = cp $(OWN_TEST_LEF) $(own_test_work)/copy.lef && \
     $(PYTHON) scripts/compare_lef.py --sides --bus-order --reference $(OWN_TEST_LEF) --candidate $(own_test_work)/copy.lef
 
+# The derivative's hand-off abstract against the 1.0 GHz grade's, through
+# the make target that compares the shipped files. The existing side tests
+# compare one abstract with a copy of itself.
+OWN_TEST_PIN_REFERENCE_LEF  ?= $(firstword $(HANDOFF_PIN_LEFS))
+OWN_TEST_PIN_DERIVATIVE_LEF ?= $(lastword $(HANDOFF_PIN_LEFS))
+
+own_compare_handoff_pins = $(MAKE) --no-print-directory compare_handoff_pins \
+    HANDOFF_PIN_LEFS="$(OWN_TEST_PIN_REFERENCE_LEF) $(1)"
+
+own_test_expect_handoff_pins_side_moved  := fail
+own_test_feed_handoff_pins_side_moved    := a copy of the derivative's hand-off LEF with pin ch_data[0] moved to the east edge, against the 1.0 GHz grade's
+own_test_message_handoff_pins_side_moved := difference: pin ch_data[0]: side west in the reference, east in the candidate
+own_test_run_handoff_pins_side_moved      = $(PYTHON) verif/move_lef_pin.py --input $(OWN_TEST_PIN_DERIVATIVE_LEF) \
+        --output $(own_test_work)/moved.lef --pin 'ch_data[0]' --to-edge east && \
+    $(call own_compare_handoff_pins,$(own_test_work)/moved.lef)
+
+own_test_expect_handoff_pins_copy  := pass
+own_test_feed_handoff_pins_copy    := a byte copy of the derivative's hand-off LEF, against the 1.0 GHz grade's
+own_test_message_handoff_pins_copy := buses of the candidate in bit order compared, all equal
+own_test_run_handoff_pins_copy      = cp $(OWN_TEST_PIN_DERIVATIVE_LEF) $(own_test_work)/copy.lef && \
+    $(call own_compare_handoff_pins,$(own_test_work)/copy.lef)
+
+# ============================================================================
+# Configuration table
+# ============================================================================
+# Each test builds a configuration folder of its own that links the
+# derivative's sign-off run and hand-off views and holds its own copy of the
+# power check's report. The table is printed, not written into the notes.
+OWN_TEST_CONFIGURATION_BUILD ?= $(shell sed -n 's/^GRADE_BUILD *:= *//p' grades/$(firstword $(DERIVATIVES)).mk)
+OWN_TEST_CONFIGURATION_POWER  = $(OWN_TEST_CONFIGURATION_BUILD)/checks/power_ratio.txt
+
+own_configuration_folder = mkdir -p $(own_test_work)/build/checks && \
+    ln -s $(abspath $(OWN_TEST_CONFIGURATION_BUILD))/signoff $(own_test_work)/build/signoff && \
+    ln -s $(abspath $(OWN_TEST_CONFIGURATION_BUILD))/handoff $(own_test_work)/build/handoff
+own_configuration_table  = $(PYTHON) scripts/configuration_table.py --slot-us $(SLOT_US) --window-us $(SLOT_WINDOW_US) \
+    --carrier-subcarriers $(CARRIER_SUBCARRIERS) \
+    --configuration $(firstword $(DERIVATIVES)) "$(configuration_title_$(firstword $(DERIVATIVES)))" $(own_test_work)/build
+
+own_test_expect_configuration_unparsed  := fail
+own_test_feed_configuration_unparsed    := the derivative's power check report with one line added that has no known form
+own_test_message_configuration_unparsed := unparsed line
+own_test_run_configuration_unparsed      = $(own_configuration_folder) && \
+    { cat $(OWN_TEST_CONFIGURATION_POWER); echo "SS      idle         no figures"; } > $(own_test_work)/build/checks/power_ratio.txt && \
+    $(own_configuration_table)
+
+own_test_expect_configuration_missing  := fail
+own_test_feed_configuration_missing    := the derivative's release outputs without the power check report
+own_test_message_configuration_missing := power_ratio.txt is missing or empty
+own_test_run_configuration_missing      = $(own_configuration_folder) && $(own_configuration_table)
+
+own_test_expect_configuration_copy  := pass
+own_test_feed_configuration_copy    := the derivative's release outputs with a byte copy of the power check report
+own_test_message_configuration_copy := CONFIGURATION TABLE PASS
+own_test_run_configuration_copy      = $(own_configuration_folder) && \
+    cp $(OWN_TEST_CONFIGURATION_POWER) $(own_test_work)/build/checks/power_ratio.txt && $(own_configuration_table)
+
 # ============================================================================
 # Bench clock of the power windows
 # ============================================================================
@@ -104,10 +161,11 @@ own_test_run_slvt_alone      = $(LAYOUT_ENV) VT_DATABASE=$(OWN_TEST_DATABASE) VT
 # Pending rows by grade
 # ============================================================================
 # Each test writes its own pending file. The outline is frozen, so a row for
-# it can only be stale.
+# it can only be stale. The checks read the configuration's own outline and
+# layout settings, as in the flow.
 own_pending = $(own_test_work)/pending
 
-own_check_floorplan = $(PYTHON) scripts/check_floorplan.py --pnr-dir $(OWN_TEST_PNR_DIR) --flow-home $(FLOW_HOME) \
+own_check_floorplan = $(SETTINGS_ENV) $(PYTHON) scripts/check_floorplan.py --pnr-dir $(OWN_TEST_PNR_DIR) --flow-home $(FLOW_HOME) \
     --pending $(own_pending)
 
 own_test_expect_floorplan_stale_row  := fail
@@ -138,12 +196,12 @@ own_test_expect_spares_stale_row  := fail
 own_test_feed_spares_stale_row    := a row $(OWN_TEST_GRADE).floorplan.spare_mix for the routed spare groups
 own_test_message_spares_stale_row := its pending row $(OWN_TEST_GRADE).floorplan.spare_mix is stale
 own_test_run_spares_stale_row      = echo "$(OWN_TEST_GRADE).floorplan.spare_mix  test row" > $(own_pending) && \
-    $(PYTHON) scripts/check_spares.py --def $(OWN_TEST_PNR_DIR)/eco.def --flow-home $(FLOW_HOME) \
+    $(SETTINGS_ENV) $(PYTHON) scripts/check_spares.py --def $(OWN_TEST_PNR_DIR)/eco.def --flow-home $(FLOW_HOME) \
         --pending $(own_pending) --grade $(OWN_TEST_GRADE)
 
 # The hand-off tests start from the project's pending file, whose rows the
 # views must meet.
-own_check_handoff = $(PYTHON_EXE) scripts/handoff_check.py check --views $(OWN_TEST_HANDOFF_DIR) \
+own_check_handoff = $(SETTINGS_ENV) $(PYTHON_EXE) scripts/handoff_check.py check --views $(OWN_TEST_HANDOFF_DIR) \
     --readback $(OWN_TEST_HANDOFF_DIR)/readback --signoff $(OWN_TEST_SIGNOFF_DIR) \
     --def $(OWN_TEST_PNR_DIR)/eco.def --gds $(OWN_TEST_PNR_DIR)/eco.gds --settings flow/settings.tcl \
     --pending $(own_pending) --grade $(OWN_TEST_GRADE)
@@ -202,6 +260,8 @@ own_test_run_netlist_hash      = awk '$$2 == "katabatic_qrd" {$$1 = ($$1 ~ /^0/ 
     $(MAKE) --no-print-directory check_release_netlists RELEASE_NETLISTS=$(own_test_work)/hashes
 
 OWN_TEST_NAMES := lef_pin_moved lef_copy lef_side_moved lef_side_copy lef_bus_order \
+                  handoff_pins_side_moved handoff_pins_copy \
+                  configuration_unparsed configuration_missing configuration_copy \
                   power_other_period power_bench_period slvt_over_cap slvt_alone \
                   floorplan_stale_row floorplan_other_grade floorplan_report floorplan_report_row \
                   spares_stale_row handoff_stale_row handoff_other_grade scan_window_short scan_window_table \

@@ -132,8 +132,12 @@ Givens units in an outline of its own (specification, section 11). This is
 its first part, which takes it to its RTL freeze. It is **not yet signed
 off**: its whole sign-off passed against its locked limits as they stand
 (run 80), which do not yet hold its die area, no run under the release
-bars was made, and it has no hand-off views. Closure, hand-off and release
-follow.
+bars was made. Its hand-off views are written from the layout of run 80 by
+`make handoff_grade GRADE=katabatic_qrd_4c` and read back as the grades'
+views are (HANDOFF CHECK PASS), and `make compare_handoff_pins` holds its
+hand-off LEF to the 1.0 GHz grade's pins. Its own check tests feed that
+comparison a copy with a pin on another edge, and the configuration table a
+power report with an unparsed line or none. Closure and release follow.
 
 Its RTL is frozen at commit c6a8d6c: the shared RTL with a top derived by
 `scripts/derive_top.py` that differs only in the unit count (7). The
@@ -174,6 +178,7 @@ grade's release run.
 | Clock-pin slew at TT | <= 60 ps | 34.4 ps | - | 41.3 ps | sign-off |
 | Scan chains | 12, within 10% of the mean | 567 or 568 flops | 752 or 753 flops | 752 or 753 flops | own check |
 | Pins against the 1.0 GHz grade | names, directions, layers, sides | - | equal, buses in bit order | equal, buses in bit order | own check (`make compare_pin_sides`) |
+| Hand-off views and read-back | every view read back as sign-off reads the layout | HANDOFF CHECK PASS | - | HANDOFF CHECK PASS (run 84), hand-off LEF pins equal, buses in bit order | own check (`make handoff_grade`, `make compare_handoff_pins`) |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with --release | SIGNOFF FAIL (electrical) | SIGNOFF PASS, 28 checks | sign-off |
 
@@ -192,7 +197,7 @@ global route crowding; the scan shift window; the first full pass with
 every own check; the scan enable slew; the RTL freeze. Open: setup at SS
 has only +5.0 ps and hold +5.9 ps in hand, against +20.4 and +11.6 ps in
 the 1.0 GHz grade; detailed routing starts from -272 ps on global routes;
-closure, hand-off views and the release.
+closure and the release.
 
 ## Open points
 
@@ -276,7 +281,12 @@ layout to its GDS, runs `make signoff` under the release bars, which runs
 the whole sign-off, the own checks and the metal ECO stage's test list,
 writes the hand-off views of the signed-off layout into the grade's
 `handoff/` folder and draws its pictures. It then compares both grades'
-LEF views and runs `make own_check_tests`. A grade whose sign-off has a row
+LEF views, holds the derivative's hand-off LEF to the 1.0 GHz grade's pins
+(`make compare_handoff_pins`), runs `make own_check_tests` and writes the
+configuration table of the integration notes from all three configurations
+(`make configuration_table`). The derivative's sign-off, own checks and
+hand-off views must therefore stand in `build/4c/` (`make signoff` and
+`make handoff_grade` with `GRADE=katabatic_qrd_4c`). A grade whose sign-off has a row
 in signoff/pending (`NAME:CHECK`) runs without the release bars, ends
 SIGNOFF OPEN with its listed misses and still goes on to its views. The
 record check compares with runs/signoff.csv, which `make signoff
