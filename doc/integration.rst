@@ -154,38 +154,38 @@ each configuration's sign-off run and the commit of its own checks.
 
 .. end of generated table
 
-What the chip's floorplan, power grid and power budget must change for each
-configuration, against the 1.0 GHz grade, is given in the table below. The
-differences are those of the generated table above. Power is that of the
-standard cells at SS, and the SRAM powers are the estimates of section 9.
+.. generated table: configuration_changes
+.. Written by scripts/configuration_table.py from the same outputs as the table above.
 
-=================  ==========================  ==========================
-Chip item          1.2 GHz grade               Four-carrier derivative
-=================  ==========================  ==========================
-Floorplan          none: the same abstract,    an outline 13.338 um wider
-                   outline and pin places      and 17.280 um taller
-                                               (37,042 against 31,429 um2,
-                                               17.9% more), and the pins
-                                               at other places along the
-                                               same edges, so the
-                                               estimator's abutment and
-                                               the detector's channel are
-                                               planned again
-Power grid         none: the same seven        eight ``VDD`` and eight
-                   ``VDD`` and seven ``VSS``   ``VSS`` M9 straps at the
-                   M9 straps                   same width and pitch over
-                                               the wider outline, and the
-                                               chip's M8 straps stop at
-                                               its own edges
-Clock              ``clk`` at 1.2 GHz, with    none
-                   the grade's Liberty models
-                   and SDC
-Power budget       full load 3.204 mW more     full load 4.818 mW more
-                   (24.6%), idle 0.223 mW      (37.1%), idle 0.221 mW
-                   more, and SRAM estimates    more, and the same SRAM
-                   of 36.0 mW in place of      estimates of 30.0 mW
-                   30.0 mW
-=================  ==========================  ==========================
+What the chip's floorplan, power grid, clock and power budget must change for
+each configuration, against the 1.0 GHz grade, is given in the table
+below, from the figures of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Chip item
+     - 1.2 GHz grade
+     - Four-carrier derivative
+   * - Floorplan
+     - none: the same outline, pins, layers and pin places
+     - the outline +13.338 um in width and +17.280 um in height (37,042 against 31,429 um2, +17.9%), the same names, directions, use, layers and sides, other places: the abutment and channels are planned again
+   * - Power grid
+     - none: the same supply straps
+     - 8 ``VDD`` and 8 ``VSS`` straps on M9, 1.6 um wide, 21.6 um pitch, against 7 ``VDD`` and 7 ``VSS`` straps on M9, 1.6 um wide, 21.6 um pitch
+   * - Clock
+     - ``clk`` at 1.20 GHz (0.833 ns), with the configuration's Liberty models and SDC
+     - none
+   * - Standard-cell power at SS
+     - full load +3.204 mW (+24.6%), idle +0.223 mW, leakage at full load +0.078 mW
+     - full load +4.818 mW (+37.1%), idle +0.221 mW, leakage at full load +0.083 mW
+
+.. end of generated table
+
+The SRAM powers are estimates of section 9 and are not in these tables: 30.0
+mW for the 1.0 GHz grade and the derivative, whose SRAMs are the same, and
+36.0 mW for the 1.2 GHz grade.
 
 Each configuration holds its static drop within the limit of 3% on its own
 (generated table above), on the estimated SRAM powers. The drops of the

@@ -15,6 +15,7 @@ from compare_lef import LefError, SUPPLY_USES, compare, compare_sides, pin_sides
 
 DESIGN = "katabatic_qrd"
 TABLE = "configurations"
+CHANGES = "configuration_changes"
 BEGIN = re.compile(r"^\.\. generated table: (\w+)$")
 END = ".. end of generated table"
 MACRO_CELLS = ("fakeram_256x128", "fakeram7_64x256")
@@ -373,9 +374,73 @@ def table_lines(configs, args):
 
 
 # ----------------------------------------------------------------------------
+# What the chip changes against the reference
+# ----------------------------------------------------------------------------
+def signed(value, unit, digits):
+    return f"{value:+,.{digits}f} {unit}"
+
+
+def floorplan_change(config, reference):
+    if config is reference:
+        return "reference"
+    (width, height), (ref_width, ref_height) = config["size"], reference["size"]
+    area, ref_area = config["signoff"]["die_area_um2"], reference["signoff"]["die_area_um2"]
+    differences, _ = compare(reference["macro"], config["macro"])
+    if not differences:
+        return "none: the same outline, pins, layers and pin places"
+    outline = ("the same outline" if (width, height) == (ref_width, ref_height) else
+               f"the outline {signed(width - ref_width, 'um', 3)} in width and {signed(height - ref_height, 'um', 3)} "
+               f"in height ({grouped(area)} against {grouped(ref_area)} um2, {100 * (area / ref_area - 1):+.1f}%)")
+    return f"{outline}, {pin_match(config, reference)}: the abutment and channels are planned again"
+
+
+def grid_change(config, reference):
+    if config is reference:
+        return "reference"
+    if config["supplies"] == reference["supplies"]:
+        return "none: the same supply straps"
+    return f"{supply_cell(config)}, against {supply_cell(reference)}"
+
+
+def clock_change(config, reference):
+    if config is reference:
+        return "reference"
+    if abs(config["period_ns"] - reference["period_ns"]) < 0.0005:
+        return "none"
+    return (f"``clk`` at {1.0 / config['period_ns']:.2f} GHz ({config['period_ns']:.3f} ns), "
+            f"with the configuration's Liberty models and SDC")
+
+
+def power_change(config, reference):
+    if config is reference:
+        return "reference"
+    power, ref_power = config["power"], reference["power"]
+    return (f"full load {signed(power['full'] - ref_power['full'], 'mW', 3)} "
+            f"({100 * (power['full'] / ref_power['full'] - 1):+.1f}%), "
+            f"idle {signed(power['idle'] - ref_power['idle'], 'mW', 3)}, "
+            f"leakage at full load {signed(power['leakage']['full-load'] - ref_power['leakage']['full-load'], 'mW', 3)}")
+
+
+def change_lines(configs):
+    reference = configs[0]
+    rows = [("Floorplan", floorplan_change), ("Power grid", grid_change), ("Clock", clock_change),
+            ("Standard-cell power at SS", power_change)]
+    others = configs[1:]
+    lines = [f".. Written by scripts/configuration_table.py from the same outputs as the table above.", "",
+             f"What the chip's floorplan, power grid, clock and power budget must change for",
+             f"each configuration, against the {reference['title']}, is given in the table",
+             f"below, from the figures of the table above.", ""]
+    width = max(20, 76 // len(others))
+    lines += list_table(["Chip item"] + [config["title"] for config in others],
+                        [[label] + [cell(config, reference) for config in others] for label, cell in rows],
+                        [100 - width * len(others)] + [width] * len(others))
+    return lines
+
+
+# ----------------------------------------------------------------------------
 # Document
 # ----------------------------------------------------------------------------
-def write_table(doc, lines):
+def write_table(doc, lines, table=TABLE):
     with open(doc) as text:
         original = text.read().split("\n")
     written = []
@@ -389,20 +454,20 @@ def write_table(doc, lines):
             continue
         written.append(line)
         match = BEGIN.match(line)
-        if match and match.group(1) == TABLE:
+        if match and match.group(1) == table:
             found += 1
             written += lines + [""]
             skipping = True
     if skipping:
-        raise TableError(f"{doc}: the table {TABLE} has no end line")
+        raise TableError(f"{doc}: the table {table} has no end line")
     if found != 1:
-        raise TableError(f"{doc}: {found} places for the table {TABLE}, expected one")
+        raise TableError(f"{doc}: {found} places for the table {table}, expected one")
     if written != original:
         with open(doc, "w") as output:
             output.write("\n".join(written))
-        print(f"{doc}: generated table {TABLE} rewritten")
+        print(f"{doc}: generated table {table} rewritten")
     else:
-        print(f"{doc}: generated table {TABLE} unchanged")
+        print(f"{doc}: generated table {table} unchanged")
 
 
 def main():
@@ -422,10 +487,12 @@ def main():
     for config in configs:
         print(f"{config['name']}: {config['signoff_dir']} verdict {config['report']['verdict']}, "
               f"{config['carriers']} carriers, read-back {config['readback']}")
+    changes = change_lines(configs)
     if args.doc:
         write_table(args.doc, lines)
+        write_table(args.doc, changes, CHANGES)
     else:
-        print("\n".join(lines))
+        print("\n".join(lines + [""] + changes))
     print("CONFIGURATION TABLE PASS")
     return 0
 
