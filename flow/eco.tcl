@@ -13,7 +13,7 @@ read_stage leakage 1
 # register port crossing and the reset pins have hold checks there that the
 # functional constraints waive.
 if {$port_budgets_on_routes} {
-    extract_parasitics -ext_model_file $rcx_rules
+    annotate_routes $pnr_dir/eco_start.spef
 }
 read_modes
 source $platform_dir/setRC.tcl

@@ -31,7 +31,7 @@ foreach corner {slow fast typical} libs [list $slow_libs $fast_libs $typical_lib
 read_db $database
 
 if {$port_budgets_on_routes} {
-    extract_parasitics -ext_model_file $rcx_rules
+    annotate_routes $pnr_dir/leakage_start.spef
 }
 read_modes
 source $platform_dir/setRC.tcl
