@@ -226,19 +226,22 @@ check_derived_top:
 	$(foreach config,$(DERIVATIVES),$(call derive_top,$(config)) --check &&) true
 
 # The synthesized netlists of both speed grades must stay those of release
-# 1.4, byte for byte, while the derivative changes shared files or settings.
+# 1.4, and the derivative's that of its RTL freeze, byte for byte, while
+# the derivative changes shared files or settings. Each line of the table
+# names the netlist's origin after the configuration.
 RELEASE_NETLISTS := grades/release_netlists.sha256
 
 check_release_netlists:
-	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory synth GRADE=$(grade) &&) true
+	$(foreach config,$(CONFIGURATIONS),$(MAKE) --no-print-directory synth GRADE=$(config) &&) true
 	@status=0; \
-	for grade in $(GRADES); do \
-	    expected=$$(awk -v grade=$$grade '$$2 == grade {print $$1}' $(RELEASE_NETLISTS)); \
-	    netlist=$$(sed -n 's/^GRADE_BUILD *:= *//p' grades/$$grade.mk)/synth/$(TOP).v; \
+	for config in $(CONFIGURATIONS); do \
+	    expected=$$(awk -v config=$$config '$$2 == config {print $$1}' $(RELEASE_NETLISTS)); \
+	    origin=$$(awk -v config=$$config '$$2 == config {$$1 = ""; $$2 = ""; sub(/^ +/, ""); print}' $(RELEASE_NETLISTS)); \
+	    netlist=$$(sed -n 's/^GRADE_BUILD *:= *//p' grades/$$config.mk)/synth/$(TOP).v; \
 	    actual=$$(sha256sum $$netlist | cut -d' ' -f1); \
-	    if [ -z "$$expected" ]; then echo "NETLIST FAIL  $$grade: no hash in $(RELEASE_NETLISTS)"; status=1; \
-	    elif [ "$$actual" = "$$expected" ]; then echo "NETLIST PASS  $$grade: $$netlist is release 1.4's ($$actual)"; \
-	    else echo "NETLIST FAIL  $$grade: $$netlist has $$actual, release 1.4 has $$expected"; status=1; fi; \
+	    if [ -z "$$expected" ]; then echo "NETLIST FAIL  $$config: no hash in $(RELEASE_NETLISTS)"; status=1; \
+	    elif [ "$$actual" = "$$expected" ]; then echo "NETLIST PASS  $$config: $$netlist is that of $$origin ($$actual)"; \
+	    else echo "NETLIST FAIL  $$config: $$netlist has $$actual, $$origin has $$expected"; status=1; fi; \
 	done; exit $$status
 
 # ============================================================================
@@ -254,7 +257,7 @@ check_release_netlists:
 # checks. The 1.2 GHz grade's RTL is the 1.0 GHz grade's, and the
 # derivative's differs only in its unit count, so coverage and mutants are
 # not run again. Then the derivative's pins are compared with the 1.0 GHz
-# grade's, and both grades' netlists with release 1.4's.
+# grade's, and every configuration's netlist with its fixed one.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS    := lock,design,bench
 CI_THREADS         ?= 5

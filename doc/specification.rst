@@ -885,7 +885,12 @@ Cell ceiling of the limits             100,000                 176,000
 Outline (section 11.2)                 155.412 x 202.230 um    168.750 x 219.510 um
 Pin places                             pin plan of section 10  bus order, section 11.3
 Unit guides                            registers' fan-in       fan-in and own fan-out
-Slew in hand, placed design repair     10%                     40%
+Placement                              timing-driven           also room for routes and
+                                                               a repair on trial routes
+Scan enable trees                      one tree of the port    a buffer for each unit
+Port budgets, leakage and ECO stages   read before extraction  read on extracted wires
+Setup floor at SS, functional mode     +10 ps                  +10 ps, a goal of its
+                                                               sign-off configuration
 Scan shift bench window                1,400 cycles            twice the longest chain
 Build folder                           ``build``               ``build/4c``
 =====================================  ======================  ======================
@@ -1082,12 +1087,16 @@ Its floorplan check binds the utilization band of 52.86 to 53.00%, which is
 its layout through sign-off with every own check, called for no RTL change
 (run record *Four-carrier derivative*). A later change to the derivative's
 RTL, which is the shared RTL and its derived top, cites the report, review
-finding or failing test that calls for it. The die area is to join the
-derivative's locked limits as a goal, as it did for the 1.0 GHz grade.
+finding or failing test that calls for it. The die area stands in the
+derivative's locked limits as a goal of 37,020 to 37,050 um2.
 
-The routes over units 3 and 4 go round the crowded strip beside DB0, which
-lengthens long nets after placement. The derivative's design repair in the
-placed and clock tree stages therefore keeps 40% of each slew limit in hand
-instead of 10%. With 10% a scan enable net read 453 ps at sign-off against
-its limit of 320 ps.
+The result words of seven units meet in the strip beside DB0, where a
+placement of the 1.0 GHz grade's kind crowded global routing to 132% and
+took long nets round the strip. The derivative therefore places with room
+for routes and repairs the placed design once more on trial global routes,
+gives each unit's scan flops a scan enable buffer of their own, and reads
+the port budgets of its leakage and ECO stages on extracted wires (run
+record *Four-carrier derivative, closure*). Its design repair keeps the
+grades' 10% of each slew limit in hand, and detailed routing starts from
+within the grades' bound of -100 ps on global routes.
 

@@ -251,11 +251,19 @@ own_test_run_scan_window_table      = $(call own_scan_shift,$(own_scan_window))
 # Released netlists
 # ============================================================================
 # The hash comparison with the 1.0 GHz grade's hash changed in its first
-# digit. Both grades' netlists are built when this runs.
+# digit. Every configuration's netlist is built when this runs.
 own_test_expect_netlist_hash  := fail
 own_test_feed_netlist_hash    := a copy of the release 1.4 hash table with the 1.0 GHz grade's hash changed in its first digit
 own_test_message_netlist_hash := NETLIST FAIL  katabatic_qrd:
 own_test_run_netlist_hash      = awk '$$2 == "katabatic_qrd" {$$1 = ($$1 ~ /^0/ ? "1" : "0") substr($$1, 2)} {print}' \
+        $(RELEASE_NETLISTS) > $(own_test_work)/hashes && \
+    $(MAKE) --no-print-directory check_release_netlists RELEASE_NETLISTS=$(own_test_work)/hashes
+
+# The same with the derivative's hash of its RTL freeze changed
+own_test_expect_netlist_hash_4c  := fail
+own_test_feed_netlist_hash_4c    := a copy of the hash table with the derivative's hash changed in its first digit
+own_test_message_netlist_hash_4c := NETLIST FAIL  katabatic_qrd_4c:
+own_test_run_netlist_hash_4c      = awk '$$2 == "katabatic_qrd_4c" {$$1 = ($$1 ~ /^0/ ? "1" : "0") substr($$1, 2)} {print}' \
         $(RELEASE_NETLISTS) > $(own_test_work)/hashes && \
     $(MAKE) --no-print-directory check_release_netlists RELEASE_NETLISTS=$(own_test_work)/hashes
 
@@ -265,7 +273,7 @@ OWN_TEST_NAMES := lef_pin_moved lef_copy lef_side_moved lef_side_copy lef_bus_or
                   power_other_period power_bench_period slvt_over_cap slvt_alone \
                   floorplan_stale_row floorplan_other_grade floorplan_report floorplan_report_row \
                   spares_stale_row handoff_stale_row handoff_other_grade scan_window_short scan_window_table \
-                  netlist_hash
+                  netlist_hash netlist_hash_4c
 
 # ============================================================================
 # Runner
