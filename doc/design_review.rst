@@ -922,3 +922,149 @@ findings are listed in the table below.
      - The floorplan stage and the floorplan check bind the band for the
        derivative from the freeze on, in CI and in sign-off runs.
      - The derivative's floorplan check in CI (run 82), 52.95%.
+
+9 Four-carrier derivative, closure and release
+==============================================
+
+The derivative's closure, hand-off views and release were read for faults
+in the same way. The findings are listed in the table below, and the runs
+are those of the run table (run record *Four-carrier derivative, closure*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 62
+     - The derivative's locked limits held no die area, so an outline other
+       than the frozen one would have passed sign-off.
+     - Medium
+     - The lock's limits hold the frozen outline as a goal on
+       ``die_area_um2``, 37,020 to 37,050 um2.
+     - ``signoff lock`` (9 locked files) and the die area goal of every
+       whole sign-off run from run 94 on.
+   * - 63
+     - The derivative's setup floor of +10 ps at SS was a target in the
+       records only, so a layout under it passed sign-off.
+     - Medium
+     - The floor is a goal on ``setup_slack_func_SS_ns`` in the
+       derivative's own sign-off configuration, so a miss fails the goals
+       check and can only be listed under its key.
+     - Run 90: run 80's layout fails the goal at +4.95 ps.
+   * - 64
+     - Detailed routing of the derivative started from -271.7 ps on global
+       routes, under a bound widened to -300 ps. Result bus nets in the
+       strip beside DB0 were 3 to 5.5 times longer on global routes than
+       in the placement estimate, which the placed repair sized for.
+     - High
+     - The derivative repairs its placed design once more on the
+       parasitics of a trial global route. Global routes read -74.3 ps,
+       and the bound is the grades' -100 ps again.
+     - Runs 86, 87 and 91; the route stage stops on a global route past
+       the bound.
+   * - 65
+     - The strip beside the top inner bank, where the result words of seven
+       units meet, asked for 132% of what detailed routing can fill and
+       took the unit gates' clock nets round it (80 to 110 ps later on
+       global routes than after the tree).
+     - High
+     - The derivative places with room for routes from trial global routes
+       (density cap 0.80). No gcell is over what detailed routing can fill,
+       and the unit gates are clocked at 115 to 148 ps on global routes.
+       The crowded edges are spread: 3,605 over their adjusted capacity,
+       all with free tracks.
+     - Runs 85 and 86; the router's crowding warning.
+   * - 66
+     - The derivative kept 40% of every slew limit in hand for one scan
+       enable net, at 307 cells, 193 crowded edges and 11 ps of setup.
+     - Medium
+     - Each unit guide's scan flops get their own scan enable buffer at
+       their centre ahead of placement, and design repair builds each
+       unit's tree. The margin is the grades' 10% again.
+     - Sign-off's electrical check in runs 88, 89, 93 and 94.
+   * - 67
+     - The leakage and ECO stages read the port budgets before the routed
+       wires were annotated, and took a reference register 13 ps earlier
+       than sign-off's. The derivative's ECO stage then read +13.4 ps where
+       sign-off failed setup by 1.9 ps on ``det_ready`` paths.
+     - High
+     - The derivative's leakage and ECO stages annotate the extracted
+       wires before they read the constraints. The speed grades keep the
+       old order, since the change would move their layouts; their release
+       runs pass with it.
+     - Runs 89 (the miss) and 93 (+11.0 ps).
+   * - 68
+     - The derivative took 1,035 hold buffers against the 1.0 GHz grade's
+       1,700, and 1,711 once re-placed, without a known reason.
+     - Low
+     - Traced to the SRAM clock feed, which is chosen by distance: the
+       counts follow where the SRAM clocks arrive against the registers
+       that write them. No repair is missed, since hold is met at every
+       corner in both modes. A feed chosen by arrival could save the
+       grades write data buffers but would move their layouts, so it was
+       not tried.
+     - Run record *Four-carrier derivative, closure*, section 2.5.
+   * - 69
+     - A change of a shared file or setting could have moved the
+       derivative's frozen netlist out of its band of 30.4 um2 unnoticed.
+     - Medium
+     - The derivative's netlist of its RTL freeze joins the hash check of
+       the speed grades' release 1.4 netlists.
+     - ``make check_release_netlists`` in CI; own check test
+       ``netlist_hash_4c``.
+   * - 70
+     - The derivative's pins were compared with the 1.0 GHz grade's only on
+       placed abstracts that CI builds, not on the LEF that is shipped.
+     - Medium
+     - ``make compare_handoff_pins`` compares the derivative's hand-off
+       LEF with the 1.0 GHz grade's for names, directions, use, layers,
+       sides and bus order, in the release; the grades' LEF equality stays
+       between the grades.
+     - Own check tests ``handoff_pins_side_moved`` and
+       ``handoff_pins_copy``; the derivative's read-back in runs 84 and
+       the release run.
+   * - 71
+     - A shared change for the derivative could move a speed grade's
+       layout away from release 1.4's.
+     - High
+     - Every derivative setting is off by default, and each configuration
+       is laid out at its pinned thread count (the grades at 8).
+     - Run 92: the 1.0 GHz grade's placed and ECO DEF and ECO netlist are
+       byte for byte release 1.4's; the release run's figures of both
+       grades.
+   * - 72
+     - The release could name the derivative signed off on a pass outside
+       the release bars or with a row of its own pending.
+     - Medium
+     - The derivative is signed off only with SIGNOFF PASS under
+       ``--release``, every own check passing and no row of its name in
+       signoff/pending; else the README lists it as not signed off with
+       each miss.
+     - The release run and the README's status.
+   * - 73
+     - Release 1.5's limits hold three files, and an older release rebuilt
+       beside this lock would fail its lock check.
+     - Low
+     - The README's rebuild recipe names for each release the lock to place
+       beside its clone.
+     - README, "Build and test".
+   * - 74
+     - Two configurations built side by side in the release both rewrite
+       the integration notes' generated tables.
+     - Low
+     - The release writes every configuration's tables once both streams
+       are done, one configuration at a time.
+     - The release run.
+   * - 75
+     - The GDS merge is dated against its script, so a fresh clone would
+       merge the GDS again with a new time stamp, and the hand-off inputs
+       check would then fail against sign-off's hash.
+     - Low
+     - The hand-off stage takes the layout that sign-off read and checks
+       its hashes, without rebuilding it. A fresh clone builds the whole
+       layout before sign-off, so the release is not affected.
+     - ``handoff_check.py inputs`` in every hand-off run.

@@ -100,6 +100,15 @@ No  Run                    Commit        Stage      WNS     TNS     Hold   Overf
 82  CI, clean clone        0f5a55b       CI         -       -       -      -         -    -            derivative.rst
 83  CI, clean clone        7fd5924       CI         -       -       -      -         -    -            derivative.rst
 84  hand-off of run 80     a9514a3 (11)  hand-off   -       -       -      -         -    -            derivative.rst
+85  scan enable per unit   3028aff (12)  eco        +2.0    0       +11.5  847       0    12,127       derivative_closure.rst
+86  room for routes        c8248a3 (12)  eco        +10.9   0       +10.4  3,232     0    12,298       derivative_closure.rst
+87  trial route repair     cafc143 (12)  eco        +13.4   0       +10.2  3,605     0    12,280       derivative_closure.rst
+88  slack of run 86        c8248a3 (12)  sign-off   +10.2   0       +3.3   -         -    12,298       derivative_closure.rst
+89  slack of run 87        d77e461 (12)  sign-off   -1.9    -13.2   +5.9   -         -    12,280       derivative_closure.rst
+90  setup goal, run 79     d77e461 (12)  sign-off   +5.0    0       +5.9   -         -    12,162       derivative_closure.rst
+91  layout, 4c settings    84ee05e       eco        +13.4   0       +10.2  3,605     0    12,280       derivative_closure.rst
+92  1.0 GHz layout again   e3e9b75       eco        +10.2   0       +12.1  539       0    8,941        derivative_closure.rst
+93  slack of run 91        84ee05e       sign-off   +11.0   0       +5.9   -         -    12,280       derivative_closure.rst
 ==  =====================  ============  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
@@ -162,6 +171,18 @@ commit 913b7cd. Run 76's slack is its ECO stage's.
 (11) Run 84 wrote and read back the derivative's hand-off views from run
 80's layout, in a working tree after the commit named with the hand-off,
 table and own check test changes of the next commit.
+(12) Runs 85 to 87 laid out the derivative at 4 threads in clones of the
+commit named, with the settings of their row given on the make command
+line: 85 the unit scan enable buffers at the grades' 10% slew margin, 86
+also placement with room for routes, 87 also the repair on trial global
+routes. Their slack and hold are the ECO stage's, hold at FF. Runs 88, 89
+and 93 are ``signoff run --only slack,electrical,goals`` with their own
+``--out``, each on its row's layout; their hold is the worst of both modes.
+Run 89 ran with the setup goal of the next commit in its configuration, as
+did run 90, on run 79's layout, which fails that goal. Run 91 is the
+layout of the committed settings, whose leakage and ECO stages read the
+port budgets on extracted wires. Run 92 rebuilt the 1.0 GHz grade's layout
+at 8 threads: its placed and ECO DEF and ECO netlist are release 1.4's.
 
 The function checks of the testbench are recorded in first_function.rst
 (commit 40f39c8: coverage 99.4% of lines and 98.8% of branches, mutants 27 of

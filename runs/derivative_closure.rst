@@ -58,6 +58,8 @@ Each change went in as a setting of the derivative, off by default, so
 that the speed grades' layouts stay release 1.4's. The runs were laid out
 at 4 threads in clones, each with the settings of its row on the make
 command line (runs 85 to 87), then from the committed settings (run 91).
+The sign-off figures of runs 86, 87 and 91 are those of runs 88, 89 and
+93.
 
 ==========================================  ========  =========  ==========  ==========  ========  ========  =======
 Run and change                              Placed    Crowded    Crowding    Global      ECO       Sign-off  Hold
@@ -140,7 +142,7 @@ which their release runs passed with.
 
 The setup floor of +10 ps at SS in the functional mode stands as a goal on
 ``setup_slack_func_SS_ns`` in the derivative's own sign-off configuration.
-It was seen to fail on run 80's layout (run 90)::
+It was seen to fail on the layout of runs 79 and 80 (run 90)::
 
     fail setup_slack_func_SS_ns: 0.004953 (at least 0.01)
     SIGNOFF FAIL katabatic_qrd_4c (not signed off): 1 passed; failed: goals
@@ -183,7 +185,8 @@ distance. That would move their layouts, so it was not tried.
 
 The settings of the derivative and the shared stages' new branches are off
 for the grades. The 1.0 GHz grade's layout was rebuilt from the commit with
-the derivative's settings at release 1.4's 8 threads (run 92). Its placed
+the derivative's settings and hand-off changes at release 1.4's 8 threads
+(run 92). Its placed
 DEF, ECO DEF and ECO netlist are byte for byte those of release 1.4, and its
 GDS differs only in the merge's time stamp.
 
