@@ -221,6 +221,10 @@ handoff_arc.rst           the hold arc of reg_req in the hand-off models
 derivative.rst            the four-carrier derivative: size, outline,
                           floorplan and bus report, the first full pass and
                           the scan enable repair, and its RTL freeze
+derivative_closure.rst    the derivative's closure at its causes: global
+                          routes against placement, the crowded strip, the
+                          scan enable, the port budgets, the hold buffers,
+                          and its release
 ========================  ====================================================
 
 runs/signoff.csv holds the main figures of the last recorded whole sign-off
