@@ -43,16 +43,16 @@ katabatic_qrd_4c,bench_idle_start_ns,201.5
 katabatic_qrd_4c,bench_latency_cycles,528
 katabatic_qrd_4c,bench_sustained_end_ns,30486.5
 katabatic_qrd_4c,bench_sustained_start_ns,658.5
-katabatic_qrd_4c,cell_area_um2,12162.4
+katabatic_qrd_4c,cell_area_um2,12279.6
 katabatic_qrd_4c,core_area_um2,36951.2
 katabatic_qrd_4c,die_area_um2,37042.3
 katabatic_qrd_4c,excepted_endpoints,336
 katabatic_qrd_4c,exceptions,8
-katabatic_qrd_4c,hold_slack_ns,0.005919
+katabatic_qrd_4c,hold_slack_ns,0.005864
 katabatic_qrd_4c,max_delays_ns,1
 katabatic_qrd_4c,period_ns,1
-katabatic_qrd_4c,power_mw,76.9192
-katabatic_qrd_4c,setup_slack_ns,0.004953
+katabatic_qrd_4c,power_mw,77.1213
+katabatic_qrd_4c,setup_slack_ns,0.011022
 katabatic_qrd_4c,synth_cells,76740
 katabatic_qrd_4c,timed_endpoints,41590
-katabatic_qrd_4c,wire_length_um,1.12671e+06
+katabatic_qrd_4c,wire_length_um,1.21045e+06
