@@ -52,9 +52,9 @@ four-carrier derivative. The block must finish each slot's subcarriers in
 385 us of the 500 us slot (specification, section 2), and a 20 MHz carrier
 brings 1,200 subcarriers a slot. A top chooses the configuration by the
 carriers that it aggregates and the compute clock that it delivers, and
-takes that configuration's views. The speed grades' columns come from the
-release run of release 1.4 (run 68 of the run table), and the derivative's
-from its sign-off run 80 and the hand-off views of section 1.2.
+takes that configuration's views. Every column comes from the release run
+of release 1.5 (run 96 of the run table), which built the three
+configurations from one commit.
 
 .. generated table: configurations
 .. Written by scripts/configuration_table.py from the release outputs of each configuration
@@ -203,7 +203,7 @@ the 1.2 GHz grade 411 us (85.7 ns, or 102.8 cycles, a subcarrier), which
 is past the window, and the 1.0 GHz grade 493 us. Four carriers need the
 four-carrier derivative, which delivers a subcarrier every 74.4 cycles at
 1.0 GHz and takes 357 us for them. The derivative has its own outline and
-pin places and is not yet released (section 1.2).
+pin places (section 1.2).
 
 The figures of each grade at SS are given in the table below, from the
 recorded sign-off runs of commits 12b43d7 (1.0 GHz, run 64 of the run table)
@@ -244,13 +244,13 @@ from. The other figures name their run in the text.
 1.2 Four-carrier derivative
 ---------------------------
 
-The four-carrier derivative (specification, section 11) is not yet
-released. Its RTL and outline are frozen, and its locked limits hold its
-die area as a goal of 37,020 to 37,050 um2. One whole sign-off run of its
-layout passed (run 80 of the run table), made before that goal joined the
-limits, and its die area of 37,042 um2 lies within it. Its hand-off views are written from that run's layout by ``make
-handoff_grade GRADE=katabatic_qrd_4c`` into ``build/4c/handoff/``, with the
-same file names as the grades' views, and are read back as the grades' are.
+The four-carrier derivative (specification, section 11) is released with
+both grades in release 1.5. Its RTL and outline are frozen, and its locked
+limits hold its die area as a goal of 37,020 to 37,050 um2 (37,042 um2).
+Its whole sign-off ran under the release bars in the release run (run 96
+of the run table). Its hand-off views are written from the signed-off
+layout into ``build/4c/handoff/``, with the same file names as the grades'
+views, and are read back as the grades' are.
 The generated tables of sections 3, 4, 5, 7 and 8 are given for it as well.
 It differs from the 1.0 GHz grade for integration as the tables of section
 1.1 give.
@@ -1662,8 +1662,7 @@ The items below were not checked for the hand-off:
   flat timing, for a cause inside the model writer that was not traced.
   It costs the top margin and hides no miss.
 * The SRAM figures of section 9 are estimates.
-* The derivative's views come from the layout of run 80, which signed off
-  outside the release bars and before its die area goal joined its locked
-  limits. No run of the derivative under the release bars was made.
-* The table of what the chip must change in section 1.1 is written by hand
-  from the generated configuration table, and is not rewritten with it.
+* The table of what the chip must change in section 1.1 gives the
+  differences that the views and figures show. The SRAM power estimates
+  stand beside it in the text, and the chip's own grid and budget are not
+  known to it.

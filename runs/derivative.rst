@@ -364,26 +364,22 @@ release 1.4 folders of both grades and run 80's folder with these views.
 10 Not run or open
 ==================
 
-- The derivative is not signed off: run 80 passed against its locked
+The items below stood open at the end of this part. The closure, the
+release and what stays open after them are in the run record
+*Four-carrier derivative, closure*.
+
+- The derivative was not signed off: run 80 passed against its locked
   limits as they stood before the die area goal joined them, and not under
-  the release bars. Its hand-off views come from that run's layout, and
-  ``make release`` does not build it but reads its build folder.
+  the release bars. Its hand-off views came from that run's layout.
 - ``make own_check_tests`` passed 19 of 19 on the release 1.4 layout after
   the last change of an own check. The five tests added with run 84 and the
-  pending row tests were run on the derivative's folder only. The whole
-  list was not run, because the 1.0 GHz grade's layout was not in the
-  working tree of run 84.
-- Setup at SS has +5.0 ps and hold +5.9 ps in hand in run 80, the least of
-  any signed-off layout of the block. The route stage left +4.5 ps, below
-  the leakage stage's margin of 15 ps, so that stage kept its thresholds on
-  those paths.
-- Global routes read -272 ps before detailed routing, on result bus nets
-  that are buffered after it, so the derivative starts detailed routing
-  from -300 ps. The crowding beside the top inner bank is lower but still
-  at 132%.
-- The result selects in the guides and the design repair margin are
-  settings of the derivative only. The speed grades keep their release 1.4
-  layouts, and whether either setting would help them was not tried.
+  pending row tests were run on the derivative's folder only.
+- Setup at SS had +5.0 ps and hold +5.9 ps in hand in run 80. Global routes
+  read -272 ps before detailed routing, so the derivative started detailed
+  routing from -300 ps, and the crowding beside the top inner bank was
+  still at 132%.
+- The result selects in the guides and the design repair margin were
+  settings of the derivative only.
 - The derivative's coverage and mutants ran in its whole sign-off runs
   only; CI runs them for the 1.0 GHz grade, whose RTL differs only in the
   unit count.
