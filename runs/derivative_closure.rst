@@ -154,16 +154,16 @@ The hold buffers of each layout were counted by the end that each one
 pads, walking through chains of hold buffers to the first other load. The
 counts are given in the table below.
 
-================================  ==============  ===========  ===========
-End                               1.0 GHz, run 68 4c, run 79   4c, run 91
-================================  ==============  ===========  ===========
-Input buffer registers, D         478             331          338
-SRAM write data                   418             172          810
-Scan inputs outside the units     258             106          111
-Scan inputs inside the units      251             321          343
-Other                             295             105          109
-All                               1,700           1,035        1,711
-================================  ==============  ===========  ===========
+================================  ===============  ===========  ===========
+End                               1.0 GHz, run 68  4c, run 79   4c, run 91
+================================  ===============  ===========  ===========
+Input buffer registers, D         478              331          338
+SRAM write data                   418              172          810
+Scan inputs outside the units     258              106          111
+Scan inputs inside the units      251              321          343
+Other                             295              105          109
+All                               1,700            1,035        1,711
+================================  ===============  ===========  ===========
 
 The counts follow the clock arrival at the SRAM clock pins against the
 registers that write them. Each SRAM clock pin gets its own buffer fed from
