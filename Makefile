@@ -175,19 +175,19 @@ signoff: $(SIGNOFF_INPUTS)
 # The layout of each configuration is built at its own pinned thread count
 # (RELEASE_THREADS of its settings file), since the router's result follows
 # the count: the grades at release 1.4's 8 threads, so that their layouts
-# stay release 1.4's. The grades run one after the other beside the
-# derivatives, with four sign-off jobs each, so that two sign-off runs fit
-# the machine's memory. The tables of the integration notes are written once
-# both streams are done, one configuration at a time.
+# stay release 1.4's. The configurations run side by side, each in its own
+# build folder with four sign-off jobs, so that three sign-off runs fit the
+# machine's memory. The tables of the integration notes are written once
+# every configuration is done, one configuration at a time.
 grade_listed = $(shell grep -cE '^$(1):' signoff/pending 2>/dev/null)
 release_flags = $(if $(filter 0,$(call grade_listed,$(1))),--release)
 release_threads = $(shell sed -n 's/^RELEASE_THREADS *:= *//p' grades/$(1).mk)
 RELEASE_SIGNOFF_JOBS := 4
 RELEASE_RUN = make release of commit $$(git rev-parse --short HEAD)
 
-.PHONY: release release_streams release_grades release_derivatives release_grade
+.PHONY: release release_streams release_grade $(addprefix release-,$(CONFIGURATIONS))
 release:
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse release_streams
+	$(MAKE) --no-print-directory -j $(words $(CONFIGURATIONS)) --output-sync=recurse release_streams
 	$(foreach config,$(CONFIGURATIONS),$(MAKE) --no-print-directory handoff_tables GRADE=$(config) \
 	    HANDOFF_RUN="$(RELEASE_RUN)" &&) true
 	$(MAKE) --no-print-directory compare_lef
@@ -195,12 +195,11 @@ release:
 	$(MAKE) --no-print-directory configuration_table
 	$(MAKE) --no-print-directory own_check_tests
 
-release_streams: release_grades release_derivatives
+release_streams: $(addprefix release-,$(CONFIGURATIONS))
 
-release_grades release_derivatives:
-	$(foreach config,$(if $(filter release_grades,$@),$(GRADES),$(DERIVATIVES)), \
-	    $(MAKE) --no-print-directory release_grade GRADE=$(config) THREADS=$(call release_threads,$(config)) \
-	        SIGNOFF_JOBS=$(RELEASE_SIGNOFF_JOBS) &&) true
+$(addprefix release-,$(CONFIGURATIONS)):
+	$(MAKE) --no-print-directory -j1 release_grade GRADE=$(patsubst release-%,%,$@) \
+	    THREADS=$(call release_threads,$(patsubst release-%,%,$@)) SIGNOFF_JOBS=$(RELEASE_SIGNOFF_JOBS)
 
 release_grade:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=$(call release_flags,$(GRADE))

@@ -15,7 +15,8 @@ from scan_chains import (CHAIN_COUNT, ChainError, clock_root, read_netlist, trac
 
 BEGIN = re.compile(r"^\.\. generated table: (\w+)$")
 END = ".. end of generated table"
-OTHER_GENERATED = "configurations"
+# Tables that scripts/configuration_table.py writes
+OTHER_GENERATED = ("configurations", "configuration_changes")
 BIT = re.compile(r"^(\w+)\[(\d+)\]$")
 
 
@@ -312,7 +313,7 @@ def main():
                 # A table of another configuration stays as it is, and so
                 # does the configuration table, which has a generator of its
                 # own.
-                if any(name.startswith(base) for base in generators) or name == OTHER_GENERATED:
+                if any(name.startswith(base) for base in generators) or name in OTHER_GENERATED:
                     continue
                 raise ReadbackError(f"{args.doc}: no generator for the table {name}")
             found.add(name)
