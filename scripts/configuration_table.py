@@ -422,6 +422,8 @@ def power_change(config, reference):
 
 
 def change_lines(configs):
+    if len(configs) < 2:
+        return None
     reference = configs[0]
     rows = [("Floorplan", floorplan_change), ("Power grid", grid_change), ("Clock", clock_change),
             ("Standard-cell power at SS", power_change)]
@@ -488,11 +490,14 @@ def main():
         print(f"{config['name']}: {config['signoff_dir']} verdict {config['report']['verdict']}, "
               f"{config['carriers']} carriers, read-back {config['readback']}")
     changes = change_lines(configs)
+    if changes is None:
+        print(f"one configuration only: the table {CHANGES} is not written")
     if args.doc:
         write_table(args.doc, lines)
-        write_table(args.doc, changes, CHANGES)
+        if changes is not None:
+            write_table(args.doc, changes, CHANGES)
     else:
-        print("\n".join(lines + [""] + changes))
+        print("\n".join(lines + ([""] + changes if changes else [])))
     print("CONFIGURATION TABLE PASS")
     return 0
 
