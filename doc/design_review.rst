@@ -1068,3 +1068,14 @@ are those of the run table (run record *Four-carrier derivative, closure*).
        its hashes, without rebuilding it. A fresh clone builds the whole
        layout before sign-off, so the release is not affected.
      - ``handoff_check.py inputs`` in every hand-off run.
+   * - 76
+     - The first release run stopped after all three sign-offs at the
+       hand-off tables, which met the new generated table of chip changes
+       and knew no generator for it, and the configuration table's own
+       check test on one configuration divided by zero.
+     - Medium
+     - The hand-off tables leave both configuration tables to their own
+       generator, and the table of chip changes is written only with a
+       reference and another configuration.
+     - Run 96 (the stop) and run 97; own check test
+       ``configuration_copy``.

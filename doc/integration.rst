@@ -80,9 +80,9 @@ each configuration's sign-off run and the commit of its own checks.
      - ``katabatic_qrd_1g2``
      - ``katabatic_qrd_4c``
    * - Run
-     - sign-off PASS under the release bars, own checks of commit 9a6c7f1, read-back PASS
-     - sign-off PASS under the release bars, own checks of commit 9a6c7f1 with local changes, read-back PASS
-     - sign-off PASS outside the release bars, own checks of commit 0f5a55b, read-back PASS
+     - sign-off PASS under the release bars, own checks of commit f370906, read-back PASS
+     - sign-off PASS under the release bars, own checks of commit f370906, read-back PASS
+     - sign-off PASS under the release bars, own checks of commit f370906, read-back PASS
    * - Givens units
      - 5
      - 5
@@ -114,11 +114,11 @@ each configuration's sign-off run and the commit of its own checks.
    * - Placed cells, taps and fill out
      - 64,281
      - 69,559
-     - 88,283
+     - 89,632
    * - Routed standard-cell area
      - 8,940.6 um2
      - 9,333.5 um2
-     - 12,162.4 um2
+     - 12,279.6 um2
    * - SRAMs
      - 3 ``fakeram_256x128``, 6 ``fakeram7_64x256``, 13,550.0 um2
      - 3 ``fakeram_256x128``, 6 ``fakeram7_64x256``, 13,550.0 um2
@@ -138,19 +138,19 @@ each configuration's sign-off run and the commit of its own checks.
    * - Static drop, worst rail
      - 1.01% (7.1 mV)
      - 1.38% (9.6 mV)
-     - 1.15% (8.1 mV)
+     - 1.13% (7.9 mV)
    * - Full-load standard-cell power, SS
      - 13.002 mW
      - 16.206 mW
-     - 17.820 mW
+     - 17.990 mW
    * - Idle standard-cell power, SS
      - 0.778 mW (5.98%)
      - 1.001 mW (6.18%)
-     - 0.999 mW (5.60%)
+     - 1.017 mW (5.65%)
    * - Leakage at SS, idle and full-load windows
      - 0.387 and 0.246 mW
      - 0.524 and 0.324 mW
-     - 0.525 and 0.329 mW
+     - 0.526 and 0.334 mW
 
 .. end of generated table
 
@@ -179,7 +179,7 @@ below, from the figures of the table above.
      - none
    * - Standard-cell power at SS
      - full load +3.204 mW (+24.6%), idle +0.223 mW, leakage at full load +0.078 mW
-     - full load +4.818 mW (+37.1%), idle +0.221 mW, leakage at full load +0.083 mW
+     - full load +4.988 mW (+38.4%), idle +0.239 mW, leakage at full load +0.088 mW
 
 .. end of generated table
 
@@ -333,7 +333,7 @@ on M4 on the west and east edges and on M5 on the south edge. Signals inside
 the block use M1 to M7, and M8 and M9 carry only its power grid.
 
 .. generated table: pins
-.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The ports are listed in the table below, by edge. Positions are pin centres
 along the edge, in um from the die's south-west corner. Every pin reaches
@@ -477,7 +477,7 @@ directions, layers and edges above, at places of its own. The same table of
 the four-carrier derivative follows.
 
 .. generated table: pins_4c
-.. Written by scripts/handoff_tables.py from make handoff_grade on the layout of run 80 (sign-off of commit 0f5a55b), working tree after commit a9514a3.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The ports are listed in the table below, by edge. Positions are pin centres
 along the edge, in um from the die's south-west corner. Every pin reaches
@@ -626,7 +626,7 @@ and lie under the abstract's M8 obstruction. The M9 straps run north to
 south and are the supply pins.
 
 .. generated table: supplies
-.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The supply pins are listed in the table below. Each is a set of vertical
 straps, with x of the left edge of each strap and y of their extent, in um.
@@ -666,7 +666,7 @@ The same table of the four-carrier derivative follows. Its straps have the
 same width and pitch, and its wider outline holds eight of each net.
 
 .. generated table: supplies_4c
-.. Written by scripts/handoff_tables.py from make handoff_grade on the layout of run 80 (sign-off of commit 0f5a55b), working tree after commit a9514a3.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The supply pins are listed in the table below. Each is a set of vertical
 straps, with x of the left edge of each strap and y of their extent, in um.
@@ -746,7 +746,7 @@ The block is timed with the uncertainties of the table, which must cover
 the jitter of the clocks that the top delivers.
 
 .. generated table: clocks
-.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The insertion delay of each clock is given in the table below, in ps. It is
 measured from the clock pin to the clock pin of every edge-triggered
@@ -801,7 +801,7 @@ the driver.
 The same table of the 1.2 GHz grade follows.
 
 .. generated table: clocks_1g2
-.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The insertion delay of each clock is given in the table below, in ps. It is
 measured from the clock pin to the clock pin of every edge-triggered
@@ -856,7 +856,7 @@ the driver.
 The same table of the four-carrier derivative follows.
 
 .. generated table: clocks_4c
-.. Written by scripts/handoff_tables.py from make handoff_grade on the layout of run 80 (sign-off of commit 0f5a55b), working tree after commit a9514a3.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The insertion delay of each clock is given in the table below, in ps. It is
 measured from the clock pin to the clock pin of every edge-triggered
@@ -880,31 +880,31 @@ the driver.
    * - ``clk``
      - SS
      - 8982
-     - 245.4
-     - 268.7
-     - 315.9
-     - 148.8 / 296.3
+     - 246.9
+     - 263.4
+     - 285.0
+     - 153.8 / 315.4
    * - ``ctl_clk``
      - SS
      - 51
-     - 99.2
-     - 106.0
-     - 109.6
-     - 84.9 / 104.0
+     - 162.1
+     - 164.3
+     - 171.3
+     - 130.3 / 148.3
    * - ``clk``
      - FF
      - 8982
-     - 142.2
-     - 162.7
-     - 199.0
-     - 91.5 / 192.6
+     - 142.0
+     - 156.5
+     - 172.7
+     - 99.0 / 200.8
    * - ``ctl_clk``
      - FF
      - 51
-     - 56.7
-     - 60.7
-     - 64.3
-     - 50.0 / 60.2
+     - 93.7
+     - 96.4
+     - 105.9
+     - 81.4 / 97.4
 
 .. end of generated table
 
@@ -1024,7 +1024,7 @@ its clock, the register nearest that corner's mean arrival. The generated table
 below gives the budgets as the SDC holds them.
 
 .. generated table: budgets
-.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The budgets of the functional SDC are listed in the table below, in ps from
 the clock arrival at the reference register of each clock, which is the
@@ -1085,7 +1085,7 @@ register nearest the mean arrival at SS:
 The same table of the 1.2 GHz grade follows.
 
 .. generated table: budgets_1g2
-.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The budgets of the functional SDC are listed in the table below, in ps from
 the clock arrival at the reference register of each clock, which is the
@@ -1146,14 +1146,14 @@ register nearest the mean arrival at SS:
 The same table of the four-carrier derivative follows.
 
 .. generated table: budgets_4c
-.. Written by scripts/handoff_tables.py from make handoff_grade on the layout of run 80 (sign-off of commit 0f5a55b), working tree after commit a9514a3.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The budgets of the functional SDC are listed in the table below, in ps from
 the clock arrival at the reference register of each clock, which is the
 register nearest the mean arrival at SS:
 
-* ``clk``: ``gen_unit[6].u_unit.entry_im[3][0][9]$_DFFE_PP_/CLK``
-* ``ctl_clk``: ``u_reg_port.u_acknowledge_sync.first_stage$_DFF_P_/CLK``
+* ``clk``: ``gen_unit[4].u_unit.g_rotate[1].u_imag.a[17]$_DFF_P_/CLK``
+* ``ctl_clk``: ``u_reg_port.reg_rdata[17]$_DFFE_PP_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -1236,7 +1236,7 @@ flip-flops that follow. The ``scan_in[0]`` port is therefore timed on
 ``ctl_clk``, and every other scan port on ``clk``.
 
 .. generated table: scan
-.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The chains are listed in the table below, traced in the hand-off netlist from
 ``scan_in[i]`` to ``scan_out[i]``. The mean length is 567.1 flip-flops, and
@@ -1331,7 +1331,7 @@ clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
 The same table of the 1.2 GHz grade follows.
 
 .. generated table: scan_1g2
-.. Written by scripts/handoff_tables.py from make release of commit 9a6c7f1.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The chains are listed in the table below, traced in the hand-off netlist from
 ``scan_in[i]`` to ``scan_out[i]``. The mean length is 567.1 flip-flops, and
@@ -1426,7 +1426,7 @@ clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
 The same table of the four-carrier derivative follows.
 
 .. generated table: scan_4c
-.. Written by scripts/handoff_tables.py from make handoff_grade on the layout of run 80 (sign-off of commit 0f5a55b), working tree after commit a9514a3.
+.. Written by scripts/handoff_tables.py from make release of commit f370906.
 
 The chains are listed in the table below, traced in the hand-off netlist from
 ``scan_in[i]`` to ``scan_out[i]``. The mean length is 752.8 flip-flops, and

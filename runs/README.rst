@@ -109,6 +109,13 @@ No  Run                    Commit        Stage      WNS     TNS     Hold   Overf
 91  layout, 4c settings    84ee05e       eco        +13.4   0       +10.2  3,605     0    12,280       derivative_closure.rst
 92  1.0 GHz layout again   e3e9b75       eco        +10.2   0       +12.1  539       0    8,941        derivative_closure.rst
 93  slack of run 91        84ee05e       sign-off   +11.0   0       +5.9   -         -    12,280       derivative_closure.rst
+94  whole sign-off of 91   84ee05e       sign-off   +11.0   0       +5.9   -         0    12,280       derivative_closure.rst
+95  CI, clean clone        ea795a2       CI         -       -       -      -         -    -            derivative_closure.rst
+96  release, tables stop   6a3d9df       release    -       -       -      -         -    -            derivative_closure.rst
+97  release 1.5, 1.0 GHz   f370906       release    +20.4   0       +11.6  -         0    8,941        derivative_closure.rst
+97  release 1.5, 1.2 GHz   f370906       release    +18.0   0       +12.5  -         0    9,334        derivative_closure.rst
+97  release 1.5, 4c        f370906       release    +11.0   0       +5.9   -         0    12,280       derivative_closure.rst
+98  CI, clean clone        f370906       CI         -       -       -      -         -    -            derivative_closure.rst
 ==  =====================  ============  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
@@ -183,6 +190,14 @@ did run 90, on run 79's layout, which fails that goal. Run 91 is the
 layout of the committed settings, whose leakage and ECO stages read the
 port budgets on extracted wires. Run 92 rebuilt the 1.0 GHz grade's layout
 at 8 threads: its placed and ECO DEF and ECO netlist are release 1.4's.
+(13) Run 94 is ``make signoff SIGNOFF_FLAGS=--record`` of run 91's layout,
+whose own checks all passed, at 8 sign-off jobs. Run 95 ran ``.ci/run``
+with an empty HOME beside run 94. Run 96, ``make release`` of commit
+6a3d9df, signed off all three configurations under the release bars and
+wrote their views, then stopped at the hand-off tables. Run 97 is one
+``make release`` of the three configurations from a fresh clone, given in
+one row for each. Run 98 ran ``.ci/run`` with an empty HOME beside the end
+of run 97.
 
 The function checks of the testbench are recorded in first_function.rst
 (commit 40f39c8: coverage 99.4% of lines and 98.8% of branches, mutants 27 of

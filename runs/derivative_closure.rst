@@ -190,7 +190,67 @@ the derivative's settings and hand-off changes at release 1.4's 8 threads
 DEF, ECO DEF and ECO netlist are byte for byte those of release 1.4, and its
 GDS differs only in the merge's time stamp.
 
-4 Not run or open
+4 Whole sign-off and release
+============================
+
+The layout of run 91 went through the recorded whole sign-off at commit
+84ee05e (run 94), which wrote the derivative's rows of runs/signoff.csv
+and ended::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS katabatic_qrd_4c: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its own checks passed in the same make call: 12 chains of 752 or 753
+flops, reset from an unknown state, the power ratio at SS of 5.65% (1.017
+of 17.990 mW), the power hierarchy, the scan and reset runs from idle,
+1,764 loop paths with the worst at +21.6 ps, SLVT 0.8% of 89,632 cells,
+63 spare groups of 819 cells within 15.22 um of every row point and
+0.57 um of each of the 14 clock gates, the four CLOCK_CTRL cases, scan
+shift with CG_DISABLE at 0 and 1, the idle power with CG_DISABLE at 1
+(2.231 mW at SS) and the metal ECO test list. CI passed on a clean clone
+of commit ea795a2 in 12.5 minutes at the default threads, beside that
+sign-off run (run 95).
+
+The first release run, of commit 6a3d9df with the grades one after the
+other beside the derivative, took 102 minutes (run 96). All three
+configurations passed their whole sign-off under the release bars and
+their own checks and wrote their views, read back with HANDOFF CHECK PASS.
+Their placed and ECO DEF were those of run 91 for the derivative and of
+release 1.4 for both grades. The run then stopped at the hand-off tables,
+which did not know the new generated table of chip changes, and the own
+check test of the configuration table on one configuration failed on a
+division by zero. Both were fixed, and on that run's outputs the tables,
+both LEF comparisons, the configuration tables and all 25 own check tests
+then passed.
+
+Release 1.5 is commit f370906. One ``make release`` from a fresh clone of
+it, beside the lock of three limits files, built the three configurations
+side by side in 71.5 minutes (run 97), each at its pinned layout thread
+count (8 for the grades, 4 for the derivative) with four sign-off jobs.
+Its lines are::
+
+    SIGNOFF PASS katabatic_qrd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS katabatic_qrd_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS katabatic_qrd_4c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    HANDOFF CHECK PASS                        (each of the three configurations)
+    LEF PASS  katabatic_qrd: ... 506 pin shapes on 3 layers (M4 M5 M9), 15 obstruction shapes compared, all equal
+    LEF PASS  katabatic_qrd: 494 pins with direction, use, layers (M4 M5 M9) and side (130 west, 258 east,
+              104 south, 0 north, 2 supply), 7 buses of the candidate in bit order compared, all equal
+    CONFIGURATION TABLE PASS
+    own check tests: 25 of 25 as they must
+
+The derivative's placed and ECO DEF are again those of run 91, and both
+grades' ECO DEF are release 1.4's, so every figure of both grades is
+release 1.4's (setup +20.4 and +18.0 ps, hold +11.6 and +12.5 ps, routed
+area 8,940.6 and 9,333.5 um2). The derivative meets every target of this
+part: SIGNOFF PASS under the release bars with 29 checks, its die area goal
+and its setup floor among them, every own check, HANDOFF CHECK PASS, its
+hand-off pins equal to the 1.0 GHz grade's with every bus in bit order,
+and no row in signoff/pending. It is signed off. CI passed on a clean clone
+of commit f370906 in 13.3 minutes at the default threads, beside the end of
+the release run (run 98).
+
+5 Not run or open
 =================
 
 - The crowded edges rose from 902 to 3,605. None is short of free tracks
