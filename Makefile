@@ -48,6 +48,7 @@ GRADE_PLACE_ROUTABILITY :=
 GRADE_SCAN_ENABLE_TREES :=
 GRADE_PLACE_ROUTE_REPAIR :=
 GRADE_PORT_BUDGETS_ON_ROUTES :=
+GRADE_SUPPLY_SOURCES    := signoff/common/supply_sources.toml
 include grades/$(GRADE).mk
 
 BUILD          := $(GRADE_BUILD)
@@ -251,7 +252,8 @@ check_release_netlists:
 # sources with coverage and mutants, the clock gate bench, the CLOCK_CTRL
 # cases and the proofs, then the flow through placement, the proof of the
 # placed netlist against the RTL, the early sign-off of the placed design,
-# the bus report, the floorplan check and the netlist checks. The 1.2 GHz grade and the
+# the bus report, the floorplan check, the netlist checks, the supply tie of
+# the placed abstract and the feed points of the static drop. The 1.2 GHz grade and the
 # derivative run their lock, design and bench checks and the same layout
 # checks. The 1.2 GHz grade's RTL is the 1.0 GHz grade's, and the
 # derivative's differs only in its unit count, so coverage and mutants are
@@ -280,7 +282,8 @@ ci-katabatic_qrd_1g2 ci-katabatic_qrd_4c:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_DIR)/function
 
-ci-layout: place bus_report lec early check_floorplan check_scan check_reset check_scan_idle check_reset_idle pin_lef
+ci-layout: place bus_report lec early check_floorplan check_scan check_reset check_scan_idle check_reset_idle pin_lef \
+    check_supply_tie check_supply_sources
 
 clean::
 	rm -rf $(BUILD)/synth $(BUILD)/synth_* $(BUILD)/lec

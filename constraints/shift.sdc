@@ -20,13 +20,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ============================================================================
-# Mode
-# ============================================================================
-# Scan shift is held on: every scan flop takes its scan input and every clock
-# gate is held open by its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
-# ============================================================================
 # Drivers, loads and derates
 # ============================================================================
 source [file join [file dirname [info script]] ports.tcl]
@@ -44,7 +37,10 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # ============================================================================
 # clk ports
 # ============================================================================
-# The tester strobes every port at 30% of the shift period, resets included.
+# The tester strobes every port at 30% of the shift period, resets and
+# scan_en included. scan_en is left free in this mode, so that its paths
+# to the scan flops and to the test enable of every clock gate are timed
+# for setup and hold, from the shift edge before capture to the edge after.
 source /opt/signoff/sdc.tcl
 set compute [at_mean_arrival clk]
 set compute_inputs  [concat $channel_inputs $detector_inputs $compute_scan_inputs [get_ports rst_n]]

@@ -1,5 +1,5 @@
 # ============================================================================
-# pdn.tcl  Power grid of katabatic_qrd from rails to M9 pins
+# pdn.tcl  Power grid of katabatic_qrd from rails to M7 pins
 # ============================================================================
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -33,17 +33,13 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_strap core M5 $m5_strap
 add_strap core M6 $m6_strap
 add_strap core M7 $m7_strap
-add_strap core M8 $m8_strap
-add_strap core M9 $m9_strap
 
-# Stock via arrays above M6 break the deck's cut spacing, so these two
-# connections get a wider cut pitch.
+# The stock via array between M6 and M7 breaks the deck's cut spacing, so
+# that connection gets a wider cut pitch.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
-add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # ----------------------------------------------------------------------------
 # SRAM grids
@@ -59,7 +55,8 @@ foreach master [list $input_macro $bank_macro] {
 pdngen
 
 # pdngen also makes pin shapes where horizontal straps and rails meet the
-# die edge. The block is joined on M9 alone, so only those shapes stay.
+# die edge. The chip joins the block on its M7 straps alone, so only those
+# shapes stay.
 set block [ord::get_db_block]
 set pin_layer [[$block getTech] findLayer $supply_pin_layer]
 set dropped_pins 0

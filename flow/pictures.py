@@ -132,8 +132,7 @@ pins = []
 for words in design["PINS"]:
     if "PLACED" not in words and "FIXED" not in words:
         continue
-    layer = words[words.index("LAYER") + 1] if "LAYER" in words else ""
-    if layer == "M9":
+    if "USE" in words and words[words.index("USE") + 1] in ("POWER", "GROUND"):
         continue
     status = "PLACED" if "PLACED" in words else "FIXED"
     at = words.index(status)

@@ -116,17 +116,15 @@ proc read_stage {stage {corners 0}} {
 
 # Both modes once the tree is built: the corners of read_kit time the
 # functional mode, and the shift mode gets a scene at each corner. The scan
-# enable stays free in shift, so that its nets carry slew and both the data
+# enable is free in shift, so that its nets carry slew and both the data
 # and the scan inputs of every flop get hold repair.
 proc read_modes {} {
-    global func_sdc shift_sdc slow_libs fast_libs macro_libs scan_enable_port scene_names corner_names
+    global func_sdc shift_sdc slow_libs fast_libs macro_libs scene_names corner_names
     set ::clock_tree_built 1
     read_sdc -mode func $func_sdc
     read_sdc -mode shift $shift_sdc
     define_scene shift_slow -mode shift -liberty [lmap lib [concat $slow_libs $macro_libs] {file normalize $lib}]
     define_scene shift_fast -mode shift -liberty [lmap lib [concat $fast_libs $macro_libs] {file normalize $lib}]
-    set_mode shift
-    unset_case_analysis [get_ports $scan_enable_port]
     set_mode func
     set scene_names [concat $corner_names shift_slow shift_fast]
 }
@@ -199,16 +197,18 @@ set clock_layers        M4-M7
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-set supply_pin_layer    M9
+# The grid ends on M7, whose straps run north to south over the whole
+# outline and are the supply pins. The chip's M8 straps cross the block at
+# any pitch and offset and drop onto them, and its M9 straps tie in through
+# its M8, so M8 and M9 stay free over the block.
+set supply_pin_layer    M7
 set rail_width          0.018
 set rail_pitch          0.540
 set m5_strap            {width 0.120 spacing 0.072 pitch  5.400 offset 0.300}
 set m6_strap            {width 0.288 spacing 0.096 pitch  5.400 offset 0.513}
 set m7_strap            {width 0.544 spacing 0.544 pitch 10.800 offset 2.000}
-set m8_strap            {width 1.600 spacing 1.600 pitch 21.600 offset 4.000}
-set m9_strap            {width 1.600 spacing 1.600 pitch 21.600 offset 4.000}
 set m6_m7_cut_pitch     0.078
-set m8_m9_cut_pitch     0.114
+set chip_strap_layers   {V7 M8 V8 M9}
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -132,6 +132,32 @@ compare_pin_sides:
 	    --reference $(firstword $(PIN_SIDE_LEFS)) --candidate $(lastword $(PIN_SIDE_LEFS))
 
 # ============================================================================
+# Supply tie
+# ============================================================================
+# The chip's M8 straps cross the block and drop onto its M7 supply pins, so
+# the static drop is fed where they cross. The drop is judged for the chip's
+# straps of each net every CHIP_STRAP_PITCH um, VDD and VSS half that apart.
+# The feed points are generated from the power grid stage into the sign-off
+# configuration, and CI compares them with a fresh copy.
+CHIP_STRAP_PITCH := 21.6
+CHIP_STRAP_WIDTH := 1.6
+
+supply_sources_run = $(SETTINGS_ENV) $(PYTHON) scripts/supply_tie.py sources --def $(PNR_DIR)/pdn.def \
+    --settings flow/settings.tcl --pitch $(CHIP_STRAP_PITCH) --strap-width $(CHIP_STRAP_WIDTH) \
+    --output $(GRADE_SUPPLY_SOURCES)
+
+.PHONY: supply_sources check_supply_sources check_supply_tie
+supply_sources: $(PNR_DIR)/pdn.odb
+	$(supply_sources_run)
+
+check_supply_sources: $(PNR_DIR)/pdn.odb
+	$(supply_sources_run) --compare
+
+# The placed abstract's supply pins and free layers against the tie
+check_supply_tie: $(PNR_DIR)/placed.lef
+	$(SETTINGS_ENV) $(PYTHON) scripts/supply_tie.py check --lef $< --settings flow/settings.tcl
+
+# ============================================================================
 # Picture, floorplan check and spare cells
 # ============================================================================
 $(LAYOUT_IMAGE): $(PNR_DIR)/eco.def flow/image.tcl
@@ -241,23 +267,14 @@ HANDOFF_VIEWS    := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_ss.lib $(TOP)_ff.lib $
 handoff_spef = $(HANDOFF_SIGNOFF)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef
 handoff_libs = $(if $(filter ss,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 
-# In shift the scan enable holds the SE pin of every clock gate at 1, and the
-# timer then drops the gate's conditional clock arc, which leaves 9,894
-# endpoints behind the gates untimed. The shift read-back therefore reads
-# copies of the kit's register views without that condition, as sign-off
-# times the gates.
-HANDOFF_GATE_LIBS   = $(HANDOFF_READBACK)/liberty
-HANDOFF_GATE_WHEN  := when : "(ENA) + (!ENA \* SE)";
-handoff_gate_libs   = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_GATE_LIBS)/$(notdir $(lib)),$(lib)))
-
 # $(call handoff_view,CORNER,VIEW,MODE): one layout session at one corner
 handoff_view = $(LAYOUT_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_LAYOUT).odb HANDOFF_CORNER=$(1) HANDOFF_VIEW=$(2) \
     HANDOFF_MODE=$(3) HANDOFF_SPEF=$(call handoff_spef,$(1)) $(PNR) flow/handoff.tcl \
     > $(HANDOFF_DIR)/$(2)_$(3)_$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/$(2)_$(3)_$(1).log; exit 1; }
 
-# $(call handoff_readback,TOOL,SUFFIX,NAME,SETTINGS,MODE): one read-back session
+# $(call handoff_readback,TOOL,SUFFIX,NAME,SETTINGS): one read-back session
 handoff_readback = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SUFFIX=$(2) HANDOFF_MACROS="$(HANDOFF_MACROS)" \
-    HANDOFF_LIBS="$(if $(filter shift,$(5)),$(call handoff_gate_libs,$(call handoff_libs,$(2))),$(call handoff_libs,$(2)))" \
+    HANDOFF_LIBS="$(call handoff_libs,$(2))" \
     HANDOFF_REPORT=$(HANDOFF_READBACK)/$(3)_$(2).tsv $(4) \
     $(1) -no_init -no_splash -threads $(THREADS) -exit flow/handoff_readback.tcl \
     > $(HANDOFF_READBACK)/$(3)_$(2).log 2>&1 || { tail -20 $(HANDOFF_READBACK)/$(3)_$(2).log; exit 1; }
@@ -340,13 +357,8 @@ handoff_grade:
 	    test -s $(HANDOFF_DIR)/$$view || { echo "view $$view is missing or empty"; exit 1; }; \
 	done
 	$(PYTHON) scripts/handoff_check.py wrapper --netlist $(HANDOFF_DIR)/$(TOP).v --output $(HANDOFF_READBACK)/$(TOP)_top.v
-	mkdir -p $(HANDOFF_GATE_LIBS)
-	for lib in $(filter %.lib,$(foreach lib,$(SLOW_LIBS) $(FAST_LIBS),$(if $(findstring _SEQ_,$(notdir $(lib))),$(lib)))); do \
-	    grep -q '$(HANDOFF_GATE_WHEN)' $$lib || { echo "no clock gate condition in $$lib"; exit 1; }; \
-	    grep -vF '$(subst \,,$(HANDOFF_GATE_WHEN))' $$lib > $(HANDOFF_GATE_LIBS)/$$(basename $$lib); \
-	done
 	$(foreach suffix,ss ff, \
-	    $(foreach mode,func shift,$(call handoff_readback,$(STA),$(suffix),constraints_$(mode),HANDOFF_CHECK=constraints HANDOFF_MODE=$(mode),$(mode));) \
+	    $(foreach mode,func shift,$(call handoff_readback,$(STA),$(suffix),constraints_$(mode),HANDOFF_CHECK=constraints HANDOFF_MODE=$(mode));) \
 	    $(call handoff_readback,$(STA),$(suffix),arcs_flat,HANDOFF_CHECK=arcs HANDOFF_SOURCE=flat); \
 	    $(call handoff_readback,$(OPENROAD),$(suffix),arcs_model,HANDOFF_CHECK=arcs HANDOFF_SOURCE=model \
 	        HANDOFF_LEFS=$(firstword $(GDS_LEFS)) HANDOFF_WRAPPER=$(HANDOFF_READBACK)/$(TOP)_top.v);)
@@ -354,6 +366,9 @@ handoff_grade:
 	    --signoff $(HANDOFF_SIGNOFF) --def $(HANDOFF_LAYOUT).def --gds $(HANDOFF_LAYOUT).gds --settings flow/settings.tcl --grade $(GRADE) \
 	    > $(HANDOFF_DIR)/readback.rpt || { cat $(HANDOFF_DIR)/readback.rpt; exit 1; }
 	cat $(HANDOFF_DIR)/readback.rpt
+	$(SETTINGS_ENV) $(PYTHON) scripts/supply_tie.py check --lef $(HANDOFF_DIR)/$(TOP).lef --settings flow/settings.tcl \
+	    > $(HANDOFF_DIR)/supply_tie.rpt || { cat $(HANDOFF_DIR)/supply_tie.rpt; exit 1; }
+	cat $(HANDOFF_DIR)/supply_tie.rpt
 	$(if $(HANDOFF_TABLES),$(MAKE) --no-print-directory handoff_tables)
 	ls -l $(HANDOFF_DIR)
 

@@ -37,6 +37,9 @@ GRADE_SYNTH_SDC   := $(GRADE_FUNC_SDC)
 GRADE_DIE_WIDTH   := 168.750
 GRADE_DIE_HEIGHT  := 219.510
 
+# Feed points of the static drop on the derivative's own grid
+GRADE_SUPPLY_SOURCES := signoff/common/supply_sources_4c.toml
+
 # The band binds from the RTL freeze on.
 GRADE_UTILIZATION := bind
 

@@ -469,8 +469,11 @@ def run_check(args):
     report = signoff_report(args.signoff)
     faults += check_inputs(args.signoff, [args.def_file, args.gds])
     outline = frozen_outline(args.settings)
+    supply_layer = args.supply_layer or read_settings(args.settings).get("supply_pin_layer")
+    if not supply_layer:
+        raise ReadbackError(f"no supply_pin_layer in {args.settings}")
     abstract_faults, lef_pins, size = check_abstract(args.lef or os.path.join(views, f"{DESIGN}.lef"),
-                                                     args.def_file, outline, args.supply_layer)
+                                                     args.def_file, outline, supply_layer)
     faults += abstract_faults
     faults += check_stream(os.path.join(views, f"{DESIGN}.gds"), size)
     faults += check_netlist(os.path.join(views, f"{DESIGN}.v"), os.path.join(args.signoff, "layout", "final.v"))
@@ -556,7 +559,7 @@ def main():
     check.add_argument("--gds", required=True)
     check.add_argument("--settings", required=True)
     check.add_argument("--lef", help="abstract to check, default the one in --views")
-    check.add_argument("--supply-layer", default="M9")
+    check.add_argument("--supply-layer", help="layer of the supply pins, default the settings' supply_pin_layer")
     check.add_argument("--latency-tolerance", type=float, default=0.5)
     check.add_argument("--slack-tolerance", type=float, default=0.5)
     check.add_argument("--arc-tolerance", type=float, default=2.0)

@@ -2,7 +2,7 @@
 # katabatic_qrd.toml  Sign-off configuration of the 1.0 GHz grade
 # ============================================================================
 
-include = ["signoff/katabatic_qrd.limits.toml", "signoff/common/design.toml"]
+include = ["signoff/katabatic_qrd.limits.toml", "signoff/common/design.toml", "signoff/common/supply_sources.toml"]
 design  = "design.json"
 
 # The layout folder can be set for a run on another build (-D layout=...)

@@ -2,7 +2,7 @@
 # katabatic_qrd_1g2.toml  Sign-off configuration of the 1.2 GHz grade
 # ============================================================================
 
-include = ["signoff/katabatic_qrd_1g2.limits.toml", "signoff/common/design.toml"]
+include = ["signoff/katabatic_qrd_1g2.limits.toml", "signoff/common/design.toml", "signoff/common/supply_sources.toml"]
 design  = "design_1g2.json"
 
 # The layout folder can be set for a run on another build (-D layout=...)

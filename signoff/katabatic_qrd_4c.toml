@@ -2,7 +2,7 @@
 # katabatic_qrd_4c.toml  Sign-off configuration of the four-carrier derivative
 # ============================================================================
 
-include = ["signoff/katabatic_qrd_4c.limits.toml", "signoff/common/design.toml"]
+include = ["signoff/katabatic_qrd_4c.limits.toml", "signoff/common/design.toml", "signoff/common/supply_sources_4c.toml"]
 design  = "design_4c.json"
 
 # The layout folder can be set for a run on another build (-D layout=...)

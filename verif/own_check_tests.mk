@@ -267,13 +267,31 @@ own_test_run_netlist_hash_4c      = awk '$$2 == "katabatic_qrd_4c" {$$1 = ($$1 ~
         $(RELEASE_NETLISTS) > $(own_test_work)/hashes && \
     $(MAKE) --no-print-directory check_release_netlists RELEASE_NETLISTS=$(own_test_work)/hashes
 
+# ============================================================================
+# Supply tie
+# ============================================================================
+own_check_supply_tie = $(SETTINGS_ENV) $(PYTHON) scripts/supply_tie.py check --settings flow/settings.tcl --lef
+
+own_test_expect_supply_tie_lifted  := fail
+own_test_feed_supply_tie_lifted    := a copy of the hand-off LEF with the supply pins on M9 and an obstruction on M8
+own_test_message_supply_tie_lifted := fault: supply pin VDD on ['M9'], expected M7 alone
+own_test_run_supply_tie_lifted      = $(PYTHON) verif/lift_supply_pins.py --input $(OWN_TEST_LEF) \
+        --output $(own_test_work)/lifted.lef --layer M9 --obstruct M8 && \
+    $(own_check_supply_tie) $(own_test_work)/lifted.lef
+
+own_test_expect_supply_tie_copy  := pass
+own_test_feed_supply_tie_copy    := a byte copy of the hand-off LEF
+own_test_message_supply_tie_copy := SUPPLY TIE PASS
+own_test_run_supply_tie_copy      = cp $(OWN_TEST_LEF) $(own_test_work)/copy.lef && \
+    $(own_check_supply_tie) $(own_test_work)/copy.lef
+
 OWN_TEST_NAMES := lef_pin_moved lef_copy lef_side_moved lef_side_copy lef_bus_order \
                   handoff_pins_side_moved handoff_pins_copy \
                   configuration_unparsed configuration_missing configuration_copy \
                   power_other_period power_bench_period slvt_over_cap slvt_alone \
                   floorplan_stale_row floorplan_other_grade floorplan_report floorplan_report_row \
                   spares_stale_row handoff_stale_row handoff_other_grade scan_window_short scan_window_table \
-                  netlist_hash netlist_hash_4c
+                  netlist_hash netlist_hash_4c supply_tie_lifted supply_tie_copy
 
 # ============================================================================
 # Runner
