@@ -28,13 +28,27 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt
 estimate_parasitics -global_routing
 stage_reports global_route
 
-# Setup and hold are repaired on the detailed routes, not on these. Repair
-# here, and the global route of the repaired design that it needs, took a
-# root net of the clock the long way round, and setup fell from -18 to
+# Setup and hold are repaired on the detailed routes, not on these. A full
+# repair here, and the whole global route of the repaired design that it
+# needs, took a root net of the clock the long way round, and setup fell from -18 to
 # -101 ps. With less capacity held back the route stayed, but detailed
 # routing then left 150 violations where the result bus passes north of the
 # banks. The slack here carries the slew of long nets that are not yet
 # buffered, so the bound below only stops a design far off.
+# A configuration whose result bus nets run long round the crowded strip
+# repairs them on these routes. The router then reroutes only the touched
+# nets, so the clock nets keep their routes.
+if {$route_gr_repair} {
+    puts [format "Setup on global routes before repair: %.1f ps" [sta::worst_slack -max]]
+    global_route -start_incremental
+    repair_drivers
+    repair_timing -setup -setup_margin 0
+    legalize_in_guides
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts [format "Setup on global routes after repair: %.1f ps" [sta::worst_slack -max]]
+    stage_reports global_route_repaired
+}
 lassign [corner_slack slow max] worst_setup
 if {$worst_setup < $route_start_slack} {
     error "setup misses by [format %.1f $worst_setup] ps on global routes, past the\

@@ -344,6 +344,10 @@ set rcx_rules           $platform_dir/rcx_patterns.rules
 set port_budgets_on_routes [setting_from_env PORT_BUDGETS_ON_ROUTES 0]
 set route_hold_margin   10
 set route_start_slack   [setting_from_env ROUTE_START_SLACK -100]
+# ROUTE_GR_REPAIR=1 repairs setup and design rules once more on the global
+# routes of the clock tree stage's layout, ahead of the start bound, and
+# reroutes only the nets that the repair touched.
+set route_gr_repair     [setting_from_env ROUTE_GR_REPAIR 0]
 set routed_repair_rounds 3
 # Rows hold cells of three implants, and each gap takes fill of its own.
 set filler_masters      [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

@@ -94,6 +94,14 @@ GRADE_PLACE_ROUTE_REPAIR := 1
 GRADE_SCAN_ENABLE_TREES  := 1
 
 # ============================================================================
+# Routing
+# ============================================================================
+# Result bus nets past the strip still run long on the clock tree stage's
+# global routes, where an OA331x1 and an INVx1 on 19 to 23 fF read -135.6 ps.
+# They are repaired once more on those routes before detailed routing.
+GRADE_ROUTE_GR_REPAIR    := 1
+
+# ============================================================================
 # Leakage and ECO stages
 # ============================================================================
 # The port budgets are read on extracted wires, so that they count from the
