@@ -166,8 +166,9 @@ signoff: $(SIGNOFF_INPUTS)
 # ============================================================================
 # Release
 # ============================================================================
-# Each configuration: the whole sign-off with the own checks, then the
-# hand-off views of the signed-off layout and the pictures. A configuration
+# Each configuration: the whole sign-off with the own checks, the report of
+# the scan enable paths, then the hand-off views of the signed-off layout
+# and the pictures. A configuration
 # runs under the release bars unless the pending file lists a sign-off item
 # of it (NAME:CHECK). It then ends open with those misses and still goes on
 # to its views. The sign-off command takes no --record under the release
@@ -205,6 +206,7 @@ $(addprefix release-,$(CONFIGURATIONS)):
 
 release_grade:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=$(call release_flags,$(GRADE))
+	$(MAKE) --no-print-directory scan_enable_paths
 	$(MAKE) --no-print-directory handoff_grade HANDOFF_SIGNOFF=$(SIGNOFF_DIR)/full HANDOFF_TABLES= \
 	    HANDOFF_RUN="$(RELEASE_RUN)"
 	$(MAKE) --no-print-directory layout_image
