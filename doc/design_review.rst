@@ -1079,3 +1079,82 @@ are those of the run table (run record *Four-carrier derivative, closure*).
        reference and another configuration.
      - Run 96 (the stop) and run 97; own check test
        ``configuration_copy``.
+
+10 Supply tie and scan enable timing
+====================================
+
+The power grid's tie to the chip, the timing of ``scan_en`` in the sign-off
+modes and the placed cell count were read against the requirements. The
+findings are listed in the table below, with the runs of the run table
+(run record *Supply tie and scan enable timing*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 77
+     - The grid ran M8 and M9 straps of its own with the supply pins on M9,
+       and the abstract obstructed M8 and M9 over the whole outline. A chip
+       grid whose M8 straps run across the block could not be drawn, and a
+       chip M9 grid at another pitch or offset could not join the block.
+     - High
+     - The grid ends on M7, whose straps run over every row and are the
+       supply pins. V7, M8, V8 and M9 carry nothing of the block, so the
+       chip's M8 straps cross it at any pitch and offset and drop onto the
+       pins. The static drop is judged with the block fed where the chip's
+       M8 straps cross the pins, each net's every 21.6 um.
+     - ``scripts/supply_tie.py check`` on the hand-off LEF and in CI on
+       the placed abstract, which fails on the previous grid's abstract;
+       own check tests ``supply_tie_lifted`` and ``supply_tie_copy``; the
+       drop of each configuration's whole sign-off.
+   * - 78
+     - The shift constraints held ``scan_en`` at 1, so no path from
+       ``scan_en`` to a scan flip-flop or a clock gate's test enable was
+       timed in sign-off or in the hand-off SDC. A scan enable tree faster
+       than the clock insertion would have passed sign-off.
+     - High
+     - The shift constraints leave ``scan_en`` free with its 30% tester
+       budget, so sign-off and the hand-off shift SDC time it for setup at
+       SS and hold at SS and FF, as the flow's shift scenes already
+       repaired it.
+     - Shift mode of every whole sign-off run; the hand-off read-back of
+       the shift SDC.
+   * - 79
+     - The README gave about 65,000 placed cells as the limit, so the row
+       read as met against the requirement of about 50,000.
+     - Medium
+     - The row gives the requirement's figure, the measured counts and the
+       excess with its cause as a miss, and the specification says the
+       same. The design is neither padded nor cut.
+     - README, table of targets; specification, sections 1 and 6.3.
+   * - 80
+     - The new grid moved the derivative's global placement slightly, and
+       its route stage then read -135.6 ps on global routes, past the start
+       bound of -100 ps, on a result bus path whose OA331x1 and INVx1 drive
+       19 to 23 fF unbuffered.
+     - Medium
+     - The derivative repairs design rules and setup once more on the
+       clock tree stage's global routes, with only the touched nets
+       rerouted, before the bound is judged (-70.1 ps). A wider bound
+       routed the same design with 7 ps less setup at sign-off.
+     - Runs 100 to 103; the derivative's release sign-off.
+   * - 81
+     - The interface and the integration notes left open whether reset
+       samples must be consecutive, the acknowledge bound after a compute
+       reset, the fields of a request held through ``ctl_rst_n``, when a
+       subcarrier joins INPUT_FILL, whether a clock may stop, and the edge
+       at which the counters change. They stated a one-cycle wait behind
+       dispatch reads, port hold times that missed the clock tables by
+       about 6 ps, chain lengths of about 680 flops, a sequencer on the
+       ungated clock and the wrong release run.
+     - Low
+     - Each point is given where a reader looks for it, as the design
+       behaves: interface, sections 2, 4.1, 4.2, 5 and 7; specification,
+       sections 6.2 and 9; integration notes, sections 1.1, 1.2, 6 and 7.
+     - No new test: the documents state what the RTL does. The chain
+       lengths are those of the generated chain tables.

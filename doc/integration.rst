@@ -53,7 +53,7 @@ four-carrier derivative. The block must finish each slot's subcarriers in
 brings 1,200 subcarriers a slot. A top chooses the configuration by the
 carriers that it aggregates and the compute clock that it delivers, and
 takes that configuration's views. Every column comes from the release run
-of release 1.5 (run 96 of the run table), which built the three
+of release 1.6 (run 105 of the run table), which built the three
 configurations from one commit.
 
 .. generated table: configurations
@@ -206,8 +206,8 @@ four-carrier derivative, which delivers a subcarrier every 74.4 cycles at
 pin places (section 1.2).
 
 The figures of each grade at SS are given in the table below, from the
-recorded sign-off runs of commits 12b43d7 (1.0 GHz, run 64 of the run table)
-and 6eb20d3 (1.2 GHz, run 67), whose layouts the release run rebuilt.
+recorded sign-off runs of commit faf6648 (run 99 of the run table), whose
+layouts the release run rebuilt.
 Power is that of the standard cells, without the SRAMs, whose estimates
 are given in section 9.
 
@@ -215,20 +215,20 @@ are given in section 9.
 Figure                                     1.0 GHz grade      1.2 GHz grade
 =========================================  =================  =================
 ``clk`` period                             1.0 ns             0.833 ns
-Setup slack, SS                            +20.4 ps           +18.0 ps
-Hold slack, FF                             +11.6 ps           +12.5 ps
+Setup slack, SS                            +19.7 ps           +14.9 ps
+Hold slack, FF                             +10.4 ps           +12.7 ps
 Port budgets (section 7)                   400 ps ``ch_``,    the same
                                            450 ps ``det_``,
                                            2.0 ns ``reg_``
-Full-load power                            13.002 mW          16.206 mW
-Idle power, CG_DISABLE at 0                0.778 mW (5.98%)   1.001 mW (6.18%)
-Leakage, idle and full-load windows        0.387, 0.246 mW    0.524, 0.324 mW
-Idle power, CG_DISABLE at 1                1.873 mW (14.40%)  2.256 mW (13.92%)
+Full-load power                            12.972 mW          16.226 mW
+Idle power, CG_DISABLE at 0                0.769 mW (5.93%)   0.986 mW (6.08%)
+Leakage, idle and full-load windows        0.380, 0.242 mW    0.511, 0.317 mW
+Idle power, CG_DISABLE at 1                1.861 mW (14.35%)  2.240 mW (13.81%)
 SRAM power estimate for the drop           4.0 and 3.0 mW     4.8 and 3.6 mW
-Static drop, worst rail                    1.01%              1.38%
-Routed standard-cell area                  8,940.6 um2        9,333.5 um2
-Placed cells, taps and fill out            64,281             69,559
-SLVT share                                 1.0%               1.6%
+Static drop, worst rail                    1.03%              0.90%
+Routed standard-cell area                  8,955.5 um2        9,337.5 um2
+Placed cells, taps and fill out            64,632             69,527
+SLVT share                                 0.8%               1.3%
 =========================================  =================  =================
 
 The views of the 1.2 GHz grade are written into ``build/1g2/handoff/`` with
@@ -245,9 +245,9 @@ from. The other figures name their run in the text.
 ---------------------------
 
 The four-carrier derivative (specification, section 11) is released with
-both grades in release 1.5. Its RTL and outline are frozen, and its locked
+both grades from release 1.5 on. Its RTL and outline are frozen, and its locked
 limits hold its die area as a goal of 37,020 to 37,050 um2 (37,042 um2).
-Its whole sign-off ran under the release bars in the release run (run 96
+Its whole sign-off ran under the release bars in the release run (run 105
 of the run table). Its hand-off views are written from the signed-off
 layout into ``build/4c/handoff/``, with the same file names as the grades'
 views, and are read back as the grades' are.
@@ -620,10 +620,10 @@ lists adjacent pins.
 
 The block has one supply net, ``VDD``, and one ground net, ``VSS``, which
 are the supply names of the kit's cells and SRAMs. Its grid has M1 and M2
-rails, M5 and M6 straps over the cells and macros, and M7, M8 and M9
-straps. The M8 straps run east to west, 1.6 um wide at a pitch of 21.6 um,
-and lie under the abstract's M8 obstruction. The M9 straps run north to
-south and are the supply pins.
+rails and M5, M6 and M7 straps over the cells and macros, and ends on M7.
+The M7 straps run north to south over every row and are the supply pins.
+The block draws nothing on V7, M8, V8 or M9, and the abstract has no
+obstruction there.
 
 .. generated table: supplies
 .. Written by scripts/handoff_tables.py from make release of commit f370906.
@@ -663,7 +663,7 @@ straps, with x of the left edge of each strap and y of their extent, in um.
 .. end of generated table
 
 The same table of the four-carrier derivative follows. Its straps have the
-same width and pitch, and its wider outline holds eight of each net.
+same width and pitch, and its wider outline holds 16 of each net.
 
 .. generated table: supplies_4c
 .. Written by scripts/handoff_tables.py from make release of commit f370906.
@@ -702,12 +702,18 @@ straps, with x of the left edge of each strap and y of their extent, in um.
 
 .. end of generated table
 
-The grid ties to the chip's M8 and M9 straps as follows. The chip's M9
-straps must run across the block exactly over these pins, with the same
-width and pitch, and join the block there. The chip's M8 straps must stop at
-the block's edges, because the whole block is an obstruction on M8, and
-join the chip's M9 straps outside the block. The supply sources of the
-chip's grid are not part of the block.
+The grid ties to the chip's M8 and M9 straps as follows. The chip's M8
+straps run east to west across the block at any pitch and offset and drop
+onto each M7 pin of their own net with V7 vias where they cross it. The
+chip's M9 straps join through its M8 straps, over the block or outside it.
+The abstract obstructs M1 to M7 over the whole outline, so the chip draws
+nothing of its own on those layers over the block. The static drop of
+section 11 is judged with the block fed where the chip's M8 straps cross
+its pins, for straps of each net every 21.6 um with ``VDD`` and ``VSS``
+10.8 um apart. Straps further apart add to the block's drop. ``make
+handoff_grade`` holds the abstract to this tie: supply pins on M7 alone,
+each strap over every row, no gap between the straps of one net or to an
+edge over their pitch of 10.8 um, and nothing on V7, M8, V8 or M9.
 
 5 Clocks
 ========
@@ -921,8 +927,12 @@ two-flop synchronizer in its own domain and then acts synchronously, so the
 top may release a reset at any time relative to the clocks. A domain is in
 reset from the second rising edge of its clock at which its reset pin is
 sampled low to the second rising edge at which it is sampled high. The
-minimum lengths count cycles of both clocks, so both clocks must run
-throughout either reset. Section 8.3 derives the lengths.
+samples need not be consecutive, so one high sample between two low times
+ends the reset for one cycle. The minimum lengths count cycles of both
+clocks, so both clocks must run throughout either reset. Outside reset
+either clock may stop low and restart, ``clk`` only while the register port
+is quiet. The block resumes where it stopped. Section 8.3 derives the
+lengths.
 
 The requirements of each reset are given in the table below.
 
@@ -1210,12 +1220,10 @@ the load of the table. An input must not change before the clock edge at
 the reference register, because hold at the ports is checked with a minimum
 delay of zero outside the block, and the hold of a top register behind an
 output must be met by the top's own path. At SS an input of ``ch_`` must
-therefore be valid at the pin within about 641 ps (241 ps of insertion and
-400 ps) of the clock edge at the block's clock pin, and must stay valid
-until at least 241 ps after it. In the derivative, whose mean ``clk``
-insertion at SS is 268.7 ps (its clock table in section 5), the same input
-must be valid within about 669 ps and stay valid until 269 ps after the
-edge. ``ch_ready`` and ``det_valid`` come from
+therefore be valid at the pin within the mean ``clk`` insertion at SS of
+its configuration's clock table (section 5) plus 400 ps after the clock
+edge at the block's clock pin, and must stay valid until at least that
+insertion after it. ``ch_ready`` and ``det_valid`` come from
 registers and do not depend on ``ch_valid`` or ``det_ready``, so neither
 handshake closes a combinational loop through the block.
 
@@ -1519,16 +1527,12 @@ clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
 .. end of generated table
 
 ``scan_en`` high selects shift in every scan flip-flop and the test enable of
-every clock gate. It is timed on ``clk`` and must be held low in functional
-mode, for which the constraints set it to 0 by case analysis. ``scan_out``
-is not defined in functional mode.
-
-With ``scan_en`` held at 1, OpenSTA drops the clock arc of the kit's clock
-gates, which carries a Liberty condition on SE, and leaves 9,894
-endpoints behind the gates untimed in shift mode. A top that times the
-block flat in shift mode must read the gates' clock arcs without that
-condition, as sign-off does. The hand-off read-back of the shift SDC does so
-with run-time copies of the kit's register views.
+every clock gate. It must be held low in functional mode, for which the
+functional SDC sets it to 0 by case analysis. In shift mode it is timed on
+``clk`` with the tester's budget of 3.0 ns and a minimum delay of zero, at
+every scan flip-flop and at the test enable of every clock gate, for setup
+at SS and hold at SS and FF, as the shift SDC holds it. ``scan_out`` is not
+defined in functional mode.
 
 9 Macros and estimates
 ======================
@@ -1636,9 +1640,11 @@ characterizing the gates, not for normal operation.
 11 Static drop
 ==============
 
-The static drop inside the block is held to 3% on each rail. The release
-run of release 1.3 (run 52) read 1.07% (7.5 mV) on the worse rail, with the
-macro powers of section 9. That figure rests on the estimated SRAM powers.
+The static drop inside the block is held to 3% on each rail, with the
+block fed where the chip's M8 straps cross its M7 supply pins (section 4).
+Each configuration's drop on the worse rail is given in the configuration
+table of section 1.1, with the macro powers of section 9. Those figures
+rest on the estimated SRAM powers.
 The drops of the block and of the chip's grid add, so the chip's limit must
 be divided between the two levels.
 

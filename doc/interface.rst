@@ -91,7 +91,8 @@ beats from reset.
 * the compute domain is in reset (section 5);
 * the input buffer holds 256 whole subcarriers;
 * in one cycle around each dispatch read, because the input SRAMs are single
-  ported. A beat already captured is held and written one cycle later.
+  ported. A beat already captured is held and written in the first cycle
+  without a dispatch read.
 
 3 Detector output
 =================
@@ -116,15 +117,18 @@ is low.
 An access starts at a rising edge of ``ctl_clk`` at which ``reg_req`` is
 sampled high while the port is idle. ``reg_we``, ``reg_addr`` and
 ``reg_wdata`` are sampled at that edge and must stay stable until the edge at
-which the requester samples ``reg_ack`` high. The port raises ``reg_ack`` for exactly one ``ctl_clk`` cycle when the
-access is complete, with ``reg_rdata`` valid in that cycle for a read. The
+which the requester samples ``reg_ack`` high, or until ``ctl_rst_n``. A
+``reg_req`` held through that reset starts a new access with the fields as
+they stand at its start. The port raises ``reg_ack`` for exactly one
+``ctl_clk`` cycle when the access is complete, with ``reg_rdata`` valid in that cycle for a read. The
 requester lowers ``reg_req`` at the edge at which it samples ``reg_ack`` high,
 or keeps it high with new address and data to start the next access at once.
 The port ignores ``reg_req`` at that edge.
 
 Out of reset, an access is acknowledged within 12 ``ctl_clk`` cycles of its
 start. A request raised while the compute domain is in reset waits until the
-reset ends and is then performed. Accesses to addresses that the map does not list are
+reset ends and is then performed. An access that meets a compute reset is
+acknowledged within 12 ``ctl_clk`` cycles after the reset ends. Accesses to addresses that the map does not list are
 acknowledged; reads return zero and writes change nothing.
 
 4.2 Register map
@@ -164,15 +168,19 @@ DISPATCH_EN       When 1, buffered subcarriers are dispatched to idle units.
 CLEAR_COUNTERS    Writing 1 clears IN_COUNT, OUT_COUNT and SAT_COUNT. It reads
                   as 0.
 INPUT_FILL        Whole subcarriers in the input buffer that have not been
-                  dispatched, 0 to 256.
+                  dispatched, 0 to 256. A subcarrier counts once its third
+                  beat is written to the input SRAMs, one cycle after its
+                  transfer or later behind dispatch reads.
 OUTPUT_FILL       Dispatched subcarriers whose six words have not all been
                   read from the output banks, 0 to 64.
 BUSY              A unit is working, INPUT_FILL or OUTPUT_FILL is not zero, a
                   subcarrier is partly received, or an output beat waits.
 IN_COUNT          Increments when the third beat of a subcarrier is
-                  transferred on the channel input. It wraps at 2^32.
+                  transferred on the channel input. The count changes at
+                  the ``clk`` edge after that transfer. It wraps at 2^32.
 OUT_COUNT         Increments when the sixth beat of a subcarrier is
-                  transferred on the detector output. It wraps at 2^32.
+                  transferred on the detector output. The count changes at
+                  the ``clk`` edge after that transfer. It wraps at 2^32.
 SAT_COUNT         Increments for each R word in which at least one value was
                   clipped, when the word is written to its bank. It wraps at
                   2^32.
@@ -191,7 +199,8 @@ compute side performs the access. A write takes effect in that cycle.
 
 A domain is in reset from the second rising edge of its clock at which its
 reset pin is sampled low to the second rising edge at which it is sampled
-high. ``rst_n`` must be held low for at least 16 ``clk`` cycles and
+high. The samples need not be consecutive, so one high sample between two
+low times ends the reset for one cycle. ``rst_n`` must be held low for at least 16 ``clk`` cycles and
 ``ctl_rst_n`` for at least 4 ``ctl_clk`` cycles. The specification (section
 8.3) derives these lengths. While a domain is in reset its ports accept
 nothing: ``ch_ready`` and ``det_valid`` are low in compute reset, and
@@ -232,8 +241,9 @@ in the same cycle                          of the write is processed normally.
                                            The new value governs from the next
                                            cycle.
 Dispatch read and an input write           The read goes first. The write waits
-                                           one cycle, and ch_ready is low for
-                                           one cycle.
+                                           one cycle for each dispatch read,
+                                           and ch_ready is low in each of
+                                           those cycles.
 Bank write and an output read of the same  The write goes first. The read waits
 bank                                       one cycle. The output order is kept.
 Two units requesting the result bus        Round-robin grant, one word a cycle.

@@ -17,8 +17,9 @@ received vectors. R0 is computed from H. R1, R2 and R3 each follow from the
 previous factor by a column move and a Givens re-triangularization.
 
 The block is one flat ASAP7 level named ``katabatic_qrd``. It is closed at
-1.0 GHz at the SS corner (0.63 V, 100 C) and holds about 65,000 placed cells
-and nine SRAM macros. The modem has one instance, which feeds the detector for
+1.0 GHz at the SS corner (0.63 V, 100 C) and holds nine SRAM macros. The
+requirement of about 50,000 placed cells is missed: the grades place about
+64,000 and 70,000 cells (section 6.3). The modem has one instance, which feeds the detector for
 up to three aggregated 20 MHz carriers. A four-carrier derivative with seven
 Givens units in an outline of its own is specified in section 11.
 
@@ -348,9 +349,9 @@ in the same cycle. The shift amount is decoded one cycle ahead from the step
 counter, so the shifters work in parallel with the buffer tree of the
 select.
 
-All unit control is in the op sequencer, which runs on the ungated clock and
-holds one step counter per unit over the shared operation table, with
-registered control words. Each unit's registers sit behind one clock gate,
+All unit control is in the op sequencer, which holds one lane per unit, each
+with its own step counter over the shared operation table, registered
+control words and its own clock gate (section 9). Each unit's registers sit behind one clock gate,
 which the sequencer enables one cycle before the unit loads and releases
 after its last result word is granted.
 
@@ -366,13 +367,15 @@ and 6,819 flip-flops with an interval of 102.8 cycles, and six units give
 66,102 cells. ``NUM_UNITS`` is therefore 5. The run record of the first
 synthesis gives the figures of every count.
 
-The plan's size of about 50,000 placed cells rested on the estimate of
-7,200 cells a unit. Five units are the fewest that the range allows, and
+The requirement of about 50,000 placed cells rested on the plan's estimate
+of 7,200 cells a unit. Five units are the fewest that the range allows, and
 they synthesize to 55,769 cells. Taps, the scan lockup latch, the clock
-tree and the timing repair of the layout bring the placed count to about
-65,000 (64,571 cells in the sign-off run of commit e17342c). The planned
-size is therefore about 65,000 placed cells, within the cell ceiling of
-100,000. The design is neither padded nor cut to meet the earlier figure.
+tree and the timing repair of the layout add about 15%, so the 1.0 GHz
+grade places about 64,000 cells and the 1.2 GHz grade about 70,000, 29% and
+39% over the requirement. The requirement is therefore missed, and the
+README lists the miss with the measured counts. The counts stay within the
+cell ceiling of 100,000. The design is neither padded nor cut to meet the
+figure.
 
 7 Memories
 ==========
@@ -489,11 +492,13 @@ and ``shift``.
 Mode    clk         ctl_clk     Case analysis   Port budgets
 ======  ==========  ==========  ==============  ==========================
 func    1.0 ns      4.0 ns      scan_en = 0     section 8.1
-shift   10 ns       10 ns       scan_en = 1     30% of the shift period
+shift   10 ns       10 ns       none            30% of the shift period
 ======  ==========  ==========  ==============  ==========================
 
 In shift mode ``clk`` and ``ctl_clk`` are timed together, so the lockup
-latch path between them is checked.
+latch path between them is checked. ``scan_en`` is timed in shift mode with
+the tester's 30% budget, at its scan flip-flops and at the test enable of
+every clock gate, for setup at SS and hold at SS and FF.
 
 8.5 Speed grades
 ----------------
@@ -528,8 +533,8 @@ of section 2 and the outline are the same in both grades. Each grade's
 settings stand in one file, ``grades/katabatic_qrd.mk`` and
 ``grades/katabatic_qrd_1g2.mk``, and every own simulation of a grade runs
 the compute clock at that grade's period. The 1.0 GHz grade's sources,
-constraints and synthesis settings are those of release 1.3, and its
-synthesized netlist is identical to that release's. The layout tool's pin
+functional constraints and synthesis settings are those of release 1.3,
+and its synthesized netlist is identical to that release's. The layout tool's pin
 placer orders the pins by the netlist, so the 1.2 GHz grade takes every pin
 from a table of the 1.0 GHz grade's floorplan, and the hand-off compares
 both grades' LEF views.
@@ -538,8 +543,9 @@ both grades' LEF views.
 =======================
 
 Every flip-flop is a scan flip-flop, with full scan and synchronous reset. The
-block has 12 chains, each within 10% of the mean length (about 680 flops),
-stitched by placement. The ``ctl_clk`` flip-flops sit at the head of one chain,
+block has 12 chains, each within 10% of the mean length (567 or 568
+flip-flops in the grades, 752 or 753 in the derivative), stitched by
+placement. The ``ctl_clk`` flip-flops sit at the head of one chain,
 and a lockup latch follows them, ahead of that chain's ``clk`` flip-flops. That
 chain's ``scan_in`` is timed on ``ctl_clk``.
 ASAP7's scan flip-flop has only an inverted output, so chains invert. Scan is
@@ -767,9 +773,14 @@ Each Givens unit is kept together by a region guide sized from its
 synthesized area, so that no unit depends on a slot beside the back of an
 inner bank.
 
-Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 and M6
-straps, and M7, M8 and M9 straps, and ties to the chip's M8 and M9 straps with
-its supply pins on M9. The static drop limit is 3% on each rail, with 4 mW for
+Signals route on M1 to M7. The power grid has M1 and M2 rails and M5, M6 and
+M7 straps, and ends on M7. Its M7 straps (0.544 um wide, VDD and VSS each at a
+10.8 um pitch) run from the south to the north row and are the supply pins.
+The grid ties to the chip's M8 and M9 straps: the chip's M8 straps cross the
+block at any pitch and offset and drop onto the M7 pins, and its M9 straps
+join through its M8. M8, M9 and their vias stay free over the block. The
+static drop is judged with the block fed where the chip's M8 straps cross
+its pins, for straps of each net every 21.6 um. The static drop limit is 3% on each rail, with 4 mW for
 each 256x128 macro and 3 mW for each 64x256 macro. These macro powers are
 estimates from abstract SRAMs.
 
@@ -888,6 +899,8 @@ Unit guides                            registers' fan-in       fan-in and own fa
 Placement                              timing-driven           also room for routes and
                                                                a repair on trial routes
 Scan enable trees                      one tree of the port    a buffer for each unit
+Routing start                          global routes as built  a repair on the clock
+                                                               tree stage's global routes
 Port budgets, leakage and ECO stages   read before extraction  read on extracted wires
 Setup floor at SS, functional mode     +10 ps                  +10 ps, a goal of its
                                                                sign-off configuration
@@ -1094,9 +1107,11 @@ The result words of seven units meet in the strip beside DB0, where a
 placement of the 1.0 GHz grade's kind crowded global routing to 132% and
 took long nets round the strip. The derivative therefore places with room
 for routes and repairs the placed design once more on trial global routes,
-gives each unit's scan flops a scan enable buffer of their own, and reads
-the port budgets of its leakage and ECO stages on extracted wires (run
-record *Four-carrier derivative, closure*). Its design repair keeps the
-grades' 10% of each slew limit in hand, and detailed routing starts from
-within the grades' bound of -100 ps on global routes.
+gives each unit's scan flops a scan enable buffer of their own, repairs
+its result bus nets once more on the clock tree stage's global routes, and
+reads the port budgets of its leakage and ECO stages on extracted wires (run
+records *Four-carrier derivative, closure* and *Supply tie and scan enable
+timing*). Its design repair keeps the grades' 10% of each slew limit in
+hand, and detailed routing starts from within the grades' bound of -100 ps
+on global routes.
 
