@@ -8,8 +8,9 @@
 # ----------------------------------------------------------------------------
 # Slew, capacitance and fanout
 # ----------------------------------------------------------------------------
-# The scan enable is under case analysis in both modes, and without
-# -case_ports its net keeps every load unbuffered.
+# The scan enable is under case analysis in the functional mode, which the
+# stages repair, and without -case_ports its net keeps every load
+# unbuffered.
 proc repair_drivers {} {
     global drv_slew_margin cap_margin
     repair_design -slew_margin $drv_slew_margin -cap_margin $cap_margin -case_ports
