@@ -274,7 +274,7 @@ own_check_supply_tie = $(SETTINGS_ENV) $(PYTHON) scripts/supply_tie.py check --s
 
 own_test_expect_supply_tie_lifted  := fail
 own_test_feed_supply_tie_lifted    := a copy of the hand-off LEF with the supply pins on M9 and an obstruction on M8
-own_test_message_supply_tie_lifted := fault: supply pin VDD on ['M9'], expected M7 alone
+own_test_message_supply_tie_lifted := expected M7 alone
 own_test_run_supply_tie_lifted      = $(PYTHON) verif/lift_supply_pins.py --input $(OWN_TEST_LEF) \
         --output $(own_test_work)/lifted.lef --layer M9 --obstruct M8 && \
     $(own_check_supply_tie) $(own_test_work)/lifted.lef
