@@ -80,9 +80,9 @@ each configuration's sign-off run and the commit of its own checks.
      - ``katabatic_qrd_1g2``
      - ``katabatic_qrd_4c``
    * - Run
-     - sign-off PASS under the release bars, own checks of commit f370906, read-back PASS
-     - sign-off PASS under the release bars, own checks of commit f370906, read-back PASS
-     - sign-off PASS under the release bars, own checks of commit f370906, read-back PASS
+     - sign-off PASS under the release bars, own checks of commit 64983a1, read-back PASS
+     - sign-off PASS under the release bars, own checks of commit 64983a1, read-back PASS
+     - sign-off PASS under the release bars, own checks of commit 64983a1 with local changes, read-back PASS
    * - Givens units
      - 5
      - 5
@@ -112,13 +112,13 @@ each configuration's sign-off run and the commit of its own checks.
      - 31,429 um2
      - 37,042 um2
    * - Placed cells, taps and fill out
-     - 64,281
-     - 69,559
-     - 89,632
+     - 64,632
+     - 69,527
+     - 89,654
    * - Routed standard-cell area
-     - 8,940.6 um2
-     - 9,333.5 um2
-     - 12,279.6 um2
+     - 8,955.5 um2
+     - 9,337.5 um2
+     - 12,263.3 um2
    * - SRAMs
      - 3 ``fakeram_256x128``, 6 ``fakeram7_64x256``, 13,550.0 um2
      - 3 ``fakeram_256x128``, 6 ``fakeram7_64x256``, 13,550.0 um2
@@ -132,25 +132,25 @@ each configuration's sign-off run and the commit of its own checks.
      - the same abstract: outline, pins, layers and places
      - the same names, directions, use, layers and sides, other places
    * - Supply pins
-     - 7 ``VDD`` and 7 ``VSS`` straps on M9, 1.6 um wide, 21.6 um pitch
-     - 7 ``VDD`` and 7 ``VSS`` straps on M9, 1.6 um wide, 21.6 um pitch
-     - 8 ``VDD`` and 8 ``VSS`` straps on M9, 1.6 um wide, 21.6 um pitch
+     - 15 ``VDD`` and 15 ``VSS`` straps on M7, 0.544 um wide, 10.8 um pitch
+     - 15 ``VDD`` and 15 ``VSS`` straps on M7, 0.544 um wide, 10.8 um pitch
+     - 16 ``VDD`` and 16 ``VSS`` straps on M7, 0.544 um wide, 10.8 um pitch
    * - Static drop, worst rail
-     - 1.01% (7.1 mV)
-     - 1.38% (9.6 mV)
-     - 1.13% (7.9 mV)
+     - 1.03% (7.2 mV)
+     - 0.90% (6.3 mV)
+     - 0.84% (5.8 mV)
    * - Full-load standard-cell power, SS
-     - 13.002 mW
-     - 16.206 mW
-     - 17.990 mW
+     - 12.972 mW
+     - 16.226 mW
+     - 17.909 mW
    * - Idle standard-cell power, SS
-     - 0.778 mW (5.98%)
-     - 1.001 mW (6.18%)
-     - 1.017 mW (5.65%)
+     - 0.769 mW (5.93%)
+     - 0.986 mW (6.08%)
+     - 0.977 mW (5.46%)
    * - Leakage at SS, idle and full-load windows
-     - 0.387 and 0.246 mW
-     - 0.524 and 0.324 mW
-     - 0.526 and 0.334 mW
+     - 0.380 and 0.242 mW
+     - 0.511 and 0.317 mW
+     - 0.530 and 0.335 mW
 
 .. end of generated table
 
@@ -173,13 +173,13 @@ below, from the figures of the table above.
      - the outline +13.338 um in width and +17.280 um in height (37,042 against 31,429 um2, +17.9%), the same names, directions, use, layers and sides, other places: the abutment and channels are planned again
    * - Power grid
      - none: the same supply straps
-     - 8 ``VDD`` and 8 ``VSS`` straps on M9, 1.6 um wide, 21.6 um pitch, against 7 ``VDD`` and 7 ``VSS`` straps on M9, 1.6 um wide, 21.6 um pitch
+     - 16 ``VDD`` and 16 ``VSS`` straps on M7, 0.544 um wide, 10.8 um pitch, against 15 ``VDD`` and 15 ``VSS`` straps on M7, 0.544 um wide, 10.8 um pitch
    * - Clock
      - ``clk`` at 1.20 GHz (0.833 ns), with the configuration's Liberty models and SDC
      - none
    * - Standard-cell power at SS
-     - full load +3.204 mW (+24.6%), idle +0.223 mW, leakage at full load +0.078 mW
-     - full load +4.988 mW (+38.4%), idle +0.239 mW, leakage at full load +0.088 mW
+     - full load +3.254 mW (+25.1%), idle +0.217 mW, leakage at full load +0.075 mW
+     - full load +4.937 mW (+38.1%), idle +0.208 mW, leakage at full load +0.093 mW
 
 .. end of generated table
 
@@ -333,7 +333,7 @@ on M4 on the west and east edges and on M5 on the south edge. Signals inside
 the block use M1 to M7, and M8 and M9 carry only its power grid.
 
 .. generated table: pins
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The ports are listed in the table below, by edge. Positions are pin centres
 along the edge, in um from the die's south-west corner. Every pin reaches
@@ -477,7 +477,7 @@ directions, layers and edges above, at places of its own. The same table of
 the four-carrier derivative follows.
 
 .. generated table: pins_4c
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The ports are listed in the table below, by edge. Positions are pin centres
 along the edge, in um from the die's south-west corner. Every pin reaches
@@ -626,7 +626,7 @@ The block draws nothing on V7, M8, V8 or M9, and the abstract has no
 obstruction there.
 
 .. generated table: supplies
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The supply pins are listed in the table below. Each is a set of vertical
 straps, with x of the left edge of each strap and y of their extent, in um.
@@ -645,19 +645,19 @@ straps, with x of the left edge of each strap and y of their extent, in um.
      - Extent y (um)
    * - ``VDD``
      - power
-     - M9
-     - 7
-     - 1.600
-     - 6.400 to 136.000
-     - 21.600
+     - M7
+     - 15
+     - 0.544
+     - 2.816 to 154.016
+     - 10.800
      - 0.261 to 201.969
    * - ``VSS``
      - ground
-     - M9
-     - 7
-     - 1.600
-     - 3.200 to 132.800
-     - 21.600
+     - M7
+     - 15
+     - 0.544
+     - 1.728 to 152.928
+     - 10.800
      - 0.261 to 201.969
 
 .. end of generated table
@@ -666,7 +666,7 @@ The same table of the four-carrier derivative follows. Its straps have the
 same width and pitch, and its wider outline holds 16 of each net.
 
 .. generated table: supplies_4c
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The supply pins are listed in the table below. Each is a set of vertical
 straps, with x of the left edge of each strap and y of their extent, in um.
@@ -685,19 +685,19 @@ straps, with x of the left edge of each strap and y of their extent, in um.
      - Extent y (um)
    * - ``VDD``
      - power
-     - M9
-     - 8
-     - 1.600
-     - 6.400 to 157.600
-     - 21.600
+     - M7
+     - 16
+     - 0.544
+     - 2.816 to 164.816
+     - 10.800
      - 0.261 to 219.249
    * - ``VSS``
      - ground
-     - M9
-     - 8
-     - 1.600
-     - 3.200 to 154.400
-     - 21.600
+     - M7
+     - 16
+     - 0.544
+     - 1.728 to 163.728
+     - 10.800
      - 0.261 to 219.249
 
 .. end of generated table
@@ -752,7 +752,7 @@ The block is timed with the uncertainties of the table, which must cover
 the jitter of the clocks that the top delivers.
 
 .. generated table: clocks
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The insertion delay of each clock is given in the table below, in ps. It is
 measured from the clock pin to the clock pin of every edge-triggered
@@ -776,38 +776,38 @@ the driver.
    * - ``clk``
      - SS
      - 6754
-     - 231.6
-     - 246.7
-     - 264.1
-     - 185.5 / 245.7
+     - 230.1
+     - 245.5
+     - 266.4
+     - 183.8 / 246.1
    * - ``ctl_clk``
      - SS
      - 51
-     - 113.9
-     - 122.6
-     - 124.2
-     - 99.6 / 118.6
+     - 113.7
+     - 122.2
+     - 123.9
+     - 99.4 / 117.8
    * - ``clk``
      - FF
      - 6754
-     - 137.2
-     - 148.4
-     - 164.0
-     - 114.5 / 158.1
+     - 135.3
+     - 146.4
+     - 165.2
+     - 112.5 / 158.9
    * - ``ctl_clk``
      - FF
      - 51
      - 65.9
-     - 70.8
-     - 75.0
-     - 59.2 / 71.0
+     - 70.6
+     - 75.1
+     - 59.2 / 71.1
 
 .. end of generated table
 
 The same table of the 1.2 GHz grade follows.
 
 .. generated table: clocks_1g2
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The insertion delay of each clock is given in the table below, in ps. It is
 measured from the clock pin to the clock pin of every edge-triggered
@@ -831,38 +831,38 @@ the driver.
    * - ``clk``
      - SS
      - 6754
-     - 234.9
-     - 250.5
-     - 276.3
-     - 125.8 / 255.5
+     - 233.9
+     - 250.0
+     - 274.0
+     - 124.9 / 253.3
    * - ``ctl_clk``
      - SS
      - 51
-     - 92.5
-     - 100.7
-     - 105.2
-     - 78.2 / 99.1
+     - 92.7
+     - 100.9
+     - 105.3
+     - 78.3 / 99.2
    * - ``clk``
      - FF
      - 6754
-     - 139.0
-     - 148.7
-     - 165.4
-     - 82.1 / 158.2
+     - 139.5
+     - 148.6
+     - 164.2
+     - 81.6 / 157.1
    * - ``ctl_clk``
      - FF
      - 51
-     - 51.9
-     - 57.6
-     - 60.5
-     - 44.6 / 57.6
+     - 52.0
+     - 57.7
+     - 60.6
+     - 44.7 / 57.6
 
 .. end of generated table
 
 The same table of the four-carrier derivative follows.
 
 .. generated table: clocks_4c
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The insertion delay of each clock is given in the table below, in ps. It is
 measured from the clock pin to the clock pin of every edge-triggered
@@ -886,31 +886,31 @@ the driver.
    * - ``clk``
      - SS
      - 8982
-     - 246.9
-     - 263.4
-     - 285.0
-     - 153.8 / 315.4
+     - 242.6
+     - 260.3
+     - 283.1
+     - 145.9 / 264.1
    * - ``ctl_clk``
      - SS
      - 51
-     - 162.1
-     - 164.3
-     - 171.3
-     - 130.3 / 148.3
+     - 157.6
+     - 165.3
+     - 175.0
+     - 130.3 / 154.3
    * - ``clk``
      - FF
      - 8982
-     - 142.0
-     - 156.5
-     - 172.7
-     - 99.0 / 200.8
+     - 141.8
+     - 155.1
+     - 173.9
+     - 90.5 / 168.1
    * - ``ctl_clk``
      - FF
      - 51
-     - 93.7
-     - 96.4
-     - 105.9
-     - 81.4 / 97.4
+     - 93.2
+     - 97.3
+     - 108.5
+     - 81.9 / 100.9
 
 .. end of generated table
 
@@ -1034,14 +1034,14 @@ its clock, the register nearest that corner's mean arrival. The generated table
 below gives the budgets as the SDC holds them.
 
 .. generated table: budgets
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The budgets of the functional SDC are listed in the table below, in ps from
 the clock arrival at the reference register of each clock, which is the
 register nearest the mean arrival at SS:
 
-* ``clk``: ``gen_unit[3].u_unit.entry_re[0][3][11]$_DFFE_PP_/CLK``
-* ``ctl_clk``: ``u_reg_port.reg_rdata[11]$_DFFE_PP_/CLK``
+* ``clk``: ``gen_unit[2].u_unit.entry_re[3][2][11]$_DFFE_PP_/CLK``
+* ``ctl_clk``: ``u_reg_port.reg_rdata[7]$_DFFE_PP_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -1095,13 +1095,13 @@ register nearest the mean arrival at SS:
 The same table of the 1.2 GHz grade follows.
 
 .. generated table: budgets_1g2
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The budgets of the functional SDC are listed in the table below, in ps from
 the clock arrival at the reference register of each clock, which is the
 register nearest the mean arrival at SS:
 
-* ``clk``: ``gen_unit[4].u_unit.g_rotate[2].u_real.a[13]$_DFF_P_/CLK``
+* ``clk``: ``gen_unit[3].u_unit.entry_im[2][3][14]$_DFFE_PP_/CLK``
 * ``ctl_clk``: ``u_reg_port.reg_rdata[10]$_DFFE_PP_/CLK``
 
 .. list-table::
@@ -1156,14 +1156,14 @@ register nearest the mean arrival at SS:
 The same table of the four-carrier derivative follows.
 
 .. generated table: budgets_4c
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The budgets of the functional SDC are listed in the table below, in ps from
 the clock arrival at the reference register of each clock, which is the
 register nearest the mean arrival at SS:
 
-* ``clk``: ``gen_unit[4].u_unit.g_rotate[1].u_imag.a[17]$_DFF_P_/CLK``
-* ``ctl_clk``: ``u_reg_port.reg_rdata[17]$_DFFE_PP_/CLK``
+* ``clk``: ``gen_unit[2].u_unit.direction_slot[13][10]$_DFFE_PP_/CLK``
+* ``ctl_clk``: ``u_reg_port.reg_rdata[18]$_DFFE_PP_/CLK``
 
 .. list-table::
    :header-rows: 1
@@ -1244,7 +1244,7 @@ flip-flops that follow. The ``scan_in[0]`` port is therefore timed on
 ``ctl_clk``, and every other scan port on ``clk``.
 
 .. generated table: scan
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The chains are listed in the table below, traced in the hand-off netlist from
 ``scan_in[i]`` to ``scan_out[i]``. The mean length is 567.1 flip-flops, and
@@ -1339,7 +1339,7 @@ clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
 The same table of the 1.2 GHz grade follows.
 
 .. generated table: scan_1g2
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The chains are listed in the table below, traced in the hand-off netlist from
 ``scan_in[i]`` to ``scan_out[i]``. The mean length is 567.1 flip-flops, and
@@ -1434,7 +1434,7 @@ clock of the first flip-flop, on which the chain's ``scan_in`` is timed.
 The same table of the four-carrier derivative follows.
 
 .. generated table: scan_4c
-.. Written by scripts/handoff_tables.py from make release of commit f370906.
+.. Written by scripts/handoff_tables.py from make release of commit 64983a1.
 
 The chains are listed in the table below, traced in the hand-off netlist from
 ``scan_in[i]`` to ``scan_out[i]``. The mean length is 752.8 flip-flops, and
@@ -1667,6 +1667,10 @@ The items below were not checked for the hand-off:
 * The FF model's rise hold arc at ``det_ready`` asks 3.42 ps more than
   flat timing, for a cause inside the model writer that was not traced.
   It costs the top margin and hides no miss.
+* No chip grid was drawn over the abstract. The static drop of section 11
+  takes the chip's M8 straps of each net every 21.6 um as ideal feeds where
+  they cross the pins; the chip's straps, its V7 vias and its own grid are
+  not in it.
 * The SRAM figures of section 9 are estimates.
 * The table of what the chip must change in section 1.1 gives the
   differences that the views and figures show. The SRAM power estimates

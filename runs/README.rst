@@ -12,111 +12,123 @@ in ps. Overflow is that of the trial global route after placement. Area is
 the standard-cell area without the SRAMs. A dash marks a figure that the
 stage does not give.
 
-==  =====================  ============  =========  ======  ======  =====  ========  ===  ===========  ========================
-No  Run                    Commit        Stage      WNS     TNS     Hold   Overflow  DRC  Area (um2)   Record
-==  =====================  ============  =========  ======  ======  =====  ========  ===  ===========  ========================
-1   synthesis, 5-8 units   bbe51ed       synthesis  +5      0       -      -         -    7,684 (5)    first_synthesis.rst
-2   placement, 6 units     bbe51ed       placement  -316    -25906  -      -         -    -            first_placement.rst
-3   placement, 6 units     bbe51ed       placement  +40.9   0       -      -         -    -            first_placement.rst
-4   placement, 5 units     b9be69d       placement  +18.8   0       -      849       -    10,331       first_placement.rst
-5   clock tree, 5 units    e17342c       cts        +34.0   0       +15.0  -         -    8,912        first_route.rst
-6   route, 5 units         e17342c       route      +1.9    0       +10.2  0         0    8,916        first_route.rst
-7   sign-off of run 6      e17342c       sign-off   +17.8   0       -87.6  -         -    8,916        first_route.rst
-8   ECO, sign-off          e17342c       eco        +17.8   0       +10.0  -         0    8,921        first_route.rst
-9   whole sign-off, PASS   e17342c       sign-off   +17.8   0       +10.0  -         0    8,921        first_route.rst
-10  route, guides          b4c512e       route      +1.9    0       +10.2  801       0    8,916        first_placement.rst
-11  route, no guides       b4c512e       route      +12.7   0       +15.0  245       0    8,972        first_placement.rst
-12  ECO, both modes        b4c512e       eco        +1.9    0       +10.2  -         0    8,921        closure.rst
-13  slack of run 12        9ad92bf       sign-off   +17.8   0       +10.0  -         -    8,921        closure.rst
-14  ECO, strip and band    43c5e78 (1)   eco        +26.6   0       +12.9  430       0    8,865        closure.rst
-15  whole sign-off of 14   43c5e78 (1)   sign-off   +37.1   0       +10.6  -         0    8,865        closure.rst
-16  recorded sign-off      4dae8a3       sign-off   +37.1   0       +10.6  -         0    8,865        release.rst
-17  release, read-back     0f99996       release    +37.1   0       +10.6  -         0    8,865        release.rst
-18  release 1.0            d7b1da9       release    +37.1   0       +10.6  -         0    8,865        release.rst
-19  sign-off, gated        c5b481b       sign-off   +29.6   0       +12.8  -         0    8,923        clock_gating.rst
-20  sign-off, gated        7808389       sign-off   +37.3   0       +9.8   -         0    8,952        clock_gating.rst
-21  power, release 1.0     80d29c0 (2)   check      -       -       -      -         -    8,865        clock_gating.rst
-22  sign-off, stage 25 ps  e7667d1       sign-off   +23.0   0       +9.4   -         0    8,952        leakage_recovery.rst
-23  stage, margin 12       e7667d1 (3)   eco        +11.8   0       +10.7  -         -    -            leakage_recovery.rst
-24  stage, clock cells     e7667d1 (3)   eco        +1.2    0       +10.0  -         -    -            leakage_recovery.rst
-25  RVT clock tree         e7667d1 (3)   eco        +12.0   0       +13.6  -         -    -            leakage_recovery.rst
-26  no SLVT synthesis, 12  a87bfae (3)   eco        +11.8   0       +11.3  -         -    -            leakage_recovery.rst
-27  no SLVT synthesis, 15  db70718 (3)   eco        +14.8   0       +11.3  -         -    -            leakage_recovery.rst
-28  route repair to +25    db70718 (3)   eco        +14.9   0       +11.3  -         -    -            leakage_recovery.rst
-29  recorded sign-off      db70718       sign-off   +19.8   0       +7.7   -         0    9,014        leakage_recovery.rst
-30  release 1.1            80b7d51       release    +19.8   0       +7.7   -         0    9,014        release.rst
-31  spares at placement    efeed76 (4)   eco        +13.7   0       +13.9  -         -    -            spare_cells.rst
-32  gate spares at move    efeed76 (4)   eco        +13.4   0       +10.8  -         -    -            spare_cells.rst
-33  gate spares, tree      efeed76 (4)   eco        +7.5    0       +14.1  -         -    -            spare_cells.rst
-34  base sign-off, record  87e6bab       sign-off   +11.9   0       +13.3  -         0    8,965        spare_cells.rst
-35  metal ECO, first list  f4f8284 (4)   metal eco  -6.1    -7.1    -11.7  -         0    -            metal_eco.rst
-36  ECO, reset and delays  f4f8284 (4)   metal eco  +7.5    0       +11.8  -         0    -            metal_eco.rst
-37  ECO, 25 um spine       d4575c6 (4)   metal eco  -28.2   -28.2   +12.7  -         0    -            metal_eco.rst
-38  ECO, 50 um spine       336bb8b       sign-off   +11.7   0       +6.5   -         0    8,965        metal_eco.rst
-39  ECO sign-off, record   336bb8b       sign-off   +11.7   0       +6.5   -         0    8,965        metal_eco.rst
-40  CI, clean clone        2f9ac2f       CI         -       -       -      -         -    -            release.rst
-41  release 1.2            2b6ac65       release    +11.7   0       +6.5   -         0    8,965        release.rst
-42  hand-off of run 41     83d0f5f (5)   hand-off   -       -       -      -         -    -            release.rst
-43  release, stopped       a05d933       sign-off   +11.9   0       +13.3  -         0    8,965        release.rst
-44  synthesis, folded      ae3d469       synthesis  -       -       -      -         -    7,747 (7)    area_recovery.rst
-45  layout, folded         e6c3110       eco        +15.0   0       +13.6  -         -    8,931        area_recovery.rst
-46  metal ECO test list    8795aed       metal eco  -       -       -      -         -    -            metal_eco.rst
-47  synthesis, area sets   8795aed (6)   synthesis  -       -       -      -         -    7,694 (7)    area_recovery.rst
-48  layout, first set      8795aed       eco        +14.9   0       +12.7  -         -    8,972        area_recovery.rst
-49  sign-off, kept set     3fe5f51       sign-off   +15.8   0       +11.2  -         0    8,940        area_recovery.rst
-50  gate groups at place   3fe5f51 (6)   sign-off   +20.2   0       +10.1  -         -    9,062        spare_cells.rst
-51  recorded sign-off      e81cdd1       sign-off   +20.2   0       +10.1  -         0    9,062        release.rst
-52  release 1.3            4ad5761       release    +20.2   0       +10.1  -         0    9,062        release.rst
-53  CI, clean clone        4ad5761       CI         -       -       -      -         -    -            release.rst
-54  bench, 1.2 GHz grade   1863df2 (8)   function   -       -       -      -         -    -            speed_grade.rst
-55  synthesis, 1.2 GHz     1863df2 (8)   synthesis  -50     -       -      -         -    8,176 (7)    speed_grade.rst
-56  layout, 1.3 at 833 ps  1863df2 (8)   route      +2.9    0       +10.8  -         -    -            speed_grade.rst
-57  layout, 1.2 GHz        1863df2 (8)   eco        +15.0   0       +13.0  -         -    -            speed_grade.rst
-58  slack, 1.2 GHz         1863df2 (8)   sign-off   +16.7   0       +12.0  -         -    -            speed_grade.rst
-59  SRAM clock feed        1863df2 (8)   sign-off   +20.4   0       +11.6  -         -    -            clock_hold.rst
-60  hand-off, tied inputs  deadba5 (8)   hand-off   -       -       -      -         -    -            handoff_arc.rst
-61  own check tests        d0b36bf (8)   checks     -       -       -      -         -    -            speed_grade.rst
-62  CI, clean clone        deadba5       CI         -       -       -      -         -    -            speed_grade.rst
-63  1.3 beside own lock    4ad5761       CI         -       -       -      -         -    -            release.rst
-64  recorded, 1.0 GHz      12b43d7       sign-off   +20.4   0       +11.6  -         0    8,941        speed_grade.rst
-65  recorded, 1.2 GHz      12b43d7       sign-off   +15.4   0       +11.9  -         0    9,348        speed_grade.rst
-66  listed miss, 1.2 GHz   7a3086e (9)   release    +15.4   0       +11.9  -         0    9,348        speed_grade.rst
-67  recorded, 1.2 GHz      6eb20d3       sign-off   +18.0   0       +12.5  -         0    9,334        speed_grade.rst
-68  release 1.4, 1.0 GHz   9a6c7f1       release    +20.4   0       +11.6  -         0    8,941        speed_grade.rst
-68  release 1.4, 1.2 GHz   9a6c7f1       release    +18.0   0       +12.5  -         0    9,334        speed_grade.rst
-69  CI, clean clone        9a6c7f1       CI         -       -       -      -         -    -            speed_grade.rst
-70  sizing, 6 and 7 units  c6a8d6c (10)  synthesis  -287.6  -       -      -         -    10,510 (7)   derivative.rst
-71  placement, 4c          c6a8d6c (10)  placement  +41.4   0       -      2,381     -    11,897       derivative.rst
-72  strip 12, band 8       c6a8d6c (10)  route      +24.1   0       -      -         -    11,862       derivative.rst
-73  layout, 4c             c6a8d6c       eco        +0.8    0       +10.4  709       0    12,154       derivative.rst
-74  sign-off of 73         4a58797       sign-off   +16.5   0       +8.8   -         0    12,154       derivative.rst
-75  own checks of 74       913b7cd (10)  checks     -       -       -      -         -    -            derivative.rst
-76  routed design repair   59e2fed (10)  eco        +0.9    0       +10.4  709       0    -            derivative.rst
-77  design margin 40%      0f5a55b (10)  route      +38.5   0       -      902       -    11,830       derivative.rst
-78  wire length 80 um      0f5a55b (10)  placement  -32.1   -335    -      2,462     -    11,957       derivative.rst
-79  layout, margin 40%     0f5a55b       eco        +4.8    0       +10.1  902       0    12,162       derivative.rst
-80  sign-off of 79         0f5a55b       sign-off   +5.0    0       +5.9   -         0    12,162       derivative.rst
-81  CI, derivative part    4a58797       CI         -       -       -      -         -    -            derivative.rst
-82  CI, clean clone        0f5a55b       CI         -       -       -      -         -    -            derivative.rst
-83  CI, clean clone        7fd5924       CI         -       -       -      -         -    -            derivative.rst
-84  hand-off of run 80     a9514a3 (11)  hand-off   -       -       -      -         -    -            derivative.rst
-85  scan enable per unit   3028aff (12)  eco        +2.0    0       +11.5  847       0    12,127       derivative_closure.rst
-86  room for routes        c8248a3 (12)  eco        +10.9   0       +10.4  3,232     0    12,298       derivative_closure.rst
-87  trial route repair     cafc143 (12)  eco        +13.4   0       +10.2  3,605     0    12,280       derivative_closure.rst
-88  slack of run 86        c8248a3 (12)  sign-off   +10.2   0       +3.3   -         -    12,298       derivative_closure.rst
-89  slack of run 87        d77e461 (12)  sign-off   -1.9    -13.2   +5.9   -         -    12,280       derivative_closure.rst
-90  setup goal, run 79     d77e461 (12)  sign-off   +5.0    0       +5.9   -         -    12,162       derivative_closure.rst
-91  layout, 4c settings    84ee05e       eco        +13.4   0       +10.2  3,605     0    12,280       derivative_closure.rst
-92  1.0 GHz layout again   e3e9b75       eco        +10.2   0       +12.1  539       0    8,941        derivative_closure.rst
-93  slack of run 91        84ee05e       sign-off   +11.0   0       +5.9   -         -    12,280       derivative_closure.rst
-94  whole sign-off of 91   84ee05e       sign-off   +11.0   0       +5.9   -         0    12,280       derivative_closure.rst
-95  CI, clean clone        ea795a2       CI         -       -       -      -         -    -            derivative_closure.rst
-96  release, tables stop   6a3d9df       release    -       -       -      -         -    -            derivative_closure.rst
-97  release 1.5, 1.0 GHz   f370906       release    +20.4   0       +11.6  -         0    8,941        derivative_closure.rst
-97  release 1.5, 1.2 GHz   f370906       release    +18.0   0       +12.5  -         0    9,334        derivative_closure.rst
-97  release 1.5, 4c        f370906       release    +11.0   0       +5.9   -         0    12,280       derivative_closure.rst
-98  CI, clean clone        f370906       CI         -       -       -      -         -    -            derivative_closure.rst
-==  =====================  ============  =========  ======  ======  =====  ========  ===  ===========  ========================
+===  =====================  ============  =========  ======  ======  =====  ========  ===  ===========  ========================
+No   Run                    Commit        Stage      WNS     TNS     Hold   Overflow  DRC  Area (um2)   Record
+===  =====================  ============  =========  ======  ======  =====  ========  ===  ===========  ========================
+1    synthesis, 5-8 units   bbe51ed       synthesis  +5      0       -      -         -    7,684 (5)    first_synthesis.rst
+2    placement, 6 units     bbe51ed       placement  -316    -25906  -      -         -    -            first_placement.rst
+3    placement, 6 units     bbe51ed       placement  +40.9   0       -      -         -    -            first_placement.rst
+4    placement, 5 units     b9be69d       placement  +18.8   0       -      849       -    10,331       first_placement.rst
+5    clock tree, 5 units    e17342c       cts        +34.0   0       +15.0  -         -    8,912        first_route.rst
+6    route, 5 units         e17342c       route      +1.9    0       +10.2  0         0    8,916        first_route.rst
+7    sign-off of run 6      e17342c       sign-off   +17.8   0       -87.6  -         -    8,916        first_route.rst
+8    ECO, sign-off          e17342c       eco        +17.8   0       +10.0  -         0    8,921        first_route.rst
+9    whole sign-off, PASS   e17342c       sign-off   +17.8   0       +10.0  -         0    8,921        first_route.rst
+10   route, guides          b4c512e       route      +1.9    0       +10.2  801       0    8,916        first_placement.rst
+11   route, no guides       b4c512e       route      +12.7   0       +15.0  245       0    8,972        first_placement.rst
+12   ECO, both modes        b4c512e       eco        +1.9    0       +10.2  -         0    8,921        closure.rst
+13   slack of run 12        9ad92bf       sign-off   +17.8   0       +10.0  -         -    8,921        closure.rst
+14   ECO, strip and band    43c5e78 (1)   eco        +26.6   0       +12.9  430       0    8,865        closure.rst
+15   whole sign-off of 14   43c5e78 (1)   sign-off   +37.1   0       +10.6  -         0    8,865        closure.rst
+16   recorded sign-off      4dae8a3       sign-off   +37.1   0       +10.6  -         0    8,865        release.rst
+17   release, read-back     0f99996       release    +37.1   0       +10.6  -         0    8,865        release.rst
+18   release 1.0            d7b1da9       release    +37.1   0       +10.6  -         0    8,865        release.rst
+19   sign-off, gated        c5b481b       sign-off   +29.6   0       +12.8  -         0    8,923        clock_gating.rst
+20   sign-off, gated        7808389       sign-off   +37.3   0       +9.8   -         0    8,952        clock_gating.rst
+21   power, release 1.0     80d29c0 (2)   check      -       -       -      -         -    8,865        clock_gating.rst
+22   sign-off, stage 25 ps  e7667d1       sign-off   +23.0   0       +9.4   -         0    8,952        leakage_recovery.rst
+23   stage, margin 12       e7667d1 (3)   eco        +11.8   0       +10.7  -         -    -            leakage_recovery.rst
+24   stage, clock cells     e7667d1 (3)   eco        +1.2    0       +10.0  -         -    -            leakage_recovery.rst
+25   RVT clock tree         e7667d1 (3)   eco        +12.0   0       +13.6  -         -    -            leakage_recovery.rst
+26   no SLVT synthesis, 12  a87bfae (3)   eco        +11.8   0       +11.3  -         -    -            leakage_recovery.rst
+27   no SLVT synthesis, 15  db70718 (3)   eco        +14.8   0       +11.3  -         -    -            leakage_recovery.rst
+28   route repair to +25    db70718 (3)   eco        +14.9   0       +11.3  -         -    -            leakage_recovery.rst
+29   recorded sign-off      db70718       sign-off   +19.8   0       +7.7   -         0    9,014        leakage_recovery.rst
+30   release 1.1            80b7d51       release    +19.8   0       +7.7   -         0    9,014        release.rst
+31   spares at placement    efeed76 (4)   eco        +13.7   0       +13.9  -         -    -            spare_cells.rst
+32   gate spares at move    efeed76 (4)   eco        +13.4   0       +10.8  -         -    -            spare_cells.rst
+33   gate spares, tree      efeed76 (4)   eco        +7.5    0       +14.1  -         -    -            spare_cells.rst
+34   base sign-off, record  87e6bab       sign-off   +11.9   0       +13.3  -         0    8,965        spare_cells.rst
+35   metal ECO, first list  f4f8284 (4)   metal eco  -6.1    -7.1    -11.7  -         0    -            metal_eco.rst
+36   ECO, reset and delays  f4f8284 (4)   metal eco  +7.5    0       +11.8  -         0    -            metal_eco.rst
+37   ECO, 25 um spine       d4575c6 (4)   metal eco  -28.2   -28.2   +12.7  -         0    -            metal_eco.rst
+38   ECO, 50 um spine       336bb8b       sign-off   +11.7   0       +6.5   -         0    8,965        metal_eco.rst
+39   ECO sign-off, record   336bb8b       sign-off   +11.7   0       +6.5   -         0    8,965        metal_eco.rst
+40   CI, clean clone        2f9ac2f       CI         -       -       -      -         -    -            release.rst
+41   release 1.2            2b6ac65       release    +11.7   0       +6.5   -         0    8,965        release.rst
+42   hand-off of run 41     83d0f5f (5)   hand-off   -       -       -      -         -    -            release.rst
+43   release, stopped       a05d933       sign-off   +11.9   0       +13.3  -         0    8,965        release.rst
+44   synthesis, folded      ae3d469       synthesis  -       -       -      -         -    7,747 (7)    area_recovery.rst
+45   layout, folded         e6c3110       eco        +15.0   0       +13.6  -         -    8,931        area_recovery.rst
+46   metal ECO test list    8795aed       metal eco  -       -       -      -         -    -            metal_eco.rst
+47   synthesis, area sets   8795aed (6)   synthesis  -       -       -      -         -    7,694 (7)    area_recovery.rst
+48   layout, first set      8795aed       eco        +14.9   0       +12.7  -         -    8,972        area_recovery.rst
+49   sign-off, kept set     3fe5f51       sign-off   +15.8   0       +11.2  -         0    8,940        area_recovery.rst
+50   gate groups at place   3fe5f51 (6)   sign-off   +20.2   0       +10.1  -         -    9,062        spare_cells.rst
+51   recorded sign-off      e81cdd1       sign-off   +20.2   0       +10.1  -         0    9,062        release.rst
+52   release 1.3            4ad5761       release    +20.2   0       +10.1  -         0    9,062        release.rst
+53   CI, clean clone        4ad5761       CI         -       -       -      -         -    -            release.rst
+54   bench, 1.2 GHz grade   1863df2 (8)   function   -       -       -      -         -    -            speed_grade.rst
+55   synthesis, 1.2 GHz     1863df2 (8)   synthesis  -50     -       -      -         -    8,176 (7)    speed_grade.rst
+56   layout, 1.3 at 833 ps  1863df2 (8)   route      +2.9    0       +10.8  -         -    -            speed_grade.rst
+57   layout, 1.2 GHz        1863df2 (8)   eco        +15.0   0       +13.0  -         -    -            speed_grade.rst
+58   slack, 1.2 GHz         1863df2 (8)   sign-off   +16.7   0       +12.0  -         -    -            speed_grade.rst
+59   SRAM clock feed        1863df2 (8)   sign-off   +20.4   0       +11.6  -         -    -            clock_hold.rst
+60   hand-off, tied inputs  deadba5 (8)   hand-off   -       -       -      -         -    -            handoff_arc.rst
+61   own check tests        d0b36bf (8)   checks     -       -       -      -         -    -            speed_grade.rst
+62   CI, clean clone        deadba5       CI         -       -       -      -         -    -            speed_grade.rst
+63   1.3 beside own lock    4ad5761       CI         -       -       -      -         -    -            release.rst
+64   recorded, 1.0 GHz      12b43d7       sign-off   +20.4   0       +11.6  -         0    8,941        speed_grade.rst
+65   recorded, 1.2 GHz      12b43d7       sign-off   +15.4   0       +11.9  -         0    9,348        speed_grade.rst
+66   listed miss, 1.2 GHz   7a3086e (9)   release    +15.4   0       +11.9  -         0    9,348        speed_grade.rst
+67   recorded, 1.2 GHz      6eb20d3       sign-off   +18.0   0       +12.5  -         0    9,334        speed_grade.rst
+68   release 1.4, 1.0 GHz   9a6c7f1       release    +20.4   0       +11.6  -         0    8,941        speed_grade.rst
+68   release 1.4, 1.2 GHz   9a6c7f1       release    +18.0   0       +12.5  -         0    9,334        speed_grade.rst
+69   CI, clean clone        9a6c7f1       CI         -       -       -      -         -    -            speed_grade.rst
+70   sizing, 6 and 7 units  c6a8d6c (10)  synthesis  -287.6  -       -      -         -    10,510 (7)   derivative.rst
+71   placement, 4c          c6a8d6c (10)  placement  +41.4   0       -      2,381     -    11,897       derivative.rst
+72   strip 12, band 8       c6a8d6c (10)  route      +24.1   0       -      -         -    11,862       derivative.rst
+73   layout, 4c             c6a8d6c       eco        +0.8    0       +10.4  709       0    12,154       derivative.rst
+74   sign-off of 73         4a58797       sign-off   +16.5   0       +8.8   -         0    12,154       derivative.rst
+75   own checks of 74       913b7cd (10)  checks     -       -       -      -         -    -            derivative.rst
+76   routed design repair   59e2fed (10)  eco        +0.9    0       +10.4  709       0    -            derivative.rst
+77   design margin 40%      0f5a55b (10)  route      +38.5   0       -      902       -    11,830       derivative.rst
+78   wire length 80 um      0f5a55b (10)  placement  -32.1   -335    -      2,462     -    11,957       derivative.rst
+79   layout, margin 40%     0f5a55b       eco        +4.8    0       +10.1  902       0    12,162       derivative.rst
+80   sign-off of 79         0f5a55b       sign-off   +5.0    0       +5.9   -         0    12,162       derivative.rst
+81   CI, derivative part    4a58797       CI         -       -       -      -         -    -            derivative.rst
+82   CI, clean clone        0f5a55b       CI         -       -       -      -         -    -            derivative.rst
+83   CI, clean clone        7fd5924       CI         -       -       -      -         -    -            derivative.rst
+84   hand-off of run 80     a9514a3 (11)  hand-off   -       -       -      -         -    -            derivative.rst
+85   scan enable per unit   3028aff (12)  eco        +2.0    0       +11.5  847       0    12,127       derivative_closure.rst
+86   room for routes        c8248a3 (12)  eco        +10.9   0       +10.4  3,232     0    12,298       derivative_closure.rst
+87   trial route repair     cafc143 (12)  eco        +13.4   0       +10.2  3,605     0    12,280       derivative_closure.rst
+88   slack of run 86        c8248a3 (12)  sign-off   +10.2   0       +3.3   -         -    12,298       derivative_closure.rst
+89   slack of run 87        d77e461 (12)  sign-off   -1.9    -13.2   +5.9   -         -    12,280       derivative_closure.rst
+90   setup goal, run 79     d77e461 (12)  sign-off   +5.0    0       +5.9   -         -    12,162       derivative_closure.rst
+91   layout, 4c settings    84ee05e       eco        +13.4   0       +10.2  3,605     0    12,280       derivative_closure.rst
+92   1.0 GHz layout again   e3e9b75       eco        +10.2   0       +12.1  539       0    8,941        derivative_closure.rst
+93   slack of run 91        84ee05e       sign-off   +11.0   0       +5.9   -         -    12,280       derivative_closure.rst
+94   whole sign-off of 91   84ee05e       sign-off   +11.0   0       +5.9   -         0    12,280       derivative_closure.rst
+95   CI, clean clone        ea795a2       CI         -       -       -      -         -    -            derivative_closure.rst
+96   release, tables stop   6a3d9df       release    -       -       -      -         -    -            derivative_closure.rst
+97   release 1.5, 1.0 GHz   f370906       release    +20.4   0       +11.6  -         0    8,941        derivative_closure.rst
+97   release 1.5, 1.2 GHz   f370906       release    +18.0   0       +12.5  -         0    9,334        derivative_closure.rst
+97   release 1.5, 4c        f370906       release    +11.0   0       +5.9   -         0    12,280       derivative_closure.rst
+98   CI, clean clone        f370906       CI         -       -       -      -         -    -            derivative_closure.rst
+99   M7 grid, 1.0 GHz       faf6648       sign-off   +19.7   0       +10.4  -         0    8,956        supply_tie.rst
+99   M7 grid, 1.2 GHz       faf6648       sign-off   +14.9   0       +12.7  -         0    9,337        supply_tie.rst
+100  M7 grid, derivative    faf6648       route      -135.6  -458    -5.5   5,300     -    -            supply_tie.rst
+101  start bound -150 ps    faf6648 (14)  sign-off   +10.4   0       +9.8   -         0    -            supply_tie.rst
+102  repair on routes       faf6648 (14)  sign-off   +17.5   0       +10.2  -         0    -            supply_tie.rst
+103  recorded, derivative   6e6959c       sign-off   +17.5   0       +10.2  -         0    12,263       supply_tie.rst
+104  hand-off of run 99     faf6648       hand-off   -       -       -      -         -    -            supply_tie.rst
+105  release 1.6, 1.0 GHz   64983a1       release    +19.7   0       +10.4  -         0    8,956        supply_tie.rst
+105  release 1.6, 1.2 GHz   64983a1       release    +14.9   0       +12.7  -         0    9,337        supply_tie.rst
+105  release 1.6, 4c        64983a1       release    +17.5   0       +10.2  -         0    12,263       supply_tie.rst
+106  own check tests        884aa7f (14)  release    -       -       -      -         -    -            supply_tie.rst
+107  CI, clean clone        19992d6       CI         -       -       -      -         -    -            supply_tie.rst
+===  =====================  ============  =========  ======  ======  =====  ========  ===  ===========  ========================
 
 Hold is not timed before the clock tree. From run 5 on, hold is the worst
 of both corners and, for sign-off runs and from run 12 on, of both modes.
@@ -198,6 +210,23 @@ wrote their views, then stopped at the hand-off tables. Run 97 is one
 ``make release`` of the three configurations from a fresh clone, given in
 one row for each. Run 98 ran ``.ci/run`` with an empty HOME beside the end
 of run 97.
+(14) Runs 99 and 103 are ``make signoff SIGNOFF_FLAGS=--record`` of their
+commit's layout at the release thread counts, whose own checks all passed;
+run 99's hold is that of both modes. Run 100 is the derivative's layout of
+the same commit, stopped by the route stage at its start bound; its hold
+is at FF on global routes and its overflow the gcell edges over their
+adjusted capacity. Runs 101 and 102 continued run 100's clock tree
+database in scratch copies, each with the change of its row, and are
+``signoff run --only slack,electrical,goals`` with their own ``--out`` on
+their ECO stage's layout. Run 104 wrote and read back the 1.0 GHz grade's
+hand-off views of run 99's layout. Run 105 is one ``make release`` of the
+three configurations from a fresh clone, given in one row for each; it
+signed off all three, wrote and read back their views, tables and
+comparisons, and stopped at the own check test ``supply_tie_lifted``,
+whose check failed as it must but whose expected message, quoted, did not
+match. Run 106 ran ``make own_check_tests`` in the same clone with that
+test's message of commit 884aa7f. Run 107 ran ``.ci/run`` with an empty
+HOME on a clean clone beside the end of run 105.
 
 The function checks of the testbench are recorded in first_function.rst
 (commit 40f39c8: coverage 99.4% of lines and 98.8% of branches, mutants 27 of
@@ -240,6 +269,9 @@ derivative_closure.rst    the derivative's closure at its causes: global
                           routes against placement, the crowded strip, the
                           scan enable, the port budgets, the hold buffers,
                           and its release
+supply_tie.rst            the grid that ends on M7 with the chip's tie, the
+                          scan enable timed in shift, the derivative's
+                          repair on global routes, and release 1.6
 ========================  ====================================================
 
 runs/signoff.csv holds the main figures of the last recorded whole sign-off

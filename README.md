@@ -15,7 +15,7 @@ seven Givens units at 1.0 GHz in an outline of its own.
 <img src="doc/images/placement_4c.png" width="260" alt="Placement of the derivative by unit">
 
 The pictures show the placement of the 1.0 GHz grade and of the derivative
-in release 1.5 (run 97), with the cells of each Givens unit in their own
+in release 1.6 (run 105), with the cells of each Givens unit in their own
 colour, the SRAMs hatched and the pins in red. The clock tree, routed
 layout and spare cells of each configuration are drawn beside them:
 1.0 GHz ([clock tree](doc/images/clock_tree.png),
@@ -31,107 +31,112 @@ layout and spare cells of each configuration are drawn beside them:
 
 ## Status
 
-Release 1.5 is commit f370906. It adds the four-carrier derivative to the
-release beside both speed grades. One `make release` from a fresh clone of
-f370906 built the three configurations side by side, the grades at
-release 1.4's 8 layout threads and the derivative at its 4, in 71.5
-minutes (run 97 of [runs/](runs/README.rst)). Each ran its whole
-sign-off under the release bars with its locked limits and ended in
-**SIGNOFF PASS**; every own check of every configuration passed; the
-hand-off views of all three were written and read back with HANDOFF CHECK
+Release 1.6 is commit 64983a1. It ties the block's grid to the chip's
+M8 and M9 straps and times `scan_en` in the scan shift mode, so every
+configuration was laid out and signed off again. One `make release` from a
+fresh clone of 64983a1 built the three configurations side by side,
+the grades at 8 layout threads and the derivative at 4, in 98.8 minutes
+(run 105 of [runs/](runs/README.rst)). Each ran its whole sign-off under
+the release bars with its locked limits and ended in **SIGNOFF PASS**;
+every own check of every configuration passed; the hand-off views of all
+three were written and read back with HANDOFF CHECK PASS and SUPPLY TIE
 PASS; the grades' LEF views are equal, and the derivative's hand-off LEF
 has the 1.0 GHz grade's pin names, directions, layers and sides with every
-bus in bit order. Nothing is listed in signoff/pending. The derivative is
-therefore signed off (record
-[runs/derivative_closure.rst](runs/derivative_closure.rst)). A first
-release run of commit 6a3d9df signed off all three configurations but
-stopped at the tables of the integration notes, on a generated table that
-the hand-off tables did not know (run 96); the fix is in the release
-commit.
+bus in bit order. The run then stopped at the last step, the own check
+tests, on `supply_tie_lifted`: its check failed as it must, but the test's
+expected message held quotes that its runner's shell quoting broke. With
+that message corrected (commit 884aa7f), `make own_check_tests` in the same
+clone passed all 27 tests as they must (run 106). Nothing is listed in
+signoff/pending. The record of the change is
+[runs/supply_tie.rst](runs/supply_tie.rst).
 
-The grades keep release 1.4's sources, netlists and layouts: their
-synthesized netlists are byte for byte release 1.4's (checked by hash in
-CI), and in the release run the ECO DEF of both grades is byte for byte
-release 1.4's, as the 1.0 GHz grade's placed and ECO DEF and ECO netlist
-were in run 92, so every grade figure is release 1.4's. Every setting that
-the derivative adds is off for them.
+The requirement of about 50,000 placed cells is not met: the grades place
+64,632 and 69,527 cells (table below). The design was neither padded nor
+cut for that figure. No check stands for it besides the locked cell
+ceiling of 100,000, which passes, so it has no row in signoff/pending and
+is listed as a miss in the table of targets.
 
-Releases 1.4 (commit 9a6c7f1), 1.3 (4ad5761), 1.2 (83d0f5f), 1.1 (80b7d51)
-and 1.0 (d7b1da9) stay buildable, each from its own commit beside its own
-locked files (see "Build and test"). Figures that rest on the SRAM macros
-use abstract, typical-only views and are estimates. The weaknesses that
-remain are listed under "Open points".
+The synthesized netlists of all three configurations are those of release
+1.5 (checked by hash in CI). The layouts are new from the power grid on.
+Releases 1.5 (commit f370906), 1.4 (9a6c7f1), 1.3 (4ad5761), 1.2 (83d0f5f),
+1.1 (80b7d51) and 1.0 (d7b1da9) stay buildable, each from its own commit
+beside its own locked files (see "Build and test"). Figures that rest on
+the SRAM macros use abstract, typical-only views and are estimates. The
+weaknesses that remain are listed under "Open points".
 
-## Closed in release 1.5
+## Closed in release 1.6
 
-- The derivative's locked limits hold its frozen outline as a goal on the
-  die area, 37,020 to 37,050 um2, and its sign-off configuration holds the
-  1.0 GHz grade's setup floor of +10 ps at SS as a goal, which fails on
-  the first pass's layout (run 90).
-- The derivative's closure, each class at its cause
-  ([runs/derivative_closure.rst](runs/derivative_closure.rst)): result bus
-  nets 3 to 5.5 times longer on global routes than placement saw, in a
-  strip crowded to 132%, now placed with room for routes and repaired once
-  more on trial global routes, so that detailed routing starts from
-  -74.3 ps within the grades' bound of -100 ps; one scan enable buffer for
-  each unit in place of a 40% slew margin on every net; the port budgets of
-  its leakage and ECO stages read on extracted wires, as sign-off reads
-  them. Setup at SS went from +5.0 to +11.0 ps.
-- The hold buffer counts traced to the SRAM clock feed: no repair is
-  missed, and a feed chosen by arrival is left for the grades.
-- The derivative's hand-off views with their read-back, its hand-off LEF
-  held to the 1.0 GHz grade's pins (`make compare_handoff_pins`), and its
-  netlist of the RTL freeze in the hash check beside the grades'.
-- The integration notes choose among the three configurations in tables
-  generated by the release run (`make configuration_table`): carriers in
-  the slot, clock, outline, die area, cells, power, SRAMs, pins, and what
-  the chip's floorplan, grid, clock and power budget change.
-- `make release` builds all three configurations, each at its pinned
-  layout thread count, side by side.
+- The grid ends on M7. Its M7 straps run over every row and are the supply
+  pins, and the block draws nothing on V7, M8, V8 or M9, so the chip's M8
+  straps cross the block at any pitch and offset and drop onto the pins,
+  and its M9 straps join through them (specification, section 10;
+  integration notes, section 4). `scripts/supply_tie.py check` holds the
+  hand-off LEF and, in CI, the placed abstract to that tie; it fails on
+  release 1.5's abstract (pins on M9, M8 and M9 obstructed).
+- The static drop is fed where the chip's M8 straps cross the pins, for
+  straps of each net every 21.6 um, from feed points that CI compares with
+  the power grid stage.
+- `scan_en` is timed in the shift mode with its 30% tester budget at its
+  7,130 endpoints (325 of them clock gate test enables), for setup at SS
+  and hold at SS and FF, in sign-off and in the hand-off shift SDC
+  ([runs/scan_enable_paths.rpt](runs/scan_enable_paths.rpt)).
+- The derivative repairs its result bus nets once more on the clock tree
+  stage's global routes, which the new grid's slightly different
+  placement had left at -135.6 ps, so that detailed routing starts within
+  the bound of -100 ps (-70.1 ps).
+- The placed cell row of the targets is a listed miss against the
+  requirement's figure, and the specification says so.
+- The interface and the integration notes give the points that they had
+  left open (reset samples, acknowledge after a compute reset, a request
+  held through `ctl_rst_n`, when a subcarrier joins INPUT_FILL, clocks
+  outside reset, the edge of the counter increments) and correct the wait
+  behind dispatch reads, the port hold times, the chain lengths, the
+  sequencer's clock gates and the release run.
 
 ## Targets and results
 
-The table below gives the figures of release 1.5 from its release run (run
-97, commit f370906). The speed grades' figures are those of release 1.4
-(run 68), whose layouts the release run rebuilt byte for byte. The power
-figures are at SS with the random-start activity and CG_DISABLE at 0
-unless a note says otherwise. Earlier releases' figures are in
-[runs/release.rst](runs/release.rst) and
-[runs/speed_grade.rst](runs/speed_grade.rst).
+The table below gives the figures of release 1.6 from its release run (run
+105, commit 64983a1), which rebuilt the layouts of the recorded
+sign-off runs 99 (grades) and 103 (derivative). The power figures are at SS
+with the random-start activity and CG_DISABLE at 0 unless a note says
+otherwise. Earlier releases' figures are in
+[runs/release.rst](runs/release.rst),
+[runs/speed_grade.rst](runs/speed_grade.rst) and
+[runs/derivative_closure.rst](runs/derivative_closure.rst).
 
 | Target | Limit | 1.0 GHz grade | 1.2 GHz grade | Four-carrier derivative | Source |
 |---|---|---|---|---|---|
 | Throughput, `FIGURE cycles_per_subcarrier` | grades <= 107; derivative <= 80 | 102.8 | 102.8 (85.7 ns) | 74.4 | sign-off bench, workload run |
 | Latency, `FIGURE latency_cycles` | <= 640 | 528 | 528 | 528 | sign-off bench, workload run |
-| Setup, every mode and corner | slack >= 0; at SS 1.0 GHz and derivative >= +10 ps, 1.2 GHz >= +8 ps | +20.4 ps | +18.0 ps (833 ps clock) | +11.0 ps | sign-off; the derivative's floor is a goal of its configuration |
-| Hold, every mode and corner | slack >= 0 | +11.6 ps (FF) | +12.5 ps (FF) | +5.9 ps (FF) | sign-off |
+| Setup, every mode and corner | slack >= 0; at SS 1.0 GHz and derivative >= +10 ps, 1.2 GHz >= +8 ps | +19.7 ps | +14.9 ps (833 ps clock) | +17.5 ps | sign-off; the derivative's floor is a goal of its configuration |
+| Hold, every mode and corner | slack >= 0 | +10.4 ps (FF) | +12.7 ps (FF) | +10.2 ps (FF) | sign-off |
+| `scan_en` in shift, worst path | setup at SS, hold at SS and FF, slack >= 0 | +5,730.5; +83.2 and +35.0 ps | +5,459.0; +69.4 and +34.0 ps | +5,577.1; +33.5 and +19.1 ps | sign-off; `make scan_enable_paths` names the paths |
 | Slew, capacitance, fanout | within limits | met | met | met | sign-off |
-| Micro-rotation loop paths at SS | all met | worst +21.8 ps | worst +20.5 ps | 1,764 paths, worst +21.6 ps | own check, [runs/loop_paths.rpt](runs/loop_paths.rpt), [runs/loop_paths_1g2.rpt](runs/loop_paths_1g2.rpt), [runs/loop_paths_4c.rpt](runs/loop_paths_4c.rpt) |
+| Micro-rotation loop paths at SS | all met | worst +21.9 ps | worst +19.3 ps | 1,764 paths, worst +20.3 ps | own check, [runs/loop_paths.rpt](runs/loop_paths.rpt), [runs/loop_paths_1g2.rpt](runs/loop_paths_1g2.rpt), [runs/loop_paths_4c.rpt](runs/loop_paths_4c.rpt) |
 | Utilization of the scan-inserted netlist | 1.0 GHz 52.82 to 53.00%; 1.2 GHz reported; derivative 52.86 to 53.00% | 52.89% (8,189.5 um2) | 56.00% (8,671.1 um2) | 52.95% (11,167.4 um2) | floorplan check |
 | Die area, frozen outline | 1.0 GHz 31,400 to 31,450 um2; derivative 37,020 to 37,050 um2 | 31,429 um2 | 31,429 um2 | 37,042 um2 | sign-off goal |
-| Planned size | grades about 65,000 placed cells; derivative about 86,000 (specification 6.3, 11.1) | 55,943 synthesized, 64,281 placed | 61,997 synthesized, 69,559 placed | 76,740 synthesized, 89,632 placed | sign-off |
-| Routed standard-cell area | reported | 8,940.6 um2 | 9,333.5 um2 | 12,279.6 um2 | sign-off |
-| SLVT share | <= 28% of cells | 1.0% | 1.6% | 0.8% | own check |
-| Idle standard-cell power at SS | 1.0 GHz <= 1.00 mW; others reported | 0.778 mW | 1.001 mW | 1.017 mW | own check, [runs/idle_power.rst](runs/idle_power.rst) |
-| Idle power ratio at SS (binding) | <= 15% of full load; 1.0 GHz and derivative <= 7.5%, 1.2 GHz <= 10% | 5.98% | 6.18% | 5.65% | own check |
-| Leakage at SS, idle and full load | 1.0 GHz <= 0.42 mW each; others reported | 0.387 and 0.246 mW | 0.524 and 0.324 mW | 0.526 and 0.334 mW | own check |
-| Full-load standard-cell power at SS | 1.0 GHz <= 14.32 mW; others reported | 13.002 mW | 16.206 mW | 17.990 mW | own check |
-| Idle power with CG_DISABLE at 1, SS | reported | 1.873 mW, 14.40% | 2.256 mW, 13.92% | 2.231 mW, 12.40% | own check |
-| Static IR drop | <= 3% per rail | 1.01% (7.1 mV) | 1.38% (9.6 mV) | 1.13% (7.9 mV) | sign-off |
-| Clock-pin slew at TT | <= 60 ps | 34.4 ps | 38.4 ps | 48.2 ps | sign-off |
-| Pins and outline | 1.2 GHz equal to the 1.0 GHz grade's; derivative the same names, directions, layers and sides | - | LEF PASS, 494 pins, 506 shapes | LEF PASS, 494 pins, buses in bit order | own check (`make compare_lef`, `make compare_handoff_pins`) |
+| Placed cells | about 50,000 (requirement); derivative about 88,000 (its plan, specification 11.1) | **missed**: 64,632 placed (+29%), 55,943 synthesized | **missed**: 69,527 placed (+39%), 61,997 synthesized | 89,654 placed, 76,740 synthesized | sign-off; a Givens unit synthesizes to about 10,400 cells against the plan's 7,200, and five units are the fewest that the allowed range gives (specification 6.3) |
+| Routed standard-cell area | reported | 8,955.5 um2 | 9,337.5 um2 | 12,263.3 um2 | sign-off |
+| SLVT share | <= 28% of cells | 0.8% | 1.3% | 0.9% | own check |
+| Idle standard-cell power at SS | 1.0 GHz <= 1.00 mW; others reported | 0.769 mW | 0.986 mW | 0.977 mW | own check, [runs/idle_power.rst](runs/idle_power.rst) |
+| Idle power ratio at SS (binding) | <= 15% of full load; 1.0 GHz and derivative <= 7.5%, 1.2 GHz <= 10% | 5.93% | 6.08% | 5.46% | own check |
+| Leakage at SS, idle and full load | 1.0 GHz <= 0.42 mW each; others reported | 0.380 and 0.242 mW | 0.511 and 0.317 mW | 0.530 and 0.335 mW | own check |
+| Full-load standard-cell power at SS | 1.0 GHz <= 14.32 mW; others reported | 12.972 mW | 16.226 mW | 17.909 mW | own check |
+| Idle power with CG_DISABLE at 1, SS | reported | 1.861 mW, 14.35% | 2.240 mW, 13.81% | 2.218 mW, 12.38% | own check |
+| Supply tie | supply pins that the chip's M8 straps cross; V7 to M9 free | SUPPLY TIE PASS, 15 and 15 M7 straps | SUPPLY TIE PASS, 15 and 15 M7 straps | SUPPLY TIE PASS, 16 and 16 M7 straps | own check on the hand-off LEF |
+| Static IR drop, fed where the chip's M8 straps cross the pins | <= 3% per rail | 1.03% (7.2 mV) | 0.90% (6.3 mV) | 0.84% (5.8 mV) | sign-off |
+| Clock-pin slew at TT | <= 60 ps | 34.9 ps | 38.7 ps | 39.0 ps | sign-off |
+| Pins and outline | 1.2 GHz equal to the 1.0 GHz grade's; derivative the same names, directions, layers and sides | - | LEF PASS | LEF PASS, buses in bit order | own check (`make compare_lef`, `make compare_handoff_pins`) |
 | Spare cells | about 1%, no row point over 20 um from a group, 10 um at each gate | 624 cells, 0.97%; 16.2 um; 0.57 um | 624 cells, 0.90%; 16.2 um; 0.57 um | 819 cells, 0.91%; 15.2 um; 0.57 um | own check |
 | Scan chains | 12, within 10% of the mean | 12 of 567 or 568 flops | 12 of 567 or 568 flops | 12 of 752 or 753 flops | own check |
 | Hand-off read-back | every view read back as sign-off reads the layout | HANDOFF CHECK PASS | HANDOFF CHECK PASS | HANDOFF CHECK PASS | own check |
 | Router and DRC violations | none | 0 and 0 | 0 and 0 | 0 and 0 | sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS with --release, 29 checks | SIGNOFF PASS with --release, 29 checks | SIGNOFF PASS with --release, 29 checks | sign-off |
 
-The DRC deck reads about 63,100 (1.0 GHz), 57,100 (1.2 GHz) and 64,000
-(derivative) markers of rules that stock blocks also break, which the
-sign-off command does not count. The derivative has 4.2% more placed cells
-than the specification's plan of about 86,000: 1.5% more than its first
-signed-off layout, with 1.0% more routed cell area, from the room made for
-routes, the repair on trial routes and 676 more hold buffers.
+On the windows that it samples (68 of 336 in the 1.0 GHz grade), the DRC
+deck reads 54,005 (1.0 GHz), 49,458 (1.2 GHz) and 57,714 (derivative)
+markers of rules that stock blocks also break, which the sign-off command
+does not count.
 
 ## Four-carrier derivative
 
@@ -146,40 +151,46 @@ names, directions, layers and sides at other places, so it needs a
 floorplan of its own at the chip top (integration notes, section 1).
 
 Its RTL freeze and first signed-off layout (runs 70 to 84) are in
-[runs/derivative.rst](runs/derivative.rst), and its closure and release
+[runs/derivative.rst](runs/derivative.rst), its closure and release 1.5
 (runs 85 to 97) in
-[runs/derivative_closure.rst](runs/derivative_closure.rst). Its layout
-settings differ from the grades' in the guides, which take each unit's own
-fan-out; placement with room for routes and a repair on trial global
-routes; one scan enable buffer for each unit; the port budgets of the
-leakage and ECO stages read on extracted wires; and its pin order and
-spare gate count. Each is off for the grades.
+[runs/derivative_closure.rst](runs/derivative_closure.rst), and its
+layout on the new grid (runs 100 to 105) in
+[runs/supply_tie.rst](runs/supply_tie.rst). Its layout settings differ
+from the grades' in the guides, which take each unit's own fan-out;
+placement with room for routes and a repair on trial global routes; one
+scan enable buffer for each unit; a repair on the clock tree stage's global
+routes; the port budgets of the leakage and ECO stages read on extracted
+wires; and its pin order and spare gate count. Each is off for the grades.
 
 ## Open points
 
-- The derivative keeps less in hand than the grades: setup +11.0 ps and
-  hold +5.9 ps at sign-off, against +20.4 and +11.6 ps in the 1.0 GHz
-  grade. Its worst paths on global routes are result bus paths of weak
-  gates on long wires in the strip beside DB0, which detailed routing and
-  the routed repair close.
-- The derivative's placement with room for routes spreads the demand:
-  3,605 gcell edges over their adjusted capacity after placement against
-  902, none short of free tracks and no gcell over what detailed routing
-  can fill.
-- Hold repair inserts 1,711 buffers in the derivative and 1,700 in the
-  1.0 GHz grade. The counts follow where each SRAM's clock feed, chosen by
-  distance, lands against the registers that write it: the derivative's
-  input buffer SRAMs are clocked 80 ps after their writing registers at FF
-  and take 640 more buffers than its first layout. A feed chosen by
-  arrival was not tried, since it would move the grades' layouts.
+- The placed cell count misses the requirement of about 50,000 by 29% in
+  the 1.0 GHz grade and 39% in the 1.2 GHz grade, because a Givens unit
+  synthesizes to about 10,400 cells against the plan's 7,200 and five units
+  are the fewest that the allowed range gives.
+- The static drop is judged for the chip's M8 straps of each net every
+  21.6 um, fed as ideal points where they cross the pins. The chip's straps,
+  its V7 vias and its own grid add to the drop, and straps further apart
+  raise the block's part. The abstract's M7 obstruction covers the supply
+  pins too, which the chip reaches from M8 through V7.
+- The derivative's layout moves with small changes of its inputs: the new
+  grid moved its global placement slightly, and its route stage then
+  needed a repair on global routes to start within the bound. Its worst
+  paths on global routes are result bus paths of weak gates on long wires
+  in the strip beside DB0.
+- The derivative's placement with room for routes spreads the demand over
+  more gcell edges than the grades' placement, none short of free tracks.
+- Hold repair leaves 1,703 buffers in the 1.0 GHz grade, 1,142 in the
+  1.2 GHz grade and 993 in the derivative. The counts follow where each
+  SRAM's clock feed, chosen by distance, lands against the registers that
+  write it. A feed chosen by arrival was not tried.
 - The speed grades' leakage and ECO stages read the port budgets before the
   routed wires are annotated, so they time the port paths from another
   reference register than sign-off does; the derivative's read them after.
-  The grades' release runs pass, and the change was left off for them
-  because it would move their layouts.
+  The grades' release runs pass, and the change was left off for them.
 - The 1.2 GHz grade's scan-inserted netlist fills 56.00% of the area that the
   SRAMs and halos leave, against the 1.0 GHz grade's band of 52.82 to
-  53.00%, which binds that grade only. Its routed area is 4.4% larger.
+  53.00%, which binds that grade only. Its routed area is 4.3% larger.
 - The GDS merge is dated against its script, so a fresh clone merges every
   layout again before sign-off; the hand-off stage takes the layout that
   sign-off read and checks its hashes rather than rebuilding it.
@@ -188,8 +199,8 @@ spare gate count. Each is off for the grades.
   layout that it hands off.
 - The kit's Liberty times each input of a gate alone, so sign-off, flat
   timing and the models read a gate with two inputs on one net slower than
-  it switches when both move; the other 10,185 such gates of the 1.0 GHz
-  grade were not looked at (runs/handoff_arc.rst, section 5).
+  it switches when both move; the other such gates of the 1.0 GHz grade
+  were not looked at (runs/handoff_arc.rst, section 5).
 - The band holds for the 1.0 GHz grade's sources at these settings only:
   synthesis draws the cells anew on any change, and two of three seeds of
   the kept sources lie above the band. The derivative's band is 30.4 um2
@@ -216,6 +227,10 @@ spare gate count. Each is off for the grades.
   zero delay. The kit has no fast corner at high temperature.
 - The hand-off read-back compares the model arcs at one slew and load, and
   does not check the GDS layers or run LVS on the views (runs/handoff.rst).
+- The interface points added in release 1.6 (reset samples, acknowledge
+  after a compute reset, the fields of a request held through
+  `ctl_rst_n`, INPUT_FILL timing, stopped clocks, counter edges) state
+  what the RTL does; no test was added for them.
 - SRAM figures rest on abstract, typical-only views and are estimates.
 
 ## Build and test
@@ -241,15 +256,17 @@ the override with their planted breaks (`make formal`), the flow through
 placement, the bus report, the proof of the placed netlist against the RTL,
 the early sign-off of the placed design, the floorplan and spare check, the
 scan shift and reset checks on the placed netlist, each also from
-functional idle with the gates closed, and the pin abstract of the placed
-layout. The 1.2 GHz grade and the derivative run their lock, design and
+functional idle with the gates closed, the pin abstract of the placed
+layout with its supply tie check (`make check_supply_tie`), and the static
+drop's feed points against the power grid stage (`make
+check_supply_sources`). The 1.2 GHz grade and the derivative run their lock, design and
 bench checks and the same layout checks. Then the derivative's placed pins
 are compared with the 1.0 GHz grade's (`make compare_pin_sides`), and each
 configuration's synthesized netlist with its fixed one by hash (`make
 check_release_netlists`): the grades' of release 1.4 and the derivative's
-of its RTL freeze. It took 13.3 minutes on a clean clone of the release
-commit f370906 at the default threads, beside the end of the release run
-(run 98).
+of its RTL freeze. It took 16.7 minutes with an empty HOME on a clean
+clone of commit 19992d6 at the default threads, beside the end of the
+release run (run 107).
 
 Every target takes `GRADE=katabatic_qrd` (the default, 1.0 GHz, into
 `build/`), `GRADE=katabatic_qrd_1g2` (1.2 GHz, into `build/1g2/`) or
@@ -257,13 +274,14 @@ Every target takes `GRADE=katabatic_qrd` (the default, 1.0 GHz, into
 Each configuration's settings stand in `grades/GRADE.mk`.
 `make release` builds all three configurations side by side, each in its
 own build folder at its own pinned layout thread count
-(`RELEASE_THREADS` of its settings file: 8 for the grades, so that their
-layouts stay release 1.4's, and 4 for the derivative) with four sign-off
-jobs. For each it synthesizes, builds the layout to its GDS, runs `make
-signoff` under the release bars, which runs the whole sign-off, the own
-checks and the metal ECO stage's test list, writes the hand-off views of
-the signed-off layout into the configuration's `handoff/` folder and draws
-its pictures. Once all three are done it writes each configuration's
+(`RELEASE_THREADS` of its settings file: 8 for the grades and 4 for the
+derivative, since the router's result follows the count) with four
+sign-off jobs. For each it synthesizes, builds the layout to its GDS, runs
+`make signoff` under the release bars, which runs the whole sign-off, the
+own checks and the metal ECO stage's test list, writes the report of the
+scan enable paths (`make scan_enable_paths`), writes the hand-off views of
+the signed-off layout into the configuration's `handoff/` folder with
+their read-back and supply tie check, and draws its pictures. Once all three are done it writes each configuration's
 tables of the integration notes, compares both grades' LEF views, holds
 the derivative's hand-off LEF to the 1.0 GHz grade's pins (`make
 compare_handoff_pins`), writes the configuration tables (`make
@@ -272,7 +290,7 @@ whose sign-off has a row in signoff/pending (`NAME:CHECK`) runs without the
 release bars, ends SIGNOFF OPEN with its listed misses and still goes on to
 its views. The record check compares with runs/signoff.csv, which `make
 signoff SIGNOFF_FLAGS=--record` writes for each configuration. The release
-run of release 1.5 took 71.5 minutes (run 97). Other targets: `make layout`,
+run of release 1.6 took 98.8 minutes (run 105). Other targets: `make layout`,
 `make signoff`, `make handoff` (both grades' views and the LEF comparison),
 `make handoff_grade` (one configuration's views),
 `make path_classes`, `make area_report`, `make check_floorplan`, `make
@@ -292,8 +310,8 @@ scan-inserted netlist, never by the name that the layout gave a buffer.
 The lock check compares the clone with every file in the lock folder that
 the sign-off command reads beside the clone (`signoff help project` gives
 its path), so each release is built beside the locked files of its own
-commit: its `signoff/*.limits.toml` and `tb/`. Release 1.5 locks three
-limits files (both grades' and the derivative's, with its die area goal)
+commit: its `signoff/*.limits.toml` and `tb/`. Releases 1.6 and 1.5 lock
+three limits files (both grades' and the derivative's, with its die area goal)
 and the seven files of its testbench; release 1.4 locks both grades'
 limits files and the testbench, and fails the lock check beside release
 1.5's files; releases 1.0 to 1.3 lock only
@@ -307,7 +325,7 @@ empty the lock folder and fill it from the release commit. From the clone's root
     signoff lock
     make release
 
-The commits are f370906 (release 1.5), 9a6c7f1 (1.4), 4ad5761 (1.3), 83d0f5f (1.2,
+The commits are 64983a1 (release 1.6), f370906 (1.5), 9a6c7f1 (1.4), 4ad5761 (1.3), 83d0f5f (1.2,
 with `make release THREADS=8`), 80b7d51 (1.1) and d7b1da9 (1.0). `signoff
 lock` must print LOCK PASS before the build. Each commit carries the record
 that its release run compares with. Clones of two releases need separate
