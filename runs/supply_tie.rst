@@ -206,6 +206,11 @@ shell quoting, so the message did not match. Commit 884aa7f expects
 with that one line (run 106) then passed all 27 tests as they must, the
 two supply tie tests among them.
 
+No ECO script or metal change list became unneeded with the new layouts:
+the metal ECO stage is a script on the signed-off database, and its test
+list ran on each configuration's new layout within ``make signoff`` and
+passed.
+
 7 Not run or open
 =================
 
