@@ -8,7 +8,7 @@ cells = 100000                 # ceiling: twice the planned 50,000 placed cells
 ir_drop_pct = 3                # static drop on each rail
 
 [routing]
-top_layer = "M7"               # signals on M1 to M7; the grid alone uses M8 and M9
+top_layer = "M7"               # signals on M1 to M7
 
 [power]
 macro_mw.fakeram_256x128 = 4.8     # estimate from an abstract SRAM, 4.0 mW at 1.0 GHz scaled to 1.2 GHz

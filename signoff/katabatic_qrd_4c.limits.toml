@@ -8,7 +8,7 @@ cells = 176000                 # ceiling: twice the planned 88,000 placed cells
 ir_drop_pct = 3                # static drop on each rail
 
 [routing]
-top_layer = "M7"               # signals on M1 to M7; the grid alone uses M8 and M9
+top_layer = "M7"               # signals on M1 to M7
 
 [power]
 macro_mw.fakeram_256x128 = 4.0     # estimate from an abstract SRAM
