@@ -330,7 +330,8 @@ freeze. The block has 492 signal pins on the west, east and south edges,
 and the north edge carries none. Every port name starts with the prefix of
 its interface, and the constraints match ports by these prefixes. Pins lie
 on M4 on the west and east edges and on M5 on the south edge. Signals inside
-the block use M1 to M7, and M8 and M9 carry only its power grid.
+the block use M1 to M7, and the block draws nothing on M8 or M9 (section
+4).
 
 .. generated table: pins
 .. Written by scripts/handoff_tables.py from make release of commit 64983a1.
@@ -924,15 +925,15 @@ the mean.
 
 Both resets are active low and asynchronous at their pins. Each passes a
 two-flop synchronizer in its own domain and then acts synchronously, so the
-top may release a reset at any time relative to the clocks. A domain is in
-reset from the second rising edge of its clock at which its reset pin is
-sampled low to the second rising edge at which it is sampled high. The
-samples need not be consecutive, so one high sample between two low times
-ends the reset for one cycle. The minimum lengths count cycles of both
-clocks, so both clocks must run throughout either reset. Outside reset
-either clock may stop low and restart, ``clk`` only while the register port
-is quiet. The block resumes where it stopped. Section 8.3 derives the
-lengths.
+top may release a reset at any time relative to the clocks. After each
+rising edge of its clock, a domain is in reset if its reset pin was sampled
+low at the edge before. It therefore enters reset at the edge after the
+first low sample and leaves it at the edge after the first high sample, so
+one high sample between two low times ends the reset for one cycle. The
+minimum lengths count cycles of both clocks, so both clocks must run
+throughout either reset. Outside reset either clock may stop low and
+restart, ``clk`` only while the register port is quiet. The block resumes
+where it stopped. Section 8.3 derives the lengths.
 
 The requirements of each reset are given in the table below.
 

@@ -197,10 +197,11 @@ compute side performs the access. A write takes effect in that cycle.
 5 Resets
 ========
 
-A domain is in reset from the second rising edge of its clock at which its
-reset pin is sampled low to the second rising edge at which it is sampled
-high. The samples need not be consecutive, so one high sample between two
-low times ends the reset for one cycle. ``rst_n`` must be held low for at least 16 ``clk`` cycles and
+After each rising edge of its clock, a domain is in reset if its reset pin
+was sampled low at the edge before. It therefore enters reset at the edge
+after the first low sample and leaves it at the edge after the first high
+sample, so one high sample between two low times ends the reset for one
+cycle. ``rst_n`` must be held low for at least 16 ``clk`` cycles and
 ``ctl_rst_n`` for at least 4 ``ctl_clk`` cycles. The specification (section
 8.3) derives these lengths. While a domain is in reset its ports accept
 nothing: ``ch_ready`` and ``det_valid`` are low in compute reset, and

@@ -441,14 +441,16 @@ compute domain is in reset.
 ----------
 
 Each reset is asynchronous at its pin, passes a two-flop synchronizer in its
-own domain and then acts synchronously. A domain is in reset from the second
-rising edge of its clock at which its reset pin is sampled low to the second
-rising edge at which it is sampled high. Only control state is reset:
-sequencer, dispatch, pointers, credit, completion flags, FIFO valid bits,
-handshake levels of the control side, counters and the register file. Unit
-data registers and SRAM data paths have no reset, because every value is
-written before it is read. No port accepts a transfer while the logic behind
-it is in reset.
+own domain and then acts synchronously. After each rising edge of its clock,
+a domain is in reset if its reset pin was sampled low at the edge before. It
+therefore enters reset at the edge after the first low sample and leaves it
+at the edge after the first high sample, so one high sample between two low
+times ends the reset for one cycle. Only control state is reset: sequencer,
+dispatch, pointers, credit, completion flags, FIFO valid bits, handshake
+levels of the control side, counters and the register file. Unit data
+registers and SRAM data paths have no reset, because every value is written
+before it is read. No port accepts a transfer while the logic behind it is
+in reset.
 
 The table below states what each reset alone does.
 

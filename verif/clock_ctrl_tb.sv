@@ -360,8 +360,12 @@ module katabatic_qrd_clock_ctrl_tb #(
   // ==========================================================================
   // Reset tracking
   // ==========================================================================
-  // A domain is in reset from the second edge at which its pin is sampled
-  // low to the second at which it is sampled high.
+  // The tracker counts consecutive samples of rst_n: the domain is taken to
+  // be in reset from the second consecutive low sample to the second
+  // consecutive high sample. For a pin held low and then high for two or
+  // more edges these are the edges of the rule in the Katabatic-QRD
+  // interface, section 5; a single high sample between two low times, which
+  // ends the design's reset for one cycle, is tracked as reset throughout.
   task automatic track_compute_reset();
     if (rst_n !== 1'b1) begin
       rst_high_run = 0;

@@ -122,8 +122,10 @@ module katabatic_qrd_tb;
   // ==========================================================================
   // Compute side
   // ==========================================================================
-  // A domain leaves reset at the second rising edge at which its pin is
-  // sampled high (Katabatic-QRD interface, section 5).
+  // The bench takes the compute domain out of reset at the second
+  // consecutive high sample of rst_n. It releases the pin once and holds it
+  // high, so this is the edge after the first high sample, as the
+  // Katabatic-QRD interface, section 5, gives it.
   int rst_high_run   = 0;
   bit compute_active = 1'b0;
   bit sink_ready     = 1'b0;

@@ -230,7 +230,10 @@ wires; and its pin order and spare gate count. Each is off for the grades.
 - The interface points added in release 1.6 (reset samples, acknowledge
   after a compute reset, the fields of a request held through
   `ctl_rst_n`, INPUT_FILL timing, stopped clocks, counter edges) state
-  what the RTL does; no test was added for them.
+  what the RTL does; no test was added for them. The benches' reset
+  trackers count consecutive samples of the pin, so they take a single
+  high sample between two low times as reset throughout; no bench checks
+  the one cycle out of reset that the design gives it.
 - SRAM figures rest on abstract, typical-only views and are estimates.
 
 ## Build and test
@@ -311,8 +314,10 @@ The lock check compares the clone with every file in the lock folder that
 the sign-off command reads beside the clone (`signoff help project` gives
 its path), so each release is built beside the locked files of its own
 commit: its `signoff/*.limits.toml` and `tb/`. Releases 1.6 and 1.5 lock
-three limits files (both grades' and the derivative's, with its die area goal)
-and the seven files of its testbench; release 1.4 locks both grades'
+the same three limits files (both grades' and the derivative's, with its die
+area goal) and the seven files of the testbench; the current limits files
+differ from theirs in the comment of `top_layer` alone, and those releases
+fail the lock check beside the current files. Release 1.4 locks both grades'
 limits files and the testbench, and fails the lock check beside release
 1.5's files; releases 1.0 to 1.3 lock only
 `signoff/katabatic_qrd.limits.toml` and the testbench. Before the build,
